@@ -464,6 +464,8 @@ The card tick repeats or skips a value while card time slews, so an update or ap
 
 An arith reset restarts every channel at stage 0 and loses the update in flight. A core reset loses the held samples and the update in flight but keeps the engines' state, and a clear still waiting in the crossing is lost with it, so that channel's integral is not cleared.
 
+Each engine works on one update at a time and computes it bit-serially, least significant bit first, in five passes: the phase error, the proportional term, the integral, the sum and the clamp. An update takes 302 + KP + KI + 6s arith cycles, at most 470 (7.52 us), which leaves 12.96 us of the 20.48 us between the update and apply ticks for the two crossings. A request crosses to the arith domain as four 48-bit words (the residue, the increment, the base, and a last word with the clear flag, tag, channel and error), and a clear is the last word alone, so a request cut short by a flush is overwritten by the next. An engine takes a clear at once, even during an update, and a clear of the channel being updated takes effect after that update, in the order of their ticks.
+
 Rules from the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

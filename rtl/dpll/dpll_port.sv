@@ -182,14 +182,14 @@ module dpll_port (
   logic [31:0] complete_hit;
   logic [31:0] write_hit;
   logic [31:0] update_hit;
-  logic [31:0] slot_hit;
-  logic [31:0] disarmed;
+  logic        disarmed;                    // the written channel's detector is not recording
 
   assign complete_hit = phase_seen ? 32'd1 << phase_seen_channel : '0;
   assign write_hit    = base_seen ? 32'd1 << base_seen_channel : '0;
   assign update_hit   = update_event ? 32'd1 << event_channel : '0;
-  assign slot_hit     = slot_active && slot_taken && !slot_closing ? 32'd1 << slot_channel : '0;
-  assign disarmed     = complete_hit | held_valid | (slot_hit & ~update_hit);
+  assign disarmed     = phase_seen && phase_seen_channel == base_seen_channel || held_valid[base_seen_channel]
+                     || slot_active && slot_taken && !slot_closing && slot_channel == base_seen_channel
+                        && !(update_event && event_channel == base_seen_channel);
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -200,70 +200,120 @@ module dpll_port (
     end else begin
       held_valid    <= complete_hit | (held_valid & ~update_hit);
       held_stale    <= complete_hit & (stale_next | write_hit) | ~complete_hit & (held_stale | write_hit);
-      stale_next    <= ~complete_hit & (stale_next | write_hit & ~disarmed);
+      stale_next    <= ~complete_hit & (stale_next | (disarmed ? '0 : write_hit));
       clear_pending <= write_kept | (clear_pending & ~clear_sent);
     end
 
   // CHANNEL MEMORIES
-  // All three are read at the event channel on every cycle, so on the cycle
-  // after an update they hold what they held on it.
+  // A request crosses as four 48-bit words: residue, increment, base, then
+  // {clear, tag, channel, error}. The memories are read on every cycle and
+  // retimed, since a block RAM's output is late, and each retimed copy reads
+  // zero except in the cycle of its word, so the words merge with an OR. The
+  // sample is read with the update event, before that cycle's completion is
+  // written. A base or increment write that meets the read of its own
+  // channel discards the update in any case, so those two memories need no
+  // bypass.
+  (* ram_style = "block" *)
   logic [63:0] sample_memory [32];
+  (* ram_style = "block", no_rw_check *)
   logic [47:0] base_memory [32];
+  (* ram_style = "block", no_rw_check *)
   logic [47:0] increment_memory [32];
   logic [63:0] sample_read;
   logic [47:0] base_read;
   logic [47:0] increment_read;
+  logic [4:0]  increment_address;
+  logic [63:0] sample_word;
+  logic [47:0] base_word;
+  logic [47:0] increment_word;
+  logic        send;
+  logic        sending;
+  logic        sent;                        // words may still be in the retimed copies
+  logic [2:0]  step;                        // 1 to 4 push the four words
+  logic [4:0]  sample_channel;
 
   always_ff @(posedge core_clk) begin
     if (phase_seen) sample_memory[phase_seen_channel] <= {phase_seen_error, phase_seen_residue};
     sample_read <= sample_memory[event_channel];
+    if (!(sending && step == 3'd0)) sample_word <= '0;
+    else                            sample_word <= sample_read;
   end
 
   always_ff @(posedge core_clk) begin
     if (base_seen) base_memory[base_seen_channel] <= base_seen_value;
-    base_read <= base_memory[event_channel];
+    base_read <= base_memory[sample_channel];
+    if (!(sending && step == 3'd2)) base_word <= '0;
+    else                            base_word <= base_read;
   end
 
+  // A host write and a load never fall in one cycle, and a load never meets
+  // the read of a request, so the load takes the read's port.
+  assign increment_address = loaded ? slot_channel : sample_channel;
+
+  always_ff @(posedge core_clk)
+    if (base_seen) increment_memory[base_seen_channel] <= base_seen_value;
+
   always_ff @(posedge core_clk) begin
-    if (base_seen)   increment_memory[base_seen_channel] <= base_seen_value;
-    else if (loaded) increment_memory[slot_channel] <= slot_value;
-    increment_read <= increment_memory[event_channel];
+    if (loaded) increment_memory[increment_address] <= slot_value;
+    increment_read <= increment_memory[increment_address];
+    if (!(sending && step == 3'd1)) increment_word <= '0;
+    else                            increment_word <= increment_read;
   end
 
   // REQUESTS
-  // A sample is offered to the crossing for one cycle and dropped if it
-  // cannot be taken, which is a holdover. A clear is loaded on the cycle
-  // after its write and waits in its own register for room, behind a sample
-  // of the same cycle, so the engine sees both in the order of their ticks.
-  // A write that finds the register full, which happens only while the
-  // crossing is blocked, is kept in clear_pending and found by a pointer that
-  // walks the channels.
-  logic         sample_valid;
-  logic [4:0]   sample_channel;
-  logic         sample_tag;
-  logic         clear_valid;
-  logic [4:0]   clear_channel;
-  logic [4:0]   clear_scan;
-  logic         clear_found;
-  logic         push_valid;
-  logic         push_ready;
-  logic [166:0] push_data;
+  // A sample stops at the first word that the crossing refuses, which is a
+  // holdover. The words already sent do no harm, because every request ends
+  // with its own last word and a sample shifts in a full set. A clear is
+  // loaded on the cycle after its write and waits in its own register for
+  // room, behind a sample of the same cycle, so the engine sees both in the
+  // order of their ticks. A write that finds the register full, which
+  // happens only while the crossing is blocked, is kept in clear_pending and
+  // found by a pointer that walks the channels.
+  logic        sample_tag;
+  logic [15:0] sample_error;
+  logic        clear_valid;
+  logic [4:0]  clear_channel;
+  logic [4:0]  clear_scan;
+  logic        clear_found;
+  logic        clear_push;
+  logic        push_valid;
+  logic        push_ready;
+  logic        push_last;
+  logic [47:0] push_data;
+  logic        word_valid;
+  logic [48:0] word_data;
+
+  assign send = update_event && !sending && held_valid[event_channel] && !held_stale[event_channel]
+             && !clear_pending[event_channel];
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      sample_valid   <= 1'b0;
-      sample_channel <= '0;
-      sample_tag     <= 1'b0;
-    end else begin
-      sample_valid   <= update_event && held_valid[event_channel] && !held_stale[event_channel]
-                     && !clear_pending[event_channel];
+      sending <= 1'b0;
+      step    <= '0;
+    end else if (send) begin
+      sending <= 1'b1;
+      step    <= '0;
+    end else if (sending) begin
+      sending <= step != 3'd4 && (step == 3'd0 || push_ready);
+      step    <= step + 3'd1;
+    end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) sent <= 1'b0;
+    else            sent <= sending;
+
+  always_ff @(posedge core_clk) begin
+    if (update_event) begin
       sample_channel <= event_channel;
       sample_tag     <= event_tag;
     end
+    if (sending && step == 3'd1) sample_error <= sample_word[63:48];
+  end
 
   assign clear_found = !base_seen && clear_pending[clear_scan];
   assign write_kept  = base_seen && clear_valid ? write_hit : '0;
   assign clear_sent  = !clear_valid && clear_found ? 32'd1 << clear_scan : '0;
+  assign clear_push  = clear_valid && !sending && !sent;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset)        clear_scan <= '0;
@@ -276,22 +326,39 @@ module dpll_port (
     end else if (!clear_valid) begin
       clear_valid   <= base_seen || clear_found;
       clear_channel <= base_seen ? base_seen_channel : clear_scan;
-    end else if (push_ready && !sample_valid) begin
+    end else if (push_ready && clear_push) begin
       clear_valid   <= 1'b0;
     end
 
-  assign push_valid = sample_valid || clear_valid;
-  assign push_data  = sample_valid ? {1'b0, sample_tag, sample_channel, sample_read, increment_read, base_read}
-                                   : {1'b1, 1'b0, clear_channel, 160'd0};
+  assign push_valid = sending ? step != 3'd0 : clear_push;
+  assign push_last  = !sending || step == 3'd4;
+  assign push_data  = sample_word[47:0] | increment_word | base_word
+                    | (!sending ? {25'd0, 1'b1, 1'b0, clear_channel, 16'd0}
+                       : step == 3'd4 ? {25'd0, 1'b0, sample_tag, sample_channel, sample_error} : 48'd0);
 
-  cdc_fifo #(.WIDTH(167), .DEPTH_LOG2(4)) request_fifo (
+  cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) request_fifo (
     .write_clk (core_clk), .write_reset (core_reset),
-    .write_valid (push_valid), .write_data (push_data), .write_commit (1'b0), .write_abort (1'b0),
+    .write_valid (push_valid), .write_data ({push_last, push_data}), .write_commit (1'b0), .write_abort (1'b0),
     .write_ready (push_ready), .write_free (), .write_flushing (),
     .read_clk (arith_clk), .read_reset (arith_reset),
-    .read_valid (request_valid), .read_data (request_data), .read_ready (request_ready), .read_hold (1'b0),
+    .read_valid (word_valid), .read_data (word_data), .read_ready (!request_valid), .read_hold (1'b0),
     .read_level (), .read_flushing ()
   );
+
+  // REQUEST ASSEMBLY
+  // Words shift in until the last one, so a clear, which is a single word,
+  // leaves the other fields as they were.
+  logic [191:0] assembled;
+
+  always_ff @(posedge arith_clk)
+    if (word_valid && !request_valid) assembled <= {word_data[47:0], assembled[191:48]};
+
+  always_ff @(posedge arith_clk or posedge arith_reset)
+    if (arith_reset)                         request_valid <= 1'b0;
+    else if (word_valid && !request_valid)   request_valid <= word_data[48];
+    else if (request_ready)                  request_valid <= 1'b0;
+
+  assign request_data = {assembled[166:144], assembled[47:0], assembled[95:48], assembled[143:96]};
 
   // ANSWERS
   cdc_fifo #(.WIDTH(54), .DEPTH_LOG2(4)) answer_fifo (

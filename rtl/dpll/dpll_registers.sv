@@ -19,7 +19,7 @@ module dpll_registers (
   output logic [15:0] recentre_limit,
 
   output logic [4:0]  state_channel,
-  input  logic [2:0]  state_stage,          // one cycle after state_channel
+  input  logic [2:0]  state_stage,          // at most three cycles after state_channel
   input  logic [23:0] state_integral_high
 );
 
@@ -49,9 +49,9 @@ module dpll_registers (
     end
 
   // ANSWER
-  // A state read waits two cycles for the engine's registered copy. Writes to
+  // A state read waits five cycles for the engines' registered copy. Writes to
   // the state registers complete with no effect.
-  logic [1:0] state_wait;
+  logic [2:0] state_wait;
 
   always_ff @(posedge arith_clk or posedge arith_reset)
     if (arith_reset) begin
@@ -64,15 +64,15 @@ module dpll_registers (
       reg_done      <= 1'b0;
       reg_read_data <= '0;
       reg_status    <= '0;
-      if (state_wait != 2'd0) begin
-        state_wait <= state_wait - 2'd1;
-        if (state_wait == 2'd1) begin
+      if (state_wait != 3'd0) begin
+        state_wait <= state_wait - 3'd1;
+        if (state_wait == 3'd1) begin
           reg_done      <= 1'b1;
           reg_read_data <= {state_integral_high, 5'd0, state_stage};
         end
       end else if (reg_valid && is_state && !reg_write) begin
         state_channel <= reg_address[4:0] - 5'h10;
-        state_wait    <= 2'd2;
+        state_wait    <= 3'd5;
       end else if (reg_valid && (is_gains || is_limit || is_state)) begin
         reg_done <= 1'b1;
         if (!reg_write)

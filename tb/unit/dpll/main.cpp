@@ -23,7 +23,7 @@ namespace {
 constexpr int channels = 32;
 constexpr uint64_t core_half = 5000;     // ps
 constexpr uint64_t arith_half = 8000;    // ps
-constexpr int answer_wait = 70;          // core cycles from an update tick to the answer, with room
+constexpr int answer_wait = 850;         // core cycles from an update tick to the answer, about 780 at most
 constexpr int access_limit = 16;         // arith cycles
 
 // Planted checker faults, each of which must make the run fail:
@@ -623,6 +623,24 @@ void stages(Bench& bench, unsigned last_stage, uint32_t updates) {
         bench.fail(format("the model ends in stage %u", bench.model(c).stage()));
 }
 
+// The longest update: stage 7 with both shifts at 63, which must still be
+// answered within answer_wait
+void slowest(Bench& bench) {
+    stages(bench, 7, 5461);
+    DpllGains gains;
+    gains.kp = 63;
+    gains.ki = 63;
+    gains.last_stage = 7;
+    gains.recentre_limit = 1000;
+    bench.write_gains(gains);
+    const uint64_t loads = bench.loads();
+    for (uint32_t period = 5463; period < 5467; ++period)
+        quiet_update(bench, period, 6, static_cast<int16_t>(period % 2 ? 900 : -900), 0);
+    bench.check_state(6);
+    if (bench.loads() != loads + 4)
+        bench.fail(format("%llu loads at the largest shifts", static_cast<unsigned long long>(bench.loads() - loads)));
+}
+
 // |e| at the limit keeps the stage, one above it goes back to stage 0 with
 // the integral kept, at limits of 100, 0 and 65,535
 void recentre(Bench& bench) {
@@ -774,7 +792,7 @@ void resets(Bench& bench) {
         bench.walk(update - 3, update + 1);
         bench.hold(20);
         bench.reset_core(5);
-        bench.hold(40);
+        bench.hold(answer_wait);
         bench.walk(update + dpll_apply_delay - 2, update + dpll_apply_delay + 3);
         ++period;
     }
@@ -914,7 +932,7 @@ int main(int argc, char** argv) {
         {"tick_slew", false, tick_slew},
         {"resets", false, resets},
         {"stages_to_four", false, [](Bench& bench) { stages(bench, 4, 5440); }},
-        {"stages_of_four_to_seven", true, [](Bench& bench) { stages(bench, 7, 5461); }},
+        {"stages_of_four_to_seven", true, slowest},
         {"closed_loop", false, closed_loop},
     };
 
