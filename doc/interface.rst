@@ -246,7 +246,7 @@ Link ``l`` (0 to 9) has its registers at ``0x0400 + 32l``. Offsets 0 to 15 are i
      - ``DESKEW``
      - RO
      -
-     - bits 2:0 symbols of delay, bit 3 lane 1 delayed
+     - bits 2:0 symbols of delay (0 to 3), bit 3 lane 1 delayed
    * - 5
      - ``ASYMMETRY``
      - RW

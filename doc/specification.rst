@@ -289,7 +289,7 @@ A link comes up in these steps, which are repeated for every retrain:
 
 1. Each lane sweeps its DELAYF through 128 taps. At each tap it first slips the gearbox until a K28.5 lands on a symbol boundary, which counts as an error if it fails within 256 symbols, and then counts code errors over 1,024 symbols. It sets the tap at the centre of the widest error-free run. Every sweep starts with a wait of 256 symbols, so that the far end has time to fall back to training sets. The DELAYF is returned to a tap by a load (LOADN) and upward steps only, because the primitive ignores a step at either end of its range.
 2. Word alignment slips the gearbox a bit at a time until a K28.5 lands on a symbol boundary and 16 consecutive training sets are seen with no code error.
-3. Deskew delays the earlier lane by whole symbols until the K28.3 markers of both lanes arrive in the same pair. The marker repeats every four pairs, so skew is resolved only within one symbol either way, and the shortest matching delay is taken. The two lanes of a link are routed together on the board, so their skew is far below one symbol (20 ns).
+3. Deskew delays the earlier lane by whole symbols until the K28.3 markers of both lanes arrive in the same pair. The marker repeats every four pairs, so skew is resolved only within one symbol either way, and the shortest matching delay is taken. The deskew delay is therefore at most three symbols. The two lanes of a link are routed together on the board, so their skew is far below one symbol (20 ns).
 4. The PCS sends state 0x01 once aligned and deskewed, and 0x02 once it has received 16 training sets with state 0x01 or 0x02. The link is up when it has itself sent 16 complete training sets with state 0x02 and has received 16 with state 0x02. The first condition keeps one end from coming up while the other is still short of its count, which would let each knock the other down.
 
 Every lane's tap, bit slip and gearbox phase and the link's deskew depth are kept after training for the stamp corrections and are readable by the host.
@@ -688,6 +688,30 @@ The units meet at the signals below. A *cell stream* carries a cell as eight wor
      - framer ``l``
      - RX pair ``rx_pair_valid``, ``rx_pair_data[15:0]``, ``rx_pair_k[1:0]``, ``rx_pair_error``, and ``link_up``
      - link
+   * - PCS ``l``
+     - time link ``l``
+     - ``rx_stamp``, ``rx_stamp_phase[2:0]``, ``tx_stamp``, ``tx_stamp_phase[2:0]``, ``link_up``, ``training_step[2:0]``, ``lane_tap[13:0]``, ``lane_bit_slip[7:0]``, ``deskew_delay[2:0]``
+     - link
+   * - framer ``l``
+     - time link ``l``
+     - ``time_receive_valid`` for one cycle with ``time_receive_body[127:0]``, byte 0 in bits 127:120
+     - link
+   * - time link ``l``
+     - framer ``l``
+     - ``time_send_valid`` and ``time_send_body[127:0]``, held until the PCS takes the K23.7 pair (``tx_stamp``)
+     - link
+   * - time link ``l``
+     - time unit
+     - crossing FIFO of 39-bit entries, seven for an exchange and one for a link event, each visible to the core at its last word
+     - link to core
+   * - egress
+     - time unit
+     - ``rearm`` for one cycle with ``rearm_channel[4:0]``
+     - core
+   * - time unit
+     - ingress SAR, egress, DPLL port
+     - card ``tick[31:0]``
+     - core
    * - framer ``l``
      - merge
      - RX cell FIFO of 64-bit words, read a whole cell at a time

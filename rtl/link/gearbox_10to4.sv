@@ -2,22 +2,32 @@
 module gearbox_10to4 (
   input  logic       link_clk,
   input  logic       link_reset,
-  input  logic       load,             // every fifth cycle
-  input  logic [9:0] symbol_a,         // bit 0 (a) first on the line
-  input  logic [9:0] symbol_b,         // follows symbol A
+  input  logic [2:0] frame_phase,
+  input  logic [9:0] code,             // bit 0 (a) first on the line
+  input  logic       load_a,           // code is symbol A of the next frame
+  input  logic       load_b,           // code is symbol B of the next frame
   output logic [3:0] word              // to ODDRX2F, bit 0 (D0) first out
 );
 
-  logic [19:0] frame;
+  // Symbol A is sent in frame phases 1 to 3 and symbol B in phases 3, 4
+  // and 0, so each may be replaced once its last bits have gone.
+  logic [9:0] symbol_a, symbol_b;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      frame <= '0;
-      word  <= '0;
+      symbol_a <= '0;
+      symbol_b <= '0;
+      word     <= '0;
     end else begin
-      word <= frame[3:0];
-      if (load) frame <= {symbol_b, symbol_a};
-      else      frame <= {4'd0, frame[19:4]};
+      if (load_a) symbol_a <= code;
+      if (load_b) symbol_b <= code;
+      case (frame_phase)
+        3'd1:    word <= symbol_a[3:0];
+        3'd2:    word <= symbol_a[7:4];
+        3'd3:    word <= {symbol_b[1:0], symbol_a[9:8]};
+        3'd4:    word <= symbol_b[5:2];
+        default: word <= symbol_b[9:6];
+      endcase
     end
 
 endmodule

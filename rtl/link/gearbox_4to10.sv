@@ -26,28 +26,56 @@ module gearbox_4to10 #(
     for (int i = 0; i < 10; i++) line_order[i] = oldest_high[9-i];
   endfunction
 
-  // HISTORY, newest bit in bit 0
-  logic [28:0] history;
-  logic [19:0] window;
+  // BIT OFFSET
+  // A slip of b = 4w + r bits delays the stream by r bits on its way into
+  // the shift register and takes the window w cycles before the capture
+  // phase, which gives the same window as a 20-bit pick from a longer
+  // history without its wide multiplexer. The first window after a slip
+  // mixes the old and new offsets.
+  logic [1:0] bit_offset, word_offset;
+  logic [2:0] tail;                    // newest three bits of the last word
+  logic [6:0] recent;                  // newest bit in bit 0
+  logic [19:0] delayed, window;        // newest bit in bit 0
+  logic       capture;
+
+  assign {word_offset, bit_offset} = bit_slip;
+  assign recent  = {tail, word[0], word[1], word[2], word[3]};
+  always_comb
+    case (word_offset)
+      2'd0:    capture = frame_phase == 3'(CAPTURE_PHASE);
+      2'd1:    capture = frame_phase == 3'((CAPTURE_PHASE + 4) % 5);
+      default: capture = frame_phase == 3'((CAPTURE_PHASE + 3) % 5);
+    endcase
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      history  <= '0;
+      tail     <= '0;
+      delayed  <= '0;
       window   <= '0;
       bit_slip <= 4'd0;
     end else begin
-      history <= {history[24:0], word[0], word[1], word[2], word[3]};
-      if (frame_phase == 3'(CAPTURE_PHASE)) window <= history[{1'b0, bit_slip} +: 20];
+      tail    <= recent[2:0];
+      delayed <= {delayed[15:0], recent[{1'b0, bit_offset} +: 4]};
+      if (capture) window <= delayed;
       if (slip) bit_slip <= (bit_slip == 4'd9) ? 4'd0 : bit_slip + 4'd1;
     end
 
   // SYMBOLS
+  // The choice of symbol A is registered a cycle ahead, to keep the phase
+  // decode out of the decoder's first stage.
+  logic first;
+
   always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) code_valid <= 1'b0;
-    else            code_valid <= (frame_phase == FIRST_PHASE) || (frame_phase == SECOND_PHASE);
+    if (link_reset) begin
+      first      <= 1'b0;
+      code_valid <= 1'b0;
+    end else begin
+      first      <= frame_phase == 3'(CAPTURE_PHASE);
+      code_valid <= (frame_phase == FIRST_PHASE) || (frame_phase == SECOND_PHASE);
+    end
 
   always_ff @(posedge link_clk)
-    code <= (frame_phase == FIRST_PHASE) ? line_order(window[19:10]) : line_order(window[9:0]);
+    code <= first ? line_order(window[19:10]) : line_order(window[9:0]);
 
   always_comb begin
     gearbox_phase = start_phase(0);

@@ -1,43 +1,25 @@
-// Transmit lane: 8b/10b encoder, gearbox and 4:1 DDR output.
+// Transmit lane: gearbox and 4:1 DDR output of two coded symbols a frame.
 module lane_tx (
   input  logic       edge_clk,
   input  logic       link_clk,
   input  logic       link_reset,
   input  logic       ddr_reset,
-  input  logic       symbol_valid,     // two symbols every five cycles, spaced two and three
-  input  logic [7:0] symbol_data,
-  input  logic       symbol_k,
+  input  logic [2:0] frame_phase,
+  input  logic [9:0] code,             // bit 0 (a) first on the line
+  input  logic       load_a,
+  input  logic       load_b,
   output logic       tx_pad
 );
 
-  logic       code_valid, second;
-  logic [9:0] code, code_a;
   logic [3:0] word;
-
-  encoder_8b10b encoder (
-    .clk          (link_clk),
-    .reset        (link_reset),
-    .symbol_valid (symbol_valid),
-    .symbol_data  (symbol_data),
-    .symbol_k     (symbol_k),
-    .code_valid   (code_valid),
-    .code         (code)
-  );
-
-  // The gearbox takes both symbols of a frame when the second one is coded.
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset)      second <= 1'b0;
-    else if (code_valid) second <= !second;
-
-  always_ff @(posedge link_clk)
-    if (code_valid && !second) code_a <= code;
 
   gearbox_10to4 gearbox (
     .link_clk    (link_clk),
     .link_reset  (link_reset),
-    .load        (code_valid && second),
-    .symbol_a    (code_a),
-    .symbol_b    (code),
+    .frame_phase (frame_phase),
+    .code        (code),
+    .load_a      (load_a),
+    .load_b      (load_b),
     .word        (word)
   );
 

@@ -107,14 +107,14 @@ module link_pcs #(
   logic [15:0] pair_data;
   logic [1:0]  pair_k, pair_lane_error;
   logic        skew_found, skew_lane;
-  logic [2:0]  skew_depth;
+  logic [1:0]  skew_depth;
 
   deskew lane_deskew (
     .link_clk     (link_clk),
     .link_reset   (link_reset),
     .symbol_valid (symbol_valid[0]),
     .lane_symbol  (lane_symbol),
-    .delay        (deskew_delay),
+    .delay        (deskew_delay[1:0]),
     .delayed_lane (deskew_lane),
     .pair_valid   (pair_valid),
     .pair_data    (pair_data),
@@ -191,7 +191,6 @@ module link_pcs #(
     .symbol_valid     (training_symbol),
     .lane_comma       (lane_comma),
     .lane_error       (training_error),
-    .lane_tap         (lane_tap),
     .tap_load         (tap_load),
     .tap_step         (tap_step),
     .slip             (slip),

@@ -47,21 +47,30 @@ module link_pcs_registers (
   localparam logic [4:0] RETRAINS     = 5'd15;
 
   // COUNTERS
+  // The counts clear synchronously, on link_reset as well as on a snapshot
+  // with clear, so that the clear goes to the flip-flops' own reset input.
+  // An event in the cycle of the clear is kept.
   logic [31:0] code_errors, retrains, code_errors_held, retrains_held;
+  logic        clear;
+
+  assign clear = link_reset || (snapshot && snapshot_clear);
+
+  always_ff @(posedge link_clk)
+    if (clear) begin
+      code_errors <= 32'(code_error[0]) + 32'(code_error[1]);
+      retrains    <= 32'(retrain_event);
+    end else begin
+      code_errors <= code_errors + 32'(code_error[0]) + 32'(code_error[1]);
+      retrains    <= retrains + 32'(retrain_event);
+    end
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      code_errors      <= 32'd0;
-      retrains         <= 32'd0;
       code_errors_held <= 32'd0;
       retrains_held    <= 32'd0;
-    end else begin
-      if (snapshot) begin
-        code_errors_held <= code_errors;
-        retrains_held    <= retrains;
-      end
-      code_errors <= ((snapshot && snapshot_clear) ? 32'd0 : code_errors) + 32'(code_error[0]) + 32'(code_error[1]);
-      retrains    <= ((snapshot && snapshot_clear) ? 32'd0 : retrains) + 32'(retrain_event);
+    end else if (snapshot) begin
+      code_errors_held <= code_errors;
+      retrains_held    <= retrains;
     end
 
   // DECODE

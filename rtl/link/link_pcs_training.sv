@@ -14,7 +14,6 @@ module link_pcs_training #(
   input  logic        symbol_valid,
   input  logic [1:0]  lane_comma,      // K28.5 without error
   input  logic [1:0]  lane_error,
-  input  logic [13:0] lane_tap,
   output logic [1:0]  tap_load,
   output logic [1:0]  tap_step,
   output logic [1:0]  slip,
@@ -23,7 +22,7 @@ module link_pcs_training #(
   input  logic        pair_valid,
   input  logic        skew_found,
   input  logic        skew_lane,
-  input  logic [2:0]  skew_depth,
+  input  logic [1:0]  skew_depth,
   output logic [2:0]  deskew_delay,
   output logic        deskew_lane,
   input  logic        set_received,
@@ -85,84 +84,91 @@ module link_pcs_training #(
     endcase
   end
 
-  // COUNTDOWNS
-  // Counts run down to zero with the zero flag kept in a flop, and a count
-  // is loaded on the cycle after the state machine asks for it, so that
-  // neither a wide compare nor the state logic sits in front of the counter.
-  // The flag is stale on that cycle and is not looked at.
-  logic [15:0] symbols_left, symbols_value;
-  logic        symbols_zero, symbols_load, symbols_done, symbols_over;
-  logic [7:0]  pairs_left, pairs_value;
-  logic        pairs_zero, pairs_load, pairs_done;
+  // COUNTDOWN
+  // One count serves the symbol waits of the sweep and word alignment and
+  // the pair waits of deskew and handshake, which never overlap. It loads on
+  // the cycle after the state machine names the wait, to keep the state
+  // logic out of its path, and its zero flag is not looked at on that cycle.
+  typedef enum logic [2:0] {
+    WAIT_SETTLE,
+    WAIT_ALIGN,
+    WAIT_EYE,
+    WAIT_MOVE,
+    WAIT_WORD,
+    WAIT_SKEW,
+    WAIT_CHECK,
+    WAIT_SET
+  } wait_t;
 
-  assign symbols_over = symbols_zero && !symbols_load;
+  function automatic int wait_length(input wait_t name);
+    case (name)
+      WAIT_SETTLE: wait_length = SETTLE_SYMBOLS;
+      WAIT_ALIGN:  wait_length = ALIGN_SYMBOLS;
+      WAIT_EYE:    wait_length = EYE_SYMBOLS;
+      WAIT_MOVE:   wait_length = 8;
+      WAIT_WORD:   wait_length = 65536;
+      WAIT_SKEW:   wait_length = 12;
+      WAIT_CHECK:  wait_length = 32;
+      default:     wait_length = 128;
+    endcase
+  endfunction
+
+  wait_t       wait_name;
+  logic [15:0] count;
+  logic        count_zero, count_load, count_valid;
+  logic        symbols_over, symbols_done, pairs_done;
+
+  assign count_valid  = (wait_name >= WAIT_SKEW) ? pair_valid : symbol_valid;
+  assign symbols_over = count_zero && !count_load;
   assign symbols_done = symbol_valid && symbols_over;
-  assign pairs_done   = pair_valid && pairs_zero && !pairs_load;
+  assign pairs_done   = pair_valid && count_zero && !count_load;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      symbols_left <= 16'd0;
-      symbols_zero <= 1'b1;
-      pairs_left   <= 8'd0;
-      pairs_zero   <= 1'b1;
-    end else begin
-      if (symbols_load) begin
-        symbols_left <= (symbol_valid && symbols_value != 16'd0) ? symbols_value - 16'd1 : symbols_value;
-        symbols_zero <= symbol_valid ? symbols_value <= 16'd1 : symbols_value == 16'd0;
-      end else if (symbol_valid && !symbols_zero) begin
-        symbols_left <= symbols_left - 16'd1;
-        symbols_zero <= symbols_left == 16'd1;
-      end
-      if (pairs_load) begin
-        pairs_left <= (pair_valid && pairs_value != 8'd0) ? pairs_value - 8'd1 : pairs_value;
-        pairs_zero <= pair_valid ? pairs_value <= 8'd1 : pairs_value == 8'd0;
-      end else if (pair_valid && !pairs_zero) begin
-        pairs_left <= pairs_left - 8'd1;
-        pairs_zero <= pairs_left == 8'd1;
-      end
+      count      <= 16'd0;
+      count_zero <= 1'b1;
+    end else if (count_load) begin
+      count      <= 16'(wait_length(wait_name) - 1 - int'(count_valid && wait_length(wait_name) > 1));
+      count_zero <= count_valid ? wait_length(wait_name) <= 2 : wait_length(wait_name) == 1;
+    end else if (count_valid && !count_zero) begin
+      count      <= count - 16'd1;
+      count_zero <= count == 16'd1;
     end
 
   // PER LANE
-  logic [1:0]  comma_found, tap_bad, lane_slipping;
+  // The centre of the current run of good taps moves up one tap for every
+  // second tap added, so the centre of the widest run is kept as it grows.
+  // A run never outgrows the widest, so it takes over when it equals it.
+  logic [6:0]  sweep_tap;
+  logic [1:0]  comma_found, tap_bad, lane_slipping, sets_full, arrived, at_centre;
   logic [3:0]  since_comma [2];
   logic [4:0]  good_sets   [2];
-  logic [1:0]  sets_full;
   logic [7:0]  run_length  [2];
-  logic [6:0]  run_start   [2];
+  logic [6:0]  run_centre  [2];
   logic [7:0]  best_length [2];
-  logic [6:0]  best_start  [2];
   logic [6:0]  centre      [2];
-  logic [6:0]  tap         [2];
-  logic [1:0]  below_centre;
-
-  assign tap[0] = lane_tap[6:0];
-  assign tap[1] = lane_tap[13:7];
-
-  logic [1:0]  at_centre;
+  logic [6:0]  next_centre [2];
 
   for (genvar l = 0; l < 2; l++) begin : lane_flags
     assign lane_slipping[l] = since_comma[l] == 4'd15;
     assign sets_full[l]     = good_sets[l] == 5'(SET_COUNT);
+    assign next_centre[l]   = (run_length[l] == 8'd0) ? sweep_tap : run_centre[l] + 7'(!run_length[l][0]);
   end
 
-  // The taps are compared a cycle ahead; steps are four cycles apart.
+  // The comparison is registered. It is looked at every fourth cycle, and
+  // its inputs change only then.
   always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) begin
-      below_centre <= 2'b00;
-      at_centre    <= 2'b00;
-    end else
-      for (int l = 0; l < 2; l++) begin
-        below_centre[l] <= tap[l] < centre[l];
-        at_centre[l]    <= tap[l] == centre[l];
-      end
+    if (link_reset) at_centre <= 2'b00;
+    else
+      for (int l = 0; l < 2; l++)
+        at_centre[l] <= arrived[l] || sweep_tap == centre[l];
 
   // HANDSHAKE
   logic        skew_seen, best_skew_lane;
-  logic [2:0]  best_skew_depth;
+  logic [1:0]  best_skew_depth;
   logic [1:0]  sets_checked;
   logic [4:0]  received_count, sent_count;
   logic        received_full, sent_full;
-  logic [6:0]  sweep_tap;
   logic [5:0]  slip_count;
   logic [1:0]  attempt;
   logic [1:0]  cycle_count;
@@ -181,18 +187,26 @@ module link_pcs_training #(
                                (retrain || (state == UP && (error_limit || start_timeout || unready_seen)));
 
   // STATE
+  task automatic wait_for(input wait_t name);
+    wait_name  <= name;
+    count_load <= 1'b1;
+  endtask
+
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       state           <= OFF;
+      wait_name       <= WAIT_SETTLE;
+      count_load      <= 1'b0;
       cycle_count     <= 2'd0;
       sweep_tap       <= 7'd0;
       slip_count      <= 6'd0;
       attempt         <= 2'd0;
       comma_found     <= 2'b00;
       tap_bad         <= 2'b00;
+      arrived         <= 2'b00;
       skew_seen       <= 1'b0;
       best_skew_lane  <= 1'b0;
-      best_skew_depth <= 3'd0;
+      best_skew_depth <= 2'd0;
       sets_checked    <= 2'd0;
       received_count  <= 5'd0;
       sent_count      <= 5'd0;
@@ -204,17 +218,12 @@ module link_pcs_training #(
       link_up         <= 1'b0;
       monitor_enable  <= 1'b0;
       retrain_event   <= 1'b0;
-      symbols_load    <= 1'b0;
-      symbols_value   <= 16'd0;
-      pairs_load      <= 1'b0;
-      pairs_value     <= 8'd0;
       for (int l = 0; l < 2; l++) begin
         since_comma[l] <= 4'd0;
         good_sets[l]   <= 5'd0;
         run_length[l]  <= 8'd0;
-        run_start[l]   <= 7'd0;
+        run_centre[l]  <= 7'd0;
         best_length[l] <= 8'd0;
-        best_start[l]  <= 7'd0;
         centre[l]      <= 7'd0;
       end
     end else begin
@@ -222,8 +231,7 @@ module link_pcs_training #(
       tap_step      <= 2'b00;
       slip          <= 2'b00;
       retrain_event <= 1'b0;
-      symbols_load  <= 1'b0;
-      pairs_load    <= 1'b0;
+      count_load    <= 1'b0;
 
       if (!training_enable) begin
         link_up        <= 1'b0;
@@ -241,10 +249,9 @@ module link_pcs_training #(
 
           // EYE SEARCH
           SWEEP_START: begin
-            tap_load      <= 2'b11;
-            sweep_tap     <= 7'd0;
-            symbols_load  <= 1'b1;
-            symbols_value <= 16'(SETTLE_SYMBOLS - 1);
+            tap_load  <= 2'b11;
+            sweep_tap <= 7'd0;
+            wait_for(WAIT_SETTLE);
             for (int l = 0; l < 2; l++) begin
               run_length[l]  <= 8'd0;
               best_length[l] <= 8'd0;
@@ -255,9 +262,8 @@ module link_pcs_training #(
           // Symbols still in the pipeline were sampled at the old tap.
           SWEEP_SETTLE, SWEEP_MOVE:
             if (symbols_done) begin
-              comma_found   <= 2'b00;
-              symbols_load  <= 1'b1;
-              symbols_value <= 16'(ALIGN_SYMBOLS - 1);
+              comma_found <= 2'b00;
+              wait_for(WAIT_ALIGN);
               for (int l = 0; l < 2; l++) since_comma[l] <= 4'd0;
               state <= SWEEP_ALIGN;
             end
@@ -274,10 +280,9 @@ module link_pcs_training #(
                   slip[l]        <= lane_slipping[l];
                 end
               if ((comma_found | lane_comma) == 2'b11 || symbols_over) begin
-                tap_bad       <= ~(comma_found | lane_comma);
-                symbols_load  <= 1'b1;
-                symbols_value <= 16'(EYE_SYMBOLS - 1);
-                state         <= SWEEP_COUNT;
+                tap_bad <= ~(comma_found | lane_comma);
+                wait_for(WAIT_EYE);
+                state   <= SWEEP_COUNT;
               end
             end
 
@@ -293,20 +298,19 @@ module link_pcs_training #(
                 run_length[l] <= 8'd0;
               else begin
                 run_length[l] <= run_length[l] + 8'd1;
-                if (run_length[l] == 8'd0) run_start[l] <= sweep_tap;
-                if (run_length[l] >= best_length[l]) begin
+                run_centre[l] <= next_centre[l];
+                if (run_length[l] == best_length[l]) begin
                   best_length[l] <= run_length[l] + 8'd1;
-                  best_start[l]  <= (run_length[l] == 8'd0) ? sweep_tap : run_start[l];
+                  centre[l]      <= next_centre[l];
                 end
               end
             if (sweep_tap == 7'd127)
               state <= SWEEP_CENTRE;
             else begin
-              sweep_tap     <= sweep_tap + 7'd1;
-              tap_step      <= 2'b11;
-              symbols_load  <= 1'b1;
-              symbols_value <= 16'd7;
-              state         <= SWEEP_MOVE;
+              sweep_tap <= sweep_tap + 7'd1;
+              tap_step  <= 2'b11;
+              wait_for(WAIT_MOVE);
+              state     <= SWEEP_MOVE;
             end
           end
 
@@ -314,23 +318,24 @@ module link_pcs_training #(
             if (best_length[0] == 8'd0 || best_length[1] == 8'd0)
               state <= SWEEP_START;
             else begin
-              for (int l = 0; l < 2; l++)
-                centre[l] <= best_start[l] + 7'((best_length[l] - 8'd1) >> 1);
               tap_load    <= 2'b11;
+              sweep_tap   <= 7'd0;
+              arrived     <= 2'b00;
               cycle_count <= 2'd1;
               state       <= RETURN;
             end
 
-          // Back to tap 0, then one step every fourth cycle until both lanes
-          // sit at their centre.
+          // Back to tap 0, then one step every fourth cycle for each lane
+          // short of its centre. The sweep tap counts the steps.
           RETURN: begin
             cycle_count <= cycle_count + 2'd1;
             if (cycle_count == 2'd0) begin
-              tap_step <= below_centre;
+              tap_step  <= ~at_centre;
+              arrived   <= at_centre;
+              sweep_tap <= sweep_tap + 7'd1;
               if (at_centre == 2'b11) begin
-                slip_count    <= 6'd0;
-                symbols_load  <= 1'b1;
-                symbols_value <= 16'hFFFF;
+                slip_count <= 6'd0;
+                wait_for(WAIT_WORD);
                 for (int l = 0; l < 2; l++) begin
                   since_comma[l] <= 4'd0;
                   good_sets[l]   <= 5'd0;
@@ -354,8 +359,7 @@ module link_pcs_training #(
                 end
               if (lane_slipping != 2'b00) slip_count <= slip_count + 6'd1;
               if (sets_full == 2'b11) begin
-                pairs_load   <= 1'b1;
-                pairs_value  <= 8'd11;
+                wait_for(WAIT_SKEW);
                 attempt      <= 2'd0;
                 skew_seen    <= 1'b0;
                 deskew_delay <= 3'd0;
@@ -376,9 +380,8 @@ module link_pcs_training #(
               sets_checked <= 2'd0;
               if (skew_seen) begin
                 deskew_lane  <= best_skew_lane;
-                deskew_delay <= best_skew_depth;
-                pairs_load   <= 1'b1;
-                pairs_value  <= 8'd31;
+                deskew_delay <= {1'b0, best_skew_depth};
+                wait_for(WAIT_CHECK);
                 state        <= DESKEW_CHECK;
               end else
                 state <= SWEEP_START;
@@ -391,12 +394,10 @@ module link_pcs_training #(
             if (sets_checked == 2'd2) begin
               received_count <= 5'd0;
               monitor_enable <= 1'b1;
-              pairs_load     <= 1'b1;
-              pairs_value    <= 8'd127;
+              wait_for(WAIT_SET);
               state          <= HANDSHAKE_ALIGNED;
             end else if (pairs_done) begin
-              pairs_load   <= 1'b1;
-              pairs_value  <= 8'd11;
+              wait_for(WAIT_SKEW);
               skew_seen    <= 1'b0;
               deskew_delay <= 3'd0;
               attempt      <= attempt + 2'd1;
@@ -411,8 +412,7 @@ module link_pcs_training #(
               monitor_enable <= 1'b0;
               state          <= SWEEP_START;
             end else if (set_received) begin
-              pairs_load  <= 1'b1;
-              pairs_value <= 8'd127;
+              wait_for(WAIT_SET);
               if (set_state[0])
                 received_count <= 5'd0;
               else if (set_state[1] || set_state[2]) begin
@@ -433,9 +433,8 @@ module link_pcs_training #(
               state          <= SWEEP_START;
             end else begin
               if (set_received) begin
-                pairs_load  <= 1'b1;
-                pairs_value <= 8'd127;
-                if (set_state[0])                       received_count <= 5'd0;
+                wait_for(WAIT_SET);
+                if (set_state[0])                        received_count <= 5'd0;
                 else if (set_state[2] && !received_full) received_count <= received_count + 5'd1;
               end
               if (set_end && set_end_state == READY && !sent_full)

@@ -59,39 +59,93 @@ module link_pcs_transmit (
       default: begin training_data = {~link_byte, link_byte};   training_k = 2'b00; end
     endcase
 
-  // PAIR TO THE LANES
-  logic        pair_valid;
+  // SYMBOLS TO THE ENCODER
+  // One encoder codes lane 0 and then lane 1 of each pair, in the four
+  // cycles that follow the first slot of a frame. Lane 1 of a pair waits a
+  // cycle in its own register, so that no lane multiplexer sits in front
+  // of the code table.
   logic [15:0] pair_data;
   logic [1:0]  pair_k;
+  logic [7:0]  symbol_data, waiting_data;
+  logic        symbol_k, waiting_k, lane_select;
 
   assign tx_pair_take = slot && link_up;
+  assign pair_data    = link_up ? tx_pair_data : training_data;
+  assign pair_k       = link_up ? tx_pair_k    : training_k;
+  assign lane_select  = (frame_phase == 3'd2) || (frame_phase == 3'd4);
 
+  // The reset keeps synthesis from moving this register behind the code
+  // table, where its multiplexers would join the table's path.
   always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) pair_valid <= 1'b0;
-    else            pair_valid <= slot;
+    if (link_reset) begin
+      symbol_data <= 8'd0;
+      symbol_k    <= 1'b0;
+    end else begin
+      symbol_data <= slot ? pair_data[7:0] : waiting_data;
+      symbol_k    <= slot ? pair_k[0]      : waiting_k;
+    end
 
-  always_ff @(posedge link_clk) begin
-    pair_data <= link_up ? tx_pair_data : training_data;
-    pair_k    <= link_up ? tx_pair_k    : training_k;
-  end
+  always_ff @(posedge link_clk)
+    if (slot) begin
+      waiting_data <= pair_data[15:8];
+      waiting_k    <= pair_k[1];
+    end
 
-  assign set_end       = slot && !link_up && set_pair == 2'd3;
+  logic       code_valid;
+  logic [9:0] code;
+
+  encoder_8b10b encoder (
+    .clk          (link_clk),
+    .reset        (link_reset),
+    .symbol_valid (frame_phase != 3'd0),
+    .symbol_lane  (lane_select),
+    .symbol_data  (symbol_data),
+    .symbol_k     (symbol_k),
+    .code_valid   (code_valid),
+    .code         (code)
+  );
+
+  // The end of a set is registered in the cycle before its slot. Between
+  // slots the pair count holds, and the link comes up only in a slot cycle.
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) set_end <= 1'b0;
+    else            set_end <= (frame_phase == 3'd4 || frame_phase == 3'd1) && !link_up && set_pair == 2'd3;
+
   assign set_end_state = set_state;
 
   assign tx_stamp       = tx_pair_take && tx_pair_k == 2'b11 && tx_pair_data == {STM, STM};
   assign tx_stamp_phase = frame_phase;
 
-  for (genvar l = 0; l < 2; l++) begin : lane
-    lane_tx transmit (
-      .edge_clk     (edge_clk),
-      .link_clk     (link_clk),
-      .link_reset   (link_reset),
-      .ddr_reset    (ddr_reset),
-      .symbol_valid (pair_valid),
-      .symbol_data  (pair_data[8*l +: 8]),
-      .symbol_k     (pair_k[l]),
-      .tx_pad       (lane_tx_pad[l])
-    );
-  end
+  // LANES
+  // Codes leave the encoder in frame phases 3, 4, 0 and 1 as lane 0 A,
+  // lane 1 A, lane 0 B and lane 1 B, each in time for its gearbox.
+  logic [3:0] load;
+
+  assign load = {4{code_valid}} & {frame_phase == 3'd1, frame_phase == 3'd0,
+                                   frame_phase == 3'd4, frame_phase == 3'd3};
+
+  lane_tx lane_0 (
+    .edge_clk    (edge_clk),
+    .link_clk    (link_clk),
+    .link_reset  (link_reset),
+    .ddr_reset   (ddr_reset),
+    .frame_phase (frame_phase),
+    .code        (code),
+    .load_a      (load[0]),
+    .load_b      (load[2]),
+    .tx_pad      (lane_tx_pad[0])
+  );
+
+  lane_tx lane_1 (
+    .edge_clk    (edge_clk),
+    .link_clk    (link_clk),
+    .link_reset  (link_reset),
+    .ddr_reset   (ddr_reset),
+    .frame_phase (frame_phase),
+    .code        (code),
+    .load_a      (load[1]),
+    .load_b      (load[3]),
+    .tx_pad      (lane_tx_pad[1])
+  );
 
 endmodule

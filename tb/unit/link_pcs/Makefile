@@ -13,7 +13,7 @@ VERILATE := verilator --binary --timing -O2 -Wno-ZERODLY -j 2
 DEVICE   := --85k --package CABGA554 --speed 7
 SUMMARY  := ^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: test faults full icarus lint timing clean
+.PHONY: test faults short full icarus lint timing clean
 
 # BENCHES
 $(OUT)/codec/tb_codec: tb_codec.sv $(CODEC)
@@ -35,6 +35,12 @@ $(OUT)/link/tb_link_pcs: tb_link_pcs.sv $(PCS) $(MODELS) $(ROOT)/rtl/common/rese
 	$(VERILATE) --top-module tb_link_pcs -Mdir $(OUT)/link -o tb_link_pcs tb_link_pcs.sv $(MODELS) \
 	  $(ROOT)/rtl/common/reset_sync.sv $(PCS) > $(OUT)/link/build.log 2>&1 \
 	  || (tail -40 $(OUT)/link/build.log; exit 1)
+
+$(OUT)/short/tb_link_pcs: tb_link_pcs.sv $(PCS) $(MODELS) $(ROOT)/rtl/common/reset_sync.sv
+	mkdir -p $(OUT)/short
+	$(VERILATE) +define+SHORT --top-module tb_link_pcs -Mdir $(OUT)/short -o tb_link_pcs tb_link_pcs.sv $(MODELS) \
+	  $(ROOT)/rtl/common/reset_sync.sv $(PCS) > $(OUT)/short/build.log 2>&1 \
+	  || (tail -40 $(OUT)/short/build.log; exit 1)
 
 $(OUT)/full/tb_link_pcs: tb_link_pcs.sv $(PCS) $(MODELS) $(ROOT)/rtl/common/reset_sync.sv
 	mkdir -p $(OUT)/full
@@ -69,6 +75,11 @@ faults: $(OUT)/codec/tb_codec $(OUT)/models/tb_models $(OUT)/link/tb_link_pcs
 	  fi; \
 	  echo "planted fault $$fault in $$(basename $$bench) caught: $$(grep FAIL $$log | head -n 3 | sed 's/.*FAIL //' | paste -sd ';')"; \
 	done
+
+# The short training counts that a top-level testbench may pass, outside CI.
+short: $(OUT)/short/tb_link_pcs
+	$(OUT)/short/tb_link_pcs | tee $(OUT)/short.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(OUT)/short.log
 
 # The specification's sweep of 1,024 symbols a tap, outside CI.
 full: $(OUT)/full/tb_link_pcs

@@ -70,7 +70,7 @@ module tb_codec;
 
   encoder_8b10b encoder (
     .clk (clk), .reset (reset),
-    .symbol_valid (encode_valid), .symbol_data (encode_data), .symbol_k (encode_k),
+    .symbol_valid (encode_valid), .symbol_lane (1'b0), .symbol_data (encode_data), .symbol_k (encode_k),
     .code_valid (code_valid), .code (code)
   );
 

@@ -187,11 +187,19 @@ module tb_link_pcs;
   localparam int ALIGN_SYMBOLS  = 256;
   localparam int SETTLE_SYMBOLS = 256;
   localparam real TRAIN_LIMIT   = 6000000.0;  // ns
+  localparam int SET_COUNT      = 16;
+`elsif SHORT
+  localparam int EYE_SYMBOLS    = 64;
+  localparam int ALIGN_SYMBOLS  = 64;
+  localparam int SETTLE_SYMBOLS = 32;
+  localparam real TRAIN_LIMIT   = 2500000.0;
+  localparam int SET_COUNT      = 4;
 `else
   localparam int EYE_SYMBOLS    = 96;
   localparam int ALIGN_SYMBOLS  = 192;
   localparam int SETTLE_SYMBOLS = 128;
   localparam real TRAIN_LIMIT   = 2500000.0;
+  localparam int SET_COUNT      = 16;
 `endif
 
   int passed = 0;
@@ -265,7 +273,8 @@ module tb_link_pcs;
   logic [31:0] reg_write_data_``s, reg_read_data_``s; \
   logic [1:0]  reg_status_``s; \
   link_pcs #( \
-    .EYE_SYMBOLS (EYE_SYMBOLS), .ALIGN_SYMBOLS (ALIGN_SYMBOLS), .SETTLE_SYMBOLS (SETTLE_SYMBOLS) \
+    .EYE_SYMBOLS (EYE_SYMBOLS), .ALIGN_SYMBOLS (ALIGN_SYMBOLS), .SETTLE_SYMBOLS (SETTLE_SYMBOLS), \
+    .SET_COUNT (SET_COUNT) \
   ) pcs_``s ( \
     .edge_clk (edge_clk_``s), .link_clk (link_clk_``s), .link_reset (link_reset_``s), .ddr_reset (ddr_reset), \
     .link_number (4'd``number), .lane_rx_pad (pad_``s``_rx), .lane_tx_pad (pad_``s``_tx), \
@@ -324,6 +333,26 @@ module tb_link_pcs;
     keys = 0;
     for (int i = 0; i < 64; i++)
       if (ab ? seen_ab[i] : seen_ba[i]) keys++;
+  endfunction
+
+  // Pad to pad latency that the specification's stamp corrections give for
+  // a pair of frame phases, with the receiving end's alignment and the mean
+  // delay of the two lines.
+  function automatic real expected_latency(input bit ab, input int key);
+    int          take_phase, receive_phase;
+    logic [13:0] taps;
+    logic [7:0]  slips;
+    logic [2:0]  deskew;
+    real         line;
+    take_phase    = key / 8;
+    receive_phase = key % 8;
+    taps          = ab ? tap_b : tap_a;
+    slips         = ab ? slip_b : slip_a;
+    deskew        = ab ? deskew_delay_b : deskew_delay_a;
+    line          = ab ? (a_to_b_0.delay + a_to_b_1.delay) / 2.0 : (b_to_a_0.delay + b_to_a_1.delay) / 2.0;
+    expected_latency = ((take_phase & 2) != 0 ? 70.0 : 66.0) + line +
+                       ((receive_phase & 4) != 0 ? 141.0 : 137.0) + real'(int'(slips[3:0]) + int'(slips[7:4])) +
+                       10.0 * real'(int'(deskew)) + 0.0125 * real'(int'(taps[6:0]) + int'(taps[13:7]));
   endfunction
 
   initial
@@ -433,6 +462,23 @@ module tb_link_pcs;
              align_1[6:0], align_1[11:8], align_1[14:12], deskew[2:0], deskew[3]);
   endtask
 
+  // Readbacks of one end agree. With the short sweep a tap may move by one
+  // between trainings, because 64 symbols a tap do not always meet the rare
+  // errors at the edge of the eye.
+  function automatic bit same_alignment(input logic [95:0] first, input logic [95:0] again);
+    int tolerance;
+    tolerance = 0;
+`ifdef SHORT
+    tolerance = 1;
+`endif
+    same_alignment = first[31:0] == again[31:0];
+    for (int i = 1; i < 3; i++) begin
+      if ((first[32*i +: 32] & ~32'h7F) != (again[32*i +: 32] & ~32'h7F)) same_alignment = 0;
+      if (int'(first[32*i +: 7]) - int'(again[32*i +: 7]) > tolerance ||
+          int'(again[32*i +: 7]) - int'(first[32*i +: 7]) > tolerance) same_alignment = 0;
+    end
+  endfunction
+
   task automatic check_eye(input string when);
     real offset [4];
     bit  centred = 1;
@@ -468,7 +514,7 @@ module tb_link_pcs;
     logic [31:0] data;
     logic [1:0]  status;
     bit          answered;
-    int          keys_ab, keys_ba;
+    int          keys_ab, keys_ba, off_keys;
 
     // UNKNOWNS, which only a four-state simulator can show
     #300;
@@ -502,10 +548,22 @@ module tb_link_pcs;
           "K23.7 stamps at both ends, one latency for each pair of frame phases");
     keys_ab = keys(1);
     keys_ba = keys(0);
+    // The stamps fall on clock edges, so a latency within half a bit of the
+    // corrected figure has the right whole cycles and bits.
+    off_keys = 0;
     for (int key = 0; key < 64; key++) begin
-      if (seen_ab[key]) $display("A to B: take phase %0d, receive phase %0d, %0.3f ns", key / 8, key % 8, latency_ab[key]);
-      if (seen_ba[key]) $display("B to A: take phase %0d, receive phase %0d, %0.3f ns", key / 8, key % 8, latency_ba[key]);
+      if (seen_ab[key]) begin
+        $display("A to B: take phase %0d, receive phase %0d, %0.3f ns, corrections give %0.3f ns",
+                 key / 8, key % 8, latency_ab[key], expected_latency(1, key));
+        if (latency_ab[key] - expected_latency(1, key) > 1.0 || expected_latency(1, key) - latency_ab[key] > 1.0) off_keys++;
+      end
+      if (seen_ba[key]) begin
+        $display("B to A: take phase %0d, receive phase %0d, %0.3f ns, corrections give %0.3f ns",
+                 key / 8, key % 8, latency_ba[key], expected_latency(0, key));
+        if (latency_ba[key] - expected_latency(0, key) > 1.0 || expected_latency(0, key) - latency_ba[key] > 1.0) off_keys++;
+      end
     end
+    check(off_keys == 0 && keys_ab + keys_ba > 0, "stamp latencies match the transmit and receive path corrections");
 
     // BIT ERROR BURST on lane 1 from A to B
     a_to_b_1.burst = 1'b1;
@@ -517,7 +575,7 @@ module tb_link_pcs;
     wait_up("the link trains again after the burst");
     read_alignment(0, again_a);
     read_alignment(1, again_b);
-    check(first_a == again_a && first_b == again_b,
+    check(same_alignment(first_a, again_a) && same_alignment(first_b, again_b),
           "alignment readback unchanged across the retrain");
     check_eye("after the burst");
     run_traffic(150000.0, "after the burst");
@@ -531,7 +589,7 @@ module tb_link_pcs;
     wait_up("the link trains again after the host retrain");
     read_alignment(0, again_a);
     read_alignment(1, again_b);
-    check(first_a == again_a && first_b == again_b,
+    check(same_alignment(first_a, again_a) && same_alignment(first_b, again_b),
           "alignment readback unchanged across the host retrain");
     run_traffic(60000.0, "after the host retrain");
 
