@@ -41,14 +41,15 @@ module reg_bridge_host (
     // ADDRESS DECODE
     // 0x0100-0x03FF core; link l at 0x0400 + 32l, offsets 0-15 in the link
     // domain of its side (links 0-4 left, 5-9 right) and 16-31 in the core;
-    // 0x0800-0x0FFF arith; 0x8000-0x9FFF core (page table).
+    // 0x0800-0x08FF arith; 0x0A00-0x0AFF core (time); 0x8000-0x9FFF core (page table).
     function automatic logic [2:0] domain_of(input logic [15:0] address);
         if (address >= 16'h0100 && address <= 16'h03FF) return {1'b1, 2'(CORE)};
         if (address >= 16'h0400 && address <= 16'h053F) begin
             if (address[4]) return {1'b1, 2'(CORE)};
             return (address < 16'h04A0) ? {1'b1, 2'(LEFT)} : {1'b1, 2'(RIGHT)};
         end
-        if (address >= 16'h0800 && address <= 16'h0FFF) return {1'b1, 2'(ARITH)};
+        if (address >= 16'h0800 && address <= 16'h08FF) return {1'b1, 2'(ARITH)};
+        if (address >= 16'h0A00 && address <= 16'h0AFF) return {1'b1, 2'(CORE)};
         if (address >= 16'h8000 && address <= 16'h9FFF) return {1'b1, 2'(CORE)};
         return 3'b000;
     endfunction

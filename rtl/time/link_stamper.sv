@@ -124,7 +124,10 @@ module link_stamper (
       transmit_raw    <= raw_ns;
       transmit_second <= tx_stamp_phase[1];
     end
-    if (response_taken) begin
+    // Every response loads t4 and the tag while no result waits, which keeps
+    // the request number compare off their wide enable. A response that does
+    // not match is overwritten by the one that does.
+    if (time_receive_valid && message_type == RESPONSE && !result_pending) begin
       t4         <= message_time;
       result_tag <= receive_raw;
     end
@@ -147,17 +150,22 @@ module link_stamper (
   end
 
   // ENTRY SENDER
+  // The word is picked by a one-hot select (result words 0 to 6, then down,
+  // up and training), which maps to fewer LUTs than a counted multiplexer.
+  localparam int DOWN_WORD     = 7;
+  localparam int UP_WORD       = 8;
+  localparam int TRAINING_WORD = 9;
+
   logic [272:0] result;
-  logic [2:0]   word;
-  logic         sending;
-  logic [1:0]   kind;
-  logic         last_word;
+  logic [9:0]   select;
+  logic         sending, last_word;
 
   assign result = {RESULT, result_tag, sync_raw, sync_second, transmit_raw, transmit_second,
                    sync_tap[6:0], sync_tap[13:7], sync_slip[3:0], sync_slip[7:4], sync_deskew,
                    sync_asymmetry, t1, t4, 4'd0};
 
-  assign last_word = kind != RESULT || word == 3'd6;
+  assign sending   = select != 10'd0;
+  assign last_word = select[6] || select[DOWN_WORD] || select[UP_WORD] || select[TRAINING_WORD];
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
@@ -167,9 +175,7 @@ module link_stamper (
       down_pending     <= 1'b0;
       up_pending       <= 1'b0;
       training_pending <= 1'b0;
-      sending          <= 1'b0;
-      kind             <= RESULT;
-      word             <= 3'd0;
+      select           <= 10'd0;
     end else begin
       up_last   <= link_up;
       step_last <= training_step;
@@ -180,43 +186,28 @@ module link_stamper (
 
       // One entry at a time; an event that comes again meanwhile sends its latest value.
       if (!sending) begin
-        word <= 3'd0;
-        if (result_pending)        begin sending <= 1'b1; kind <= RESULT;   end
-        else if (down_pending)     begin sending <= 1'b1; kind <= DOWN;     end
-        else if (up_pending)       begin sending <= 1'b1; kind <= UP;       end
-        else if (training_pending) begin sending <= 1'b1; kind <= TRAINING; end
+        if (result_pending)        select[0]             <= 1'b1;
+        else if (down_pending)     select[DOWN_WORD]     <= 1'b1;
+        else if (up_pending)       select[UP_WORD]       <= 1'b1;
+        else if (training_pending) select[TRAINING_WORD] <= 1'b1;
       end else if (entry_ready) begin
-        word <= word + 3'd1;
-        if (last_word) begin
-          sending <= 1'b0;
-          case (kind)
-            RESULT:  result_pending   <= 1'b0;
-            DOWN:    down_pending     <= 1'b0;
-            UP:      up_pending       <= 1'b0;
-            default: training_pending <= 1'b0;
-          endcase
-        end
+        select <= {3'b000, select[5:0], 1'b0};
+        if (select[6])             result_pending   <= 1'b0;
+        if (select[DOWN_WORD])     down_pending     <= 1'b0;
+        if (select[UP_WORD])       up_pending       <= 1'b0;
+        if (select[TRAINING_WORD]) training_pending <= 1'b0;
       end
     end
 
   assign entry_valid  = sending;
   assign entry_commit = sending && last_word;
 
-  always_comb
-    case (kind)
-      DOWN:     entry_word = {DOWN, down_tag, 5'd0};
-      UP:       entry_word = {UP, up_tag, 5'd0};
-      TRAINING: entry_word = {TRAINING, training_tag, 2'd0, training_value};
-      default:
-        case (word)
-          3'd0:    entry_word = result[272:234];
-          3'd1:    entry_word = result[233:195];
-          3'd2:    entry_word = result[194:156];
-          3'd3:    entry_word = result[155:117];
-          3'd4:    entry_word = result[116:78];
-          3'd5:    entry_word = result[77:39];
-          default: entry_word = result[38:0];
-        endcase
-    endcase
+  always_comb begin
+    entry_word = ({DOWN, down_tag, 5'd0} & {39{select[DOWN_WORD]}}) |
+                 ({UP, up_tag, 5'd0} & {39{select[UP_WORD]}}) |
+                 ({TRAINING, training_tag, 2'd0, training_value} & {39{select[TRAINING_WORD]}});
+    for (int w = 0; w < 7; w++)
+      entry_word = entry_word | (result[272 - 39*w -: 39] & {39{select[w]}});
+  end
 
 endmodule

@@ -39,7 +39,9 @@ module time_card_clock (
       // of a link clock on a 4 ns grid.
       if (period_tick[2:0] == 3'd0) epoch <= !epoch;
       epoch_value_valid <= period_tick[11:0] == 12'd0;
-      epoch_value       <= 32'(raw_ns) + 32'd80;
+      // The value is taken when bits 11:0 of the tick are zero, so raw ns is
+      // then a multiple of 8,192 and the 80 ns needs no adder.
+      epoch_value       <= {raw_ns[31:13], 13'd80};
     end
 
   // CARD TIME

@@ -46,6 +46,14 @@ module time_event_log (
   always_ff @(posedge core_clk)
     for (int g = 0; g < 4; g++) group_lowest[g] <= lowest_of_eight(rearm_pending[8*g +: 8]);
 
+  logic [4:0] next_choice;
+
+  always_comb
+    if (group_any[0])      next_choice = {2'd0, group_lowest[0]};
+    else if (group_any[1]) next_choice = {2'd1, group_lowest[1]};
+    else if (group_any[2]) next_choice = {2'd2, group_lowest[2]};
+    else                   next_choice = {2'd3, group_lowest[3]};
+
   // LOG
   logic [95:0] memory [512];
   logic [8:0]  write_pointer, read_pointer;
@@ -82,14 +90,8 @@ module time_event_log (
                        (rearm ? 32'd1 << rearm_channel : 32'd0);
       for (int g = 0; g < 4; g++) group_any[g] <= rearm_pending[8*g +: 8] != 8'd0;
       rearm_ready   <= group_any != 4'd0;
-      if (group_any[0])      rearm_choice <= {2'd0, group_lowest[0]};
-      else if (group_any[1]) rearm_choice <= {2'd1, group_lowest[1]};
-      else if (group_any[2]) rearm_choice <= {2'd2, group_lowest[2]};
-      else                   rearm_choice <= {2'd3, group_lowest[3]};
-      if (group_any[0])      rearm_choice_bit <= 32'd1 << {2'd0, group_lowest[0]};
-      else if (group_any[1]) rearm_choice_bit <= 32'd1 << {2'd1, group_lowest[1]};
-      else if (group_any[2]) rearm_choice_bit <= 32'd1 << {2'd2, group_lowest[2]};
-      else                   rearm_choice_bit <= 32'd1 << {2'd3, group_lowest[3]};
+      rearm_choice     <= next_choice;
+      rearm_choice_bit <= 32'd1 << next_choice;
       rearm_recent  <= {rearm_recent[0], rearm_write};
 
       if (write) write_pointer <= write_pointer + 9'd1;

@@ -4,7 +4,7 @@ module time_link_base (
   input  logic        core_reset,
   input  logic        epoch,              // core level, toggles every eight ticks
   input  logic        epoch_value_valid,  // one cycle, with the raw ns of the next toggle
-  input  logic [31:0] epoch_value,
+  input  logic [31:0] epoch_value,        // a multiple of 8,192 ns plus 80 ns
 
   input  logic        link_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -17,18 +17,19 @@ module time_link_base (
   // The core toggles the epoch 10 ns after an 80 ns boundary. The left link
   // clock samples it 6 ns later, so the synchronized level changes 24 ns
   // after the boundary, and the count loaded on the next edge is the value
-  // plus 32 ns.
-  localparam logic [31:0] LOAD_DELAY = 32'd32;
+  // plus 32 ns. Only bits 31:13 of the value cross, because its low bits
+  // are always 80.
+  localparam logic [12:0] LOAD_LOW = 13'd80 + 13'd32;
 
   logic        value_valid, armed, epoch_seen, epoch_last;
-  logic [31:0] value, next_value;
+  logic [18:0] value, next_value;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) values (
+  cdc_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) values (
     .write_clk      (core_clk),
     .write_reset    (core_reset),
     .write_valid    (epoch_value_valid),
-    .write_data     (epoch_value),
+    .write_data     (epoch_value[31:13]),
     .write_commit   (1'b0),
     .write_abort    (1'b0),
     .write_ready    (),
@@ -64,8 +65,11 @@ module time_link_base (
 
   always_ff @(posedge link_clk) begin
     if (value_valid && !armed) next_value <= value;
-    if (armed && epoch_seen != epoch_last) raw_ns <= next_value + LOAD_DELAY;
+    if (armed && epoch_seen != epoch_last) raw_ns <= {next_value, LOAD_LOW};
     else                                   raw_ns <= raw_ns + 32'd8;
   end
+
+  logic unused;
+  assign unused = ^epoch_value[12:0];
 
 endmodule

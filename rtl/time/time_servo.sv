@@ -220,10 +220,9 @@ module time_servo (
 
   // Rebuild of the whole offset from its low 47 bits
   logic [47:0]        low_difference;       // tag units less the low offset, with the borrow in bit 47
-  logic [31:0]        tag_high;             // raw ns bits 63:32 at the tag
   logic               tag_borrow;
-  logic [32:0]        high_difference;
-  logic [1:0]         high_carry;
+  logic [32:0]        high_difference;      // raw ns bits 63:31 at the slot less t4 bits 79:47
+  logic [2:0]         high_carry;           // with the borrow of the tag's high word
   logic [79:0]        rebuilt, committed, measurement_offset, sample_difference;
   logic signed [31:0] sample, side_value;
   logic [37:0]        sum_held;
@@ -243,11 +242,10 @@ module time_servo (
       tap_sum           <= 8'(tap_0) + 8'(tap_1);
       receive_ns        <= 8'd137 + (receive_second ? 8'd4 : 8'd0) + 8'(slip_0) + 8'(slip_1) +
                            (8'(deskew) << 3) + (8'(deskew) << 1);
-      asymmetry_product <= (24'(asymmetry) <<< 7) + (24'(asymmetry) <<< 1) + 24'(asymmetry);
+      asymmetry_product <= 24'(asymmetry) * 24'sd131;
     end
     if (commit_step == C_TERMS) begin
-      tap_units      <= (18'(tap_sum) << 9) + (18'(tap_sum) << 8) + (18'(tap_sum) << 5) + (18'(tap_sum) << 4) +
-                        (18'(tap_sum) << 2);
+      tap_units      <= 18'(tap_sum) * 18'd820;
       half_asymmetry <= 22'(asymmetry_product >>> 2);
     end
     if (commit_step == C_SUMS) begin
@@ -269,13 +267,10 @@ module time_servo (
 
     // whole offset: raw time at the tag in units less t4 rebuilt
     if (commit_step == C_REBUILD) begin
-      low_difference <= {1'b0, entry_tag[30:0], 16'd0} - {1'b0, offset_low};
-      tag_high       <= raw_snapshot[63:32] - 32'(tag_borrow);
+      low_difference  <= {1'b0, entry_tag[30:0], 16'd0} - {1'b0, offset_low};
+      high_difference <= {raw_snapshot[63:32], entry_tag[31]} - t4[79:47];
     end
-    if (commit_step == C_HIGH) begin
-      high_difference <= {tag_high, entry_tag[31]} - t4[79:47];
-      high_carry      <= 2'(master_carry) + 2'(low_difference[47]);
-    end
+    if (commit_step == C_HIGH) high_carry <= {tag_borrow, 1'b0} + 3'(master_carry) + 3'(low_difference[47]);
     if (commit_step == C_SUBTRACT) rebuilt <= {high_difference - 33'(high_carry), offset_low};
     if (commit_step == C_PHASE) begin
       block_empty        <= count[commit_link] == 6'd0;
@@ -382,12 +377,16 @@ module time_servo (
   // SAMPLES TOWARDS EACH DIFFERENCE
   // Cleared for every link when the servo locks, switches or stops, because
   // a partial block was taken against the old measurement link.
-  logic count_clear, count_reset, count_step;
+  logic       count_clear, count_reset, count_step;
+  logic [5:0] count_next;        // the committing link's count and one
 
   assign count_clear = update_step == U_HOLD && apply &&
                        (branch == B_LOCK || branch == B_SWITCH || branch == B_DISABLE);
   assign count_reset = commit_step == C_CORRECT && !commit_drop && !commit_result && event_kind == DOWN;
   assign count_step  = commit_step == C_ACCUMULATE && sampling;
+
+  always_ff @(posedge core_clk)
+    if (commit_step == C_PHASE) count_next <= count[commit_link] + 6'd1;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset)
@@ -395,7 +394,7 @@ module time_servo (
     else
       for (int i = 0; i < 10; i++)
         if (count_clear || (count_reset && commit_select[i])) count[i] <= 6'd0;
-        else if (count_step && commit_select[i])              count[i] <= count[i] + 6'd1;
+        else if (count_step && commit_select[i])              count[i] <= count_next;
 
   // One write port for the differences, so that they stay in distributed RAM:
   // a block of 64 samples done, a lock that clears the measurement link's,
@@ -731,19 +730,22 @@ module time_servo (
     endcase
   end
 
-  // The card time of the update tick arrives three ticks later
-  always_ff @(posedge core_clk)
-    if (snapshot_tick) begin
-      raw_update  <= raw_ns - 64'd30;
-      card_offset <= card_time - {raw_ns - 64'd30, 16'd0};
-    end
+  // The card time of the update tick arrives three ticks later. The raw ns
+  // of an update tick is a multiple of 655,360, so its low 17 bits are zero
+  // and take no part in the arithmetic.
+  always_ff @(posedge core_clk) begin
+    if (update_start)  raw_update  <= raw_ns;
+    if (snapshot_tick) card_offset <= {card_time[79:33] - raw_update[63:17], card_time[32:0]};
+  end
 
   always_ff @(posedge core_clk) begin
     if (update_step == U_READ) offset_held <= offset_value;
     if (update_step == U_OFFSET) begin
       difference_held  <= difference_value;
-      effective_offset <= branch == B_LOCK ? 80'd0 - offset_held : card_offset;
-      step_time        <= {raw_update + 64'd1290, 16'd0} - offset_held;
+      // A lock negates the chosen offset as its complement, and the one is
+      // added as the carry into sum_wide.
+      effective_offset <= branch == B_LOCK ? ~offset_held : card_offset;
+      step_time        <= {raw_update[63:17], 17'd1290, 16'd0} - offset_held;
     end
     if (update_step == U_DIVIDE && divide_count == 7'd63) begin
       step_tick  <= {quotient[62:0], {remainder, quotient[63]} >= 5'd10};
@@ -762,7 +764,7 @@ module time_servo (
     if (update_step == U_LOOP) begin
       offset_held  <= offset_value;
       loop_held    <= loop_index;
-      sum_wide     <= offset_held + effective_offset;
+      sum_wide     <= 80'(({offset_held, 1'b1} + {effective_offset, branch == B_LOCK}) >> 1);
       loop_summed  <= loop_held;
       clipped      <= saturate80(sum_wide);
       loop_clipped <= loop_summed;
@@ -780,6 +782,6 @@ module time_servo (
   // halving drops bit 0 of the sum, and the tag lies clear of the low bits
   // of the first word
   logic unused;
-  assign unused = ^{low_difference[45:0], offset_sum[0], entry[272:271], ahead[4:0]};
+  assign unused = ^{low_difference[45:0], offset_sum[0], entry[272:271], ahead[4:0], raw_update[16:0]};
 
 endmodule
