@@ -231,7 +231,8 @@ Link queues
 Ingress
 ~~~~~~~
 
-- The ingress CDC FIFO is 32 words. The ingress clock may be 50 ppm fast, which adds a word every 20,000 cycles that the core always has time to read.
+- The ingress CDC FIFO holds 512 words in two EBR. Segmentation takes ``W + 1`` core cycles for a cell of ``W`` words, one for the header and one for each payload word, so at seven words it takes 87.5 % of the bus rate. While the framer sends on every cycle the FIFO gains a word in eight, and once the framer is back at 5 Gb/s the core drains it at 9.4 % of the bus rate.
+- The framer's bursts must be bounded, because the core's cell path carries at most 87.5 % of the bus rate. We assume that over any ``n`` cycles of its clock the framer sends at most ``0.78125 n + 800`` valid words, which is the backlog of a 10.24 us stall at 5 Gb/s. The FIFO then holds at most 800 x 0.125 / 0.21875 = 457 words, against about 500 that it takes before its write side sees it full. Segmentation makes at most a cell every eight cycles, which is the spray's rate, so the pool does not fill in a burst.
 - The segmentation pool holds 128 cells of eight words (1,024 words, four EBR). Every channel holds at most one open cell, so 32 slots are open at most and 96 can wait for the spray. A link loss re-sprays up to 64 cells (512 cycles) ahead of new cells, and a single 5 Gb/s channel makes 57 cells in that time.
 
 Latency bounds
@@ -275,7 +276,9 @@ Ingress SAR
 
 The capture takes the bus with IDDRX1F cells clocked by ``ingress_clk``, so a word, its ``valid`` and its channel enter the CDC FIFO together. Words with ``valid`` low are not written. While the ingress domain or the core is in reset, nothing is written and the words are lost (counted in the core as ingress drops once the core is up).
 
-Segmentation reads one word a cycle. The first payload word of a cell takes a free pool slot and records the card tick as the cell's stamp. Each word goes to the next payload position of its channel's open cell. When the channel has ``W`` words, the cell is closed and queued for the spray with its header, and the channel's sequence number advances. A word that finds no free slot is dropped and counted, and its channel's open cell is unaffected. A channel that is disabled drops its words and counts them.
+Segmentation reads one word a cycle, except that a word that opens a cell takes two, because the cell's header is written to the pool in the cycle before it. The first payload word of a cell takes a free pool slot and records the card tick as the cell's stamp. Each word goes to the next payload position of its channel's open cell. When the channel has ``W`` words, the cell is closed and queued for the spray with its header, and the channel's sequence number advances. A word that finds no free slot is dropped and counted, and its channel's open cell is unaffected. A channel that is disabled drops its words and counts them.
+
+After a flush of the ingress CDC FIFO, every channel that has opened a cell since the core reset moves its sequence number on by 16,384 at its next cell. The jump lies beyond the largest ring (2,048 positions) and short of the late half of the sequence space, so the egress takes the new cells as early. With the cells lost in the reset, which are missing at play, they make a run that re-arms the channel (see Channel start and re-arm), and the channel plays again from the new stamps plus ``L``. Without the jump the sequence would run on across the words lost in the reset, and the channel would play early by the length of the reset. The cells sent from the reset until the re-arm are lost, which takes about ``L`` plus the run of the channel's cells. A copy of an older cell then lies 16,384 behind the read point and is late.
 
 The spray sends one queued cell at a time, eight words on eight consecutive cycles, to the next link in round-robin order that is up and has room. Re-spray cells take precedence over new cells.
 
@@ -634,7 +637,7 @@ What a reset of one domain alone does:
    * - Domain in reset
      - Effect
    * - ingress
-     - the ingress CDC FIFO is flushed, open cells are discarded and counted, the channels restart with their next word
+     - the ingress CDC FIFO is flushed, open cells are discarded and counted, and every channel restarts with its next word and a sequence number 16,384 ahead, so that the egress re-arms it and its cells are lost until then
    * - core
      - the egress bus is idle from the second core clock edge after the reset asserts (the word already launched leaves the DDR cells on the first), every core-side state is cleared, the links' FIFOs are flushed, the buffer is emptied and every channel is armed again, so cells in the card are lost; links stay trained, and each framer then sends the core a sync, so the unacknowledged cells still in a ring's memory are replayed while its unsent cells are lost
    * - link, one side or one link

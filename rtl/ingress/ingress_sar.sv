@@ -32,29 +32,37 @@ module ingress_sar (
     // Words that find the FIFO full or flushing are counted here and the
     // count follows as a record entry at the next idle bus cycle.
     logic        write_ready, write_flushing;
-    logic [5:0]  write_free;
+    logic [9:0]  write_free;
     logic [15:0] lost;
+    logic        lost_any;          // lost is not zero, kept apart for timing
 
     // The FIFO sees a reset through its own synchronizer, so words are held
     // off here for as long as the reset is asserted.
     wire bus_word     = bus_valid && !ingress_reset;
-    wire record_write = !bus_valid && lost != 16'd0 && write_ready;
+    wire record_write = !bus_valid && lost_any && write_ready;
     wire [69:0] write_entry = bus_valid ? {1'b0, bus_channel, bus_data} : {1'b1, 5'd0, 48'd0, lost};
 
     always_ff @(posedge ingress_clk or posedge ingress_reset)
-        if (ingress_reset)
-            lost <= 16'd0;
-        else if (bus_valid && !write_ready)
-            lost <= (lost == 16'hFFFF) ? lost : lost + 16'd1;
-        else if (record_write)
-            lost <= 16'd0;
+        if (ingress_reset) begin
+            lost     <= 16'd0;
+            lost_any <= 1'b0;
+        end else if (bus_valid && !write_ready) begin
+            lost     <= (lost == 16'hFFFF) ? lost : lost + 16'd1;
+            lost_any <= 1'b1;
+        end else if (record_write) begin
+            lost     <= 16'd0;
+            lost_any <= 1'b0;
+        end
 
     // INGRESS FIFO
+    // The FIFO takes the framer's catch-up burst after a bus stall, since
+    // segmentation reads only seven words in eight cycles at W = 7. 512
+    // entries of 70 bits fill two EBR.
     logic        fifo_valid, fifo_ready, fifo_flushing;
     logic [69:0] fifo_data;
-    logic [5:0]  fifo_level;
+    logic [9:0]  fifo_level;
 
-    cdc_fifo #(.WIDTH(70), .DEPTH_LOG2(5), .COMMIT(0)) u_fifo (
+    cdc_fifo #(.WIDTH(70), .DEPTH_LOG2(9), .COMMIT(0)) u_fifo (
         .write_clk(ingress_clk), .write_reset(ingress_reset),
         .write_valid(bus_word || record_write), .write_data(write_entry),
         .write_commit(1'b0), .write_abort(1'b0),

@@ -88,21 +88,35 @@ module ingress_segmenter (
     // entries. The FIFO is read only while the skid has room for every word
     // in flight, which keeps the FIFO handshake off the decision logic.
     logic        fetch_valid;
+    logic        memory_clear;
+    logic        fetch_record;
+    logic [4:0]  fetch_channel;
+    logic [63:0] fetch_data;
+    logic [31:0] fetch_stamp;
     entry_t      fetch;
     entry_t      skid [3];
     logic [1:0]  skid_count;
     logic        flush_mode, skid_consume;
     entry_t      skid_head;
 
-    assign fifo_ready = !flush_mode && (3'(skid_count) + 3'(fetch_valid) <= 3'd2);
+    assign fifo_ready = !flush_mode && !memory_clear && (3'(skid_count) + 3'(fetch_valid) <= 3'd2);
     assign skid_head  = skid[0];
 
     always_ff @(posedge clk or posedge reset)
         if (reset) fetch_valid <= 1'b0;
         else       fetch_valid <= fifo_valid && fifo_ready;
 
+    // The FIFO word goes straight into the fetch register, because the EBR's
+    // unregistered output leaves little of the cycle, and is decoded after it.
     always_ff @(posedge clk)
-        if (fifo_ready) fetch <= {fifo_data, tick, 32'd1 << fifo_data[68:64]};
+        if (fifo_ready) begin
+            fetch_record  <= fifo_data[69];
+            fetch_channel <= fifo_data[68:64];
+            fetch_data    <= fifo_data[63:0];
+            fetch_stamp   <= tick;
+        end
+
+    assign fetch = {fetch_record, fetch_channel, fetch_data, fetch_stamp, 32'd1 << fetch_channel};
 
     wire [1:0] kept = skid_count - 2'(skid_consume);
 
@@ -138,12 +152,14 @@ module ingress_segmenter (
     channel_t    word_memory [32];      // copies read by the word and by the discard port
     channel_t    discard_memory [32];
     logic [31:0] open_cell, sequence_known;
+    logic [31:0] sequence_jump;         // next header jumps, after an ingress flush
+    logic        flushing_now, flushing_seen, flush_late;
 
     // STAGE B1: SELECT
     // B1 picks the next operation and reads its channel's state, B2 carries
     // it out. The word that opens a cell is written behind its header on the
     // next cycle as a replay, while B1 waits for a cycle and reads the held
-    // operation's state again. The held operation's open and known bits need
+    // operation's state again. The held operation's open and jump bits need
     // no second read, since only the header's channel changed meanwhile.
     logic        b2_valid, b2_read, b2_discard;
     logic        b2_record;
@@ -152,8 +168,8 @@ module ingress_segmenter (
     logic [4:0]  b2_channel;
     logic [31:0] b2_select;
     channel_t    b2_state;
-    logic        b2_open, b2_known, b2_enabled, b2_flush_discard, b2_word;
-    logic        b2_same, b2_same_before;   // channel of the B2 operation and of the one before it
+    logic        b2_open, b2_jump, b2_enabled, b2_flush_discard, b2_word;
+    logic        b2_same;           // channel of the B2 operation
     logic [2:0]  b2_words;
     logic        replay;
     logic [4:0]  replay_channel;
@@ -167,7 +183,8 @@ module ingress_segmenter (
     logic        discard_in_c, held_free_valid, read_pending;
     logic [6:0]  held_free_slot;
 
-    wire discard_allowed  = discard_valid && !(b2_valid && b2_discard) && !discard_in_c && !held_free_valid;
+    wire discard_allowed  = discard_valid && !(b2_valid && b2_discard) && !discard_in_c && !held_free_valid
+                            && !memory_clear;
     // Discards wait for an empty skid. Words of a channel that waits for its
     // discard are dropped anyway, as disabled or in flush mode.
     wire discard_wanted   = !read_pending && discard_allowed && skid_count == 2'd0;
@@ -180,8 +197,8 @@ module ingress_segmenter (
     wire [2:0] b1_words     = pick_words(channel_words, skid_head.select);
     wire       b1_enabled   = pick(channel_enable, skid_head.select);
     wire       b1_open      = discard_wanted ? pick(open_cell, discard_select) : pick(open_cell, skid_head.select);
-    wire       b1_known     = discard_wanted ? pick(sequence_known, discard_select)
-                                             : pick(sequence_known, skid_head.select);
+    wire       b1_jump      = discard_wanted ? pick(sequence_jump, discard_select)
+                                             : pick(sequence_jump, skid_head.select);
 
     wire b1_advance     = !replay;
     wire select_read    = b1_advance && read_pending;
@@ -203,21 +220,27 @@ module ingress_segmenter (
     // The state is read for the word and for the discard candidate from two
     // copies of the memory and selected afterwards, keeping the selection
     // logic off the memory address.
+    logic       last_valid;
     logic [4:0] last_channel;
+    channel_t   last_state;
     wire  [4:0] word_lookup = replay ? b2_channel : word_channel;
-    channel_t   word_state, discard_state;
+    channel_t   word_state, discard_state, memory_state;
     assign word_state    = word_memory[word_lookup];
     assign discard_state = discard_memory[discard_channel];
 
+    // The memory misses the last two results. The older one is the last
+    // result of this cycle and is taken here, so that B2 forwards only one.
+    wire same_word    = word_channel == last_channel;
+    wire same_discard = discard_channel == last_channel;
+    wire fold         = last_valid && (b1_advance ? (discard_wanted ? same_discard : same_word) : b2_same);
+    assign memory_state = (b1_advance && discard_wanted) ? discard_state : word_state;
+
     always_ff @(posedge clk) begin
-        b2_state <= (b1_advance && discard_wanted) ? discard_state : word_state;
+        b2_state <= fold ? last_state : memory_state;
         if (b1_advance) begin
             b2_same        <= b1_channel == b2_channel;
-            b2_same_before <= b1_channel == last_channel;
             b2_open        <= b1_open;
-            b2_known       <= b1_known;
-        end else begin
-            b2_same_before <= b2_same;
+            b2_jump        <= b1_jump;
         end
         if (b1_advance) begin
             b2_record        <= skid_head.record;
@@ -233,15 +256,11 @@ module ingress_segmenter (
     end
 
     // STAGE B2: EXECUTE
-    // The channel memory is written a cycle after B2, from the last result,
-    // so the state read in B1 misses the two operations before; they are
-    // forwarded when the channel repeats. The open and known bits are
-    // written at once and miss only the last. A replay always follows its
+    // The channel memory is written a cycle after B2, from the last result.
+    // The last result is forwarded when the channel repeats, as are the open
+    // and jump bits, which are written at once. A replay always follows its
     // header on the same channel.
-    logic       last_valid, last_open, last_write;
-    channel_t   last_state;
-    logic       before_valid;
-    channel_t   before_state;
+    logic       last_open, last_jump, last_write;
     channel_t   state_now, state_next;
     logic       open_after;
 
@@ -249,17 +268,19 @@ module ingress_segmenter (
     wire [4:0]  exec_channel  = replay ? replay_channel : b2_channel;
     wire [31:0] exec_select   = replay ? replay_select : b2_select;
     wire [63:0] exec_data     = replay ? replay_data : b2_data;
-    wire        forward        = replay || (b2_same && last_valid);
-    wire        forward_before = b2_same_before && before_valid;
-    wire        is_open        = forward ? last_open : b2_open;
-    wire [15:0] sequence_read  = b2_known ? b2_state.sequence_number : 16'd0;
+    wire        forward       = replay || (b2_same && last_valid);
+    wire        is_open       = forward ? last_open : b2_open;
+    wire        is_jump       = forward ? last_jump : b2_jump;
+    assign      state_now     = forward ? last_state : b2_state;
 
-    always_comb begin
-        state_now = b2_state;
-        state_now.sequence_number = sequence_read;
-        if (forward_before) state_now = before_state;
-        if (forward)        state_now = last_state;
-    end
+    // SEQUENCE JUMP
+    // After an ingress flush, every channel that has opened a cell since the
+    // core reset moves its sequence on by 16,384 at its next header. The
+    // egress takes the new cells as early, and their run re-arms the channel
+    // at its new stamps plus L.
+    localparam int JUMP_BIT = 14;
+    wire [15:0] sequence_start = {state_now.sequence_number[15:JUMP_BIT] + (16 - JUMP_BIT)'(is_jump),
+                                  state_now.sequence_number[JUMP_BIT-1:0]};
 
     wire [2:0] next_position = state_now.position + 3'd1;
     wire       closing       = state_now.closes;
@@ -288,6 +309,7 @@ module ingress_segmenter (
         open_after = is_open;
         if (do_header) begin
             state_next.slot     = slot_allocated;
+            state_next.sequence_number = sequence_start;
             state_next.position = 3'd0;
             state_next.closes   = b2_words == 3'd1;
             state_next.words    = b2_words;
@@ -304,19 +326,37 @@ module ingress_segmenter (
         end
     end
 
+    // MEMORY CLEAR
+    // The channel memories take no reset. They are cleared a channel a cycle
+    // after a core reset, which starts every sequence at zero, and no word or
+    // discard is taken meanwhile.
+    logic [4:0] clear_channel;
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            memory_clear  <= 1'b1;
+            clear_channel <= 5'd0;
+        end else if (memory_clear) begin
+            clear_channel <= clear_channel + 5'd1;
+            if (clear_channel == 5'd31) memory_clear <= 1'b0;
+        end
+
     wire state_write = do_header || do_payload;
 
     always_ff @(posedge clk)
         if (last_write) begin
             word_memory[last_channel]    <= last_state;
             discard_memory[last_channel] <= last_state;
+        end else if (memory_clear) begin
+            word_memory[clear_channel]    <= '0;
+            discard_memory[clear_channel] <= '0;
         end
 
     always_ff @(posedge clk) begin
         last_state     <= state_next;
         last_channel   <= exec_channel;
-        before_state   <= last_state;
         last_open      <= open_after;
+        last_jump      <= is_jump && !do_header;
         replay_channel <= b2_channel;
         replay_select  <= b2_select;
         replay_data    <= b2_data;
@@ -328,9 +368,9 @@ module ingress_segmenter (
             free_pop_late  <= 1'b0;
             last_valid     <= 1'b0;
             last_write     <= 1'b0;
-            before_valid   <= 1'b0;
             open_cell      <= '0;
             sequence_known <= '0;
+            sequence_jump  <= '0;
             fresh          <= 8'd0;
         end else begin
             replay        <= do_header;
@@ -339,12 +379,16 @@ module ingress_segmenter (
             // writes the open bits nor feeds the forwarding path.
             last_valid   <= exec_valid && !do_read;
             last_write   <= state_write;
-            before_valid <= last_valid;
             if (exec_valid && !do_read) open_cell[exec_channel] <= open_after;
             if (do_header) begin
                 sequence_known[exec_channel] <= 1'b1;
                 if (!fresh[7]) fresh <= fresh + 8'd1;
             end
+            // The set wins, and no header is made in flush mode.
+            if (flush_late)
+                sequence_jump <= sequence_jump | sequence_known;
+            else if (do_header)
+                sequence_jump[exec_channel] <= 1'b0;
         end
 
     // FLUSH AND DISCARD BOOKKEEPING
@@ -355,7 +399,6 @@ module ingress_segmenter (
     // The open cells are taken a cycle after the flush starts, once the
     // operation in B2 at the start has opened or closed its cell; every
     // word after it is dropped in flush mode.
-    logic flushing_now, flushing_seen, flush_late;
     wire  flush_start = flushing_now && !flushing_seen;
     wire  b2_has_word = b2_valid && !b2_read && !b2_discard;
 
@@ -441,7 +484,7 @@ module ingress_segmenter (
     always_ff @(posedge clk) begin
         header_c               <= do_header;
         address_c              <= do_header ? {slot_allocated, 3'd0} : {state_now.slot, next_position};
-        data_c                 <= do_header ? {b2_channel, state_now.sequence_number, b2_words, b2_stamp, 8'd0}
+        data_c                 <= do_header ? {b2_channel, sequence_start, b2_words, b2_stamp, 8'd0}
                                             : exec_data;
         push_slot_c            <= state_now.slot;
         counter_update_channel <= do_read ? counter_read_channel : exec_channel;

@@ -136,6 +136,8 @@ module tb_ingress_sar;
     bit          gaps_allowed = 1'b0;
     bit          expect_sequence_zero = 1'b1;
     bit          sequence_seen [32];
+    logic [7:0]  last_epoch [32];       // epoch of the channel's last cell
+    int          sequence_jumps = 0;
     int          bad_format = 0, bad_check = 0, bad_stamp = 0, bad_payload = 0, bad_sequence = 0;
     int          bad_padding = 0, bad_ready = 0;
     int          channel_cells [32];
@@ -192,10 +194,17 @@ module tb_ingress_sar;
                          pop_tick.exists(cell_buffer[1]) ? pop_tick[cell_buffer[1]] : 32'hFFFFFFFF);
             bad_stamp++;
         end
-        if (sequence_seen[channel] && sequence_number != (next_sequence[channel] & 16'hFFFF)) bad_sequence++;
+        // The first cell after an ingress reset jumps by 16,384.
+        if (sequence_seen[channel] && cell_buffer[1][55:48] != last_epoch[channel]) begin
+            if (sequence_number == ((next_sequence[channel] + 16384) & 16'hFFFF)) sequence_jumps++;
+            else bad_sequence++;
+        end else if (sequence_seen[channel] && sequence_number != (next_sequence[channel] & 16'hFFFF)) begin
+            bad_sequence++;
+        end
         if (!sequence_seen[channel] && expect_sequence_zero && sequence_number != 0) bad_sequence++;
         if (!gaps_allowed && first_index != next_index[channel]) bad_payload++;
         sequence_seen[channel] = 1'b1;
+        last_epoch[channel]    = cell_buffer[1][55:48];
         next_sequence[channel] = sequence_number + 1;
         next_index[channel]    = first_index + words;
         cells_out[channel]++;
@@ -271,6 +280,7 @@ module tb_ingress_sar;
             channel_sent[c]  = sent_index[c];
         end
         cell_payload_words = 0;
+        sequence_jumps     = 0;
         popped_words       = 0;
         written_words      = 0;
         sent_count         = 0;
@@ -418,6 +428,42 @@ module tb_ingress_sar;
         next_index[channel] = sent_index[channel];
     endtask
 
+    localparam int BURST_ABSORBED = 4000;   // 11 us of stall at 5 Gb/s
+    localparam int BURST_OVERFLOW = 4500;
+
+    task automatic burst_test(input string test, input int words, input bit overflow);
+        logic [31:0] ingress_drops;
+        disable_all();
+        for (int c = 0; c < 32; c++) channel_active[c] = (c < 12);
+        for (int c = 0; c < 12; c++) set_channel(c, 1'b1, 7);
+        take_snapshot(1'b1);
+        wait_core(20);
+        reset_scoreboard();
+        gaps_allowed = overflow;
+        seg_ready = 1'b1;
+        for (int k = 0; k < words; k++) directed.push_back(k % 12);
+        wait (directed.size() == 0);
+        drain();
+        // Words lost in the middle of a cell leave a gap in its payload.
+        if (overflow) begin
+            check(bad_format == 0 && bad_check == 0 && bad_padding == 0 && bad_sequence == 0,
+                  {test, ": cell format, header check, padding and sequence"});
+        end else begin
+            check_cells(test);
+        end
+        take_snapshot(1'b0);
+        reg_read32(16'h0110, ingress_drops);
+        $display("%s: %0d words back to back, %0d in cells, INGRESS_DROPS %0d", test, sent_count,
+                 cell_payload_words, ingress_drops);
+        if (overflow)
+            check(ingress_drops > 0, $sformatf("%s: INGRESS_DROPS %0d counted", test, ingress_drops));
+        else
+            check(ingress_drops == 0, $sformatf("%s: INGRESS_DROPS %0d, expected none", test, ingress_drops));
+        check(cell_payload_words + open_words() + longint'(ingress_drops) == sent_count,
+              {test, ": words sent = words in cells + open words + drops"});
+        gaps_allowed = 1'b0;
+    endtask
+
     logic [31:0] value;
 
     // TESTS
@@ -516,6 +562,12 @@ module tb_ingress_sar;
         check_cells("fast ingress clock");
         check(cell_payload_words + open_words() == sent_count, "fast ingress clock: no word lost");
 
+        // CATCH-UP BURST
+        // Back-to-back words on the fast ingress clock. Segmentation takes
+        // seven words in eight cycles, so the FIFO gains a word in eight.
+        burst_test("catch-up burst", BURST_ABSORBED, 1'b0);
+        burst_test("long burst", BURST_OVERFLOW, 1'b1);
+
         // POOL EXHAUSTION
         // With seg_ready low the pool fills; words that would open a cell are
         // then dropped and counted, and open cells are unaffected.
@@ -607,6 +659,7 @@ module tb_ingress_sar;
         wait_core(3000);
         drain();
         check_cells("ingress reset");
+        check(sequence_jumps > 0, $sformatf("ingress reset: %0d channels jumped their sequence", sequence_jumps));
         take_snapshot(1'b0);
         begin
             logic [31:0] ingress_drops, pool_drops;
@@ -684,6 +737,8 @@ module tb_ingress_sar;
                 step_cells[c] = 1;
             end
             send_words(counts);
+            check(sequence_jumps == 6, $sformatf("after the ingress reset: %0d of 6 channels jumped their sequence",
+                                                 sequence_jumps));
             check_counters("after the ingress reset");
 
             // Disabled with an open cell: its words count in WORD_DROPS only.
