@@ -105,7 +105,7 @@ Host domain
      - ``REFERENCE_COUNT``
      - RO
      -
-     - reference clock edges counted in the last 2^16 host cycles; the reference is lost when a count falls outside 32,768 +/- 4,096 or no edge comes for 64 host cycles
+     - reference clock edges counted in the last 2^16 host cycles; the reference is lost when a count falls outside 32,768 +/- 4,096 or no edge comes for 64 host cycles. A window in which no edge came for 64 host cycles is dropped, and the next one starts at the first edge after it, so a returning reference is judged on whole windows only
 
 Core domain
 ~~~~~~~~~~~
@@ -304,6 +304,8 @@ Time registers
 ~~~~~~~~~~~~~~
 
 The time unit's registers are in the core domain at 0x0A00 to 0x0AFF.
+
+Card time steps once after every core reset, at the servo's first lock, and the cells of a channel that is already playing then fall due off by the step. The host must therefore enable channels only once ``SERVO_STATE`` reads locked, at start and again after a core reset. A channel enabled earlier plays off by the step until it re-arms.
 
 .. list-table::
    :header-rows: 1

@@ -516,7 +516,7 @@ Raw time and card time
 
 Each domain fed by the reference keeps raw time, a count of its own cycles: ticks of 10 ns in the core, 8 ns in each link side and 16 ns in the arith domain. The outputs of PLL LL have rising edges in common every 80 ns, the least common multiple of 8, 10 and 16 ns, so when PLL LL locks the core starts an epoch pulse every eight ticks, and the left link side and the arith domain load their counts on the first pulse that they see as equal multiples of 80 ns. The right link side runs from PLL LR, whose phase to PLL LL is unknown. After each start it is measured by sampling a 62.5 MHz toggle of the right link clock with the left edge clock over 2^16 cycles. The measured phase has a resolution of 2 ns, and it is used only until a left link has calibrated the right side (below).
 
-Card time is kept in the core as a count of ticks ``n`` and a phase ``f`` in units of 2^-16 ns, below 10 ns. It reads as ``10n + f`` ns with 16 fraction bits, a 64-bit nanosecond count and a 16-bit fraction. Every core cycle it advances by 10 ns plus the servo's slew ``v`` (32 bits signed, in units of 2^-32 ns a cycle, limited to 100 ppm), so the phase is kept to 2^-32 ns inside the time unit. When ``f`` passes 10 ns the count takes an extra tick, and when it falls below zero a tick is skipped, so the tick that stamps cells stays within 10 ns of card time. The servo may set card time in one step only before its first lock. After that it moves card time only by slewing.
+Card time is kept in the core as a count of ticks ``n`` and a phase ``f`` in units of 2^-16 ns, below 10 ns. It reads as ``10n + f`` ns with 16 fraction bits, a 64-bit nanosecond count and a 16-bit fraction. Every core cycle it advances by 10 ns plus the servo's slew ``v`` (32 bits signed, in units of 2^-32 ns a cycle, limited to 100 ppm), so the phase is kept to 2^-32 ns inside the time unit. When ``f`` passes 10 ns the count takes an extra tick, and when it falls below zero a tick is skipped, so the tick that stamps cells stays within 10 ns of card time. The servo may set card time in one step only before its first lock. After that it moves card time only by slewing. The step moves the due time of every cell already in the buffer, so channels are enabled only after the first lock (see the interface's time registers).
 
 Stamps and corrections
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -39,14 +39,22 @@ module reference_monitor (
             reference_lost  <= 1'b0;
         end else begin
             toggle_before <= toggle_seen;
-            window        <= window + 16'd1;
-            if (window == 16'hFFFF) begin
+
+            // A window in which the reference fell silent is dropped, and the next one starts at its
+            // first edge. Judged whole, it would flag the returned reference a second time at its end.
+            if (quiet == SILENCE) begin
+                window <= 16'd0;
+                edges  <= 17'(edge_seen);
+            end else if (window == 16'hFFFF) begin
+                window          <= 16'd0;
                 reference_count <= 32'(edges + 17'(edge_seen));
                 window_bad      <= (edges + 17'(edge_seen)) < COUNT_LOW || (edges + 17'(edge_seen)) > COUNT_HIGH;
                 edges           <= 17'd0;
             end else begin
-                edges <= edges + 17'(edge_seen);
+                window <= window + 16'd1;
+                edges  <= edges + 17'(edge_seen);
             end
+
             if (edge_seen)               quiet <= 6'd0;
             else if (quiet != SILENCE)   quiet <= quiet + 6'd1;
             reference_lost <= window_bad || quiet == SILENCE;
