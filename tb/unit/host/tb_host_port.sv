@@ -294,12 +294,13 @@ module tb_host_port;
         // DOMAIN ACCESSES AT 2 MHz
         sck_half = 250.0;
         begin
-            logic [15:0] addresses [16];
-            int          owners [16];
+            logic [15:0] addresses [18];
+            int          owners [18];
             addresses = '{16'h0100, 16'h03FF, 16'h0400, 16'h040F, 16'h0410, 16'h049F, 16'h04A0, 16'h052F,
-                          16'h0530, 16'h053F, 16'h0800, 16'h0FFF, 16'h8000, 16'h9FFF, 16'h04B0, 16'h048F};
-            owners    = '{0, 0, 1, 1, 0, 0, 2, 2, 0, 0, 3, 3, 0, 0, 0, 1};
-            for (int i = 0; i < 16; i++) begin
+                          16'h0530, 16'h053F, 16'h0800, 16'h08FF, 16'h0A00, 16'h0AFF, 16'h8000, 16'h9FFF,
+                          16'h04B0, 16'h048F};
+            owners    = '{0, 0, 1, 1, 0, 0, 2, 2, 0, 0, 3, 3, 0, 0, 0, 0, 0, 1};
+            for (int i = 0; i < 18; i++) begin
                 int counted [4];
                 for (int d = 0; d < 4; d++) counted[d] = accesses[d];
                 expect_write(addresses[i], 32'hC000_0000 | 32'(i), $sformatf("decode 0x%04h", addresses[i]));
@@ -309,9 +310,9 @@ module tb_host_port;
             end
         end
         begin
-            logic [15:0] unmapped [6];
-            unmapped = '{16'h0540, 16'h07FF, 16'h1000, 16'h7FFF, 16'hA000, 16'hFFFF};
-            for (int i = 0; i < 6; i++) begin
+            logic [15:0] unmapped [9];
+            unmapped = '{16'h0540, 16'h07FF, 16'h0900, 16'h0B00, 16'h0FFF, 16'h1000, 16'h7FFF, 16'hA000, 16'hFFFF};
+            for (int i = 0; i < 9; i++) begin
                 spi_read(unmapped[i], value, status);
                 check(status[NO_REGISTER] && status[DONE], $sformatf("0x%04h is in no domain", unmapped[i]));
             end
