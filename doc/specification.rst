@@ -627,7 +627,7 @@ FIFO state is never cleared by either domain's reset directly, because an asynch
      - its reset is released and the other side has left WAIT
      - RUN
 
-The pointers are kept through FLUSH because the reader may still be finishing a cell from them, and a commit is taken only in RUN, so that words the flush must drop are never published. While a side is not in RUN its level output (``write_free`` or ``read_level``) reads zero. A side whose clock stops stays where it is, and the live side then stays blocked in WAIT until the stopped side's clock returns and it catches up. A side uses the other's pointer only in RUN, which it reaches at least two transitions after the other side cleared its pointer, so a stale copy in the synchronizer is never used.
+The pointers are kept through FLUSH because the reader may still be finishing a cell from them, and a commit is taken only in RUN, so that words the flush must drop are never published. While a side is not in RUN its level output (``write_free`` or ``read_level``) reads zero. Both levels are registered. Each is exact for its own side's port and lags the other side's pointer by the synchronizer, so it may understate but never overstates. A side whose clock stops stays where it is, and the live side then stays blocked in WAIT until the stopped side's clock returns and it catches up. A side uses the other's pointer only in RUN, which it reaches at least two transitions after the other side cleared its pointer, so a stale copy in the synchronizer is never used.
 
 What a reset of one domain alone does:
 

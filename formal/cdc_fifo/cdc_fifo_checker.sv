@@ -14,6 +14,7 @@ module cdc_fifo_checker #(
   input logic       write_commit,
   input logic       write_abort,
   input logic       write_ready,
+  input logic [2:0] write_free,
   input logic       write_flushing,
   input logic       read_tick,
   input logic       read_reset,
@@ -21,6 +22,7 @@ module cdc_fifo_checker #(
   input logic [1:0] read_data,
   input logic       read_ready,
   input logic       read_hold,
+  input logic [2:0] read_level,
   input logic       read_flushing,
   input logic [1:0] write_state,
   input logic [1:0] read_state
@@ -150,6 +152,19 @@ module cdc_fifo_checker #(
     end
     if (!read_flushing) assert (held + pending <= 4'(DEPTH + 1));
     assert (stall_edges <= 3'(STALL_LIMIT));
+  end
+
+  // LEVELS
+  // Both counts may lag the other side but never promise more than is
+  // there, and both read zero outside RUN.
+  always_comb begin
+    if (write_ready) assert (write_free != 0);
+    if (read_valid) assert (read_level != 0);
+    if (write_flushing) assert (write_free == 0);
+    if (read_flushing) assert (read_level == 0);
+    assert (4'(read_level) <= held);
+    if (!write_flushing && !read_flushing)
+      assert (5'(write_free) + 5'(held) + 5'(pending) <= 5'(DEPTH) + 5'(read_valid));
   end
 `endif
 

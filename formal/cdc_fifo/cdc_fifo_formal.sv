@@ -45,11 +45,9 @@ module cdc_fifo_formal #(
 
   cdc_fifo_checker #(.COMMIT(COMMIT)) shadow (
     .step_clk, .write_tick, .write_reset, .write_valid, .write_data, .write_commit, .write_abort,
-    .write_ready, .write_flushing,
-    .read_tick, .read_reset, .read_valid, .read_data, .read_ready, .read_hold, .read_flushing,
+    .write_ready, .write_free, .write_flushing,
+    .read_tick, .read_reset, .read_valid, .read_data, .read_ready, .read_hold, .read_level, .read_flushing,
     .write_state(dut.write_state), .read_state(dut.read_state)
   );
-
-  wire unused = &{1'b0, write_free, read_level};
 
 endmodule

@@ -22,8 +22,12 @@ test: $(OUT)/Vtb_cdc_fifo
 	set -o pipefail; $(OUT)/Vtb_cdc_fifo +seed=$(SEED) | tee $(OUT)/test.log
 	tail -n 1 $(OUT)/test.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
+# Pointers and flush states take their value at configuration and are never
+# reset, so their initializers are intended (PROCASSINIT).
 lint:
-	verilator --lint-only -Wall --top-module cdc_fifo $(RTL)
+	for params in "-GCOMMIT=0 -GDEPTH_LOG2=4" "-GCOMMIT=1 -GDEPTH_LOG2=3" "-GCOMMIT=0 -GDEPTH_LOG2=2" "-GCOMMIT=1 -GDEPTH_LOG2=9"; do \
+	  verilator --lint-only -Wall -Wno-PROCASSINIT --top-module cdc_fifo $$params $(RTL) || exit 1; \
+	done
 
 clean:
 	rm -rf $(OUT)

@@ -118,7 +118,7 @@ module cdc_fifo_bench #(
     return $sformatf("write state %b pointer %0d commit %0d sees read %b/%0d; read state %b fetch %0d valid %b sees write %b/%0d; resets %b%b",
                      dut.write_state, dut.write_pointer, dut.commit_pointer, dut.read_state_at_write,
                      dut.from_gray(dut.read_gray_at_write), dut.read_state, dut.fetch_pointer, dut.output_valid,
-                     dut.write_state_at_read, dut.commit_at_read, write_reset, read_reset);
+                     dut.write_state_at_read, dut.from_gray(dut.commit_gray_at_read), write_reset, read_reset);
   endfunction
 
   // SCOREBOARD
@@ -861,6 +861,12 @@ module cdc_fifo_bench #(
     read_reset_in  = 1'b0;
     test_name = "start";
     await_reopen(1'b1, "start");
+
+    // errors from configuration to the first reopen
+    if (test_errors == 0) passed++;
+    else failed++;
+    $display("%s %s start: %0d errors", test_errors == 0 ? "PASS" : "FAIL", NAME, test_errors);
+
     for (int pair = 0; pair < PAIRS; pair++)
       for (int scenario = 0; scenario < SCENARIOS; scenario++)
         run_test(pair, scenario);
