@@ -256,7 +256,7 @@ Link ``l`` (0 to 9) has its registers at ``0x0400 + 32l``. Offsets 0 to 15 are i
      - ``FRAMES_SENT``, ``FRAMES_RECEIVED``, ``CRC_ERRORS``, ``CODE_ERRORS``, ``SEQUENCE_DROPS``, ``FULL_DROPS``, ``REPLAYS``, ``RETRAINS``
      - RO
      -
-     - counters
+     - counters; ``FRAMES_SENT`` and ``FRAMES_RECEIVED`` count cell frames only, and ``CRC_ERRORS`` also counts time messages that fail their CRC or are cut short
    * - 16
      - ``QUEUE_STATUS``
      - RO
@@ -388,6 +388,8 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - Outcome
    * - A host write of a bit of ``ALARM_STATUS`` and a new alarm of that bit in the same cycle
      - the bit stays set
+   * - An event of a link-domain framer counter and a snapshot up to eight link cycles later
+     - the event may appear only in the next snapshot; no event is lost or counted twice
    * - A host write of ``RING_PAGES`` and the wrap of the read point in the same cycle
      - the wrap uses the value held before the write, and the new value applies at the next wrap
    * - A host write of ``INCREMENT_HIGH`` and a DPLL update of the channel

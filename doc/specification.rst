@@ -183,6 +183,8 @@ Time message
 
 A time message starts with ``K23.7 K23.7`` and carries 16 bytes and a CRC-16 as the cell frame does, ten pairs in all. Its contents are given under Time.
 
+The framer sends a time message at the next frame boundary, ahead of any cell, once for each rising edge of ``time_send_valid``. The requester holds the body until the PCS reports the message's K23.7 pair on ``tx_stamp``. A time message does not count among the eight frames after which an idle set is sent, and it never changes the sequence, acknowledgement or XOFF state. A received time message whose CRC fails, or that a control pair or code error cuts short, is dropped and counted in ``CRC_ERRORS``.
+
 Sizes and rates
 ---------------
 
@@ -313,6 +315,7 @@ Go-back-N
 - While the RX FIFO holds no cell accepted since the link came up, ``ack`` is the next expected sequence number.
 - The replay timer runs while at least one sent cell is unacknowledged. It restarts when ``ack`` moves and after each replay, and after a replay the replayed cells count as unsent.
 - A control pair or a pair with a code error inside a frame aborts the frame, which is counted as a CRC error. A start symbol that aborts a frame starts the next one.
+- The framer checks a received ``ack`` against its window one cycle after the header. When a replay starts in that cycle, the next frame has just moved back to the old ``ack``, so a new ``ack`` moves it up.
 - The 4 us timeout assumes at most 1 us of PCS and line delay each way. The reference model shows spurious replays from 1.5 us each way and lost cells at 5 Gb/s from 1.7 us, so this is a bound on the fabric's link delay, marked as assumed.
 
 Re-spray

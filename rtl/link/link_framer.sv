@@ -1,4 +1,4 @@
-// Link framer: go-back-N sender and receiver between the PCS pairs and the link's FIFOs.
+// Link framer: go-back-N sender and receiver between the PCS pairs and the link's FIFOs, with time messages.
 module link_framer (
   input  logic        link_clk,
   input  logic        link_reset,
@@ -41,6 +41,12 @@ module link_framer (
   output logic        xoff_sent,
   output logic        xoff_received,
   output logic        ack_ignored,      // strobe: an ack beyond the cells sent
+
+  // time messages
+  input  logic         time_send_valid,
+  input  logic [127:0] time_send_body,    // byte 0 in bits 127:120
+  output logic         time_receive_valid,
+  output logic [127:0] time_receive_body,
 
   // registers
   input  logic        snapshot,
@@ -113,7 +119,7 @@ module link_framer (
   always_ff @(posedge link_clk)
     write_free <= rx_write_free;
 
-  assign room = write_free >= 10'd8;
+  assign room = |write_free[9:3];
 
   link_framer_receive receive (
     .link_clk          (link_clk),
@@ -136,7 +142,9 @@ module link_framer (
     .frame_accepted    (frame_accepted),
     .crc_error         (crc_error),
     .sequence_drop     (sequence_drop),
-    .full_drop         (full_drop)
+    .full_drop         (full_drop),
+    .time_valid        (time_receive_valid),
+    .time_body         (time_receive_body)
   );
 
   // RECEIVER ACK AND XOFF
@@ -153,6 +161,11 @@ module link_framer (
   logic [6:0] ack_out;
   logic       xoff_out;
   logic [2:0] ack_wait;             // cycles until the stages hold the present state
+  logic       xoff_above;           // 48 cells or more
+  logic       xoff_below;           // 40 cells or fewer
+
+  assign xoff_above = fifo_cells[6] || (fifo_cells[5] && fifo_cells[4]);
+  assign xoff_below = !fifo_cells[6] && (!fifo_cells[5] || (!fifo_cells[4] && (!fifo_cells[3] || fifo_cells[2:0] == 3'd0)));
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset)                            pending_words <= 4'd0;
@@ -198,8 +211,8 @@ module link_framer (
         ack_wait <= ack_wait - 3'd1;
       end else begin
         ack_out <= expected_last - unread_cells;
-        if (fifo_cells >= 7'd48)      xoff_out <= 1'b1;
-        else if (fifo_cells <= 7'd40) xoff_out <= 1'b0;
+        if (xoff_above)      xoff_out <= 1'b1;
+        else if (xoff_below) xoff_out <= 1'b0;
       end
     end
 
@@ -221,8 +234,11 @@ module link_framer (
   logic       discard;
 
   // A received header is checked against the window one cycle later. Headers
-  // are at least two pairs apart, and a move of top or next_sequence in
-  // between does no harm.
+  // are at least two pairs apart, and a forward move of top or next_sequence
+  // in between does no harm. A replay in between moves next_sequence back to
+  // acked, so the ack then passes it whenever it is new. Checked against the
+  // old next_sequence, such an ack would leave next_sequence behind acked,
+  // and every cell would be discarded from then on.
   logic       ack_seen;
   logic       ack_seen_xoff;
   logic [6:0] ack_seen_value;
@@ -232,12 +248,19 @@ module link_framer (
   logic       ack_passes_next;
   logic       ack_valid;
   logic       ack_moves;
+  logic       ack_passes;
+  logic       replayed;             // replay on the cycle before
 
   assign ack_offset = header_ack - acked;
 
   always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) ack_seen <= 1'b0;
-    else            ack_seen <= session && header_valid;
+    if (link_reset) begin
+      ack_seen <= 1'b0;
+      replayed <= 1'b0;
+    end else begin
+      ack_seen <= session && header_valid;
+      replayed <= replay;
+    end
 
   always_ff @(posedge link_clk) begin
     ack_seen_xoff   <= header_xoff;
@@ -249,6 +272,7 @@ module link_framer (
 
   assign ack_valid   = session && ack_seen && ack_in_window;
   assign ack_moves   = ack_valid && ack_new;
+  assign ack_passes  = ack_valid && (replayed ? ack_new : ack_passes_next);
   assign ack_ignored = session && ack_seen && !ack_in_window;
 
   assign replay = session && !xoff_in && acked != top && !ack_moves && replay_timer == REPLAY_CYCLES - 9'd1;
@@ -275,7 +299,7 @@ module link_framer (
       end
       if (replay) begin
         next_sequence <= acked;
-      end else if (ack_valid && ack_passes_next) begin
+      end else if (ack_passes) begin
         next_sequence <= ack_seen_value;
       end else if (frame_start) begin
         next_sequence <= next_sequence + 7'd1;
@@ -303,8 +327,8 @@ module link_framer (
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) cell_ready <= 1'b0;
-    else            cell_ready <= head_wanted && tx_level >= 5'd8 && !xoff_in && !tx_ready
-                                  && !frame_start && !replay && !(ack_valid && ack_passes_next);
+    else            cell_ready <= head_wanted && |tx_level[4:3] && !xoff_in && !tx_ready
+                                  && !frame_start && !replay && !ack_passes;
   assign tx_hold     = frame_busy || frame_start;
 
   link_framer_transmit transmit (
@@ -319,6 +343,8 @@ module link_framer (
     .cell_take     (cell_take),
     .frame_start   (frame_start),
     .frame_busy    (frame_busy),
+    .time_valid    (time_send_valid),
+    .time_body     (time_send_body),
     .xoff          (xoff_out),
     .ack           (ack_out),
     .tx_pair_data  (tx_pair_data),
@@ -396,5 +422,8 @@ module link_framer (
     .reg_read_data  (reg_read_data),
     .reg_status     (reg_status)
   );
+
+  logic unused;
+  assign unused = ^tx_level[2:0];
 
 endmodule

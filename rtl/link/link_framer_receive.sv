@@ -1,4 +1,4 @@
-// Parser of received cell frames and idle sets, writing accepted cells to the RX cell FIFO.
+// Parser of received cell frames, time messages and idle sets, writing accepted cells to the RX cell FIFO.
 module link_framer_receive (
   input  logic        link_clk,
   input  logic        link_reset,
@@ -28,12 +28,18 @@ module link_framer_receive (
   output logic        frame_accepted,
   output logic        crc_error,
   output logic        sequence_drop,
-  output logic        full_drop
+  output logic        full_drop,
+
+  // time message with a good CRC, one cycle
+  output logic         time_valid,
+  output logic [127:0] time_body       // byte 0 in bits 127:120
 );
 
   localparam logic [7:0] COM = 8'hBC;  // K28.5
   localparam logic [7:0] SCF = 8'hFB;  // K27.7
+  localparam logic [7:0] STM = 8'hF7;  // K23.7
   localparam logic [5:0] LAST_PAIR = 6'd34;
+  localparam logic [5:0] LAST_TIME_PAIR = 6'd9;
 
   // INPUT REGISTER
   logic        pair_valid;
@@ -45,43 +51,47 @@ module link_framer_receive (
     if (link_reset) pair_valid <= 1'b0;
     else            pair_valid <= rx_pair_valid && enable;
 
-  always_ff @(posedge link_clk) begin
-    pair_data  <= rx_pair_data;
-    pair_k     <= rx_pair_k;
-    pair_error <= rx_pair_error;
-  end
+  always_ff @(posedge link_clk)
+    if (rx_pair_valid) begin
+      pair_data  <= rx_pair_data;
+      pair_k     <= rx_pair_k;
+      pair_error <= rx_pair_error;
+    end
 
   // PAIR CLASSES
   logic [7:0] lane0, lane1;
-  logic       is_scf, is_com, is_data;
+  logic       is_scf, is_stm, is_com, is_data;
 
   assign lane0   = pair_data[7:0];
   assign lane1   = pair_data[15:8];
   assign is_scf  = !pair_error && pair_k == 2'b11 && lane0 == SCF && lane1 == SCF;
+  assign is_stm  = !pair_error && pair_k == 2'b11 && lane0 == STM && lane1 == STM;
   assign is_com  = !pair_error && pair_k == 2'b11 && lane0 == COM && lane1 == COM;
   assign is_data = !pair_error && pair_k == 2'b00;
 
   // PARSER
-  typedef enum logic [1:0] {HUNT, IDLE_SET, FRAME} state_t;
+  typedef enum logic [1:0] {HUNT, IDLE_SET, FRAME, TIME} state_t;
 
   state_t      state;
   logic [5:0]  index;
   logic [15:0] crc;
   logic [15:0] crc_next;
+  logic        crc_second;          // lane 1 byte still to go into the CRC
   logic        accepting;
   logic        sequence_ok;
   logic [6:0]  frame_ack;
   logic        frame_xoff;
-  logic [47:0] word_low;
-  logic        frame_cut;
+  logic [143:0] pairs;               // received pairs, the latest in bits 15:0
+  logic         frame_cut;
 
-  assign frame_cut = pair_valid && state == FRAME && !is_data;
+  assign frame_cut = pair_valid && (state == FRAME || state == TIME) && !is_data;
 
   always_ff @(posedge link_clk or posedge link_reset) begin
     if (link_reset) begin
       state             <= HUNT;
       index             <= 6'd0;
       crc               <= 16'hFFFF;
+      crc_second        <= 1'b0;
       accepting         <= 1'b0;
       sequence_ok       <= 1'b0;
       frame_ack         <= 7'd0;
@@ -96,6 +106,7 @@ module link_framer_receive (
       crc_error         <= 1'b0;
       sequence_drop     <= 1'b0;
       full_drop         <= 1'b0;
+      time_valid        <= 1'b0;
     end else begin
       fifo_write_valid  <= 1'b0;
       fifo_write_commit <= 1'b0;
@@ -105,6 +116,12 @@ module link_framer_receive (
       crc_error         <= 1'b0;
       sequence_drop     <= 1'b0;
       full_drop         <= 1'b0;
+      time_valid        <= 1'b0;
+
+      // Pairs are at least two cycles apart, so the CRC takes lane 0 on the
+      // pair's cycle and lane 1 on the next.
+      crc_second <= 1'b0;
+      if (crc_second) crc <= crc_next;
 
       // a flush in mid-frame loses the words written so far
       if (accepting && !fifo_write_ready) accepting <= 1'b0;
@@ -120,8 +137,9 @@ module link_framer_receive (
           fifo_write_abort <= accepting;
         end
 
-        if (is_scf) begin
-          state <= FRAME;
+        if (is_scf || is_stm) begin
+          if (is_scf) state <= FRAME;
+          else        state <= TIME;
           index <= 6'd1;
           crc   <= 16'hFFFF;
         end else if (is_com) begin
@@ -133,9 +151,19 @@ module link_framer_receive (
             header_xoff  <= lane0[7];
             header_ack   <= lane0[6:0];
           end
+        end else if (state == TIME && is_data) begin
+          index      <= index + 6'd1;
+          crc        <= crc_next;
+          crc_second <= 1'b1;
+          if (index == LAST_TIME_PAIR) begin
+            state      <= HUNT;
+            time_valid <= {lane0, lane1} == crc;
+            crc_error  <= {lane0, lane1} != crc;
+          end
         end else if (state == FRAME && is_data) begin
-          index <= index + 6'd1;
-          crc   <= crc_next;
+          index      <= index + 6'd1;
+          crc        <= crc_next;
+          crc_second <= 1'b1;
 
           if (index == 6'd1) begin
             frame_xoff  <= lane1[7];
@@ -172,15 +200,19 @@ module link_framer_receive (
   end
 
   // WORD ASSEMBLY
+  // The shift keeps one pair more than a time message body, so that the
+  // body is still in place behind its CRC pair for the cycle of time_valid.
   always_ff @(posedge link_clk) begin
-    if (pair_valid) word_low <= {word_low[31:0], lane0, lane1};
-    if (pair_valid && index[1:0] == 2'd1) fifo_write_data <= {word_low, lane0, lane1};
+    if (pair_valid) pairs <= {pairs[127:0], lane0, lane1};
+    if (pair_valid && index[1:0] == 2'd1) fifo_write_data <= {pairs[47:0], lane0, lane1};
   end
 
-  link_framer_crc frame_crc (
-    .crc       (crc),
-    .pair_data (pair_data),
-    .crc_next  (crc_next)
+  assign time_body = pairs[143:16];
+
+  link_framer_crc #(.WIDTH(8)) frame_crc (
+    .crc      (crc),
+    .stream   (crc_second ? lane1 : lane0),
+    .crc_next (crc_next)
   );
 
 endmodule

@@ -111,8 +111,8 @@ module link_queue (
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) cell_ready <= 1'b0;
     else            cell_ready <= up && link_up
-                                  && ring_cells + 7'(in_progress) < 7'd64
-                                  && unsent_cells + 7'(in_progress) < 7'd8;
+                                  && !ring_cells[6] && !(in_progress && &ring_cells[5:0])
+                                  && unsent_cells[6:3] == 4'd0 && !(in_progress && &unsent_cells[2:0]);
 
   // RING
   logic        ring_read;
@@ -202,7 +202,7 @@ module link_queue (
   logic [4:0] tx_write_free;
 
   assign reader_start = up && link_up && !reader_active && !issued
-                        && read_point != write_point && tx_write_ready && tx_write_free >= 5'd8;
+                        && read_point != write_point && tx_write_ready && |tx_write_free[4:3];
 
   // POINTER UPDATES
   always_ff @(posedge core_clk or posedge core_reset)
@@ -296,7 +296,9 @@ module link_queue (
   assign respray_start   = respray_ready && !up && !respray_active && respray_point != write_point;
   assign respray_cell    = respray_start;
   assign respray_data    = ring_read_data;
-  assign respray_dropped = drop ? write_point - respray_point : 7'd0;
+  // While down, ack_point moves with respray_point, so the ring's count is
+  // the count of cells not yet re-sprayed.
+  assign respray_dropped = drop ? ring_cells : 7'd0;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -413,6 +415,6 @@ module link_queue (
   );
 
   logic unused;
-  assign unused = ^{unused_flushing, unused_pointer_free, unused_pointer_level};
+  assign unused = ^{unused_flushing, unused_pointer_free, unused_pointer_level, tx_write_free[2:0]};
 
 endmodule

@@ -23,23 +23,33 @@ module link_queue_registers (
 
 
   // COUNTERS
+  // The counters and read data take a synchronous clear, which the
+  // flip-flops do for free, instead of the asynchronous reset. The domain
+  // reset is longer than a cycle, so it still clears them. A snapshot with
+  // clear restarts a counter at the increment of its cycle.
+  logic        restart;
   logic [31:0] count, held;
   logic [31:0] dropped, dropped_held;
 
-  always_ff @(posedge core_clk or posedge core_reset)
+  assign restart = core_reset || (snapshot && snapshot_clear);
+
+  always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      count        <= 32'd0;
       held         <= 32'd0;
-      dropped      <= 32'd0;
       dropped_held <= 32'd0;
-    end else begin
-      if (snapshot) begin
-        held         <= count;
-        dropped_held <= dropped;
-      end
-      count   <= ((snapshot && snapshot_clear) ? 32'd0 : count) + 32'(respray_cell);
-      dropped <= ((snapshot && snapshot_clear) ? 32'd0 : dropped) + 32'(respray_dropped);
+    end else if (snapshot) begin
+      held         <= count;
+      dropped_held <= dropped;
     end
+
+    if (restart) begin
+      count   <= 32'(respray_cell && !core_reset);
+      dropped <= core_reset ? 32'd0 : 32'(respray_dropped);
+    end else begin
+      count   <= count + 32'(respray_cell);
+      dropped <= dropped + 32'(respray_dropped);
+    end
+  end
 
   // REGISTER DECODE
   // QUEUE_STATUS 16, RESPRAYED 17, RESPRAY_DROPS 18
@@ -50,18 +60,16 @@ module link_queue_registers (
   assign hit_dropped = reg_valid && reg_address == {7'b0000010, link_number, 5'd18};
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) begin
-      reg_done      <= 1'b0;
-      reg_read_data <= 32'd0;
-      reg_status    <= 2'd0;
-    end else begin
-      reg_done      <= hit_status || hit_count || hit_dropped;
-      reg_read_data <= 32'd0;
-      if (hit_status && !reg_write)  reg_read_data <= {17'd0, fifo_cells, 1'b0, ring_cells};
-      if (hit_count && !reg_write)   reg_read_data <= held;
-      if (hit_dropped && !reg_write) reg_read_data <= dropped_held;
-      reg_status    <= 2'd0;
-    end
+    if (core_reset) reg_done <= 1'b0;
+    else            reg_done <= hit_status || hit_count || hit_dropped;
+
+  always_ff @(posedge core_clk)
+    if (core_reset || reg_write || !(hit_status || hit_count || hit_dropped)) reg_read_data <= 32'd0;
+    else if (hit_status)                                                     reg_read_data <= {17'd0, fifo_cells, 1'b0, ring_cells};
+    else if (hit_count)                                                      reg_read_data <= held;
+    else                                                                     reg_read_data <= dropped_held;
+
+  assign reg_status = 2'd0;
 
   logic unused;
   assign unused = ^reg_write_data;

@@ -1,4 +1,7 @@
 // Round-robin spray of new and re-sprayed cells over the links.
+
+// The counters take core_reset as a synchronous clear as well.
+/* verilator lint_off SYNCASYNCNET */
 module spray (
   input  logic          core_clk,
   input  logic          core_reset,

@@ -24,23 +24,33 @@ module spray_registers (
   localparam logic [15:0] CELLS_SPRAYED = 16'h0116;
 
   // COUNTERS
+  // The counters and read data take a synchronous clear, which the
+  // flip-flops do for free, instead of the asynchronous reset. The domain
+  // reset is longer than a cycle, so it still clears them. A snapshot with
+  // clear restarts a counter at the increment of its cycle.
+  logic        restart;
   logic [31:0] respray_count, respray_held;
   logic [31:0] sprayed_count, sprayed_held;
 
-  always_ff @(posedge core_clk or posedge core_reset)
+  assign restart = core_reset || (snapshot && snapshot_clear);
+
+  always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      respray_count <= 32'd0;
-      respray_held  <= 32'd0;
-      sprayed_count <= 32'd0;
-      sprayed_held  <= 32'd0;
-    end else begin
-      if (snapshot) begin
-        respray_held <= respray_count;
-        sprayed_held <= sprayed_count;
-      end
-      respray_count <= ((snapshot && snapshot_clear) ? 32'd0 : respray_count) + 32'(cell_resprayed);
-      sprayed_count <= ((snapshot && snapshot_clear) ? 32'd0 : sprayed_count) + 32'(cell_sprayed);
+      respray_held <= 32'd0;
+      sprayed_held <= 32'd0;
+    end else if (snapshot) begin
+      respray_held <= respray_count;
+      sprayed_held <= sprayed_count;
     end
+
+    if (restart) begin
+      respray_count <= 32'(cell_resprayed && !core_reset);
+      sprayed_count <= 32'(cell_sprayed && !core_reset);
+    end else begin
+      respray_count <= respray_count + 32'(cell_resprayed);
+      sprayed_count <= sprayed_count + 32'(cell_sprayed);
+    end
+  end
 
   // REGISTER DECODE
   logic hit_enable, hit_respray, hit_sprayed;
@@ -51,19 +61,20 @@ module spray_registers (
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      link_enable   <= 10'h3FF;
-      reg_done      <= 1'b0;
-      reg_read_data <= 32'd0;
-      reg_status    <= 2'd0;
+      link_enable <= 10'h3FF;
+      reg_done    <= 1'b0;
     end else begin
       if (hit_enable && reg_write) link_enable <= reg_write_data[9:0];
-      reg_done      <= hit_enable || hit_respray || hit_sprayed;
-      reg_read_data <= 32'd0;
-      if (hit_enable && !reg_write)  reg_read_data <= {22'd0, link_enable};
-      if (hit_respray && !reg_write) reg_read_data <= respray_held;
-      if (hit_sprayed && !reg_write) reg_read_data <= sprayed_held;
-      reg_status    <= 2'd0;
+      reg_done <= hit_enable || hit_respray || hit_sprayed;
     end
+
+  always_ff @(posedge core_clk)
+    if (core_reset || reg_write || !(hit_enable || hit_respray || hit_sprayed)) reg_read_data <= 32'd0;
+    else if (hit_enable)                                                      reg_read_data <= {22'd0, link_enable};
+    else if (hit_respray)                                                     reg_read_data <= respray_held;
+    else                                                                      reg_read_data <= sprayed_held;
+
+  assign reg_status = 2'd0;
 
   logic unused;
   assign unused = ^reg_write_data[31:10];

@@ -32,6 +32,12 @@ module tb_link_channel #(
 
   output int          corrupted,
 
+  // While high, the first body pair of each time message on that line has a bit flipped.
+  input  logic        damage_time_forward,
+  input  logic        damage_time_reverse,
+  output int          time_damaged_forward,
+  output int          time_damaged_reverse,
+
   // link headers as sent, one-cycle strobes
   output logic        near_header_valid,
   output logic        near_header_frame,   // cell frame, else idle set
@@ -47,8 +53,11 @@ module tb_link_channel #(
 
   localparam logic [7:0] COM = 8'hBC;
   localparam logic [7:0] SCF = 8'hFB;
+  localparam logic [7:0] STM = 8'hF7;
 
   longint now = 0;
+  logic   near_after_stm = 1'b0;
+  logic   far_after_stm  = 1'b0;
   int     good_for = 0;
   int     phase = 0;
 
@@ -76,6 +85,8 @@ module tb_link_channel #(
     near_up       = 1'b0;
     far_up        = 1'b0;
     corrupted     = 0;
+    time_damaged_forward = 0;
+    time_damaged_reverse = 0;
     near_header_valid = 1'b0;
     far_header_valid  = 1'b0;
   end
@@ -111,11 +122,18 @@ module tb_link_channel #(
     near_tx_take <= near_up && (phase == 0 || phase == 2);
     far_tx_take  <= far_up && (phase == 1 || phase == 3);
 
+    if (near_tx_take) near_after_stm <= near_tx_k == 2'b11 && near_tx_data == {STM, STM};
+    if (far_tx_take)  far_after_stm  <= far_tx_k == 2'b11 && far_tx_data == {STM, STM};
+
     if (near_tx_take && line_good) begin
       pair.due   = now + delay;
       pair.data  = near_tx_data;
       pair.k     = near_tx_k;
       pair.error = 1'b0;
+      if (near_after_stm && damage_time_forward) begin
+        pair.data[3] = !pair.data[3];
+        time_damaged_forward++;
+      end
       forward_line.push_back(damage(pair, corrupt_forward, corrupted));
     end
     if (far_tx_take && line_good) begin
@@ -123,6 +141,10 @@ module tb_link_channel #(
       pair.data  = far_tx_data;
       pair.k     = far_tx_k;
       pair.error = 1'b0;
+      if (far_after_stm && damage_time_reverse) begin
+        pair.data[12] = !pair.data[12];
+        time_damaged_reverse++;
+      end
       reverse_line.push_back(damage(pair, corrupt_reverse, corrupted));
     end
 

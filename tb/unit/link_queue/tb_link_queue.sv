@@ -32,6 +32,10 @@ module tb_link_queue;
   int near_merge_gap     = 0;    // core cycles the near merge waits after each cell
   bit header_checks      = 1'b1; // link headers checked against the merges, for one session only
   bit ring_polling       = 1'b0; // QUEUE_STATUS checked against the merges while set
+  int time_period        = 0;    // largest random gap between time requests at each end, in link cycles, 0 for none
+  int time_hold          = 40;   // link cycles a requester keeps valid high after its K23.7 pair was taken
+  logic [LINKS-1:0] damage_time_forward = '0;
+  logic [LINKS-1:0] damage_time_reverse = '0;
 
   localparam int HEADER_LAG = 16;   // link cycles from a merge's read or the RX FIFO's level to the header sent
   localparam int RING_LAG   = 400;  // core cycles from a far merge's read to the ring entry freed
@@ -236,6 +240,10 @@ module tb_link_queue;
     logic        near_header_valid, near_header_frame, near_header_intact, near_header_xoff;
     logic        far_header_valid, far_header_frame, far_header_intact, far_header_xoff;
     logic [6:0]  near_header_ack, far_header_ack;
+    logic         near_time_valid = 1'b0, far_time_valid = 1'b0;
+    logic [127:0] near_time_body = '0, far_time_body = '0;
+    logic         near_time_received, far_time_received;
+    logic [127:0] near_time_received_body, far_time_received_body;
 
     link_queue near_queue (
       .link_number       (4'(l)),
@@ -319,6 +327,10 @@ module tb_link_queue;
       .xoff_sent         (near_xoff_sent),
       .xoff_received     (near_xoff_received),
       .ack_ignored       (near_ack_ignored),
+      .time_send_valid    (near_time_valid),
+      .time_send_body     (near_time_body),
+      .time_receive_valid (near_time_received),
+      .time_receive_body  (near_time_received_body),
       .snapshot          (link_snapshot),
       .snapshot_clear    (link_snapshot_clear),
       .reg_valid         (link_reg_valid),
@@ -354,6 +366,10 @@ module tb_link_queue;
       .far_rx_error    (far_rx_pair_error),
       .far_up          (far_pcs_up),
       .corrupted       (corrupted[l]),
+      .damage_time_forward  (damage_time_forward[l]),
+      .damage_time_reverse  (damage_time_reverse[l]),
+      .time_damaged_forward (time_damaged[0][l]),
+      .time_damaged_reverse (time_damaged[1][l]),
       .near_header_valid  (near_header_valid),
       .near_header_frame  (near_header_frame),
       .near_header_intact (near_header_intact),
@@ -399,6 +415,10 @@ module tb_link_queue;
       .xoff_sent         (xoff_sent[l]),
       .xoff_received     (far_xoff_received),
       .ack_ignored       (far_ack_ignored),
+      .time_send_valid    (far_time_valid),
+      .time_send_body     (far_time_body),
+      .time_receive_valid (far_time_received),
+      .time_receive_body  (far_time_received_body),
       .snapshot          (link_snapshot),
       .snapshot_clear    (link_snapshot_clear),
       .reg_valid         (link_reg_valid),
@@ -499,18 +519,124 @@ module tb_link_queue;
       if (reverse_valid && !far_core_reset) ring_words[LINKS + l]++;
     end
 
+    // TIME REQUESTERS
+    // Each end raises valid with a fresh body, and keeps valid high and the
+    // body stable for time_hold cycles after its K23.7 pair was taken, then
+    // spoils the body. Exactly one K23.7 pair must go out per request, and
+    // the other end must deliver each body once and in order, less those
+    // damaged on the line. Index 0 is the near end's transmitter.
+    int time_wait [2]    = '{0, 0};
+    int time_holding [2] = '{-1, -1};
+    int time_id [2]      = '{0, 0};
+
+    function automatic logic [127:0] time_message(input int end_index, input int id);
+      return {8'h01 + 8'(end_index), 8'(id), 32'(l), 32'(id) * 32'd2654435761, 32'(id) ^ 32'hA5A5_0000, 16'(id)};
+    endfunction
+
+    function automatic bit stm_taken(input logic take, input logic [15:0] data, input logic [1:0] k);
+      return take && k == 2'b11 && data == 16'hF7F7;
+    endfunction
+
+    task automatic time_requester(input int e, input logic stamp, inout logic valid, inout logic [127:0] body,
+                                  input logic up);
+      if (stamp) begin
+        if (!valid || time_holding[e] >= 0)
+          error($sformatf("link %0d %s end: a K23.7 pair with no request outstanding", l, e ? "far" : "near"));
+        else begin
+          time_sent[e][l]++;
+          time_expected[e][l].push_back(body);
+          time_holding[e] = time_hold;
+        end
+      end
+      if (time_holding[e] > 0) begin
+        time_holding[e]--;
+      end else if (time_holding[e] == 0) begin
+        time_holding[e] = -1;
+        valid = 1'b0;
+        body  = {4{$urandom}};
+        time_wait[e] = time_period > 0 ? int'($urandom % (time_period + 1)) : 0;
+      end else if (!valid && up && time_period > 0) begin
+        if (time_wait[e] > 0) time_wait[e]--;
+        else begin
+          valid = 1'b1;
+          body  = time_message(e, time_id[e]);
+          time_id[e]++;
+        end
+      end
+    endtask
+
+    function automatic void time_receiver(input int e, input logic [127:0] body);
+      int skipped;
+      skipped = 0;
+      while (time_expected[e][l].size() > 0 && time_expected[e][l][0] !== body) begin
+        void'(time_expected[e][l].pop_front());
+        skipped++;
+      end
+      if (time_expected[e][l].size() == 0) begin
+        error($sformatf("link %0d %s end delivered time message %h, which was not sent", l, e ? "near" : "far", body));
+        return;
+      end
+      void'(time_expected[e][l].pop_front());
+      time_received[e][l]++;
+      time_skipped[e][l] += skipped;
+    endfunction
+
+    always @(posedge link_clk) begin
+      logic         valid;
+      logic [127:0] body;
+      valid = near_time_valid;
+      body  = near_time_body;
+      time_requester(0, stm_taken(tx_pair_take, tx_pair_data, tx_pair_k), valid, body, framer_up);
+      near_time_valid <= valid;
+      near_time_body  <= body;
+      valid = far_time_valid;
+      body  = far_time_body;
+      time_requester(1, stm_taken(far_tx_pair_take, far_tx_pair_data, far_tx_pair_k), valid, body, far_framer_up);
+      far_time_valid <= valid;
+      far_time_body  <= body;
+      if (far_time_received) time_receiver(0, far_time_received_body);
+      if (near_time_received) time_receiver(1, near_time_received_body);
+      if (time_damaged[0][l] != time_damaged_seen[0][l]) begin
+        time_damaged_seen[0][l] = time_damaged[0][l];
+        damage_time_forward[l] <= 1'b0;
+      end
+      if (time_damaged[1][l] != time_damaged_seen[1][l]) begin
+        time_damaged_seen[1][l] = time_damaged[1][l];
+        damage_time_reverse[l] <= 1'b0;
+      end
+    end
+
+    // A time message sent straight after a cell frame and followed by one.
+    logic [1:0] near_last_start = 2'd0;   // 0 K28.5, 1 K27.7, 2 K23.7
+    logic       near_stm_after_scf = 1'b0;
+
+    always @(posedge link_clk)
+      if (tx_pair_take && tx_pair_k == 2'b11) begin
+        if (tx_pair_data == 16'hFBFB && near_last_start == 2'd2 && near_stm_after_scf) time_between_frames++;
+        if (tx_pair_data == 16'hF7F7) near_stm_after_scf <= near_last_start == 2'd1;
+        near_last_start <= tx_pair_data == 16'hFBFB ? 2'd1 : tx_pair_data == 16'hF7F7 ? 2'd2 : 2'd0;
+      end
+
     // LINK HEADER CHECKS
     // A header's ack must be the count, modulo 128, of cells that the merge
     // at the sending end has read in full, and its xoff the state of that
     // end's RX FIFO against 48 and 40 cells, each as it was at most
     // HEADER_LAG cycles before the pair was taken. The histories are
-    // shifted every link cycle.
+    // shifted every link cycle. The framer counts a commit at once but sees
+    // the merge's reads only through the FIFO's synchronizer, so its count
+    // may run ahead of the present one by the reads of the last HEADER_LAG
+    // cycles. XOFF set must therefore be called for by the slow model, which
+    // takes reads that late, and XOFF clear by the present one.
     int                    near_read_history [HEADER_LAG];
     int                    far_read_history  [HEADER_LAG];
     logic [HEADER_LAG-1:0] near_xoff_history = '0;
     logic [HEADER_LAG-1:0] far_xoff_history  = '0;
     logic                  near_xoff_model = 1'b0;
     logic                  far_xoff_model  = 1'b0;
+    logic [HEADER_LAG-1:0] near_xoff_slow_history = '0;
+    logic [HEADER_LAG-1:0] far_xoff_slow_history  = '0;
+    logic                  near_xoff_slow_model = 1'b0;
+    logic                  far_xoff_slow_model  = 1'b0;
 
     always @(posedge link_clk) begin
       int held;
@@ -528,6 +654,12 @@ module tb_link_queue;
       held = far_commits[l] - cells_read[l];
       if (held >= 48)      far_xoff_model = 1'b1;
       else if (held <= 40) far_xoff_model = 1'b0;
+      held = near_commits[l] - near_read_history[HEADER_LAG-1];
+      if (held >= 48)      near_xoff_slow_model = 1'b1;
+      else if (held <= 40) near_xoff_slow_model = 1'b0;
+      held = far_commits[l] - far_read_history[HEADER_LAG-1];
+      if (held >= 48)      far_xoff_slow_model = 1'b1;
+      else if (held <= 40) far_xoff_slow_model = 1'b0;
 
       for (int k = HEADER_LAG - 1; k > 0; k--) begin
         near_read_history[k] = near_read_history[k - 1];
@@ -537,13 +669,15 @@ module tb_link_queue;
       far_read_history[0]  = cells_read[l];
       near_xoff_history    = {near_xoff_history[HEADER_LAG-2:0], near_xoff_model};
       far_xoff_history     = {far_xoff_history[HEADER_LAG-2:0], far_xoff_model};
+      near_xoff_slow_history = {near_xoff_slow_history[HEADER_LAG-2:0], near_xoff_slow_model};
+      far_xoff_slow_history  = {far_xoff_slow_history[HEADER_LAG-2:0], far_xoff_slow_model};
 
       if (header_checks && near_header_valid)
         check_header(l, 0, near_header_frame, near_header_intact, near_header_xoff, near_header_ack,
-                     near_read_history, near_xoff_history);
+                     near_read_history, near_xoff_history, near_xoff_slow_history);
       if (header_checks && far_header_valid)
         check_header(l, 1, far_header_frame, far_header_intact, far_header_xoff, far_header_ack,
-                     far_read_history, far_xoff_history);
+                     far_read_history, far_xoff_history, far_xoff_slow_history);
     end
 
     assign unused_far = far_xoff_received ^ near_xoff_sent ^ near_xoff_received;
@@ -562,7 +696,8 @@ module tb_link_queue;
 
   function automatic void check_header(input int l, input int far, input logic frame, input logic intact,
                                        input logic xoff, input logic [6:0] ack,
-                                       input int reads [HEADER_LAG], input logic [HEADER_LAG-1:0] states);
+                                       input int reads [HEADER_LAG], input logic [HEADER_LAG-1:0] states,
+                                       input logic [HEADER_LAG-1:0] slow_states);
     string side, carrier, where;
     int    lag;
     side    = far ? "far" : "near";
@@ -587,12 +722,22 @@ module tb_link_queue;
 
     lag = -1;
     for (int k = 0; k < HEADER_LAG && lag < 0; k++)
-      if (states[k] == xoff) lag = k;
+      if (xoff ? slow_states[k] : !states[k]) lag = k;
     if (lag < 0)
       error($sformatf("%s: xoff %0d, but its RX FIFO called for %0d throughout", where, xoff, !xoff));
     else if (lag > xoff_lag_max)
       xoff_lag_max = lag;
   endfunction
+
+  // TIME BOOKKEEPING
+  // Index 0 is the near-to-far direction, 1 the far-to-near one.
+  logic [127:0] time_expected [2][LINKS][$];
+  int           time_sent [2][LINKS];
+  int           time_received [2][LINKS];
+  int           time_skipped [2][LINKS];
+  int           time_damaged [2][LINKS];
+  int           time_damaged_seen [2][LINKS];
+  int           time_between_frames = 0;
 
   // SCOREBOARD
   // Each cell is seen three times: into a near ring, out of a near ring by
@@ -662,10 +807,12 @@ module tb_link_queue;
   logic [63:0]      held_cell [8];
   int               cells_merged = 0;
 
+  // The merge takes nothing while its core is in reset, as a merge with an
+  // asynchronous reset would.
   always_comb begin
     merge_ready = '0;
     merge_hold  = '0;
-    if (merge_word >= 0) begin
+    if (merge_word >= 0 && !far_core_reset) begin
       merge_ready[merge_link] = 1'b1;
       merge_hold[merge_link]  = 1'b1;
     end
@@ -738,7 +885,7 @@ module tb_link_queue;
   always_comb begin
     near_merge_ready = '0;
     near_merge_hold  = '0;
-    if (near_merge_word >= 0) begin
+    if (near_merge_word >= 0 && !near_core_reset) begin
       near_merge_ready[near_merge_link] = 1'b1;
       near_merge_hold[near_merge_link]  = 1'b1;
     end
@@ -962,6 +1109,14 @@ module tb_link_queue;
       frame_xoff[far]      = 0;
       frame_acks[far]      = 0;
     end
+    for (int e = 0; e < 2; e++)
+      for (int l = 0; l < LINKS; l++) begin
+        time_expected[e][l].delete();
+        time_sent[e][l]     = 0;
+        time_received[e][l] = 0;
+        time_skipped[e][l]  = 0;
+      end
+    time_between_frames = 0;
     ring_checks    = 0;
     may_lose_below = 0;
     corrupted_before = corrupted[0] + corrupted[1] + corrupted[2];
@@ -1058,7 +1213,10 @@ module tb_link_queue;
   endtask
 
   initial begin
+    int offset;
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
+    // +offset=N starts the sequence N ns late, to move the clocks' phase at each event
+    if ($value$plusargs("offset=%d", offset)) #(offset);
     link_test_sequence();
     $display("headers were sent at most %0d link cycles behind the merge's reads and %0d behind the RX FIFO level",
              ack_lag_max, xoff_lag_max);

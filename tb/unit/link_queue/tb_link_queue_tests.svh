@@ -14,6 +14,8 @@ task automatic defaults();
   near_merge_gap  = 0;
   reverse_gap     = 0;
   header_checks   = 1'b1;
+  time_period     = 0;
+  time_hold       = 40;
 endtask
 
 // Cells in order and exact over three clean links at full rate.
@@ -29,6 +31,24 @@ task automatic test_in_order();
   expect_that(frames_sent == cells_to_send, $sformatf("near ends sent %0d frames, not %0d", frames_sent, cells_to_send));
   expect_that(acks_ignored == 0 && far_acks_ignored == 0,
               $sformatf("%0d and %0d acks beyond the cells sent on clean links", acks_ignored, far_acks_ignored));
+
+  // A snapshot with clear holds the counts, and the next snapshot reads zero.
+  begin
+    longint sent_before, sent_after, sprayed_before, sprayed_after;
+    logic [31:0] value;
+    snapshot_all(1'b1);
+    link_counter(1'b0, 8, sent_before);
+    core_read(16'h0116, value);
+    sprayed_before = value;
+    snapshot_all(1'b0);
+    link_counter(1'b0, 8, sent_after);
+    core_read(16'h0116, value);
+    sprayed_after = value;
+    expect_that(sent_before == cells_to_send && sent_after == 0,
+                $sformatf("FRAMES_SENT reads %0d at a snapshot with clear and %0d after it", sent_before, sent_after));
+    expect_that(sprayed_before == cells_to_send && sprayed_after == 0,
+                $sformatf("CELLS_SPRAYED reads %0d at a snapshot with clear and %0d after it", sprayed_before, sprayed_after));
+  end
   finish_test("in_order");
 endtask
 
@@ -341,8 +361,7 @@ endtask
 
 // Corrupted pairs both ways with cells both ways: acks in lost frames are
 // made good by later headers, and every header sent is still exact.
-task automatic test_two_way_replay();
-  $display("TEST two_way_replay");
+task automatic run_two_way_replay();
   defaults();
   corrupt_forward = 1500;
   corrupt_reverse = 1500;
@@ -354,24 +373,94 @@ task automatic test_two_way_replay();
   drain(4000);
   expect_that(replays > 0 && reverse_replays > 0, "no replay counted in one direction");
   expect_that(duplicates == 0, "duplicates without a link loss");
+endtask
+
+task automatic test_two_way_replay();
+  $display("TEST two_way_replay");
+  run_two_way_replay();
   finish_test("two_way_replay");
 endtask
 
+// Time messages both ways on every link while cells go both ways at full
+// rate. Each request must go out exactly once although its valid stays high
+// after the K23.7 pair, each good message must arrive once and in order, one
+// damaged in each direction must be dropped and counted as a CRC error, and
+// the cell streams must be exact, with no replay and no sequence drop.
+// Messages come a few hundred times faster than in service, and each delays
+// the acknowledgements behind it by ten pairs, so the line is kept at
+// 0.48 us each way to stay clear of the replay timeout.
+task automatic test_time_messages();
+  int sent [2], received [2], damaged [2], left;
+  $display("TEST time_messages");
+  defaults();
+  line_delay = 60;
+  start_all();
+  cells_to_send   = 3000;
+  reverse_to_send = 1000;
+  time_period     = 1000;
+  fork
+    begin
+      wait (time_sent[0][1] >= 5 && time_sent[1][2] >= 5);
+      damage_time_forward[1] = 1'b1;
+      damage_time_reverse[2] = 1'b1;
+    end
+  join_none
+  wait_traffic(2000);
+  time_period = 0;
+  #10us;
+  drain(2000);
+  for (int e = 0; e < 2; e++) begin
+    sent[e] = 0; received[e] = 0; damaged[e] = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      sent[e]     += time_sent[e][l];
+      received[e] += time_received[e][l];
+      damaged[e]  += time_skipped[e][l];
+      left = time_expected[e][l].size();
+      expect_that(left == 0, $sformatf("link %0d: %0d time messages %s never arrived", l, left, e ? "far to near" : "near to far"));
+      expect_that(time_skipped[e][l] == time_damaged[e][l],
+                  $sformatf("link %0d: %0d time messages %s missed, %0d damaged on the line", l, time_skipped[e][l],
+                            e ? "far to near" : "near to far", time_damaged[e][l]));
+    end
+  end
+  $display("  time messages near to far: sent %0d, received %0d, damaged %0d; far to near: %0d, %0d, %0d; %0d between two cell frames",
+           sent[0], received[0], damaged[0], sent[1], received[1], damaged[1], time_between_frames);
+  expect_that(sent[0] >= 30 && sent[1] >= 30, "too few time messages sent");
+  expect_that(damaged[0] == 1 && damaged[1] == 1, "a damaged time message in each direction was not seen");
+  expect_that(time_between_frames > 0, "no time message went between two cell frames");
+  expect_that(crc_errors == longint'(damaged[0]) && reverse_crc_errors == longint'(damaged[1]),
+              $sformatf("CRC_ERRORS counts %0d and %0d, not the damaged time messages", crc_errors, reverse_crc_errors));
+  expect_that(replays == 0 && reverse_replays == 0 && sequence_drops == 0 && reverse_sequence_drops == 0,
+              "a time message disturbed the cell stream");
+  expect_that(frames_sent == cells_to_send && frames_received == cells_to_send,
+              $sformatf("near ends sent %0d frames and far ends accepted %0d, not %0d", frames_sent, frames_received,
+                        cells_to_send));
+  expect_that(duplicates == 0, "duplicates on clean links");
+  expect_that(acks_ignored == 0 && far_acks_ignored == 0, "acks beyond the cells sent on clean links");
+  finish_test("time_messages");
+endtask
+
+// +test=NAME runs one test alone.
+function automatic bit selected(input string name);
+  string only;
+  return !$value$plusargs("test=%s", only) || only == name;
+endfunction
+
 task automatic link_test_sequence();
-  test_in_order();
-  test_crc_replay();
-  test_xoff();
-  test_respray();
-  test_far_link_reset();
-  test_near_link_reset();
-  test_near_core_reset();
-  test_far_core_reset();
-  test_far_core_reset_phases();
-  test_all_links_cut();
-  test_long_delay();
-  test_up_skew();
-  test_link_enable();
-  test_two_way();
-  test_two_way_xoff();
-  test_two_way_replay();
+  if (selected("in_order")) test_in_order();
+  if (selected("crc_replay")) test_crc_replay();
+  if (selected("xoff")) test_xoff();
+  if (selected("respray")) test_respray();
+  if (selected("far_link_reset")) test_far_link_reset();
+  if (selected("near_link_reset")) test_near_link_reset();
+  if (selected("near_core_reset")) test_near_core_reset();
+  if (selected("far_core_reset")) test_far_core_reset();
+  if (selected("far_core_reset_phases")) test_far_core_reset_phases();
+  if (selected("all_links_cut")) test_all_links_cut();
+  if (selected("long_delay")) test_long_delay();
+  if (selected("up_skew")) test_up_skew();
+  if (selected("link_enable")) test_link_enable();
+  if (selected("two_way")) test_two_way();
+  if (selected("two_way_xoff")) test_two_way_xoff();
+  if (selected("two_way_replay")) test_two_way_replay();
+  if (selected("time_messages")) test_time_messages();
 endtask

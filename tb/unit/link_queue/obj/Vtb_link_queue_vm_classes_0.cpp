@@ -1,0 +1,13 @@
+// Verilated -*- C++ -*-
+#include "Vtb_link_queue.cpp"
+#include "Vtb_link_queue___024root__0.cpp"
+#include "Vtb_link_queue___024root__1.cpp"
+#include "Vtb_link_queue___024root__2.cpp"
+#include "Vtb_link_queue___024root__3.cpp"
+#include "Vtb_link_queue___024root__4.cpp"
+#include "Vtb_link_queue___024root__5.cpp"
+#include "Vtb_link_queue___024root__6.cpp"
+#include "Vtb_link_queue_link_queue__0.cpp"
+#include "Vtb_link_queue_link_framer__0.cpp"
+#include "Vtb_link_queue_link_framer__1.cpp"
+#include "Vtb_link_queue__main.cpp"
