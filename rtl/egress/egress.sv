@@ -33,6 +33,10 @@ module egress (
   output logic               alarm_ecc_error,
   output logic               alarm_channel_rearmed,
 
+  // channel re-arms, for the event log
+  output logic               rearm,
+  output logic [4:0]         rearm_channel,
+
   // DPLL side, in the core domain
   output logic               phase_valid,          // a completed sample on the channel's update tick
   output logic [4:0]         phase_channel,
@@ -53,8 +57,10 @@ module egress (
   logic [7:0]      rearm_run;
   logic [31:0]     channel_enable;
   logic [3*32-1:0] channel_words;
-  logic [9*32-1:0] channel_pages;
-  logic [8*32-1:0] channel_last_pages;
+  logic            pages_write;
+  logic [4:0]      pages_channel;
+  logic [8:0]      pages_value;
+  logic [7:0]      pages_last;
 
   // MERGE
   logic        slot_table_ready;
@@ -76,11 +82,14 @@ module egress (
   );
 
   logic [3*32-1:0]  channel_state;
-  logic [16*32-1:0] read_sequence;
-  logic [11*32-1:0] read_position;
-  logic [9*32-1:0]  ring_pages;
-  logic [4*32-1:0]  advance_count;
   logic [31:0]      in_play;
+  logic [4:0]       view_channel;
+  logic [15:0]      view_sequence;
+  logic [10:0]      view_position;
+  logic [8:0]       view_pages;
+  logic [8:0]       view_staged;
+  logic [3:0]       view_advances;
+  logic             view_resized;
 
   logic        arm_valid;
   logic [4:0]  arm_channel;
@@ -121,10 +130,17 @@ module egress (
 
   egress_merge merge (
     .core_clk, .core_reset, .tick,
-    .latency, .reorder_window, .reorder_depth, .channel_enable, .channel_words, .channel_pages,
+    .latency, .reorder_window, .reorder_depth, .channel_enable, .channel_words,
     .word_valid (merged_valid), .word_index (merged_index), .word_data (merged_data),
     .header_next, .channel_next,
-    .channel_state, .read_sequence, .read_position, .ring_pages, .advance_count, .in_play,
+    .channel_state, .in_play,
+    .view_address       (view_channel),
+    .view_sequence_read (view_sequence),
+    .view_position_read (view_position),
+    .view_pages_read    (view_pages),
+    .view_staged_read   (view_staged),
+    .view_advances_read (view_advances),
+    .view_resized_read  (view_resized),
     .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position, .start_due,
     .window_rearm_valid, .window_rearm_channel,
     .stored_valid, .dropped_valid, .run_channel,
@@ -186,12 +202,14 @@ module egress (
   logic [3*32-1:0] credit_left;
   logic [3*32-1:0] room_left;
   logic [31:0]     grant;
+  logic [4:0]      grant_channel;
+  logic [4:0]      chosen_channel;
   logic [31:0]     grant_marked;
   logic [31:0]     stop;
   logic            sample_done_valid;
   logic            sample_done_missing;
   logic [4:0]      sample_done_channel;
-  logic [31:0]     readout_select;
+  logic [4:0]      readout_channel;
   logic [31:0]     readout_tick;
   logic [47:0]     readout_residue;
 
@@ -207,10 +225,10 @@ module egress (
     .dpll_increment_valid, .dpll_increment_channel, .dpll_increment_value,
     .credit_left, .grant, .grant_marked,
     .sample_done_valid, .sample_done_missing, .sample_done_channel,
-    .readout_select, .readout_tick, .readout_residue
+    .readout_channel, .readout_tick, .readout_residue
   );
 
-  egress_scheduler scheduler (.core_clk, .core_reset, .credit_left, .room_left, .grant);
+  egress_scheduler scheduler (.core_clk, .core_reset, .credit_left, .room_left, .grant, .grant_channel, .chosen_channel);
 
   // PLAYOUT
   logic        read_valid;
@@ -223,18 +241,18 @@ module egress (
   logic        play_valid;
   logic        play_missing;
   logic [4:0]  play_channel;
-  logic        rearm_valid;
-  logic [4:0]  rearm_channel;
 
   egress_playout playout (
     .core_clk, .core_reset,
     .enable (slot_table_ready),
-    .channel_enable, .channel_words, .channel_pages, .channel_last_pages, .rearm_run,
+    .channel_enable, .channel_words, .rearm_run,
+    .pages_write, .pages_channel, .pages_value, .pages_last,
     .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position,
     .window_rearm_valid, .window_rearm_channel,
     .stored_valid, .dropped_valid, .run_channel,
-    .channel_state, .read_sequence, .read_position, .ring_pages, .advance_count, .in_play,
-    .grant, .grant_marked, .room_left, .stop,
+    .channel_state, .in_play,
+    .view_channel, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances, .view_resized,
+    .grant, .grant_channel, .chosen_channel, .grant_marked, .room_left, .stop,
     .table_index  (playout_table_index),
     .table_page   (playout_table_page),
     .slot_write   (playout_slot_write),
@@ -243,7 +261,7 @@ module egress (
     .slot_valid   (playout_slot_valid),
     .read_valid, .read_header, .read_slot, .read_word, .read_channel, .read_marked, .first_missing,
     .play_valid, .play_missing, .play_channel,
-    .rearm_valid, .rearm_channel
+    .rearm_valid (rearm), .rearm_channel
   );
 
   // BUFFER AND OUTPUT
@@ -273,7 +291,7 @@ module egress (
     .request_marked  (read_marked),
     .first_missing,
     .payload_valid, .payload, .header_valid, .header,
-    .readout_select, .readout_tick, .readout_residue,
+    .readout_channel, .readout_tick, .readout_residue,
     .sample_done_valid, .sample_done_missing, .sample_done_channel,
     .egress_valid, .egress_channel, .egress_data,
     .sample_valid, .sample_channel, .sample_error,
@@ -289,7 +307,8 @@ module egress (
     .reg_valid, .reg_write, .reg_address, .reg_write_data, .reg_done, .reg_read_data, .reg_status,
     .snapshot, .snapshot_clear,
     .latency, .reorder_window, .reorder_depth, .rearm_run,
-    .channel_enable, .channel_words, .channel_pages, .channel_last_pages,
+    .channel_enable, .channel_words,
+    .pages_write, .pages_channel, .pages_value, .pages_last,
     .increment_valid   (base_valid),
     .increment_channel (base_channel),
     .increment_value   (base_value),
@@ -304,7 +323,7 @@ module egress (
     .header_error, .disabled_drop, .cell_merged, .ecc_corrected, .ecc_uncorrected,
     .play_valid, .play_missing, .play_channel,
     .drop_valid, .drop_kind, .drop_channel,
-    .rearm_valid, .rearm_channel,
+    .rearm_valid (rearm), .rearm_channel,
     .counter_lost
   );
 
@@ -317,7 +336,7 @@ module egress (
     end else begin
       alarm_cell_dropped    <= header_error || (drop_valid && drop_kind != 2'd2) || counter_lost;
       alarm_ecc_error       <= ecc_corrected != 2'd0 || ecc_uncorrected != 2'd0;
-      alarm_channel_rearmed <= rearm_valid;
+      alarm_channel_rearmed <= rearm;
     end
 
 endmodule

@@ -263,7 +263,6 @@ module egress_channel_counters (
   logic        same_as_last;
   logic        same_as_before;
   logic [32:0] current;
-  logic [31:0] base;
   logic        convert;
 
   always_ff @(posedge core_clk) begin
@@ -271,19 +270,36 @@ module egress_channel_counters (
     same_as_before <= recent_valid[0] && recent_address[0] == stage_b_address;
   end
 
+  // Each candidate is incremented before the choice, to keep the adder off
+  // the bypass path.
+  logic [31:0] live_plus;
+  logic [31:0] last_plus;
+  logic [31:0] before_plus;
+  logic [31:0] current_plus;
+
+  assign live_plus   = stage_c_live[31:0] + 32'(stage_c_increment);
+  assign last_plus   = recent_data[0][31:0] + 32'(stage_c_increment);
+  assign before_plus = recent_data[1][31:0] + 32'(stage_c_increment);
+
   always_comb begin
-    current = stage_c_live;
-    if (same_as_before) current = recent_data[1];
-    if (same_as_last)   current = recent_data[0];
+    current      = stage_c_live;
+    current_plus = live_plus;
+    if (same_as_before) begin
+      current      = recent_data[1];
+      current_plus = before_plus;
+    end
+    if (same_as_last) begin
+      current      = recent_data[0];
+      current_plus = last_plus;
+    end
 
     convert            = current[32] != stage_c_epoch;
-    base               = (convert && epoch_clear) ? 32'd0 : current[31:0];
     live_write_address = stage_c_address;
     live_write         = stage_c_valid && stage_c_kind != OP_READ;
     held_write         = stage_c_valid && (stage_c_kind == OP_ZERO || (stage_c_kind == OP_EVENT && convert));
     held_write_data    = (stage_c_kind == OP_ZERO) ? 32'd0 : current[31:0];
     live_write_data    = (stage_c_kind == OP_ZERO) ? 33'd0
-                                                   : {stage_c_epoch, base + 32'(stage_c_increment)};
+                       : {stage_c_epoch, (convert && epoch_clear) ? 32'(stage_c_increment) : current_plus};
   end
 
   always_ff @(posedge core_clk or posedge core_reset)

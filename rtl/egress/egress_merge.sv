@@ -8,7 +8,6 @@ module egress_merge (
   input  logic [3:0]    reorder_depth,
   input  logic [31:0]   channel_enable,
   input  logic [3*32-1:0] channel_words,
-  input  logic [9*32-1:0] channel_pages,
 
   // cells from the FIFOs, eight words on eight cycles
   input  logic          word_valid,
@@ -19,11 +18,14 @@ module egress_merge (
 
   // channel state kept by playout
   input  logic [3*32-1:0]  channel_state,
-  input  logic [16*32-1:0] read_sequence,
-  input  logic [11*32-1:0] read_position,
-  input  logic [9*32-1:0]  ring_pages,
-  input  logic [4*32-1:0]  advance_count,
   input  logic [31:0]      in_play,
+  output logic [4:0]    view_address,
+  input  logic [15:0]   view_sequence_read,
+  input  logic [10:0]   view_position_read,
+  input  logic [8:0]    view_pages_read,
+  input  logic [8:0]    view_staged_read,
+  input  logic [3:0]    view_advances_read,
+  input  logic          view_resized_read,
 
   // requests to playout and the NCOs
   output logic          arm_valid,
@@ -117,6 +119,7 @@ module egress_merge (
   logic [8:0]  view_staged;
   logic [3:0]  view_advances;
   logic        view_in_play;
+  logic        view_resized;
   logic [2:0]  view_words;
   logic        view_enable;
   logic        view_for_status;
@@ -125,50 +128,38 @@ module egress_merge (
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      view_select <= '0;
-      status_turn <= 1'b0;
+      view_select  <= '0;
+      view_address <= '0;
+      status_turn  <= 1'b0;
     end else begin
-      view_select <= 32'd1 << view_channel;
-      status_turn <= status_request && !header_next && !at[6];
+      view_select  <= 32'd1 << view_channel;
+      view_address <= view_channel;
+      status_turn  <= status_request && !header_next && !at[6];
     end
 
   always_ff @(posedge core_clk) begin
     logic [2:0]  state_gather;
-    logic [15:0] sequence_gather;
-    logic [10:0] position_gather;
-    logic [8:0]  pages_gather;
-    logic [8:0]  staged_gather;
-    logic [3:0]  advances_gather;
     logic        play_gather;
     logic [2:0]  words_gather;
     logic        enable_gather;
     state_gather    = '0;
-    sequence_gather = '0;
-    position_gather = '0;
-    pages_gather    = '0;
-    staged_gather   = '0;
-    advances_gather = '0;
     play_gather     = 1'b0;
     words_gather    = '0;
     enable_gather   = 1'b0;
     for (int c = 0; c < 32; c++) begin
       state_gather    = state_gather    | ({3{view_select[c]}}  & channel_state[3*c +: 3]);
-      sequence_gather = sequence_gather | ({16{view_select[c]}} & read_sequence[16*c +: 16]);
-      position_gather = position_gather | ({11{view_select[c]}} & read_position[11*c +: 11]);
-      pages_gather    = pages_gather    | ({9{view_select[c]}}  & ring_pages[9*c +: 9]);
-      staged_gather   = staged_gather   | ({9{view_select[c]}}  & channel_pages[9*c +: 9]);
-      advances_gather = advances_gather | ({4{view_select[c]}}  & advance_count[4*c +: 4]);
       play_gather     = play_gather     | (view_select[c] & in_play[c]);
       words_gather    = words_gather    | ({3{view_select[c]}}  & channel_words[3*c +: 3]);
       enable_gather   = enable_gather   | (view_select[c] & channel_enable[c]);
     end
     view_state    <= state_gather;
-    view_sequence <= sequence_gather;
-    view_position <= position_gather;
-    view_pages    <= pages_gather;
-    view_staged   <= staged_gather;
-    view_advances <= advances_gather;
+    view_sequence <= view_sequence_read;
+    view_position <= view_position_read;
+    view_pages    <= view_pages_read;
+    view_staged   <= view_staged_read;
+    view_advances <= view_advances_read;
     view_in_play  <= play_gather;
+    view_resized  <= view_resized_read;
     view_words    <= words_gather;
     view_enable   <= enable_gather;
   end
@@ -188,13 +179,19 @@ module egress_merge (
 
   // STAGE 0: header and its check
   logic [63:8] header;
+  logic [7:0]  header_crc;
+  logic [7:0]  header_check;
   logic        check_ok;
 
+  // The CRC is registered before its compare, for timing.
   always_ff @(posedge core_clk)
     if (at[0]) begin
-      header   <= word_data[63:8];
-      check_ok <= crc8(word_data[63:8]) == word_data[7:0];
+      header       <= word_data[63:8];
+      header_crc   <= crc8(word_data[63:8]);
+      header_check <= word_data[7:0];
     end
+
+  assign check_ok = header_crc == header_check;
 
   logic [4:0]  cell_channel;
   logic [15:0] cell_sequence;
@@ -217,6 +214,7 @@ module egress_merge (
   logic [10:0] first_position;
   logic [8:0]  first_pages;
   logic [3:0]  first_advances;
+  logic        first_resized;
   logic        header_bad;
   logic        was_disabled;
   logic [15:0] offset;
@@ -228,6 +226,7 @@ module egress_merge (
     if (at[1]) begin
       first_state    <= view_state;
       first_advances <= view_advances;
+      first_resized  <= view_resized;
       header_bad     <= !check_ok || cell_words != view_words || cell_words == 3'd0;
       was_disabled   <= !view_enable || view_state == DISABLED;
       due            <= cell_stamp + 32'(latency);
@@ -340,7 +339,7 @@ module egress_merge (
   assign passed        = first_state == PLAYING && offset_small && offset[3:0] < moved;
   assign at_read_point = first_state == PLAYING && offset_small && offset[3:0] == moved && view_in_play;
   assign state_changed = view_state != ((first_state == ARMED) ? WINDOW : first_state)
-                      || (first_state != ARMED && view_pages != first_pages);
+                      || (first_state != ARMED && view_resized != first_resized);
   assign cell_disabled = !header_bad && was_disabled;
   assign late_now      = is_late || passed || state_changed || (at_read_point && !slot_valid);
   assign duplicate     = !late_now && !is_early && slot_valid;

@@ -33,29 +33,20 @@ module egress_merge_input (
                                                               : rx_level[10*i +: 10] >= 10'd8);
 
   // ROUND ROBIN
-  logic [9:0] last;
-  logic [9:0] choice;
+  // FIFOs above the last one taken go first; the lowest set bit is isolated
+  // on the carry chain.
+  logic [9:0]  last;
+  logic [9:0]  above;
+  logic [9:0]  masked;
+  logic [10:0] masked_less;
+  logic [9:0]  eligible_less;
+  logic [9:0]  choice;
 
-  always_comb begin
-    logic found;
-    logic after;
-    choice = '0;
-    found  = 1'b0;
-    after  = 1'b0;
-    for (int i = 0; i < 10; i++) begin
-      if (eligible[i] && after && !found) begin
-        choice[i] = 1'b1;
-        found     = 1'b1;
-      end
-      if (last[i]) after = 1'b1;
-    end
-    for (int i = 0; i < 10; i++) begin
-      if (eligible[i] && !found) begin
-        choice[i] = 1'b1;
-        found     = 1'b1;
-      end
-    end
-  end
+  assign above         = ~((last << 1) - 10'd1) & ~last;
+  assign masked        = eligible & above;
+  assign masked_less   = {1'b0, masked} - 11'd1;
+  assign eligible_less = eligible - 10'd1;
+  assign choice        = !masked_less[10] ? (masked & ~masked_less[9:0]) : (eligible & ~eligible_less);
 
   // SEQUENCE
   // The next FIFO is chosen on word 6 so that its header follows word 7.
@@ -111,13 +102,14 @@ module egress_merge_input (
 
   // CAPTURE
   // Every port is registered before the mux, since its data comes straight
-  // from a block RAM output.
+  // from a block RAM output. A port not taken registers zero, through the
+  // flop's own reset, so the mux is a plain OR.
   logic [63:0] port_data [10];
   logic [9:0]  taken;
   logic [2:0]  taken_index;
 
   always_ff @(posedge core_clk)
-    for (int i = 0; i < 10; i++) port_data[i] <= rx_data[64*i +: 64];
+    for (int i = 0; i < 10; i++) port_data[i] <= (rx_ready[i] && rx_valid[i]) ? rx_data[64*i +: 64] : 64'd0;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -136,7 +128,7 @@ module egress_merge_input (
 
   always_comb begin
     merged = '0;
-    for (int i = 0; i < 10; i++) merged = merged | ({64{taken[i]}} & port_data[i]);
+    for (int i = 0; i < 10; i++) merged = merged | port_data[i];
   end
 
   always_ff @(posedge core_clk) word_data <= merged;

@@ -24,7 +24,7 @@ module egress_nco (
   input  logic          sample_done_valid,    // sample completed or given up
   input  logic          sample_done_missing,
   input  logic [4:0]    sample_done_channel,
-  input  logic [31:0]   readout_select,       // one-hot
+  input  logic [4:0]    readout_channel,      // the sample's channel, shown on the next cycle
   output logic [31:0]   readout_tick,
   output logic [47:0]   readout_residue
 );
@@ -36,6 +36,8 @@ module egress_nco (
 
   // TICK PIPELINE
   logic [31:0] tick_early;
+  logic [31:0] tick_skipping;         // the tick that follows a skip
+  logic        before_apply;          // the last tick was one short of an apply tick
   logic [31:0] tick_ahead;
   logic [31:0] tick_now;
   logic        skip_early;
@@ -45,7 +47,7 @@ module egress_nco (
     tick_early    <= tick;
     tick_ahead    <= tick_early;
     tick_now      <= tick_ahead;
-    skip_early    <= (tick - tick_early) == 32'd2;
+    skip_early    <= tick == tick_skipping;
     skipped_early <= tick[16:0] - 17'd1;
   end
 
@@ -53,10 +55,19 @@ module egress_nco (
   // Channel c takes its DPLL increment where tick mod 2^17 is 4096c + 2048.
   // The increment must be in force for the add of that tick, and the
   // detector may record from the credit of that tick on.
-  logic       apply_hit;
-  logic [4:0] apply_channel;
-  logic       arm_hit;
-  logic [4:0] arm_channel;
+  logic        apply_hit;
+  logic [4:0]  apply_channel;
+  logic        arm_hit;
+  logic [4:0]  arm_channel;
+  logic        apply_hit_next;
+
+  // The tick moves by 0, 1 or 2 a cycle, so 2049 after 2047 is a skip.
+  assign apply_hit_next = tick[11:0] == 12'd2048 || (before_apply && tick[11:0] == 12'd2049);
+
+  always_ff @(posedge core_clk) begin
+    tick_skipping <= tick + 32'd2;
+    before_apply  <= tick[11:0] == 12'd2047;
+  end
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -65,7 +76,7 @@ module egress_nco (
       arm_hit       <= 1'b0;
       arm_channel   <= '0;
     end else begin
-      apply_hit     <= tick[11:0] == 12'd2048 || ((tick - tick_early) == 32'd2 && tick[11:0] == 12'd2049);
+      apply_hit     <= apply_hit_next;
       apply_channel <= tick[16:12];
       arm_hit       <= apply_hit;
       arm_channel   <= apply_channel;
@@ -74,7 +85,9 @@ module egress_nco (
   // INCREMENT LOADS
   // A DPLL answer waits for its channel's apply tick, and is dropped at any
   // other. A host write discards an answer for its channel. The host load
-  // waits a cycle when an apply tick takes the load port.
+  // waits a cycle when an apply tick takes the load port. The load of each
+  // cycle is worked out a cycle ahead from the next state of these
+  // registers, so that the channels see it from a register, for timing.
   logic        answer_valid;
   logic [4:0]  answer_channel;
   logic [47:0] answer_value;
@@ -82,36 +95,49 @@ module egress_nco (
   logic [4:0]  host_channel;
   logic [47:0] host_value;
   logic        apply_load;
-  logic        load_valid;
-  logic [4:0]  load_channel;
+  logic [31:0] load_select;
   logic [47:0] load_value;
 
-  assign apply_load   = apply_hit && answer_valid && answer_channel == apply_channel
-                     && !(host_valid && host_channel == apply_channel);
-  assign load_valid   = apply_load || host_valid;
-  assign load_channel = apply_load ? apply_channel : host_channel;
-  assign load_value   = apply_load ? answer_value  : host_value;
+  logic        answer_valid_next;
+  logic [4:0]  answer_channel_next;
+  logic [47:0] answer_value_next;
+  logic        host_valid_next;
+  logic [4:0]  host_channel_next;
+  logic [47:0] host_value_next;
+  logic        apply_load_next;
+  logic        answer_cancel;         // a host load for the answer's channel is waiting
+
+  assign answer_valid_next   = dpll_increment_valid || (answer_valid && !(apply_hit || answer_cancel));
+  assign answer_channel_next = dpll_increment_valid ? dpll_increment_channel : answer_channel;
+  assign answer_value_next   = dpll_increment_valid ? dpll_increment_value : answer_value;
+  assign host_valid_next     = host_increment_valid || (host_valid && apply_load);
+  assign host_channel_next   = host_increment_valid ? host_increment_channel : host_channel;
+  assign host_value_next     = host_increment_valid ? host_increment_value : host_value;
+  assign apply_load_next     = apply_hit_next && answer_valid_next && answer_channel_next == tick[16:12]
+                            && !(host_valid_next && host_channel_next == tick[16:12]);
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       answer_valid <= 1'b0;
       host_valid   <= 1'b0;
+      apply_load    <= 1'b0;
+      answer_cancel <= 1'b0;
+      load_select   <= '0;
     end else begin
-      if (dpll_increment_valid) answer_valid <= 1'b1;
-      else if (apply_hit || (host_valid && host_channel == answer_channel)) answer_valid <= 1'b0;
-      if (host_increment_valid) host_valid <= 1'b1;
-      else if (!apply_load)     host_valid <= 1'b0;
+      answer_cancel <= host_valid_next && host_channel_next == answer_channel_next;
+      answer_valid <= answer_valid_next;
+      host_valid   <= host_valid_next;
+      apply_load   <= apply_load_next;
+      load_select  <= (apply_load_next || host_valid_next)
+                    ? 32'd1 << (apply_load_next ? tick[16:12] : host_channel_next) : 32'd0;
     end
 
   always_ff @(posedge core_clk) begin
-    if (dpll_increment_valid) begin
-      answer_channel <= dpll_increment_channel;
-      answer_value   <= dpll_increment_value;
-    end
-    if (host_increment_valid) begin
-      host_channel <= host_increment_channel;
-      host_value   <= host_increment_value;
-    end
+    answer_channel <= answer_channel_next;
+    answer_value   <= answer_value_next;
+    host_channel   <= host_channel_next;
+    host_value     <= host_value_next;
+    load_value     <= apply_load_next ? answer_value_next : host_value_next;
   end
 
   logic [31:0] start_select;
@@ -124,8 +150,8 @@ module egress_nco (
   always_ff @(posedge core_clk) start_due_low <= start_due;
 
   // CHANNELS
-  logic [31:0] tick_at [32];
-  logic [47:0] residue_at [32];
+  logic [31:0] tick_shown [32];
+  logic [47:0] residue_shown [32];
 
   for (genvar c = 0; c < 32; c++) begin : channel
     logic [47:0] increment;
@@ -165,7 +191,7 @@ module egress_nco (
     // increment
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) increment <= '0;
-      else if (load_valid && load_channel == 5'(c)) increment <= load_value;
+      else if (load_select[c]) increment <= load_value;
 
     // accumulator
     always_ff @(posedge core_clk)
@@ -261,10 +287,24 @@ module egress_nco (
 
     assign grant_marked[c] = pending && !marked_used && mark_count == 6'd0;
 
+    logic [31:0] tick_at;
+    logic [47:0] residue_at;
+
     always_ff @(posedge core_clk)
       if (capture) begin
-        tick_at[c]    <= tick_now;
-        residue_at[c] <= accumulator;
+        tick_at    <= tick_now;
+        residue_at <= accumulator;
+      end
+
+    // Every channel but the one asked for shows zero, through the flops'
+    // own reset, so the readout is a plain OR.
+    always_ff @(posedge core_clk)
+      if (readout_channel == 5'(c)) begin
+        tick_shown[c]    <= tick_at;
+        residue_shown[c] <= residue_at;
+      end else begin
+        tick_shown[c]    <= '0;
+        residue_shown[c] <= '0;
       end
   end
 
@@ -273,8 +313,8 @@ module egress_nco (
     readout_tick    = '0;
     readout_residue = '0;
     for (int c = 0; c < 32; c++) begin
-      readout_tick    = readout_tick    | ({32{readout_select[c]}} & tick_at[c]);
-      readout_residue = readout_residue | ({48{readout_select[c]}} & residue_at[c]);
+      readout_tick    = readout_tick    | tick_shown[c];
+      readout_residue = readout_residue | residue_shown[c];
     end
   end
 

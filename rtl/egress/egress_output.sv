@@ -19,7 +19,7 @@ module egress_output (
   input  logic        header_valid,
   input  logic [71:0] header,
 
-  output logic [31:0] readout_select,     // one-hot, the sample's channel
+  output logic [4:0]  readout_channel,    // the sample's channel
   input  logic [31:0] readout_tick,
   input  logic [47:0] readout_residue,
   output logic        sample_done_valid,
@@ -176,9 +176,7 @@ module egress_output (
   logic [31:0] due;
   logic [31:0] difference;
 
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) readout_select <= '0;
-    else            readout_select <= 32'd1 << late_channel[DEPTH-5];
+  assign readout_channel = late_channel[DEPTH-5];
 
   always_ff @(posedge core_clk) begin
     sample_tick    <= readout_tick;

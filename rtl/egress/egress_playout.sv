@@ -6,9 +6,13 @@ module egress_playout (
 
   input  logic [31:0]   channel_enable,
   input  logic [3*32-1:0] channel_words,
-  input  logic [9*32-1:0] channel_pages,       // P as staged by the host
-  input  logic [8*32-1:0] channel_last_pages,  // the same, less one
   input  logic [7:0]    rearm_run,
+
+  // host write of RING_PAGES, taken on this edge
+  input  logic          pages_write,
+  input  logic [4:0]    pages_channel,
+  input  logic [8:0]    pages_value,           // P
+  input  logic [7:0]    pages_last,            // P less one
 
   // requests of the merge, applied on the next edge
   input  logic          arm_valid,
@@ -25,14 +29,19 @@ module egress_playout (
 
   // state seen by the merge
   output logic [3*32-1:0]  channel_state,
-  output logic [16*32-1:0] read_sequence,
-  output logic [11*32-1:0] read_position,
-  output logic [9*32-1:0]  ring_pages,
-  output logic [4*32-1:0]  advance_count,
   output logic [31:0]      in_play,
+  input  logic [4:0]    view_channel,          // read point of one channel, read in the same cycle
+  output logic [15:0]   view_sequence,
+  output logic [10:0]   view_position,
+  output logic [8:0]    view_pages,
+  output logic [8:0]    view_staged,
+  output logic [3:0]    view_advances,
+  output logic          view_resized,          // toggles when a wrap changes P
 
   // scheduler and NCOs
   input  logic [31:0]   grant,
+  input  logic [4:0]    grant_channel,
+  input  logic [4:0]    chosen_channel,        // the channel of the next cycle's grant
   input  logic [31:0]   grant_marked,
   output logic [3*32-1:0] room_left,           // grants the channel can take, up to 7, less this cycle's
   output logic [31:0]   stop,
@@ -74,6 +83,13 @@ module egress_playout (
   // D - 2 and writes the slot table at the end of D + 1, so a first word
   // granted in D - 1 still finds the cell that the decision stored.
 
+  function automatic logic [4:0] one_hot_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int c = 0; c < 32; c++) if (bits[c]) index = index | 5'(c);
+    return index;
+  endfunction
+
   // PAGE LOOKUP ENGINE
   logic [31:0] lookup_needed;
   logic [31:0] lookup_pick;
@@ -93,10 +109,17 @@ module egress_playout (
   // GRANT PIPELINE
   logic        first_now [32];
   logic        last_now [32];
-  logic [10:0] slot_now [32];
   logic [2:0]  word_now [32];
   logic [31:0] playing;
   logic [31:0] taken;
+  logic [31:0] arm_take;
+  logic [31:0] start_take;
+  logic        grant_last;           // the granted word ends its cell
+  logic        grant_crossing;       // and leaves its page
+  logic [63:0] point_source;         // per channel: 0 reset, 1 grant bank, 2 merge bank
+  logic [31:0] first_now_bits;
+  logic [31:0] last_now_bits;
+  logic [31:0] page_arrival;
 
   logic [31:0] rearm_seen;
 
@@ -107,70 +130,75 @@ module egress_playout (
 
   for (genvar c = 0; c < 32; c++) begin : channel
     logic [2:0]  state;
-    logic [15:0] read_point;
-    logic [10:0] position;
-    logic [8:0]  pages;
-    logic [7:0]  last_page;
-    logic [3:0]  advances;
+    logic [1:0]  source;
     logic        playing_cell;
     logic [2:0]  word;
-    logic [7:0]  page;
     logic        page_ready;
     logic [5:0]  words_left;
-    logic [7:0]  run;
+    logic [8:0]  run;                  // stops counting past 256
     logic        rearm_pending;
     logic        rearm_by_run;
     logic [2:0]  words_here;
-    logic [8:0]  pages_staged;
-    logic [7:0]  last_staged;
     logic        enabled;
     logic        granted;
     logic        first;
     logic        last;
-    logic        ring_end;
-    logic [10:0] next_position;
-    logic        crossing;
     logic        leave;
-    logic [7:0]  run_next;
+    logic [8:0]  run_next;
     logic        run_reset;
     logic [1:0]  run_step;
+    logic        hit_stored, hit_dropped, hit_played, hit_missing;
     logic        rearm_set;
+    logic        run_reached;          // the run had reached REARM_RUN a cycle before
     logic        page_arrives;
     logic [5:0]  words_left_next;
     logic [5:0]  cell_rest;
+    logic        window_end;
 
     assign words_here   = channel_words[3*c +: 3];
-    assign pages_staged = channel_pages[9*c +: 9];
-    assign last_staged  = channel_last_pages[8*c +: 8];
     assign enabled      = channel_enable[c];
     assign granted      = grant[c] && state == PLAYING;
     assign first        = word == 3'd1;
     assign last         = word >= words_here;
-    assign ring_end     = position == {last_page, 3'b111};
-    assign next_position = ring_end ? 11'd0 : position + 11'd1;
-    assign crossing     = position[2:0] == 3'b111 || ring_end;
+    assign window_end   = !enabled || (window_rearm_valid && window_rearm_channel == 5'(c));
 
     // The re-arm waits for the cell in play to end, and nothing may be
     // granted beyond it.
     assign leave = state == PLAYING && rearm_pending && !playing_cell && !(granted && first && !last);
 
-    assign playing[c]   = state == PLAYING;
-    assign taken[c]     = granted;
-    assign first_now[c] = first;
-    assign last_now[c]  = last;
-    assign slot_now[c]  = {page, position[2:0]};
-    assign word_now[c]  = word;
+    assign playing[c]    = state == PLAYING;
+    assign taken[c]      = granted;
+    assign first_now[c]  = first;
+    assign last_now[c]   = last;
+    assign word_now[c]   = word;
+    assign arm_take[c]   = state == ARMED && enabled && arm_valid && arm_channel == 5'(c);
+    assign start_take[c] = state == WINDOW && !window_end && start_valid && start_channel == 5'(c);
+    assign point_source[2*c +: 2] = source;
+    assign page_arrival[c]        = page_arrives;
 
     // run of late, early and missing cells
-    assign run_reset = state == PLAYING && ((stored_valid && run_channel == 5'(c))
-                                         || (result_valid && !result_missing && result_channel == 5'(c)));
-    assign run_step  = 2'(state == PLAYING && dropped_valid && run_channel == 5'(c))
-                     + 2'(state == PLAYING && result_valid && result_missing && result_channel == 5'(c));
-    assign run_next  = (run_reset ? 8'd0 : run) + 8'(run_step);
+    // The events are decoded into registers first, so the run adds from
+    // local flops.
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) begin
+        hit_stored  <= 1'b0;
+        hit_dropped <= 1'b0;
+        hit_played  <= 1'b0;
+        hit_missing <= 1'b0;
+      end else begin
+        hit_stored  <= stored_valid && run_channel == 5'(c);
+        hit_dropped <= dropped_valid && run_channel == 5'(c);
+        hit_played  <= result_valid && !result_missing && result_channel == 5'(c);
+        hit_missing <= result_valid && result_missing && result_channel == 5'(c);
+      end
+
+    assign run_reset = state == PLAYING && (hit_stored || hit_played);
+    assign run_step  = 2'(state == PLAYING && hit_dropped) + 2'(state == PLAYING && hit_missing);
+    assign run_next  = (run_reset ? 9'd0 : run) + 9'(run[8] ? 2'd0 : run_step);
 
     // Grants left on the page. A re-arm cuts them to the rest of the cell in
     // play, so nothing is granted beyond it.
-    assign rearm_set    = state == PLAYING && !rearm_pending && (!enabled || (rearm_run != 8'd0 && run >= rearm_run));
+    assign rearm_set    = state == PLAYING && !rearm_pending && (!enabled || run_reached);
     assign page_arrives = lookup_done && lookup_done_channel == 5'(c) && state == PLAYING && !rearm_pending;
     assign cell_rest    = granted ? (last ? 6'd0 : 6'(words_here - word))
                                   : (playing_cell ? 6'(words_here - word) + 6'd1 : 6'd0);
@@ -184,24 +212,21 @@ module egress_playout (
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
         state         <= DISABLED;
-        read_point      <= '0;
-        position      <= '0;
-        pages         <= 9'd1;
-        last_page     <= '0;
-        advances      <= '0;
+        source        <= 2'd0;
         playing_cell  <= 1'b0;
         word          <= 3'd1;
-        page          <= '0;
         page_ready    <= 1'b0;
         words_left    <= '0;
         run           <= '0;
+        run_reached   <= 1'b0;
         rearm_pending <= 1'b0;
         rearm_by_run  <= 1'b0;
         stop[c]       <= 1'b0;
       end else begin
         stop[c] <= 1'b0;
         if (state == PLAYING) begin
-          run <= (run_next == 8'hFF) ? run : run_next;
+          run         <= run_next;
+          run_reached <= rearm_run != 8'd0 && run >= 9'(rearm_run);
           if (rearm_set) begin
             rearm_pending <= 1'b1;
             rearm_by_run  <= enabled;
@@ -210,52 +235,40 @@ module egress_playout (
 
         // grants
         if (granted) begin
-          word       <= last ? 3'd1 : word + 3'd1;
+          word <= last ? 3'd1 : word + 3'd1;
           if (first) playing_cell <= 1'b1;
           if (last) begin
             playing_cell <= 1'b0;
-            read_point     <= read_point + 16'd1;
-            position     <= next_position;
-            advances     <= advances + 4'd1;
-            if (ring_end) begin
-              pages     <= pages_staged;
-              last_page <= last_staged;
-            end
-            if (crossing) page_ready <= 1'b0;
+            source       <= 2'd1;
+            if (grant_crossing) page_ready <= 1'b0;
           end
         end
 
         words_left <= words_left_next;
-        if (page_arrives) begin
-          page       <= table_page;
-          page_ready <= 1'b1;
-        end
+        if (page_arrives) page_ready <= 1'b1;
 
         case (state)
           DISABLED:
             if (enable && enabled) state <= ARMED;
           ARMED:
             if (!enabled) state <= DISABLED;
-            else if (arm_valid && arm_channel == 5'(c)) begin
+            else if (arm_take[c]) begin
               state        <= WINDOW;
-              read_point   <= set_sequence;
-              position     <= set_position;
-              pages        <= pages_staged;
-              last_page    <= last_staged;
+              source       <= 2'd2;
               playing_cell <= 1'b0;
               word         <= 3'd1;
             end
           WINDOW:
-            if (!enabled || (window_rearm_valid && window_rearm_channel == 5'(c))) begin
+            if (window_end) begin
               state         <= CLEARING;
               rearm_by_run  <= 1'b0;
-            end else if (start_valid && start_channel == 5'(c)) begin
+            end else if (start_take[c]) begin
               state         <= PLAYING;
-              read_point    <= set_sequence;
-              position      <= set_position;
+              source        <= 2'd2;
               page_ready    <= 1'b0;
               word          <= 3'd1;
               run           <= '0;
+              run_reached   <= 1'b0;
               rearm_pending <= 1'b0;
               rearm_by_run  <= 1'b0;
             end
@@ -274,16 +287,14 @@ module egress_playout (
     // A page is looked up on the start and at every crossing.
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) lookup_needed[c] <= 1'b0;
-      else if ((state == WINDOW && start_valid && start_channel == 5'(c))
-               || (granted && last && crossing && !leave))
+      else if (start_take[c] || (granted && last && grant_crossing && !leave))
         lookup_needed[c] <= 1'b1;
       else if (lookup_pick[c])
         lookup_needed[c] <= 1'b0;
 
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) clear_needed[c] <= 1'b0;
-      else if ((state == PLAYING && leave) || (state == WINDOW && (!enabled
-               || (window_rearm_valid && window_rearm_channel == 5'(c)))))
+      else if ((state == PLAYING && leave) || (state == WINDOW && window_end))
         clear_needed[c] <= 1'b1;
       else if (clear_done && clear_done_channel == 5'(c))
         clear_needed[c] <= 1'b0;
@@ -301,16 +312,227 @@ module egress_playout (
       else rearm_seen[c] <= (leave && rearm_by_run)
                          || (state == WINDOW && enabled && window_rearm_valid && window_rearm_channel == 5'(c));
 
-    assign channel_state[3*c +: 3]   = state;
-    assign read_sequence[16*c +: 16] = read_point;
-    assign read_position[11*c +: 11] = position;
-    assign ring_pages[9*c +: 9]      = pages;
-    assign advance_count[4*c +: 4]   = advances;
-    assign in_play[c]                = playing_cell;
+    assign channel_state[3*c +: 3] = state;
+    assign in_play[c]              = playing_cell;
   end
 
+  // READ POINT TABLES
+  // The read point, ring position and ring size of every channel sit in
+  // distributed RAM, one write port each. The grant writes one bank and the
+  // merge's arm and start the other, and each channel's source says which
+  // bank holds its newest value. A write lands on the same edge as a flop
+  // would, and reads are combinational, so every reader sees what flops
+  // would show.
+  (* ram_style = "distributed" *) logic [15:0] grant_sequence [32];
+  (* ram_style = "distributed" *) logic [10:0] grant_position [32];
+  (* ram_style = "distributed" *) logic [8:0]  grant_pages [32];
+  (* ram_style = "distributed" *) logic [7:0]  grant_last_page [32];
+  (* ram_style = "distributed" *) logic [15:0] merge_sequence [32];
+  (* ram_style = "distributed" *) logic [10:0] merge_position [32];
+  (* ram_style = "distributed" *) logic [8:0]  merge_pages [32];
+  (* ram_style = "distributed" *) logic [7:0]  merge_last_page [32];
+  (* ram_style = "distributed" *) logic [4:0]  grant_moves [32];    // {advances, resized}
+  (* ram_style = "distributed" *) logic [7:0]  page_of [32];
+  (* ram_style = "distributed" *) logic [16:0] staged [32];         // {P, P less one}
+  logic [31:0] staged_written;
+
+  function automatic logic [15:0] pick_sequence(input logic [1:0] from, input logic [15:0] grant_value,
+                                                input logic [15:0] merge_value);
+    return (from == 2'd2) ? merge_value : (from == 2'd1) ? grant_value : 16'd0;
+  endfunction
+
+  function automatic logic [10:0] pick_position(input logic [1:0] from, input logic [10:0] grant_value,
+                                                input logic [10:0] merge_value);
+    return (from == 2'd2) ? merge_value : (from == 2'd1) ? grant_value : 11'd0;
+  endfunction
+
+  function automatic logic [16:0] pick_pages(input logic [1:0] from, input logic [16:0] grant_value,
+                                             input logic [16:0] merge_value);
+    return (from == 2'd2) ? merge_value : (from == 2'd1) ? grant_value : {9'd1, 8'd0};
+  endfunction
+
+  function automatic logic [8:0] pick_ring(input logic [1:0] from, input logic [8:0] grant_value,
+                                           input logic [8:0] merge_value);
+    return (from == 2'd2) ? merge_value : (from == 2'd1) ? grant_value : 9'd1;
+  endfunction
+
+  function automatic logic [16:0] pick_staged(input logic written, input logic [16:0] value);
+    return written ? value : {9'd1, 8'd0};
+  endfunction
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)       staged_written <= '0;
+    else if (pages_write) staged_written[pages_channel] <= 1'b1;
+
+  always_ff @(posedge core_clk)
+    if (pages_write) staged[pages_channel] <= {pages_value, pages_last};
+
+  // MERGE BANK
+  // An arm sets the read point and the ring size, a start the read point
+  // only. As in the grant bank, the write lands a cycle late and readers
+  // take it from its register until then.
+  logic        merge_write;
+  logic        arm_write;
+  logic [4:0]  merge_channel;
+  logic [16:0] arm_staged;
+  logic        set_pending;
+  logic        arm_pending;
+  logic [4:0]  set_channel;
+  logic [15:0] set_sequence_held;
+  logic [10:0] set_position_held;
+  logic [16:0] set_pages_held;
+
+  assign arm_write     = arm_take != '0;
+  assign merge_write   = arm_write || start_take != '0;
+  assign merge_channel = arm_valid ? arm_channel : start_channel;
+  assign arm_staged    = pick_staged(staged_written[arm_channel], staged[arm_channel]);
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      set_pending <= 1'b0;
+      arm_pending <= 1'b0;
+    end else begin
+      set_pending <= merge_write;
+      arm_pending <= arm_write;
+    end
+
+  always_ff @(posedge core_clk) begin
+    set_channel       <= merge_channel;
+    set_sequence_held <= set_sequence;
+    set_position_held <= set_position;
+    set_pages_held    <= arm_staged;
+    if (set_pending) begin
+      merge_sequence[set_channel] <= set_sequence_held;
+      merge_position[set_channel] <= set_position_held;
+    end
+    if (arm_pending) begin
+      merge_pages[set_channel]     <= set_pages_held[16:8];
+      merge_last_page[set_channel] <= set_pages_held[7:0];
+    end
+  end
+
+  function automatic logic [15:0] merge_sequence_at(input logic [4:0] channel_number);
+    return (set_pending && set_channel == channel_number) ? set_sequence_held : merge_sequence[channel_number];
+  endfunction
+
+  function automatic logic [10:0] merge_position_at(input logic [4:0] channel_number);
+    return (set_pending && set_channel == channel_number) ? set_position_held : merge_position[channel_number];
+  endfunction
+
+  function automatic logic [8:0] merge_ring_at(input logic [4:0] channel_number);
+    return (arm_pending && set_channel == channel_number) ? set_pages_held[16:8] : merge_pages[channel_number];
+  endfunction
+
+  function automatic logic [16:0] merge_pages_at(input logic [4:0] channel_number);
+    return (arm_pending && set_channel == channel_number) ? set_pages_held
+                                                          : {merge_pages[channel_number], merge_last_page[channel_number]};
+  endfunction
+
+  // GRANT BANK
+  // The record of the next cycle's grant is read a cycle early. A cell end
+  // is written to its bank a cycle late, for timing, and every reader takes
+  // it from its register until then, so reads still see what flops would.
+  logic [1:0]  early_source;
+  logic [15:0] early_sequence;
+  logic [10:0] early_position;
+  logic [16:0] early_pages;
+  logic [4:0]  early_moves;
+  logic [7:0]  early_page;
+  logic        early_stale;
+
+  logic [15:0] written_sequence;
+  logic [10:0] written_position;
+  logic [16:0] written_pages;
+  logic [4:0]  written_moves;
+  logic        pending;              // the written record is not yet in its bank
+  logic [4:0]  pending_channel;
+  logic        early_pending;
+
+  assign early_source  = point_source[2*chosen_channel +: 2];
+  assign early_pending = pending && pending_channel == chosen_channel;
+
+  always_ff @(posedge core_clk) begin
+    early_sequence <= early_pending ? written_sequence
+                    : pick_sequence(early_source, grant_sequence[chosen_channel], merge_sequence_at(chosen_channel));
+    early_position <= early_pending ? written_position
+                    : pick_position(early_source, grant_position[chosen_channel], merge_position_at(chosen_channel));
+    early_pages    <= early_pending ? written_pages
+                    : pick_pages(early_source, {grant_pages[chosen_channel], grant_last_page[chosen_channel]},
+                                 merge_pages_at(chosen_channel));
+    early_moves    <= early_pending ? written_moves : grant_moves[chosen_channel];
+    early_page     <= page_of[chosen_channel];
+  end
+
+  always_ff @(posedge core_clk)
+    if (page_arrival != '0) page_of[lookup_done_channel] <= table_page;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) early_stale <= 1'b0;
+    else            early_stale <= grant_last && grant_channel == chosen_channel;
+
+  logic [15:0] current_sequence;
+  logic [10:0] current_position;
+  logic [8:0]  current_pages;
+  logic [7:0]  current_last_page;
+  logic [3:0]  current_advances;
+  logic        current_resized;
+  logic [16:0] grant_staged;
+  logic        ring_end;
+  logic [10:0] next_position;
+  logic        resize;
+
+  assign current_sequence  = early_stale ? written_sequence : early_sequence;
+  assign current_position  = early_stale ? written_position : early_position;
+  assign {current_pages, current_last_page} = early_stale ? written_pages : early_pages;
+  assign {current_advances, current_resized} = early_stale ? written_moves : early_moves;
+  assign grant_staged      = pick_staged(staged_written[grant_channel], staged[grant_channel]);
+
+  assign grant_last     = (taken & last_now_bits) != '0;
+  assign ring_end       = current_position == {current_last_page, 3'b111};
+  assign next_position  = ring_end ? 11'd0 : current_position + 11'd1;
+  assign grant_crossing = current_position[2:0] == 3'b111 || ring_end;
+  assign resize         = ring_end && grant_staged[16:8] != current_pages;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      pending         <= 1'b0;
+      pending_channel <= '0;
+    end else begin
+      pending         <= grant_last;
+      pending_channel <= grant_channel;
+    end
+
+  always_ff @(posedge core_clk) begin
+    written_sequence <= current_sequence + 16'd1;
+    written_position <= next_position;
+    written_pages    <= ring_end ? grant_staged : {current_pages, current_last_page};
+    written_moves    <= {current_advances + 4'd1, current_resized ^ resize};
+    if (pending) begin
+      grant_sequence[pending_channel]  <= written_sequence;
+      grant_position[pending_channel]  <= written_position;
+      grant_pages[pending_channel]     <= written_pages[16:8];
+      grant_last_page[pending_channel] <= written_pages[7:0];
+      grant_moves[pending_channel]     <= written_moves;
+    end
+  end
+
+  // MERGE VIEW
+  logic [1:0]  view_source;
+
+  logic        view_pending;
+
+  assign view_source        = point_source[2*view_channel +: 2];
+  assign view_pending       = pending && pending_channel == view_channel;
+  assign view_sequence      = view_pending ? written_sequence
+                            : pick_sequence(view_source, grant_sequence[view_channel], merge_sequence_at(view_channel));
+  assign view_position      = view_pending ? written_position
+                            : pick_position(view_source, grant_position[view_channel], merge_position_at(view_channel));
+  assign view_pages         = view_pending ? written_pages[16:8]
+                            : pick_ring(view_source, grant_pages[view_channel], merge_ring_at(view_channel));
+  assign {view_advances, view_resized} = view_pending ? written_moves : grant_moves[view_channel];
+  assign view_staged        = staged_written[view_channel] ? staged[view_channel][16:8] : 9'd1;
+
   // GRANTED WORD
-  // The grant is one-hot, so the channel's fields are gathered with an and-or.
   logic        word_valid;
   logic [4:0]  word_channel;
   logic [10:0] word_slot;
@@ -318,6 +540,11 @@ module egress_playout (
   logic        word_first;
   logic        word_last;
   logic        word_marked;
+  always_comb
+    for (int c = 0; c < 32; c++) begin
+      first_now_bits[c] = first_now[c];
+      last_now_bits[c]  = last_now[c];
+    end
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -329,28 +556,15 @@ module egress_playout (
       word_last    <= 1'b0;
       word_marked  <= 1'b0;
     end else begin
-      logic [4:0]  number;
-      logic [10:0] slot;
-      logic [2:0]  index;
-      logic        is_first, is_last;
-      number   = '0;
-      slot     = '0;
-      index    = '0;
-      is_first = 1'b0;
-      is_last  = 1'b0;
-      for (int c = 0; c < 32; c++) begin
-        if (taken[c]) number = number | 5'(c);
-        slot     = slot  | ({11{taken[c]}} & slot_now[c]);
-        index    = index | ({3{taken[c]}} & word_now[c]);
-        is_first = is_first | (taken[c] & first_now[c]);
-        is_last  = is_last  | (taken[c] & last_now[c]);
-      end
+      logic [2:0] index;
+      index = '0;
+      for (int c = 0; c < 32; c++) index = index | ({3{taken[c]}} & word_now[c]);
       word_valid   <= taken != '0;
-      word_channel <= number;
-      word_slot    <= slot;
+      word_channel <= (taken != '0) ? grant_channel : 5'd0;
+      word_slot    <= {early_page, current_position[2:0]};
       word_index   <= index;
-      word_first   <= is_first;
-      word_last    <= is_last;
+      word_first   <= (taken & first_now_bits) != '0;
+      word_last    <= grant_last;
       word_marked  <= (taken & grant_marked) != '0;
     end
 
@@ -457,52 +671,60 @@ module egress_playout (
   logic [5:0]  lookup_words_next;
   logic [5:0]  lookup_words_wait;
 
-  // lowest channel that waits, as a one-hot, registered before its fields
-  // are gathered
+  // lowest channel that waits, registered before its fields are read
   logic        picked_valid;
-  logic [31:0] picked;
 
   assign lookup_wanted = lookup_needed & playing;
   assign lookup_pick   = lookup_wanted & (~lookup_wanted + 32'd1);
   assign lookup_issue  = lookup_wanted != '0;
 
+  logic [4:0]  picked_channel;
+  logic [1:0]  lookup_source;
+
+  // The number of the lowest waiting channel is worked out beside the
+  // one-hot pick rather than from it, to keep both paths short.
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int c = 31; c >= 0; c--) if (bits[c]) index = 5'(c);
+    return index;
+  endfunction
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      picked_valid <= 1'b0;
-      picked       <= '0;
+      picked_valid   <= 1'b0;
+      picked_channel <= '0;
     end else begin
-      picked_valid <= lookup_issue;
-      picked       <= lookup_pick;
+      picked_valid   <= lookup_issue;
+      picked_channel <= lowest_index(lookup_wanted);
     end
 
-  always_comb begin
-    lookup_channel    = '0;
-    lookup_ring_page  = '0;
-    lookup_slot       = '0;
-    lookup_cell_words = '0;
-    for (int c = 0; c < 32; c++) begin
-      if (picked[c]) lookup_channel = lookup_channel | 5'(c);
-      lookup_ring_page  = lookup_ring_page  | ({8{picked[c]}} & read_position[11*c+3 +: 8]);
-      lookup_slot       = lookup_slot       | ({3{picked[c]}} & read_position[11*c +: 3]);
-      lookup_cell_words = lookup_cell_words | ({3{picked[c]}} & channel_words[3*c +: 3]);
-    end
-  end
+  assign lookup_source     = point_source[2*picked_channel +: 2];
+  assign lookup_channel    = picked_channel;
+  // A lookup reads its channel at least two cycles after the write that
+  // asked for it, and no other write for the channel comes before the page,
+  // so this port needs no bypass.
+  assign {lookup_ring_page, lookup_slot} = pick_position(lookup_source, grant_position[picked_channel],
+                                                         merge_position[picked_channel]);
+  assign lookup_cell_words = channel_words[3*picked_channel +: 3];
 
   // Grants the page allows: the cells left on it, each of W words. A page
-  // is always entered at the first word of a cell.
+  // is always entered at the first word of a cell. Worked out from the
+  // registered request.
+  logic [2:0] request_slot;
+  logic [2:0] request_cell_words;
   logic [3:0] lookup_cells;
 
-  assign lookup_cells      = 4'd8 - 4'(lookup_slot);
-  assign lookup_words_next = (lookup_cells[3] ? 6'(lookup_cell_words) << 3 : 6'd0)
-                           + (lookup_cells[2] ? 6'(lookup_cell_words) << 2 : 6'd0)
-                           + (lookup_cells[1] ? 6'(lookup_cell_words) << 1 : 6'd0)
-                           + (lookup_cells[0] ? 6'(lookup_cell_words)      : 6'd0);
+  assign lookup_cells      = 4'd8 - 4'(request_slot);
+  assign lookup_words_next = (lookup_cells[3] ? 6'(request_cell_words) << 3 : 6'd0)
+                           + (lookup_cells[2] ? 6'(request_cell_words) << 2 : 6'd0)
+                           + (lookup_cells[1] ? 6'(request_cell_words) << 1 : 6'd0)
+                           + (lookup_cells[0] ? 6'(request_cell_words)      : 6'd0);
 
   // The lookup is registered again before it reaches the table.
   logic        request_valid;
   logic [4:0]  request_channel;
   logic [12:0] request_index;
-  logic [5:0]  request_words;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -515,7 +737,10 @@ module egress_playout (
       request_index   <= {lookup_channel, lookup_ring_page};
     end
 
-  always_ff @(posedge core_clk) request_words <= lookup_words_next;
+  always_ff @(posedge core_clk) begin
+    request_slot       <= lookup_slot;
+    request_cell_words <= lookup_cell_words;
+  end
 
   assign clear_table_taken = clear_table_valid && !request_valid;
   assign table_index       = request_valid ? request_index : clear_table_index;
@@ -535,7 +760,7 @@ module egress_playout (
     end
 
   always_ff @(posedge core_clk) begin
-    lookup_words_wait <= request_words;
+    lookup_words_wait <= lookup_words_next;
     lookup_words      <= lookup_words_wait;
   end
 
@@ -550,6 +775,7 @@ module egress_playout (
   clear_t      clear_step;
   logic [31:0] clear_wanted;
   logic [31:0] clear_pick;
+  logic [8:0]  clear_ring;
   logic [4:0]  clear_channel;
   logic [8:0]  clear_pages;
   logic [7:0]  clear_page_index;
@@ -561,6 +787,10 @@ module egress_playout (
   assign clear_table_index = {clear_channel, clear_page_index};
   assign clear_slot_valid  = clear_step == CLEAR_SLOTS;
   assign clear_slot        = {clear_page, clear_slot_index};
+
+  assign clear_ring = (pending && pending_channel == clear_channel) ? written_pages[16:8]
+                    : pick_ring(point_source[2*clear_channel +: 2], grant_pages[clear_channel],
+                                merge_ring_at(clear_channel));
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) clear_wanted <= '0;
@@ -590,18 +820,9 @@ module egress_playout (
             clear_count <= '0;
           end
         CLEAR_DRAIN: begin
-          if (clear_count == 3'd0) begin
-            logic [4:0] number;
-            logic [8:0] pages_gathered;
-            number         = '0;
-            pages_gathered = '0;
-            for (int c = 0; c < 32; c++) begin
-              if (clear_pick[c]) number = number | 5'(c);
-              pages_gathered = pages_gathered | ({9{clear_pick[c]}} & ring_pages[9*c +: 9]);
-            end
-            clear_channel <= number;
-            clear_pages   <= pages_gathered;
-          end
+          // the channel first, then its ring size from the tables
+          if (clear_count == 3'd0) clear_channel <= one_hot_index(clear_pick);
+          if (clear_count == 3'd1) clear_pages <= clear_ring;
           clear_count <= clear_count + 3'd1;
           if (clear_count == 3'd7) begin
             clear_step       <= CLEAR_LOOKUP;
@@ -641,18 +862,24 @@ module egress_playout (
     end
 
   // RE-ARM EVENTS
+  // Re-arms wait in a mask and leave one a cycle, lowest channel first.
+  logic [31:0] rearm_waiting;
+  logic [31:0] rearm_pick;
+
+  assign rearm_pick = rearm_waiting & (~rearm_waiting + 32'd1);
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
+      rearm_waiting <= '0;
       rearm_valid   <= 1'b0;
       rearm_channel <= '0;
     end else begin
-      rearm_valid <= 1'b0;
-      for (int c = 0; c < 32; c++)
-        if (rearm_seen[c]) begin
-          rearm_valid   <= 1'b1;
-          rearm_channel <= 5'(c);
-        end
+      logic [4:0] number;
+      number = '0;
+      for (int c = 0; c < 32; c++) if (rearm_pick[c]) number = number | 5'(c);
+      rearm_waiting <= (rearm_waiting & ~rearm_pick) | rearm_seen;
+      rearm_valid   <= rearm_waiting != '0;
+      rearm_channel <= number;
     end
 
 endmodule

@@ -19,8 +19,10 @@ module egress_registers (
   output logic [7:0]    rearm_run,
   output logic [31:0]   channel_enable,
   output logic [3*32-1:0] channel_words,
-  output logic [9*32-1:0] channel_pages,
-  output logic [8*32-1:0] channel_last_pages,   // P less one
+  output logic          pages_write,          // RING_PAGES written on this edge
+  output logic [4:0]    pages_channel,
+  output logic [8:0]    pages_value,
+  output logic [7:0]    pages_last,           // P less one
   output logic          increment_valid,
   output logic [4:0]    increment_channel,
   output logic [47:0]   increment_value,
@@ -96,8 +98,10 @@ module egress_registers (
   // CHANNEL SETTINGS
   // Flops feed the datapath. Read-back comes from distributed RAM copies,
   // with a written flag per entry standing in for the reset value.
-  logic [12:0] control_copy [32];     // {pages, words, enable}
+  logic [3:0]  control_copy [32];     // {words, enable}
   logic [31:0] control_written;
+  logic [8:0]  pages_copy [32];
+  logic [31:0] pages_written;
   logic [31:0] base_low [32];
   logic [15:0] base_high [32];
   logic [31:0] low_written;
@@ -113,29 +117,29 @@ module egress_registers (
   for (genvar c = 0; c < 32; c++) begin : channel_setting
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
-        channel_enable[c]        <= 1'b0;
-        channel_words[3*c +: 3]  <= 3'd7;
-        channel_pages[9*c +: 9]  <= 9'd1;
-        channel_last_pages[8*c +: 8] <= 8'd0;
-      end else if (reg_valid && reg_write && is_channel && channel == 5'(c)) begin
-        if (offset == 4'd1) begin
-          channel_enable[c]       <= reg_write_data[0];
-          channel_words[3*c +: 3] <= (reg_write_data[6:4] == 3'd0) ? 3'd1 : reg_write_data[6:4];
-        end
-        if (offset == 4'd2) begin
-          channel_pages[9*c +: 9]      <= written_pages;
-          channel_last_pages[8*c +: 8] <= written_last;
-        end
+        channel_enable[c]       <= 1'b0;
+        channel_words[3*c +: 3] <= 3'd7;
+      end else if (reg_valid && reg_write && is_channel && channel == 5'(c) && offset == 4'd1) begin
+        channel_enable[c]       <= reg_write_data[0];
+        channel_words[3*c +: 3] <= (reg_write_data[6:4] == 3'd0) ? 3'd1 : reg_write_data[6:4];
       end
   end
+
+  // The ring size is kept by playout, which takes the write on this edge.
+  assign pages_write   = reg_valid && reg_write && is_channel && offset == 4'd2;
+  assign pages_channel = channel;
+  assign pages_value   = written_pages;
+  assign pages_last    = written_last;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       control_written <= '0;
+      pages_written   <= '0;
       low_written     <= '0;
       high_written    <= '0;
     end else if (reg_valid && reg_write && is_channel) begin
-      if (offset == 4'd1 || offset == 4'd2) control_written[channel] <= 1'b1;
+      if (offset == 4'd1)                   control_written[channel] <= 1'b1;
+      if (offset == 4'd2)                   pages_written[channel]   <= 1'b1;
       if (offset == 4'd3)                   low_written[channel]     <= 1'b1;
       if (offset == 4'd4)                   high_written[channel]    <= 1'b1;
     end
@@ -146,13 +150,12 @@ module egress_registers (
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) copy_write <= 1'b0;
-    else            copy_write <= reg_valid && reg_write && is_channel && (offset == 4'd1 || offset == 4'd2);
+    else            copy_write <= reg_valid && reg_write && is_channel && offset == 4'd1;
 
   always_ff @(posedge core_clk) begin
     copy_channel <= channel;
-    if (copy_write)
-      control_copy[copy_channel] <= {channel_pages[9*copy_channel +: 9], channel_words[3*copy_channel +: 3],
-                                     channel_enable[copy_channel]};
+    if (copy_write) control_copy[copy_channel] <= {channel_words[3*copy_channel +: 3], channel_enable[copy_channel]};
+    if (pages_write) pages_copy[channel] <= written_pages;
   end
 
   // increment
@@ -160,6 +163,11 @@ module egress_registers (
   logic        base_was_written;
 
   assign base_low_read    = base_low[channel];
+
+  // The read-back takes the same read port, a cycle early.
+  logic [31:0] low_held;
+
+  always_ff @(posedge core_clk) low_held <= base_low_read;
   assign base_was_written = low_written[channel];
 
   always_ff @(posedge core_clk) begin
@@ -253,6 +261,109 @@ module egress_registers (
       end
     end
 
+  // A plain read is answered three cycles after its request: the address is
+  // registered, then the copies are read, then the value is picked.
+  logic        plain_read;
+  logic        plain_write;
+  logic        plain_read_later;
+  logic        plain_write_later;
+  logic [3:0]  held_address;
+  logic        held_global;
+  logic        held_global_counter;
+  logic        held_channel;
+  logic [4:0]  held_channel_number;
+  logic [3:0]  held_offset;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      plain_read  <= 1'b0;
+      plain_write <= 1'b0;
+    end else begin
+      plain_read  <= waiting == IDLE && reg_valid && !reg_write && (is_global || is_global_counter
+                     || (is_channel && offset != 4'd5));
+      plain_write <= waiting == IDLE && reg_valid && reg_write && !is_table
+                     && (is_global || is_global_counter || is_channel || is_channel_counter);
+    end
+
+  always_ff @(posedge core_clk) begin
+    held_address        <= reg_address[3:0];
+    held_global         <= is_global;
+    held_global_counter <= is_global_counter;
+    held_channel        <= is_channel;
+    held_channel_number <= channel;
+    held_offset         <= offset;
+  end
+
+  logic [3:0]  read_control;
+  logic [8:0]  read_pages;
+  logic        read_pages_written;
+  logic [31:0] read_low;
+  logic [15:0] read_high;
+  logic [15:0] read_phase;
+  logic        read_control_written;
+  logic        read_low_written;
+  logic        read_high_written;
+  logic [3:0]  later_address;
+  logic        later_global;
+  logic        later_global_counter;
+  logic        later_channel;
+  logic [3:0]  later_offset;
+
+  always_ff @(posedge core_clk) begin
+    read_control         <= control_copy[held_channel_number];
+    read_pages           <= pages_copy[held_channel_number];
+    read_pages_written   <= pages_written[held_channel_number];
+    read_low             <= low_held;
+    read_high            <= base_high[held_channel_number];
+    read_phase           <= phase_copy[held_channel_number];
+    read_control_written <= control_written[held_channel_number];
+    read_low_written     <= low_written[held_channel_number];
+    read_high_written    <= high_written[held_channel_number];
+    later_address        <= held_address;
+    later_global         <= held_global;
+    later_global_counter <= held_global_counter;
+    later_channel        <= held_channel;
+    later_offset         <= held_offset;
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      plain_read_later  <= 1'b0;
+      plain_write_later <= 1'b0;
+    end else begin
+      plain_read_later  <= plain_read;
+      plain_write_later <= plain_write;
+    end
+
+  logic [31:0] plain_value;
+
+  always_comb begin
+    plain_value = '0;
+    if (later_global)
+      case (later_address[1:0])
+        2'd0:    plain_value = {16'd0, latency};
+        2'd1:    plain_value = {16'd0, reorder_window};
+        2'd2:    plain_value = {28'd0, reorder_depth};
+        default: plain_value = {24'd0, rearm_run};
+      endcase
+    else if (later_global_counter)
+      case (later_address[3:0])
+        4'h2:    plain_value = held_count[0];
+        4'h3:    plain_value = held_count[1];
+        4'h4:    plain_value = held_count[2];
+        4'h7:    plain_value = held_count[3];
+        default: plain_value = held_count[4];
+      endcase
+    else if (later_channel)
+      case (later_offset)
+        4'd1:    plain_value = read_control_written ? {25'd0, read_control[3:1], 3'd0, read_control[0]} : 32'h70;
+        4'd2:    plain_value = read_pages_written ? {23'd0, read_pages} : 32'd1;
+        4'd3:    plain_value = read_low_written ? read_low : 32'd0;
+        4'd4:    plain_value = read_high_written ? {16'd0, read_high} : 32'd0;
+        default: plain_value = {{16{read_phase[15]}}, read_phase};
+      endcase
+  end
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       waiting       <= IDLE;
@@ -264,45 +375,17 @@ module egress_registers (
       reg_read_data <= '0;
       reg_status    <= '0;
       case (waiting)
-        IDLE:
+        IDLE: begin
           if (reg_valid) begin
-            if (is_table) begin
-              waiting <= TABLE;
-            end else if (is_channel_counter && !reg_write) begin
-              waiting <= COUNTER;
-            end else if (is_channel && offset == 4'd5 && !reg_write) begin
-              waiting <= STATUS;
-            end else if (is_global || is_global_counter || is_channel || is_channel_counter) begin
-              reg_done <= 1'b1;
-              if (!reg_write) begin
-                if (is_global)
-                  case (reg_address[1:0])
-                    2'd0:    reg_read_data <= {16'd0, latency};
-                    2'd1:    reg_read_data <= {16'd0, reorder_window};
-                    2'd2:    reg_read_data <= {28'd0, reorder_depth};
-                    default: reg_read_data <= {24'd0, rearm_run};
-                  endcase
-                else if (is_global_counter)
-                  case (reg_address[3:0])
-                    4'h2:    reg_read_data <= held_count[0];
-                    4'h3:    reg_read_data <= held_count[1];
-                    4'h4:    reg_read_data <= held_count[2];
-                    4'h7:    reg_read_data <= held_count[3];
-                    default: reg_read_data <= held_count[4];
-                  endcase
-                else if (is_channel)
-                  case (offset)
-                    4'd1:    reg_read_data <= control_written[channel]
-                                            ? {25'd0, control_copy[channel][3:1], 3'd0, control_copy[channel][0]}
-                                            : 32'h70;
-                    4'd2:    reg_read_data <= control_written[channel] ? {23'd0, control_copy[channel][12:4]} : 32'd1;
-                    4'd3:    reg_read_data <= low_written[channel] ? base_low[channel] : 32'd0;
-                    4'd4:    reg_read_data <= high_written[channel] ? {16'd0, base_high[channel]} : 32'd0;
-                    default: reg_read_data <= {{16{phase_copy[channel][15]}}, phase_copy[channel]};
-                  endcase
-              end
-            end
+            if (is_table)                                   waiting <= TABLE;
+            else if (is_channel_counter && !reg_write)      waiting <= COUNTER;
+            else if (is_channel && offset == 4'd5 && !reg_write) waiting <= STATUS;
           end
+          if (plain_read_later || plain_write_later) begin
+            reg_done      <= 1'b1;
+            reg_read_data <= plain_read_later ? plain_value : 32'd0;
+          end
+        end
         STATUS:
           if (status_valid) begin
             waiting       <= IDLE;

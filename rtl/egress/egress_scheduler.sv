@@ -4,7 +4,9 @@ module egress_scheduler (
   input  logic        core_reset,
   input  logic [3*32-1:0] credit_left,    // credits left, up to 7, as the NCOs last reported
   input  logic [3*32-1:0] room_left,      // grants playout can take, up to 7, reported the same way
-  output logic [31:0] grant               // one-hot, two cycles after the arbiter chose it
+  output logic [31:0] grant,              // one-hot, two cycles after the arbiter chose it
+  output logic [4:0]  grant_channel,      // its number
+  output logic [4:0]  chosen_channel      // the number of the next cycle's grant
 );
 
   // The arbiter's own loop stays beside it: the grant goes out to the
@@ -28,9 +30,27 @@ module egress_scheduler (
     chosen_earlier <= chosen_before;
   end
 
+  // The choice's number is registered beside it, since it addresses the
+  // playout's tables directly.
+  logic [4:0] chosen_number = '0;
+
+  always_ff @(posedge core_clk) begin
+    logic [4:0] number;
+    number = '0;
+    for (int c = 0; c < 32; c++) if (choice[c]) number = number | 5'(c);
+    chosen_number <= number;
+  end
+
+  assign chosen_channel = chosen_number;
+
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) grant <= '0;
-    else            grant <= chosen_last;
+    if (core_reset) begin
+      grant         <= '0;
+      grant_channel <= '0;
+    end else begin
+      grant         <= chosen_last;
+      grant_channel <= chosen_channel;
+    end
 
   // CREDIT REGISTERS
   // The counts land in a register here first. The credit after the three

@@ -103,6 +103,8 @@ module tb_egress;
   logic        alarm_cell_dropped;
   logic        alarm_ecc_error;
   logic        alarm_channel_rearmed;
+  logic        rearm;
+  logic [4:0]  rearm_channel;
   logic        phase_valid;
   logic [4:0]  phase_channel;
   logic [15:0] phase_error;
@@ -122,6 +124,7 @@ module tb_egress;
     .snapshot, .snapshot_clear,
     .egress_valid, .egress_channel, .egress_data,
     .alarm_cell_dropped, .alarm_ecc_error, .alarm_channel_rearmed,
+    .rearm, .rearm_channel,
     .phase_valid, .phase_channel, .phase_error, .phase_residue,
     .dpll_increment_valid, .dpll_increment_channel, .dpll_increment_value,
     .base_valid, .base_channel, .base_value
@@ -134,8 +137,12 @@ module tb_egress;
   int          played_tick [32][PLAYED];
   int          played_count [32];
   int          alarm_counts [3];
+  int          rearm_counts [32];
 
-  initial for (int c = 0; c < 32; c++) played_count[c] = 0;
+  initial for (int c = 0; c < 32; c++) begin
+    played_count[c] = 0;
+    rearm_counts[c] = 0;
+  end
 
   always @(posedge core_clk) begin
     if (egress_valid && played_count[egress_channel] < PLAYED) begin
@@ -146,6 +153,7 @@ module tb_egress;
     alarm_counts[0] += int'(alarm_cell_dropped);
     alarm_counts[1] += int'(alarm_ecc_error);
     alarm_counts[2] += int'(alarm_channel_rearmed);
+    if (rearm) rearm_counts[rearm_channel]++;
   end
 
   typedef struct {
@@ -349,7 +357,10 @@ module tb_egress;
       fifo_head[i]    = fifo_tail[i];
       planned_head[i] = planned_tail[i];
     end
-    for (int c = 0; c < 32; c++) played_count[c] = 0;
+    for (int c = 0; c < 32; c++) begin
+      played_count[c] = 0;
+      rearm_counts[c] = 0;
+    end
     samples.delete();
     alarm_counts = '{0, 0, 0};
     core_reset <= 1'b0;

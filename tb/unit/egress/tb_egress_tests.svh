@@ -107,7 +107,7 @@ task automatic test_in_order();
   send_cells(0, 0, order, 7, 100, base, 28);
   cycles(400);
   reg_get(channel_register(0, 5), state);
-  check(state[2:0] == 3'd3 && state[31:16] == 16'd100, "window ends on the lowest number");
+  check(state[2:0] == 3'd3 && state[31:16] == 16'd100, "window ends on the lowest sequence number");
   wait_idle(0, 2000);
   check(played_matches(0, 100, 109, 7, none), "cells received out of order play in order");
   check(played_count[0] >= 70 + 7 && played[0][70] == 64'd0, "an empty slot plays filler");
@@ -118,6 +118,7 @@ task automatic test_in_order();
   check(value == 16, "MISSING counts the run that re-arms");
   get_counter(0, 14, value);
   check(value == 1 && alarm_counts[2] == 1, "REARMS and its alarm after the source stops");
+  check(rearm_counts[0] == 1 && rearm_counts.sum() == 1, "one re-arm event for the event log, on the channel");
   reg_get(channel_register(0, 5), state);
   check(state[2:0] == 3'd1, "channel armed again after clearing");
 endtask
@@ -387,6 +388,7 @@ task automatic test_window_rearm();
   take_snapshot();
   get_counter(15, 14, rearms);
   check(rearms == 1 && played_count[15] == 0, "a window that ends after its cell is due re-arms the channel");
+  check(rearm_counts[15] == 1 && rearm_counts.sum() == 1, "the window re-arm is reported for the event log");
   reg_get(channel_register(15, 5), state);
   check(state[2:0] == 3'd1, "channel armed again after the window re-arm");
 endtask
@@ -420,6 +422,36 @@ task automatic test_fast_events();
         "a one-word channel plays its cells and then filler");
 endtask
 
+
+// RUN OF MISSING CELLS BROKEN BY PLAYED CELLS AND DUPLICATES
+// Cells are due every 28 ticks, a word every four cycles. With REARM_RUN at
+// three, two pairs of missing cells are each followed by a played cell, which
+// resets the run, and a copy of a stored cell lands between the second
+// missing cell of the first pair and the next played cell, where it must
+// neither count nor reset. Only the end of the source makes a run of three.
+task automatic test_run_reset();
+  int skip [$] = '{705, 706, 712, 713};
+  int missing_cells, rearms, duplicates;
+  logic [31:0] base;
+  restart();
+  set_timing(1500, 100, 4, 3);
+  set_channel(17, 1'b1, 7, 4, 38, WORD_EVERY_4);
+  base = tick + 32'd50;
+  stream_cells(0, 17, 700, 729, 7, base, 28, skip);
+  while (int'(tick - (base + 32'(6 * 28 + 1500))) < 4) @(posedge core_clk);
+  send_cell(1, 17, 720, 7, base + 32'(20 * 28));        // copy of a stored cell
+  wait_planned();
+  wait_idle(17, 2000);
+  take_snapshot();
+  get_counter(17, 13, missing_cells);
+  get_counter(17, 14, rearms);
+  get_counter(17, 12, duplicates);
+  $display("  %0d missing, %0d re-arms, %0d duplicates", missing_cells, rearms, duplicates);
+  check(played_matches(17, 700, 729, 7, skip), "missing cells between played cells play filler");
+  check(duplicates == 1 && rearms == 1 && missing_cells == 4 + 3,
+        "a played cell resets the run and a duplicate neither counts nor resets it");
+endtask
+
 task automatic run_tests();
   test_registers();
   test_in_order();
@@ -432,4 +464,5 @@ task automatic run_tests();
   test_admission();
   test_window_rearm();
   test_fast_events();
+  test_run_reset();
 endtask
