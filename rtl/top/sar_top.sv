@@ -1,5 +1,10 @@
 // SAR line card: ingress segmentation, ten fabric links, egress playout and the host port.
-module sar_top (
+module sar_top #(
+  parameter int PCS_EYE_SYMBOLS    = 1024,  // link training lengths, shortened only in simulation
+  parameter int PCS_ALIGN_SYMBOLS  = 256,
+  parameter int PCS_SETTLE_SYMBOLS = 256,
+  parameter int PCS_SET_COUNT      = 16
+) (
   // ingress framer bus
   input  logic        ingress_clk,
   input  logic        ingress_valid,
@@ -69,13 +74,38 @@ module sar_top (
     .pll_locked      (pll_locked)
   );
 
-  // CARD TICK
-  // Card time is raw core time until the servo steers it.
-  logic [31:0] tick;
+  // CARD TICK AND LINK RAW TIME
+  logic [31:0]  tick;
+  logic         epoch, epoch_value_valid;
+  logic [31:0]  epoch_value;
+  logic [31:0]  side_raw_ns [2];
+  logic [1:0]   side_raw_valid;
+  logic [9:0]   time_entry_valid, time_entry_take, time_entry_hold;
+  logic [389:0] time_entry_word;
 
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) tick <= '0;
-    else            tick <= tick + 32'd1;
+  time_link_base time_base_left (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .epoch             (epoch),
+    .epoch_value_valid (epoch_value_valid),
+    .epoch_value       (epoch_value),
+    .link_clk          (link_clk_left),
+    .link_reset        (side_reset[0]),
+    .raw_ns            (side_raw_ns[0]),
+    .raw_valid         (side_raw_valid[0])
+  );
+
+  time_link_base time_base_right (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .epoch             (epoch),
+    .epoch_value_valid (epoch_value_valid),
+    .epoch_value       (epoch_value),
+    .link_clk          (link_clk_right),
+    .link_reset        (side_reset[1]),
+    .raw_ns            (side_raw_ns[1]),
+    .raw_valid         (side_raw_valid[1])
+  );
 
   // REGISTER BUSES
   // One bus a domain, broadcast to its units; each unit answers only for its
@@ -98,7 +128,7 @@ module sar_top (
   logic [31:0] arith_reg_write_data, arith_reg_read_data;
   logic [1:0]  arith_reg_status;
 
-  localparam int CORE_UNITS = 13;          // ingress, spray, egress, ten queues
+  localparam int CORE_UNITS = 14;          // ingress, spray, egress, ten queues, time
   logic [CORE_UNITS-1:0]    core_done;
   logic [32*CORE_UNITS-1:0] core_data;
   logic [2*CORE_UNITS-1:0]  core_status;
@@ -308,6 +338,11 @@ module sar_top (
     logic        deskew_lane;
     logic [1:0]  code_error;
     logic        retrain_event, xoff_received, xoff_sent;
+    logic        rx_stamp, tx_stamp;
+    logic [2:0]  rx_stamp_phase, tx_stamp_phase;
+    logic [15:0] asymmetry;
+    logic         time_send_valid, time_receive_valid;
+    logic [127:0] time_send_body, time_receive_body;
 
     assign clk        = SIDE == 0 ? link_clk_left : link_clk_right;
     assign edge_clock = SIDE == 0 ? edge_clk_left : edge_clk_right;
@@ -396,6 +431,10 @@ module sar_top (
       .rx_pair_error     (rx_pair_error),
       .xoff_received     (xoff_received),
       .xoff_sent         (xoff_sent),
+      .time_send_valid    (time_send_valid),
+      .time_send_body     (time_send_body),
+      .time_receive_valid (time_receive_valid),
+      .time_receive_body  (time_receive_body),
       .snapshot          (side_snapshot[SIDE]),
       .snapshot_clear    (side_snapshot_clear[SIDE]),
       .reg_valid         (side_reg_valid[SIDE]),
@@ -407,7 +446,12 @@ module sar_top (
       .reg_status        (side_status[SIDE][2*(3*SLOT + 1) +: 2])
     );
 
-    link_pcs pcs (
+    link_pcs #(
+      .EYE_SYMBOLS    (PCS_EYE_SYMBOLS),
+      .ALIGN_SYMBOLS  (PCS_ALIGN_SYMBOLS),
+      .SETTLE_SYMBOLS (PCS_SETTLE_SYMBOLS),
+      .SET_COUNT      (PCS_SET_COUNT)
+    ) pcs (
       .edge_clk           (edge_clock),
       .link_clk           (clk),
       .link_reset         (link_reset[l]),
@@ -433,10 +477,10 @@ module sar_top (
       .training_step      (training_step),
       .code_error         (code_error),
       .retrain_event      (retrain_event),
-      .rx_stamp           (),
-      .rx_stamp_phase     (),
-      .tx_stamp           (),
-      .tx_stamp_phase     ()
+      .rx_stamp           (rx_stamp),
+      .rx_stamp_phase     (rx_stamp_phase),
+      .tx_stamp           (tx_stamp),
+      .tx_stamp_phase     (tx_stamp_phase)
     );
 
     link_pcs_registers pcs_registers (
@@ -465,7 +509,34 @@ module sar_top (
       .xoff_sent          (xoff_sent),
       .training_enable    (training_enable),
       .retrain            (retrain),
-      .asymmetry          ()
+      .asymmetry          (asymmetry)
+    );
+
+    time_link stamper (
+      .link_clk           (clk),
+      .link_reset         (link_reset[l]),
+      .raw_ns             (side_raw_ns[SIDE]),
+      .raw_valid          (side_raw_valid[SIDE]),
+      .link_up            (pcs_up),
+      .training_step      (training_step),
+      .rx_stamp           (rx_stamp),
+      .rx_stamp_phase     (rx_stamp_phase),
+      .tx_stamp           (tx_stamp),
+      .tx_stamp_phase     (tx_stamp_phase),
+      .lane_tap           (lane_tap),
+      .lane_bit_slip      (lane_bit_slip),
+      .deskew_delay       (deskew_delay),
+      .asymmetry          (asymmetry),
+      .time_send_valid    (time_send_valid),
+      .time_send_body     (time_send_body),
+      .time_receive_valid (time_receive_valid),
+      .time_receive_body  (time_receive_body),
+      .core_clk           (core_clk),
+      .core_reset         (core_reset),
+      .entry_valid        (time_entry_valid[l]),
+      .entry_word         (time_entry_word[39*l +: 39]),
+      .entry_take         (time_entry_take[l]),
+      .entry_hold         (time_entry_hold[l])
     );
 
     // A link in reset alone has its register blocks in reset, so this
@@ -480,6 +551,37 @@ module sar_top (
     assign side_data[SIDE][32*(3*SLOT + 2) +: 32]     = '0;
     assign side_status[SIDE][2*(3*SLOT + 2) +: 2]     = reset_answer ? 2'd1 : 2'd0;
   end
+
+  // TIME
+  // The right side's phase measurement is not built, so both sides enter as
+  // zero until a left link has calibrated the right side.
+  logic       rearm;
+  logic [4:0] rearm_channel;
+
+  time_unit time_keeper (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .entry_valid       (time_entry_valid),
+    .entry_word        (time_entry_word),
+    .entry_take        (time_entry_take),
+    .entry_hold        (time_entry_hold),
+    .side_phase        (64'd0),
+    .rearm             (rearm),
+    .rearm_channel     (rearm_channel),
+    .reg_valid         (core_reg_valid),
+    .reg_write         (core_reg_write),
+    .reg_address       (core_reg_address),
+    .reg_write_data    (core_reg_write_data),
+    .reg_done          (core_done[13]),
+    .reg_read_data     (core_data[32*13 +: 32]),
+    .reg_status        (core_status[2*13 +: 2]),
+    .snapshot          (core_snapshot),
+    .snapshot_clear    (core_snapshot_clear),
+    .tick              (tick),
+    .epoch             (epoch),
+    .epoch_value_valid (epoch_value_valid),
+    .epoch_value       (epoch_value)
+  );
 
   // EGRESS
   logic        egress_bus_valid;
@@ -514,6 +616,8 @@ module sar_top (
     .alarm_cell_dropped     (alarm_cell_dropped),
     .alarm_ecc_error        (alarm_ecc_error),
     .alarm_channel_rearmed  (alarm_channel_rearmed),
+    .rearm                  (rearm),
+    .rearm_channel          (rearm_channel),
     .phase_valid            (phase_valid),
     .phase_channel          (phase_channel),
     .phase_error            (phase_error),
