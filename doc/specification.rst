@@ -306,7 +306,7 @@ Go-back-N
 
 - Cell frames carry a 7-bit sequence number that starts at 0 each time the link comes up.
 - The receiver keeps the next expected sequence number. It accepts a frame only if the CRC is good, the sequence number is the expected one and the RX FIFO has room for a cell. Any other frame is dropped and counted by reason, and the frames that follow are dropped until the sender replays.
-- ``ack`` is the sequence number of the oldest cell that the receiver has accepted but the merge has not yet read in full. A cell is thus acknowledged only after it has left the RX FIFO, so a link reset that flushes the FIFO loses no acknowledged cell.
+- ``ack`` is the sequence number of the oldest cell that the receiver has accepted but the merge has not yet read in full. A cell is thus acknowledged only after it has left the RX FIFO, so a link reset that flushes the FIFO loses no acknowledged cell. The framer counts cells from the RX FIFO's free space, which counts a word as read only once the merge has taken it.
 - The sender frees ring entries up to ``ack``. A replay timer runs while cells are unacknowledged, no XOFF is received and ``ack`` does not move. After 500 link cycles (4 us) it sets the next cell to send back to ``ack`` and counts a replay.
 - XOFF stops the sender from starting new cell frames. A frame in progress is completed.
 - ``ack`` and ``xoff`` are taken from a cell frame whose CRC is good, even when its sequence number is not the expected one, and from an idle set whose two bytes are complements. An ``ack`` beyond the cells sent is ignored.
@@ -630,7 +630,9 @@ FIFO state is never cleared by either domain's reset directly, because an asynch
      - its reset is released and the other side has left WAIT
      - RUN
 
-The pointers are kept through FLUSH because the reader may still be finishing a cell from them, and a commit is taken only in RUN, so that words the flush must drop are never published. While a side is not in RUN its level output (``write_free`` or ``read_level``) reads zero. Both levels are registered. Each is exact for its own side's port and lags the other side's pointer by the synchronizer, so it may understate but never overstates. A side whose clock stops stays where it is, and the live side then stays blocked in WAIT until the stopped side's clock returns and it catches up. A side uses the other's pointer only in RUN, which it reaches at least two transitions after the other side cleared its pointer, so a stale copy in the synchronizer is never used.
+The pointers are kept through FLUSH because the reader may still be finishing a cell from them, and a commit is taken only in RUN, so that words the flush must drop are never published. While a side is not in RUN its level output (``write_free`` or ``read_level``) reads zero. Both levels are registered. ``write_free`` is exact for the write port and ``read_level`` for the read port, and each lags the other side's pointer by the synchronizer, so it may understate but never overstates. ``write_ready`` may stay low for one cycle after a take or an abort that left room, because room is then judged from the free count of the cycle before.
+
+The RX FIFO releases a word to its writer when the merge takes it, not when the word is fetched into the FIFO's output register. A flush that drops the output register therefore never lets the framer count that word as read. The RX FIFO holds 512 words, output register included. The other FIFOs release a word when it is fetched and hold one word more than their depth. A side whose clock stops stays where it is, and the live side then stays blocked in WAIT until the stopped side's clock returns and it catches up. A side uses the other's pointer only in RUN, which it reaches at least two transitions after the other side cleared its pointer, so a stale copy in the synchronizer is never used.
 
 What a reset of one domain alone does:
 

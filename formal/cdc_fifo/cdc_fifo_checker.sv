@@ -1,6 +1,7 @@
 // Environment and properties of a small cdc_fifo, evaluated on every solver step.
 module cdc_fifo_checker #(
   parameter bit COMMIT       = 1'b1,
+  parameter bit RELEASE_ON_TAKE = 1'b0,
   parameter int DEPTH        = 4,
   parameter int CLOSE_LIMIT  = 3,    // own-clock edges for a port to close after the other side starts a flush
   parameter int STALL_LIMIT  = 4,    // read edges that a committed word may wait in RUN for read_valid
@@ -25,7 +26,8 @@ module cdc_fifo_checker #(
   input logic [2:0] read_level,
   input logic       read_flushing,
   input logic [1:0] write_state,
-  input logic [1:0] read_state
+  input logic [1:0] read_state,
+  input logic [2:0] read_gray_at_write   // read pointer as the writer sees it
 );
 
   // EDGES
@@ -164,8 +166,26 @@ module cdc_fifo_checker #(
     if (read_flushing) assert (read_level == 0);
     assert (4'(read_level) <= held);
     if (!write_flushing && !read_flushing)
-      assert (5'(write_free) + 5'(held) + 5'(pending) <= 5'(DEPTH) + 5'(read_valid));
+      assert (5'(write_free) + 5'(held) + 5'(pending) <= 5'(DEPTH) + 5'(read_valid && !RELEASE_ON_TAKE));
   end
+
+  // RELEASE ON TAKE
+  // The writer never sees a word as read before the reader has taken it.
+  // Words taken are counted from the read side's last pointer clear.
+  logic [2:0] taken_words = '0;
+  logic [2:0] seen_words;
+
+  always_comb begin
+    seen_words[2] = read_gray_at_write[2];
+    seen_words[1] = seen_words[2] ^ read_gray_at_write[1];
+    seen_words[0] = seen_words[1] ^ read_gray_at_write[0];
+  end
+
+  always_ff @(posedge step_clk)
+    taken_words <= read_state[1] ? 3'd0 : taken_words + 3'(read_take);
+
+  always_comb
+    if (RELEASE_ON_TAKE && write_state == 2'b00) assert (taken_words - seen_words <= 3'(DEPTH));
 `endif
 
 `ifdef CHECK_PORTS

@@ -1,6 +1,7 @@
 // Formal harness of a cdc_fifo of four 2-bit entries with free clocks, resets and ports.
 module cdc_fifo_formal #(
-  parameter bit COMMIT = 1'b1
+  parameter bit COMMIT = 1'b1,
+  parameter bit RELEASE_ON_TAKE = 1'b0
 ) (
   input logic       step_clk,
   input logic       write_tick,
@@ -36,18 +37,18 @@ module cdc_fifo_formal #(
   logic [2:0] read_level;
   logic       read_flushing;
 
-  cdc_fifo #(.WIDTH(2), .DEPTH_LOG2(2), .COMMIT(COMMIT)) dut (
+  cdc_fifo #(.WIDTH(2), .DEPTH_LOG2(2), .COMMIT(COMMIT), .RELEASE_ON_TAKE(RELEASE_ON_TAKE)) dut (
     .write_clk, .write_reset, .write_valid, .write_data, .write_commit, .write_abort,
     .write_ready, .write_free, .write_flushing,
     .read_clk, .read_reset, .read_valid, .read_data, .read_ready, .read_hold,
     .read_level, .read_flushing
   );
 
-  cdc_fifo_checker #(.COMMIT(COMMIT)) shadow (
+  cdc_fifo_checker #(.COMMIT(COMMIT), .RELEASE_ON_TAKE(RELEASE_ON_TAKE)) shadow (
     .step_clk, .write_tick, .write_reset, .write_valid, .write_data, .write_commit, .write_abort,
     .write_ready, .write_free, .write_flushing,
     .read_tick, .read_reset, .read_valid, .read_data, .read_ready, .read_hold, .read_level, .read_flushing,
-    .write_state(dut.write_state), .read_state(dut.read_state)
+    .write_state(dut.write_state), .read_state(dut.read_state), .read_gray_at_write(dut.read_gray_at_write)
   );
 
 endmodule

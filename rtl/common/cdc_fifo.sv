@@ -2,7 +2,8 @@
 module cdc_fifo #(
   parameter int WIDTH      = 64,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit COMMIT     = 1'b0
+  parameter bit COMMIT     = 1'b0,
+  parameter bit RELEASE_ON_TAKE = 1'b0   // writer sees a word as read once taken, not once fetched
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -26,6 +27,7 @@ module cdc_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW    = DEPTH_LOG2 + 1;
+  localparam logic [PW-1:0] GRAY_DEPTH = PW'(3 * DEPTH / 2);   // to_gray(x + DEPTH) ^ to_gray(x)
 
   // Flush states in Gray order, so that the other side's two-flop copy is
   // always a state that this side really held. Bit 0 set means FLUSH or
@@ -50,14 +52,16 @@ module cdc_fifo #(
 
   // Pointers and flush states take their first value at configuration and
   // are never cleared by a domain reset, which could reach the other side
-  // before it reaches this one. Each side keeps the pointer it sends in both
-  // binary and Gray code, so it never converts its own pointer.
+  // before it reaches this one. Each side keeps its pointers in both binary
+  // and Gray code, so it never converts its own pointer.
   logic [PW-1:0] fetch_pointer  = '0;
   logic [PW-1:0] read_gray      = '0;
+  logic [PW-1:0] release_gray   = '0;   // Gray count of words taken
   logic [1:0]    read_state     = RUN;
 
   // WRITE SIDE
   logic [PW-1:0] write_pointer  = '0;
+  logic [PW-1:0] write_gray     = '0;
   logic [PW-1:0] commit_pointer = '0;
   logic [PW-1:0] commit_gray    = '0;
   logic [1:0]    write_state    = RUN;
@@ -69,15 +73,19 @@ module cdc_fifo #(
   logic          write_reset_seen;
   logic          write_take;
   logic          write_clear;
+  logic          committing;
+  logic          aborting;
   logic [1:0]    write_state_next;
-  logic [PW-1:0] write_pointer_next;
-  logic [PW-1:0] commit_pointer_next;
-  logic [PW-1:0] commit_gray_next;
+  logic [PW-1:0] write_advance;
+  logic [PW-1:0] write_advance_gray;
   logic [PW-1:0] read_limit;
+  logic [PW-1:0] read_limit_gray;
 
   sync_level #(.WIDTH(1), .INIT(1'b1)) write_reset_sync (.clk(write_clk), .in(write_reset), .out(write_reset_seen));
   sync_level #(.WIDTH(2)) read_state_sync (.clk(write_clk), .in(read_state), .out(read_state_at_write));
-  sync_level #(.WIDTH(PW)) read_pointer_sync (.clk(write_clk), .in(read_gray), .out(read_gray_at_write));
+  sync_level #(.WIDTH(PW)) read_pointer_sync (
+    .clk(write_clk), .in(RELEASE_ON_TAKE ? release_gray : read_gray), .out(read_gray_at_write)
+  );
 
   // Room and free count are registered from next values and forced to zero
   // outside RUN, so write_ready needs no gate and write_free lags only the
@@ -104,20 +112,17 @@ module cdc_fifo #(
   assign write_clear = write_state_next[1];
 
   // Pointer and commit. A commit outside RUN would publish words that the
-  // flush must drop.
-  always_comb begin
-    write_pointer_next  = write_pointer + PW'(write_take);
-    commit_pointer_next = commit_pointer;
-    commit_gray_next    = commit_gray;
-    if (!COMMIT || (write_commit && write_state == RUN)) begin
-      commit_pointer_next = write_pointer_next;
-      commit_gray_next    = to_gray(write_pointer_next);
-    end
-    if (COMMIT && write_abort && !write_commit) write_pointer_next = commit_pointer;
-  end
+  // flush must drop. Every sum is formed from registers, so that write_take,
+  // which arrives late, only enables and selects.
+  assign committing         = !COMMIT || (write_commit && write_state == RUN);
+  assign aborting           = COMMIT && write_abort && !write_commit;
+  assign write_advance      = write_pointer + PW'(1);
+  assign write_advance_gray = to_gray(write_advance);
 
-  // Adding the depth to the read pointer only inverts its top bit.
-  assign read_limit = from_gray(read_gray_at_write) ^ PW'(DEPTH);
+  // Adding the depth to the read pointer only inverts its top bit, and its
+  // top two bits in Gray code.
+  assign read_limit      = from_gray(read_gray_at_write) ^ PW'(DEPTH);
+  assign read_limit_gray = read_gray_at_write ^ GRAY_DEPTH;
 
   always_ff @(posedge write_clk)
     if (write_take) storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
@@ -126,22 +131,37 @@ module cdc_fifo #(
     write_state <= write_state_next;
 
     if (write_clear) begin
-      write_pointer  <= '0;
-      commit_pointer <= '0;
-      commit_gray    <= '0;
-    end else begin
-      write_pointer  <= write_pointer_next;
-      commit_pointer <= commit_pointer_next;
-      commit_gray    <= commit_gray_next;
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (aborting) begin
+      write_pointer <= commit_pointer;
+      write_gray    <= commit_gray;
+    end else if (write_take) begin
+      write_pointer <= write_advance;
+      write_gray    <= write_advance_gray;
     end
 
+    // Without COMMIT the commit point moves with every take.
+    if (write_clear) begin
+      commit_pointer <= '0;
+      commit_gray    <= '0;
+    end else if (committing && (COMMIT || write_take)) begin
+      commit_pointer <= write_take ? write_advance : write_pointer;
+      commit_gray    <= write_take ? write_advance_gray : write_gray;
+    end
+
+    // Room after a take is judged from the free count of the cycle before,
+    // which keeps the carry chain off write_take, and room after an abort
+    // from the pointer before it. Either may understate for one cycle. The
+    // free count stays exact, so that a writer can add it to its own count
+    // of words not yet committed.
     write_blocked <= (write_state_next != RUN);
     if (write_state_next != RUN) begin
       write_room  <= 1'b0;
       write_space <= '0;
     end else begin
-      write_room  <= write_pointer_next != read_limit;
-      write_space <= read_limit - write_pointer_next;
+      write_room  <= write_take ? write_space > PW'(1) : write_gray != read_limit_gray;
+      write_space <= read_limit + ~(aborting ? commit_pointer : write_pointer) + PW'(aborting || !write_take);
     end
   end
 
@@ -157,7 +177,7 @@ module cdc_fifo #(
   logic          read_take;
   logic          read_clear;
   logic [1:0]    read_state_next;
-  logic [PW-1:0] fetch_pointer_next;
+  logic [PW-1:0] fetch_advance;
 
   sync_level #(.WIDTH(1), .INIT(1'b1)) read_reset_sync (.clk(read_clk), .in(read_reset), .out(read_reset_seen));
   sync_level #(.WIDTH(2)) write_state_sync (.clk(read_clk), .in(write_state), .out(write_state_at_read));
@@ -184,7 +204,7 @@ module cdc_fifo #(
   end
 
   assign read_clear         = read_state_next[1];
-  assign fetch_pointer_next = fetch_pointer + PW'(fetch);
+  assign fetch_advance      = fetch_pointer + PW'(1);
 
   always_ff @(posedge read_clk)
     if (fetch) read_data <= storage[fetch_pointer[DEPTH_LOG2-1:0]];
@@ -195,10 +215,17 @@ module cdc_fifo #(
     if (read_clear) begin
       fetch_pointer <= '0;
       read_gray     <= '0;
-    end else begin
-      fetch_pointer <= fetch_pointer_next;
-      read_gray     <= to_gray(fetch_pointer_next);
+    end else if (fetch) begin
+      fetch_pointer <= fetch_advance;
+      read_gray     <= to_gray(fetch_advance);
     end
+
+    // A word is released to the writer when it is taken, not when it is
+    // fetched, so that a flush which drops the output register never lets
+    // the writer count that word as read. The fetch pointer less the held
+    // word is then the fetch pointer from before the take.
+    if (read_clear) release_gray <= '0;
+    else if (read_take) release_gray <= read_gray;
 
     // The word in the output register counts unless it is taken now, and a
     // word fetched now replaces it, so the carry is the held word alone.

@@ -364,7 +364,7 @@ module link_queue (
     .read_flushing  (unused_flushing[2])
   );
 
-  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .COMMIT(1'b1)) rx_fifo (
+  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .COMMIT(1'b1), .RELEASE_ON_TAKE(1'b1)) rx_fifo (
     .write_clk      (link_clk),
     .write_reset    (link_reset),
     .write_valid    (rx_write_valid),

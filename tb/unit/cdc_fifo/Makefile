@@ -25,7 +25,8 @@ test: $(OUT)/Vtb_cdc_fifo
 # Pointers and flush states take their value at configuration and are never
 # reset, so their initializers are intended (PROCASSINIT).
 lint:
-	for params in "-GCOMMIT=0 -GDEPTH_LOG2=4" "-GCOMMIT=1 -GDEPTH_LOG2=3" "-GCOMMIT=0 -GDEPTH_LOG2=2" "-GCOMMIT=1 -GDEPTH_LOG2=9"; do \
+	for params in "-GCOMMIT=0 -GDEPTH_LOG2=4" "-GCOMMIT=1 -GDEPTH_LOG2=3" "-GCOMMIT=0 -GDEPTH_LOG2=2" "-GCOMMIT=1 -GDEPTH_LOG2=9" \
+	  "-GCOMMIT=1 -GDEPTH_LOG2=9 -GRELEASE_ON_TAKE=1" "-GCOMMIT=0 -GDEPTH_LOG2=2 -GRELEASE_ON_TAKE=1"; do \
 	  verilator --lint-only -Wall -Wno-PROCASSINIT --top-module cdc_fifo $$params $(RTL) || exit 1; \
 	done
 

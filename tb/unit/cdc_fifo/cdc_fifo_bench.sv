@@ -2,12 +2,14 @@
 `timescale 1ns / 1fs
 module cdc_fifo_bench #(
   parameter bit    COMMIT     = 1'b0,
+  parameter bit    RELEASE_ON_TAKE = 1'b0,
   parameter int    DEPTH_LOG2 = 4,
   parameter string NAME       = "fifo"
 );
 
   localparam int WIDTH = 32;
   localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int HELD_LIMIT = DEPTH + int'(!RELEASE_ON_TAKE);   // words held when full, output register included
 
   // Limits under test. A port may stay open for the two synchronizer stages
   // and the state register after the other side starts a flush.
@@ -69,7 +71,7 @@ module cdc_fifo_bench #(
   reset_sync write_domain_reset (.clk(write_clk), .reset_in(write_reset_in), .reset_out(write_reset));
   reset_sync read_domain_reset  (.clk(read_clk),  .reset_in(read_reset_in),  .reset_out(read_reset));
 
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT)) dut (
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .COMMIT(COMMIT), .RELEASE_ON_TAKE(RELEASE_ON_TAKE)) dut (
     .write_clk, .write_reset, .write_valid, .write_data, .write_commit, .write_abort,
     .write_ready, .write_free, .write_flushing,
     .read_clk, .read_reset, .read_valid, .read_data, .read_ready, .read_hold,
@@ -187,6 +189,22 @@ module cdc_fifo_bench #(
   always @(negedge write_flushing) if (!read_flushing) open_time = $realtime;
   always @(negedge read_flushing) if (!write_flushing) open_time = $realtime;
 
+  // RELEASE ON TAKE
+  // The writer never sees a word as read before the reader has taken it.
+  // Words taken are counted from the read side's last pointer clear.
+  int unsigned taken_words = 0;
+
+  always @(posedge read_clk) begin
+    if (dut.read_state[1]) taken_words = 0;
+    else if (read_valid && read_ready) taken_words++;
+  end
+
+  always @(posedge write_clk)
+    if (RELEASE_ON_TAKE && dut.write_state == 2'b00
+        && ((taken_words - dut.from_gray(dut.read_gray_at_write)) % (2 * DEPTH)) > DEPTH)
+      error("released before taken", $sformatf("writer sees %0d words read, %0d taken",
+                                               dut.from_gray(dut.read_gray_at_write), taken_words % (2 * DEPTH)));
+
   // PORT CLOSED IN OWN RESET
   int write_reset_edges = 0;
   int read_reset_edges  = 0;
@@ -280,7 +298,7 @@ module cdc_fifo_bench #(
       if (write_free > DEPTH)
         error("levels while flushing", $sformatf("write_free %0d above the depth %0d", write_free, DEPTH));
     end else begin
-      occupancy = committed.size() + pending.size() - int'(read_valid);
+      occupancy = committed.size() + pending.size() - int'(read_valid && !RELEASE_ON_TAKE);
       if (int'(write_free) > DEPTH - occupancy)
         error("write_free overstated", $sformatf("write_free %0d with %0d words held", write_free, occupancy));
     end
@@ -561,10 +579,10 @@ module cdc_fifo_bench #(
     repeat (6) @(posedge write_clk);
     if (write_ready || write_free != 0)
       error("full", $sformatf("write_ready %0b write_free %0d with the reader stopped", write_ready, write_free));
-    if (committed.size() + pending.size() != DEPTH + 1)
-      error("full", $sformatf("%0d words held when full, not %0d", committed.size() + pending.size(), DEPTH + 1));
-    if (COMMIT == 0 && int'(read_level) != DEPTH + 1)
-      error("full", $sformatf("read_level %0d when full, not %0d", read_level, DEPTH + 1));
+    if (committed.size() + pending.size() != HELD_LIMIT)
+      error("full", $sformatf("%0d words held when full, not %0d", committed.size() + pending.size(), HELD_LIMIT));
+    if (COMMIT == 0 && int'(read_level) != HELD_LIMIT)
+      error("full", $sformatf("read_level %0d when full, not %0d", read_level, HELD_LIMIT));
   endtask
 
   // Writer finishes its unit, reader empties the FIFO; every committed word must come out.

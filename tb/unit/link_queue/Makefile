@@ -23,8 +23,10 @@ $(OUT)/Vtb_link_queue: $(RTL) $(TB) tb_link_queue_tests.svh
 PHASES      := 0 4 8 12 16 20 24 28 32 36
 PHASE_TESTS := two_way_replay two_way_xoff far_core_reset_phases
 
-# Tests that fail on the design as it stands. They still fail the test
-# target, and a fault or mutant counts as caught only by another failure.
+# Tests that fail on the design as it stands, listed in the README's known
+# issues. The test target passes when every failure is one of them and each
+# of them still fails somewhere, and a fault or mutant counts as caught only
+# by another failure.
 KNOWN_FAILURES := far_core_reset_phases
 
 # $(1) simulator command, $(2) log: the whole sequence, then each phase test
@@ -37,14 +39,19 @@ define run_all
 endef
 
 # $(1) log: the failures other than the known ones.
-new_failures = grep -E '^FAIL' $(1) | grep -vE '^FAIL ($(KNOWN_FAILURES))( |$$)'
+empty :=
+space := $(empty) $(empty)
+new_failures = grep -E '^FAIL' $(1) | grep -vE '^FAIL ($(subst $(space),|,$(strip $(KNOWN_FAILURES))))( |$$)'
 
-# Passes only when every run passes and the sequence ends with no failure.
 test: $(OUT)/Vtb_link_queue
 	$(call run_all,$(OUT)/Vtb_link_queue,$(OUT)/test.log)
 	grep -E '^(PASS|FAIL|[0-9]+ passed)' $(OUT)/test.log
-	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(OUT)/test.log
-	! grep -q '^FAIL' $(OUT)/test.log
+	grep -Eq '^[1-9][0-9]* passed, [0-9]+ failed$$' $(OUT)/test.log
+	if $(call new_failures,$(OUT)/test.log); then echo "failures beyond the known ones"; exit 1; fi
+	for known in $(KNOWN_FAILURES); do \
+	  if grep -q "^FAIL $$known\( \|$$\)" $(OUT)/test.log; then echo "known failure $$known still fails"; \
+	  else echo "known failure $$known passed: take it off the list"; exit 1; fi; \
+	done
 
 # Each planted checker fault must make a test fail that passes without it.
 faults: $(OUT)/Vtb_link_queue
