@@ -192,6 +192,7 @@ module EHXPLLL #(
     integer handled = 0;
     integer count_op = 0, count_os = 0, count_os2 = 0, count_os3 = 0;
     reg     running = 1'b0;
+    reg     edge_due;
     real    anchor, step, target;
 
     initial begin
@@ -216,17 +217,35 @@ module EHXPLLL #(
         step    = period / HALF_TICKS;
         for (half_tick = 0; half_tick < HALF_TICKS && handled == edge_number && !stopped; half_tick = half_tick + 1) begin
             target = anchor + half_tick * step;
-            if (target > $realtime) #(target - $realtime);
+            edge_due = (ENABLE_OP  && (count_op  == 0 || count_op  == CLKOP_DIV))
+                    || (ENABLE_OS  && (count_os  == 0 || count_os  == CLKOS_DIV))
+                    || (ENABLE_OS2 && (count_os2 == 0 || count_os2 == CLKOS2_DIV))
+                    || (ENABLE_OS3 && (count_os3 == 0 || count_os3 == CLKOS3_DIV));
+
+            // Once locked, a half cycle in which no enabled output moves is
+            // counted without waiting for it, to save simulator time slots.
+            // An early reference edge or RST in such a gap is then seen at the
+            // next output edge or at the end of the period.
+            if (target > $realtime && (edge_due || !LOCK || half_tick == HALF_TICKS - 1))
+                #(target - $realtime);
             if (handled == edge_number && !stopped && edges_seen >= 2) begin
                 // each output rises at count 0 and falls half way, after its phase delay
-                if (count_op == 0)               CLKOP  <= #(DELAY_OP  * 2.0 * step) ENABLE_OP;
-                else if (count_op == CLKOP_DIV)  CLKOP  <= #(DELAY_OP  * 2.0 * step) 1'b0;
-                if (count_os == 0)               CLKOS  <= #(DELAY_OS  * 2.0 * step) ENABLE_OS;
-                else if (count_os == CLKOS_DIV)  CLKOS  <= #(DELAY_OS  * 2.0 * step) 1'b0;
-                if (count_os2 == 0)              CLKOS2 <= #(DELAY_OS2 * 2.0 * step) ENABLE_OS2;
-                else if (count_os2 == CLKOS2_DIV) CLKOS2 <= #(DELAY_OS2 * 2.0 * step) 1'b0;
-                if (count_os3 == 0)              CLKOS3 <= #(DELAY_OS3 * 2.0 * step) ENABLE_OS3;
-                else if (count_os3 == CLKOS3_DIV) CLKOS3 <= #(DELAY_OS3 * 2.0 * step) 1'b0;
+                if (ENABLE_OP) begin
+                    if (count_op == 0)               CLKOP  <= #(DELAY_OP  * 2.0 * step) 1'b1;
+                    else if (count_op == CLKOP_DIV)  CLKOP  <= #(DELAY_OP  * 2.0 * step) 1'b0;
+                end
+                if (ENABLE_OS) begin
+                    if (count_os == 0)               CLKOS  <= #(DELAY_OS  * 2.0 * step) 1'b1;
+                    else if (count_os == CLKOS_DIV)  CLKOS  <= #(DELAY_OS  * 2.0 * step) 1'b0;
+                end
+                if (ENABLE_OS2) begin
+                    if (count_os2 == 0)              CLKOS2 <= #(DELAY_OS2 * 2.0 * step) 1'b1;
+                    else if (count_os2 == CLKOS2_DIV) CLKOS2 <= #(DELAY_OS2 * 2.0 * step) 1'b0;
+                end
+                if (ENABLE_OS3) begin
+                    if (count_os3 == 0)              CLKOS3 <= #(DELAY_OS3 * 2.0 * step) 1'b1;
+                    else if (count_os3 == CLKOS3_DIV) CLKOS3 <= #(DELAY_OS3 * 2.0 * step) 1'b0;
+                end
                 count_op  = (count_op  + 1) % (2 * CLKOP_DIV);
                 count_os  = (count_os  + 1) % (2 * CLKOS_DIV);
                 count_os2 = (count_os2 + 1) % (2 * CLKOS2_DIV);

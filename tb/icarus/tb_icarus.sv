@@ -59,7 +59,7 @@ module tb_icarus;
   integer samples = 0;
   integer frames = 0;
   reg     checking = 1'b0;
-  reg [63:0] response;
+  reg [71:0] response;
 
   // Samples fall half a nanosecond after the testbench's own pin changes. MISO may float while
   // spi_cs_n is high, so a high impedance counts only where the master samples it.
@@ -75,19 +75,18 @@ module tb_icarus;
     end
   end
 
-  // SPI read of ID, mode 0 at 10 MHz with a pause before the data bytes
+  // SPI read of ID, mode 0 at 10 MHz, nine bytes with the turnaround byte after the address
   task read_id;
     integer bit_index;
-    reg [63:0] frame;
+    reg [71:0] frame;
     begin
-      frame = {8'h01, 16'h0000, 32'h0, 8'h0};
+      frame = {8'h01, 16'h0000, 8'h00, 32'h0, 8'h0};
       spi_cs_n = 1'b0;
-      spi_mosi = frame[63];
+      spi_mosi = frame[71];
       #50000;
-      for (bit_index = 63; bit_index >= 0; bit_index = bit_index - 1) begin
-        if (bit_index == 39) #1500000;
+      for (bit_index = 71; bit_index >= 0; bit_index = bit_index - 1) begin
         spi_sck = 1'b1;
-        response = {response[62:0], spi_miso};
+        response = {response[70:0], spi_miso};
         if (spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
           unknown = unknown + 1;
           $display("tb_icarus: MISO is %b where the master samples it at %0t ps", spi_miso, $time);
@@ -112,10 +111,10 @@ module tb_icarus;
     checking = 1'b1;
     repeat (3) read_id;
     #(run_ns * 1000);
-    if (response[39:8] !== 32'h5A520001)
-      $display("tb_icarus: note, ID read as %h with status %h", response[39:8], response[7:0]);
     if (samples == 0) begin
       $display("FAIL icarus_unknown_outputs: no sample was taken");
+    end else if (response[39:8] !== 32'h5A520001 || response[0] !== 1'b1) begin
+      $display("FAIL icarus_unknown_outputs: ID read as %h with status %h", response[39:8], response[7:0]);
     end else if (unknown != 0) begin
       $display("FAIL icarus_unknown_outputs: %0d of %0d samples after reset had an unknown control output", unknown, samples);
     end else begin

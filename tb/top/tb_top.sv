@@ -1,7 +1,12 @@
 // Top-level testbench of the SAR line card, driving and watching the pins of sar_top.
 `timescale 1ps / 1ps
 
-module tb_top;
+module tb_top #(
+  parameter int PCS_EYE_SYMBOLS    = 1024,  // sar_top defaults, shortened by the CI build
+  parameter int PCS_ALIGN_SYMBOLS  = 256,
+  parameter int PCS_SETTLE_SYMBOLS = 256,
+  parameter int PCS_SET_COUNT      = 16
+);
 
   import "DPI-C" function longint tb_control(input longint now, input bit miso, input bit alarm,
                                              output bit reset, output bit reference_left,
@@ -15,6 +20,8 @@ module tb_top;
   import "DPI-C" function void tb_link_tx(input longint now, input bit [19:0] bits);
   import "DPI-C" function longint tb_link_rx(input longint now, output bit [19:0] bits);
   import "DPI-C" function longint tb_reference_skew();
+  import "DPI-C" function void tb_training(input int eye_symbols, input int align_symbols,
+                                           input int settle_symbols, input int set_count);
 
   // The harness returns every delay below and never returns zero.
   /* verilator lint_off ZERODLY */
@@ -40,7 +47,17 @@ module tb_top;
   wire         spi_miso;
   wire         alarm_n;
 
+  // A stand-in top has no training to shorten.
+`ifdef TB_STAND_IN
   sar_top dut (
+`else
+  sar_top #(
+    .PCS_EYE_SYMBOLS    (PCS_EYE_SYMBOLS),
+    .PCS_ALIGN_SYMBOLS  (PCS_ALIGN_SYMBOLS),
+    .PCS_SETTLE_SYMBOLS (PCS_SETTLE_SYMBOLS),
+    .PCS_SET_COUNT      (PCS_SET_COUNT)
+  ) dut (
+`endif
     .ref_clk_left    (ref_clk_left),
     .ref_clk_right   (ref_clk_right),
     .host_clk        (host_clk),
@@ -61,6 +78,9 @@ module tb_top;
     .spi_miso        (spi_miso),
     .alarm_n         (alarm_n)
   );
+
+  // The fabric trains with the card's own set count.
+  initial tb_training(PCS_EYE_SYMBOLS, PCS_ALIGN_SYMBOLS, PCS_SETTLE_SYMBOLS, PCS_SET_COUNT);
 
   // REFERENCE CLOCKS
   // One 25 MHz source feeds both sides, and the right copy arrives later by the board skew.

@@ -242,16 +242,17 @@ void FabricLink::finish_training() {
 
     switch (state_) {
     case LinkState::down:
-        if (++clean_training_sets_ >= 16) set_state(LinkState::aligned, when);
+        if (++clean_training_sets_ >= fabric_.settings().set_count) set_state(LinkState::aligned, when);
         break;
     case LinkState::aligned:
         peer_ready_sets_ = peer_state >= 1 ? peer_ready_sets_ + 1 : 0;
-        if (peer_ready_sets_ >= 16) set_state(LinkState::ready, when);
+        if (peer_ready_sets_ >= fabric_.settings().set_count) set_state(LinkState::ready, when);
         break;
     case LinkState::ready:
         if (peer_state == 0) {
             set_state(LinkState::aligned, when);
-        } else if (peer_state == 2 && ++peer_up_sets_ >= 16 && sent_ready_sets_ >= 16) {
+        } else if (peer_state == 2 && ++peer_up_sets_ >= fabric_.settings().set_count &&
+                   sent_ready_sets_ >= fabric_.settings().set_count) {
             set_state(LinkState::up, when);
         }
         break;
@@ -434,7 +435,8 @@ void FabricLink::choose_program(Time start) {
     program_index_ = 0;
     if (sending_ready_set_ && state_ == LinkState::ready) ++sent_ready_sets_;
     sending_ready_set_ = false;
-    if (state_ == LinkState::ready && peer_up_sets_ >= 16 && sent_ready_sets_ >= 16) set_state(LinkState::up, start);
+    int sets = fabric_.settings().set_count;
+    if (state_ == LinkState::ready && peer_up_sets_ >= sets && sent_ready_sets_ >= sets) set_state(LinkState::up, start);
     if (state_ != LinkState::up) {
         uint8_t code = state_ == LinkState::down ? 0 : state_ == LinkState::aligned ? 1 : 2;
         program_ = sar::training_set(code, static_cast<uint8_t>(index_));

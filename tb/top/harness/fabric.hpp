@@ -180,6 +180,7 @@ struct FabricSettings {
     Time xoff_margin = 3 * us;
     bool sink = false;  // keep cells from the card instead of switching them back
     bool time_master = true;  // send syncs and answer delay requests, or else request after each sync
+    int set_count = 16;       // training sets of word alignment and of each handshake step
 };
 
 class Fabric {
@@ -199,6 +200,7 @@ public:
     void set_ignore_card_xoff(int link, bool on) { links_[link].faults.ignore_card_xoff = on; }
     void set_error_rate(int link, bool towards_card, double rate);
     void set_byte_error_rate(int link, double rate) { links_[link].faults.byte_error_rate = rate; }
+    void set_training_sets(int count) { settings_.set_count = count; }
     void set_hold(bool on) { hold_ = on; }
     void set_load(bool on) { load_ = on; }
     void set_reorder(int channel, int cells, Time extra);

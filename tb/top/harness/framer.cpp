@@ -221,19 +221,20 @@ void EgressChecker::finish(Time traffic_end, Time drain_end) {
         Channel& state = channels_[c];
 
         // Words owed at the end are those of every cell that left the card with its first word sent
-        // before traffic ended. Without a cell seen, as with a stand-in top, every word sent before then is owed.
+        // before traffic ended, and every word sent so long before the end that its cell must have
+        // been played, whether the card sent the cell or not.
         uint64_t owed = 0;
-        if (!state.boundaries.empty()) {
-            for (auto b = state.boundaries.rbegin(); b != state.boundaries.rend(); ++b) {
-                if (ingress_time(state, *b) < traffic_end) {
-                    owed = *b + static_cast<uint64_t>(plans_[c].words);
-                    break;
-                }
+        for (auto b = state.boundaries.rbegin(); b != state.boundaries.rend(); ++b) {
+            if (ingress_time(state, *b) < traffic_end) {
+                owed = *b + static_cast<uint64_t>(plans_[c].words);
+                break;
             }
-        } else {
-            while (owed < state.sent && ingress_time(state, owed) < traffic_end) ++owed;
         }
-        owed = std::min(owed, state.sent);
+        Time fill = static_cast<Time>(plans_[c].word_period() * plans_[c].words);
+        Time played_before = traffic_end - latency_ - fill - 50 * us;
+        uint64_t by_time = 0;
+        while (by_time < state.sent && ingress_time(state, by_time) < played_before) ++by_time;
+        owed = std::min(std::max(owed, by_time), state.sent);
         if (owed > state.expected) record_gap(c, state.expected, owed - state.expected, drain_end);
 
         uint64_t unexplained = 0;

@@ -70,6 +70,10 @@ extern "C" long long tb_link_rx(long long now, svBitVecVal* bits) {
 
 extern "C" long long tb_reference_skew() { return bench->reference_skew(); }
 
+extern "C" void tb_training(int eye_symbols, int align_symbols, int settle_symbols, int set_count) {
+    bench->training(eye_symbols, align_symbols, settle_symbols, set_count);
+}
+
 // MAIN
 
 int main(int argc, char** argv) {

@@ -21,6 +21,7 @@ constexpr uint32_t left_links = 0x01F;
 constexpr uint32_t right_links = 0x3E0;
 
 constexpr uint16_t latency_reset_value = 5200;
+constexpr Time servo_lock_limit = 3 * ms;  // first lock is due 2^16 ticks after the core reset
 
 }  // namespace
 
@@ -85,14 +86,23 @@ Testbench::Testbench(const CaseFile& plan) : plan_(plan) {
     if (plan_.time_limit > 0) {
         time_limit_ = plan_.time_limit;
     } else {
-        time_limit_ = plan_.link_timeout + 3 * ms + plan_.traffic + drain_ + 3 * ms;
+        time_limit_ = plan_.link_timeout + servo_lock_limit + 3 * ms + plan_.traffic + drain_ + 3 * ms;
         for (const Fault& fault : plan_.faults) {
             if (fault.kind == "reset" && fault.target == "chip") time_limit_ += plan_.link_timeout + 2 * ms;
             if (fault.kind == "host_reset_sweep") time_limit_ += 2 * ms;
             if (fault.kind == "reset" && fault.target == "core") time_limit_ += 2 * ms;
+            if ((fault.kind == "reset" && (fault.target == "chip" || fault.target == "core")) ||
+                fault.kind == "reference_loss")
+                time_limit_ += servo_lock_limit;
             time_limit_ += fault.duration;
         }
     }
+}
+
+void Testbench::training(int eye_symbols, int align_symbols, int settle_symbols, int set_count) {
+    fabric_.set_training_sets(set_count);
+    std::cout << "tb: link training of " << eye_symbols << " symbols a tap, " << align_symbols << " to align, "
+              << settle_symbols << " to settle, " << set_count << " training sets" << std::endl;
 }
 
 // PIN AGENTS
@@ -195,7 +205,7 @@ void Testbench::egress_edge(Time now, int rising, int valid, int channel, uint32
         egress_time_ = now;
         return;
     }
-    if (!egress_pending_) return;
+    if (!egress_pending_ || checked_) return;
     egress_pending_ = false;
     checker_.egress(egress_time_, egress_channel_, (uint64_t(egress_high_) << 32) | data);
 }
@@ -283,9 +293,13 @@ Task Testbench::flow() {
     Time latency = static_cast<Time>(latency_ticks_) * tick;
     if (last_fault_end_ >= 0) co_await scheduler_.until(last_fault_end_ + 2 * latency + 200 * us);
     traffic_end_ = scheduler_.now;
-    co_await scheduler_.delay(drain_);
+
+    // Link states and channel controls are read while the card drains, to save SPI frames at the end.
+    Time drained = scheduler_.now + drain_;
     while (spi_.busy()) co_await scheduler_.delay(10 * us);
     co_await wait_links(scheduler_.now + plan_.link_timeout);
+    co_await check_controls();
+    if (scheduler_.now < drained) co_await scheduler_.until(drained);
     co_await final_checks();
     finished_ = true;
 }
@@ -324,6 +338,7 @@ Task Testbench::bring_up(bool first) {
     }
     co_await configure();
     co_await wait_links(scheduler_.now + plan_.link_timeout);
+    co_await enable_channels();
 }
 
 Task Testbench::configure() {
@@ -343,14 +358,39 @@ Task Testbench::configure() {
                     name + " INCREMENT_LOW");
         expect_done(co_await write(reg::channel(c, reg::increment_high), static_cast<uint32_t>(increment_[c] >> 32)),
                     name + " INCREMENT_HIGH");
-        uint32_t control = 1u | (static_cast<uint32_t>(channel.words) << 4);
-        expect_done(co_await write(reg::channel(c, reg::egress_control), control), name + " EGRESS_CONTROL");
-        expect_done(co_await write(reg::channel(c, reg::ingress_control), control), name + " INGRESS_CONTROL");
     }
     SpiResult latency = co_await read(reg::latency);
     if (expect_done(latency, "read LATENCY") && latency.data != static_cast<uint32_t>(latency_ticks_))
         report().fail("LATENCY reads back " + std::to_string(latency.data));
     configured_ = true;
+}
+
+Task Testbench::enable_channels() {
+    // Card time steps once at the servo's first lock after a core reset, which would move the due time
+    // of every buffered cell, so channels are enabled only after it. Holdover is reached only from a lock.
+    Time deadline = scheduler_.now + servo_lock_limit;
+    while (true) {
+        SpiResult state = co_await read(reg::servo_state);
+        if (state.done() && ((state.data & 3) == 1 || (state.data & 3) == 2)) {
+            report().note("servo locked by " + format_time(scheduler_.now) + ", SERVO_STATE " + hex(state.data, 8));
+            break;
+        }
+        if (scheduler_.now > deadline) {
+            report().fail("servo not locked by " + format_time(deadline) + ": SERVO_STATE " + hex(state.data, 8) +
+                          ", status " + describe_status(state.status));
+            break;
+        }
+        co_await scheduler_.delay(20 * us);
+    }
+
+    for (int c = 0; c < channel_count; ++c) {
+        const ChannelPlan& channel = plan_.channels[c];
+        if (!channel.used) continue;
+        std::string name = "channel " + std::to_string(c);
+        uint32_t control = 1u | (static_cast<uint32_t>(channel.words) << 4);
+        expect_done(co_await write(reg::channel(c, reg::egress_control), control), name + " EGRESS_CONTROL");
+        expect_done(co_await write(reg::channel(c, reg::ingress_control), control), name + " INGRESS_CONTROL");
+    }
 }
 
 Task Testbench::wait_links(Time limit) {
@@ -586,10 +626,13 @@ Task Testbench::reset_domain(Fault fault) {
 
     if (domain == "core") {
         co_await configure();
+        co_await enable_channels();
         end = scheduler_.now;
         disturb_all(start - latency - 100 * us, end + 10 * us, end + latency + window + rearm + 200 * us);
     } else if (domain == "ingress") {
-        disturb_all(start - 2 * us, end + 2 * us, end + latency + 2 * window + rearm + 100 * us);
+        // Every channel re-arms after the jump of its sequence, so words sent until the re-arm may be lost.
+        Time settle = latency + 2 * window + rearm + 100 * us;
+        disturb_all(start - 2 * us, end + settle, end + settle + latency);
     }
 }
 
@@ -611,6 +654,19 @@ Task Testbench::host_reset_sweep() {
         report().note("host reset sweep: frame at " + std::to_string(cycles) + " cycles " +
                       (good ? "answered" : ignored ? "ignored" : "corrupt"));
         co_await scheduler_.delay(2 * us);
+    }
+}
+
+Task Testbench::check_controls() {
+    for (int c = 0; c < channel_count; ++c) {
+        if (!plan_.channels[c].used) continue;
+        uint32_t control = 1u | (static_cast<uint32_t>(plan_.channels[c].words) << 4);
+        for (int offset : {int(reg::ingress_control), int(reg::egress_control)}) {
+            SpiResult value = co_await read(reg::channel(c, offset));
+            if (expect_done(value, "read channel control") && value.data != control)
+                report().fail("channel " + std::to_string(c) + " control register " + std::to_string(offset) + " reads " +
+                              hex(value.data, 2) + " at the end, " + hex(control, 2) + " was written");
+        }
     }
 }
 
@@ -652,41 +708,8 @@ Task Testbench::final_checks() {
     }
     for (int c : plan_.expect_rearm) expectations.push_back({0, "REARMS." + std::to_string(c), ">=", 1});
 
-    // counters shown for the log only
-    for (const char* name : {"INGRESS_DROPS", "CELLS_SPRAYED", "CELLS_MERGED", "RESPRAY_CELLS", "DISABLED_DROPS"})
-        expectations.push_back({0, name, ">=", 0});
-    for (int c = 0; c < channel_count; ++c) {
-        if (!plan_.channels[c].used) continue;
-        for (const char* name : {"CELLS_IN", "WORD_DROPS", "CELLS_PLAYED", "DUPLICATE", "REARMS"})
-            expectations.push_back({0, std::string(name) + "." + std::to_string(c), ">=", 0});
-    }
-
     for (const auto& expectation : expectations) {
-        std::string base = expectation.name.substr(0, expectation.name.find('.'));
-        std::string which = expectation.name.find('.') == std::string::npos
-                                ? ""
-                                : expectation.name.substr(expectation.name.find('.') + 1);
-        CounterName counter;
-        if (!lookup_counter(base, counter)) {
-            report().fail("unknown counter " + expectation.name + " in the case");
-            continue;
-        }
-        std::vector<std::pair<std::string, uint16_t>> addresses;
-        if (counter.scope == CounterName::core) {
-            addresses.push_back({base, static_cast<uint16_t>(reg::core_counters + counter.offset)});
-        } else {
-            int count = counter.scope == CounterName::channel ? channel_count : link_count;
-            for (int i = 0; i < count; ++i) {
-                bool in_use = counter.scope == CounterName::channel
-                                  ? plan_.channels[i].used
-                                  : ((plan_.link_enable & plan_.links_connected) >> i) & 1;
-                if (which == "all" ? !in_use : which != std::to_string(i)) continue;
-                uint16_t address = counter.scope == CounterName::channel ? reg::channel(i, counter.offset)
-                                                                         : reg::link(i, counter.offset);
-                addresses.push_back({base + "." + std::to_string(i), address});
-            }
-        }
-        for (const auto& [label, address] : addresses) {
+        for (const auto& [label, address] : counter_addresses(expectation.name)) {
             SpiResult result = co_await read(address);
             if (!expect_done(result, "read " + label)) continue;
             uint64_t value = result.data;
@@ -781,6 +804,7 @@ Task Testbench::final_checks() {
     if (spi_.frames == 0) report().fail("no SPI frame was run");
 
     checker_.finish(traffic_end_, scheduler_.now);
+    checked_ = true;
     for (int c = 0; c < channel_count; ++c) {
         if (!plan_.channels[c].used) continue;
         const ChannelSummary& s = checker_.summary(c);
@@ -794,6 +818,50 @@ Task Testbench::final_checks() {
                 (unsigned long long)fabric_.cells_from_card, (unsigned long long)fabric_.cells_to_card,
                 (unsigned long long)fabric_.cells_reswitched);
     std::fflush(stdout);
+
+    // FAILURE DETAIL
+    // The remaining counters and the channel states only help to find the cause of a failure, and a
+    // passing case skips them to save about 170 us of SPI frames.
+    if (!report().failed()) co_return;
+    std::vector<std::string> shown = {"INGRESS_DROPS", "CELLS_SPRAYED", "CELLS_MERGED", "RESPRAY_CELLS", "DISABLED_DROPS"};
+    for (const char* name : {"CELLS_IN", "WORD_DROPS", "CELLS_PLAYED", "DUPLICATE", "REARMS"})
+        shown.push_back(std::string(name) + ".all");
+    for (const std::string& name : shown) {
+        for (const auto& [label, address] : counter_addresses(name)) {
+            SpiResult result = co_await read(address);
+            if (result.done()) std::cout << "tb: counter " << label << " = " << result.data << std::endl;
+        }
+    }
+    for (int c = 0; c < channel_count; ++c) {
+        if (!plan_.channels[c].used) continue;
+        SpiResult state = co_await read(reg::channel(c, reg::channel_state));
+        std::cout << "tb: channel " << c << " CHANNEL_STATE " << hex(state.data, 8) << std::endl;
+    }
+}
+
+std::vector<std::pair<std::string, uint16_t>> Testbench::counter_addresses(const std::string& name) {
+    std::string base = name.substr(0, name.find('.'));
+    std::string which = name.find('.') == std::string::npos ? "" : name.substr(name.find('.') + 1);
+    std::vector<std::pair<std::string, uint16_t>> addresses;
+    CounterName counter;
+    if (!lookup_counter(base, counter)) {
+        report().fail("unknown counter " + name + " in the case");
+        return addresses;
+    }
+    if (counter.scope == CounterName::core) {
+        addresses.push_back({base, static_cast<uint16_t>(reg::core_counters + counter.offset)});
+        return addresses;
+    }
+    int count = counter.scope == CounterName::channel ? channel_count : link_count;
+    for (int i = 0; i < count; ++i) {
+        bool in_use = counter.scope == CounterName::channel ? plan_.channels[i].used
+                                                            : ((plan_.link_enable & plan_.links_connected) >> i) & 1;
+        if (which == "all" ? !in_use : which != std::to_string(i)) continue;
+        uint16_t address = counter.scope == CounterName::channel ? reg::channel(i, counter.offset)
+                                                                 : reg::link(i, counter.offset);
+        addresses.push_back({base + "." + std::to_string(i), address});
+    }
+    return addresses;
 }
 
 void Testbench::time_limit_reached(Time now) {

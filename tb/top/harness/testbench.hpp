@@ -7,6 +7,9 @@
 #include "host.hpp"
 
 #include <array>
+#include <string>
+#include <utility>
+#include <vector>
 
 namespace tb {
 
@@ -36,6 +39,7 @@ public:
     int conclude(double wall_seconds);
     Time time_limit() const { return time_limit_; }
     Time reference_skew() const { return plan_.reference_skew; }
+    void training(int eye_symbols, int align_symbols, int settle_symbols, int set_count);
 
 private:
     CaseFile plan_;
@@ -75,6 +79,7 @@ private:
     uint32_t egress_high_ = 0;
     Time egress_time_ = 0;
     bool released_ = false;
+    bool checked_ = false;           // the egress checker has finished
     int reset_words_ = 0;
     Time reset_fall_ = -1;           // first egress edge seen with reset_n low
 
@@ -99,10 +104,12 @@ private:
     Task flow();
     Task bring_up(bool first);
     Task configure();
+    Task enable_channels();
     Task wait_links(Time limit);
     Task run_fault(Fault fault);
     Task reset_domain(Fault fault);
     Task host_reset_sweep();
+    Task check_controls();
     Task final_checks();
 
     SpiAwait read(uint16_t address) { return SpiAwait{spi_, {1, address, 0, -1, nullptr}, {}}; }
@@ -112,6 +119,7 @@ private:
     void disturb_all(Time ingress_from, Time ingress_to, Time egress_to);
     void disturb(int channel, Time ingress_from, Time ingress_to, Time egress_to);
     Time slowest_cell() const;
+    std::vector<std::pair<std::string, uint16_t>> counter_addresses(const std::string& name);
     void check_card_cell(const FabricCell& cell, Time now);
 };
 

@@ -2,9 +2,9 @@
 
 The testbench drives and watches the pins of `sar_top` in Verilator with `--timing`. The SystemVerilog top (`tb_top.sv`) only makes the clocks and moves pins; everything that decides or checks lives in the C++ harness and is called through DPI:
 
-- The framer model sends each channel's words on the DDR ingress bus at the channel's rate, against a 100 MHz framer clock whose offset drifts slowly within 50 ppm. A word carries its channel, its index and a check, so any word tells what it should be. The framer keeps sending until the case ends, so that no channel runs dry while the card drains, and only words sent before the traffic time has passed are owed.
+- The framer model sends each channel's words on the DDR ingress bus at the channel's rate, against a 100 MHz framer clock whose offset drifts slowly within 50 ppm. A word carries its channel, its index and a check, so any word tells what it should be. Traffic lasts the case's time, and at least 2L past the recovery from its last fault. The framer then keeps sending until the case ends, so that no channel runs dry while the card drains, but only the words sent before are owed.
 - The fabric model sits behind the 20 lanes. It recovers the card's bits at 500 Mb/s, aligns on commas, decodes 8b/10b, deskews on the ALN markers and answers training as a peer. It takes cell frames with the CRC, sequence and acknowledgement rules of the specification, switches every cell back to this card after a per-link delay, and sends it on a link of its choosing with its own go-back-N ring, replay timer and respect of the card's XOFF. As the fabric master it sends a sync on every link every 1.048576 ms and answers each delay request, with its own send and receive times.
-- The host model runs the nine-byte SPI frames of the interface document at 10 MHz, brings the card up, writes the channels, rings and increments, and reads the counters with `SNAPSHOT` at the end.
+- The host model runs the nine-byte SPI frames of the interface document at 10 MHz, brings the card up, writes the rings and increments, and reads the counters with `SNAPSHOT` at the end. It enables the channels only once `SERVO_STATE` reads locked, at start and again after every core reset, because card time steps at the servo's first lock.
 - The egress checker takes every word on the egress bus. It checks each channel's words for order and loss, both on its own and through the reference model's scoreboard, and measures each word's latency from its ingress edge to its egress edge.
 
 The 8b/10b code, the CRCs, the frame layouts and the scoreboard come from the reference model in `model/`.
@@ -14,11 +14,46 @@ The 8b/10b code, the CRCs, the frame layouts and the scoreboard come from the re
 | Command | Runs |
 |---|---|
 | `make -C tb/top test BUILD=<dir>` | the fabric model's self-test and every case of suite `ci` |
-| `make -C tb/top release BUILD=<dir>` | every case of suite `release` |
+| `make -C tb/top release BUILD=<dir>` | every case of suite `release`, on a binary with the full link training |
 | `make -C tb/top coverage BUILD=<dir>` | the `ci` cases on a line-coverage build, and the RTL line coverage from it |
 | `make -C tb/icarus test BUILD=<dir>` | the four-state run that looks for unknown control outputs |
 
-`TOP=stub` builds against a stand-in `sar_top` found at `STUB` (by default `<dir>/stub/sar_top.sv`) instead of the RTL. `PARALLEL` sets how many cases run at once and `CI_WALL` the wall-time limit of a case in seconds. A case prints one line starting with `PASS` or `FAIL` and its reasons, the targets end with `N passed, N failed`, and a case that crashes, hangs or prints no verdict counts as failed. The log of each case is in `<dir>/results`. A case can be run alone as `<dir>/real/tb_top +case=<file>`, with `+trace=<file>` for an FST trace on a build made with `TRACE=1`.
+`TOP=stub` builds against a stand-in `sar_top` found at `STUB` (by default `<dir>/stub/sar_top.sv`, with any C++ file beside it) instead of the RTL, and `RTL_ROOT` points at another copy of `rtl/` and `sim/`. `PARALLEL` sets how many cases run at once and `CI_WALL` the wall-time limit of a case in seconds. A case prints one line starting with `PASS` or `FAIL` and its reasons, the targets end with `N passed, N failed`, and a case that crashes, hangs or prints no verdict counts as failed. A case named in `tests/cases/top/known_failures.txt`, with its reason, still runs and is reported apart, and the summary fails if it passes. The log of each case is in `<dir>/results`, and the log of a failed case also lists the counters and channel states that no check reads. A case can be run alone as `<dir>/real/tb_top +case=<file>` (or `<dir>/real_release/tb_top` for the full training), with `+trace=<file>` for an FST trace on a build made with `TRACE=1`.
+
+## Short link training in CI
+
+Most of the simulated time of a CI case used to be link training, because every link sweeps its DELAYF through 128 taps before it comes up, and a case trains every link at least once and often twice. The CI binary (`<dir>/real/tb_top`) is therefore built with the training shortened through the parameters of `sar_top`, while the release binary (`<dir>/real_release/tb_top`) keeps the defaults.
+
+| Parameter | Release | CI |
+|---|---|---|
+| `PCS_EYE_SYMBOLS`, symbols counted at each tap | 1,024 | 64 |
+| `PCS_ALIGN_SYMBOLS`, symbols allowed to find K28.5 at a tap | 256 | 64 |
+| `PCS_SETTLE_SYMBOLS`, wait before a sweep | 256 | 32 |
+| `PCS_SET_COUNT`, training sets of word alignment and of each handshake step | 16 | 4 |
+
+A sweep then lasts at most 128 x (64 + 64) symbols of 20 ns (328 us) against 3.3 ms. Traffic in the CI cases now starts 0.72 to 1.66 ms after reset, where the links alone took 2.75 ms before. The earliest starts are set by the servo's first lock, near 0.67 ms, and the latest by the SPI frames that write the page tables of large rings. Together with fewer SPI frames at the end of a passing case, this brought the simulated time of the 17 CI cases from 85.7 ms down to 37.3 ms.
+
+We consider this sound for CI for the following reasons:
+
+- Only the lengths change. The sweep still visits all 128 taps and takes the centre of the widest error-free run, and word alignment, deskew and the handshake run through the same states in the same order.
+- The CI cases have no lane jitter, and during a sweep the far end sends training sets, whose symbols repeat every few sets. A tap that samples badly therefore errs within the first few sets, well inside 64 symbols.
+- The fabric model takes the card's set count from the build (`tb_training`), so both ends still wait for the same number of sets and neither comes up while the other is short of its count.
+- Even the shortest CI sweep (128 taps of at least 64 symbols, 164 us) lasts longer than the largest latency that the specification allows (162.6 us), so its rule L9, that cells still waiting for re-spray on a lone retrained link would be late anyway, holds in CI too.
+
+The short values do not show that the full-length eye search finds the centre under jitter, nor the full 2.62 ms retrain against the re-spray path. The release cases run on the release binary for that, `release_lane_jitter` in particular.
+
+## CI wall time
+
+Once locked, the PLL model counts the VCO half cycles in which no enabled output changes without waiting for them. Both versions were run at the same time on two cases, with logs that were the same line for line apart from these figures:
+
+| Case | Time slots before | After | CPU time before | After |
+|---|---|---|---|---|
+| `ci_lane_skew` | 5.99 M | 4.51 M | 81 s | 64 s |
+| `ci_reset_core` | 8.74 M | 6.07 M | 107 s | 104 s |
+
+Run side by side in Verilator on the exact 25 MHz reference that the testbench drives, both versions gave the same output edges over 0.8 ms, also across a stop of the reference and a pulse on `RST`. On a drifting reference, as the framer clock is, an edge moved by 1 fs now and then, because the longer wait rounds differently. The Makefile starts the six longest cases first (`CI_FIRST`).
+
+With `PARALLEL` at 6, `make test` on a fresh build folder took 464 s of wall time and 1,940 s of CPU time on a machine shared with other jobs, the Verilator build included (102 s of wall time). The 17 cases took 65 to 132 s each.
 
 ## Checks
 
@@ -27,8 +62,10 @@ Every case checks the following, besides what it asks for itself:
 - Each channel plays its words exactly and in order. Loss and filler are allowed only in windows that follow a fault which the specification lets lose cells (a reset of the core, of the ingress domain or of the whole card, and a source pause). The scoreboard restarts on a cell boundary after each such fault.
 - The latency of every word stays within the tolerance (600 ns unless the case sets it) outside those windows, is at least `L`, and is equal across channels within the same tolerance.
 - The fabric sees no CRC error, acknowledgement outside the sent window, cell frame started long after its XOFF, run of more than eight cell frames without an idle set, or wrong link number. The card sends no time message other than a delay request. Every cell from the card has a good header check, the channel's word count, consecutive payload words and zero padding.
+- Every channel's `INGRESS_CONTROL` and `EGRESS_CONTROL` still hold what the host last wrote.
 - A link goes down only where a fault explains it, and every enabled link is up at the end. The fabric holds no cell that it took from the card before traffic ended. The link-down alarm is set exactly when a link went down in traffic, and once unmasked it drives `alarm_n` and bit 7 of the status byte.
-- The card's counters `HEADER_ERRORS`, `ECC_CORRECTED`, `ECC_UNCORRECTED`, `POOL_DROPS`, `FULL_DROPS` and `RESPRAY_DROPS` are zero, and so are `LATE`, `EARLY` and `MISSING` of every channel that no fault disturbs. `alarm_n` stays high while every alarm is masked.
+- The card's counters `HEADER_ERRORS`, `ECC_CORRECTED`, `ECC_UNCORRECTED` and `RESPRAY_DROPS` are zero, and so are `EARLY` and `MISSING` of every channel that no fault disturbs. `POOL_DROPS` and `FULL_DROPS` are zero unless the core or the whole card is reset, since the pool fills while the links train again and the RX FIFOs refuse frames while they are flushed. `LATE` is zero unless a link goes down, since a copy that the fabric sends again reaches the channel after the cell was played and counts as late. `alarm_n` stays high while every alarm is masked.
+- The servo locks within 3 ms of bring-up and of every core reset.
 - Bring-up reads `ID`, writes and reads back `SCRATCH`, and expects "no register" from an unused address, "bad command" from command 0x55 and no effect from a write frame cut in its data bytes. Every status byte must show the access done, and MISO must be zero where the interface says so.
 - While a domain reset is held, a write to a register of that domain (`LATENCY`, `LINK_CONTROL` or `DPLL_GAINS`) completes with status bit 1. The frame queued right behind the release reads the register's reset value with a normal status. The buses keep carrying traffic through every reset, so a transfer falls in the first cycle after it.
 
