@@ -294,7 +294,7 @@ A link comes up in these steps, which are repeated for every retrain:
 
 1. Each lane sweeps its DELAYF through 128 taps. At each tap it first slips the gearbox until a K28.5 lands on a symbol boundary, which counts as an error if it fails within 256 symbols, and then counts code errors over 1,024 symbols. It sets the tap at the centre of the widest error-free run. Every sweep starts with a wait of 256 symbols, so that the far end has time to fall back to training sets. The DELAYF is returned to a tap by a load (LOADN) and upward steps only, because the primitive ignores a step at either end of its range.
 2. Word alignment slips the gearbox a bit at a time until a K28.5 lands on a symbol boundary and 16 consecutive training sets are seen with no code error.
-3. Deskew delays the earlier lane by whole symbols until the K28.3 markers of both lanes arrive in the same pair. The marker repeats every four pairs, so skew is resolved only within one symbol either way, and the shortest matching delay is taken. The deskew delay is therefore at most three symbols. The two lanes of a link are routed together on the board, so their skew is far below one symbol (20 ns).
+3. Deskew delays the earlier lane by whole symbols until the K28.3 markers of both lanes arrive in the same pair. The skew is measured over 12 pairs, three periods of the marker. The marker repeats every four pairs, so skew is resolved only within one symbol either way, and the shortest matching delay is taken. The deskew delay is therefore at most three symbols. The two lanes of a link are routed together on the board, so their skew is far below one symbol (20 ns).
 4. The PCS sends state 0x01 once aligned and deskewed, and 0x02 once it has received 16 training sets with state 0x01 or 0x02. The link is up when it has itself sent 16 complete training sets with state 0x02 and has received 16 with state 0x02. The first condition keeps one end from coming up while the other is still short of its count, which would let each knock the other down.
 
 Every lane's tap, bit slip and gearbox phase and the link's deskew depth are kept after training for the stamp corrections and are readable by the host.

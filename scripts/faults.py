@@ -67,8 +67,8 @@ def read_table():
     for row in rows:
         if set(row) != set(FIELDS):
             sys.exit(f"faults: bad row {row}")
-        if row["status"] != "live" and not row["status"].startswith("equivalent: "):
-            sys.exit(f"faults: {row['id']} has status {row['status']!r}, not live or equivalent with a reason")
+        if row["status"] != "live" and not row["status"].startswith(("equivalent: ", "logic deleted: ")):
+            sys.exit(f"faults: {row['id']} has status {row['status']!r}, not live, equivalent or logic deleted with a reason")
     return rows
 
 

@@ -640,9 +640,32 @@ module tb_link_pcs;
     port_a.access(0, 16'h0400 + 16'd32 * 3 + 5, 0, data, status, answered);
     check(answered && data == 32'hFFFF_FF38 && asymmetry_a == 16'hFF38, "ASYMMETRY written and read back signed");
 
+    check(deskew_windows > 0 && deskew_wrong == 0,
+          $sformatf("every skew measurement of side A lasts 12 pairs (%0d windows, %0d other)", deskew_windows, deskew_wrong));
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link PCS test failed");
     $finish;
+  end
+
+  // DESKEW WINDOW
+  // State 10 of the training is the skew measurement, which must see exactly
+  // 12 pairs, three periods of the marker.
+  int deskew_pairs = 0, deskew_windows = 0, deskew_wrong = 0;
+  logic deskew_measuring = 1'b0;
+
+  always @(posedge link_clk_a) begin
+    deskew_measuring <= pcs_a.training.state == 4'd10;
+    if (pcs_a.training.state == 4'd10) begin
+      if (!deskew_measuring) deskew_pairs = 0;
+      if (pcs_a.training.pair_valid) deskew_pairs = deskew_pairs + 1;
+    end else if (deskew_measuring) begin
+      deskew_windows++;
+      if (deskew_pairs != 12) begin
+        deskew_wrong++;
+        $display("%t skew measurement of %0d pairs", $realtime, deskew_pairs);
+      end
+    end
   end
 
   initial begin
