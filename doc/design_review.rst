@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run. A third set (T1 to T4) are faults of the plan that the top-level testbench found, each shown by a case that failed before the fix.
 
 The last column names the test or run that shows the fix. Where that test does not exist yet, it says so.
 
@@ -94,3 +94,23 @@ The last column names the test or run that shows the fix. Where that test does n
      - serious
      - 256 pages of eight slots. With the reorder depth of four cells that the ring rule adds, the case takes 212 pages of eight slots against 77 of 32. The upper bound of L is derived from whole pages per channel.
      - Reference model test of the page arithmetic for both page sizes.
+   * - T1
+     - After a 3 us stall the framer catches up with about 290 back-to-back words. Segmentation takes ``W + 1`` cycles for a cell of ``W`` words, so the FIFO gains a word in eight, and the 32-word ingress FIFO (about 21 usable) drops 11 or 12 words.
+     - serious
+     - The ingress FIFO holds 512 words in two EBR, and the specification bounds the framer's backlog at 800 words as an assumption (Sizes and rates, Ingress).
+     - ``ci_stalls_errors``; ingress unit tests of 4,000 back-to-back words (no loss) and 4,500 (loss, the limit)
+   * - T2
+     - A reset of the ingress domain alone. Sequence numbers go on across it while the stamps jump by its length, so every channel plays 7.7 us early to the end of the run.
+     - serious
+     - After an ingress flush every channel moves its sequence on by 16,384, which the egress sees as early cells, so the channel re-arms at its new stamps plus ``L`` (specification, Ingress SAR).
+     - ``ci_reset_ingress_arith``, which fails with the jump removed (44.7 us against 52.3 us)
+   * - T3
+     - The servo's first lock steps card time by 2.02 us while channels already play, so they play 2.02 us early to the end of the run.
+     - serious
+     - The host enables channels only once ``SERVO_STATE`` reads locked, at start and after every core reset (interface, time registers).
+     - ``ci_reset_left``, ``ci_reset_right``, ``ci_reset_core``
+   * - T4
+     - Both references stop for 200 us. The monitor judges the window that held the gap, finds too few edges and declares the reference lost a second time, after the host has configured the card.
+     - serious
+     - A window in which the silence detector fired is dropped, and the next starts at the first returning edge (interface, ``REFERENCE_COUNT``).
+     - release case ``release_reference_loss``

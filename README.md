@@ -28,7 +28,7 @@ Outside CI:
 | Target | Does |
 |---|---|
 | `make pnr SEED=n` | full place and route of one seed (`flow/pnr.sh`), report and placement picture in `build/pnr/seedn/` |
-| `make release` | four seeds side by side |
+| `make release` | four seeds side by side, then `scripts/timing_report.py` over them (committed seed first) |
 | `make model` | both Murphi models (needs the Debian package rumur) |
 | `make -C formal/cdc_fifo prove` | the SymbiYosys proof of the FIFO flush |
 | `make -C model release` | the full-length rate-target runs of the reference model |
@@ -46,26 +46,31 @@ Figures below name the commit or run record they come from.
 | Specification, interface, pin plan, review table | written; the protocol models' rules folded in | this commit |
 | Constraints check | 22 cases pass, each planted bad LPF or flow file fails for its own reason | `scripts/test_check_constraints.sh` |
 | Murphi models | four runs end with no error inside five minutes each, ten mutants fail as listed | `runs/model/README.md` |
-| FIFO flush | 132 randomized cases pass, SymbiYosys proof complete (data, ports, reopen) | `tb/unit/cdc_fifo`, `formal/cdc_fifo` |
+| FIFO flush | 204 randomized cases pass; SymbiYosys proof complete in nine tasks (data with levels, ports, reopen, each also with release on take) | `tb/unit/cdc_fifo`, `formal/cdc_fifo`, commit bd2b6de |
 | Reference model | 77 unit tests pass | `make model-test` |
-| Planted faults | all four rows of `faults/table.csv` caught (one LPF, three RTL); two were missed at first and the unit tests were strengthened, which also found two RTL bugs | `make faults` |
+| Planted faults | all four rows of `faults/table.csv` caught (one LPF, three RTL) | `make faults` |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
-| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time | `make unit-test` |
-| Top-level testbench | 17 CI cases pass, 3 listed as known failures; line coverage of the RTL over the CI cases 95.6 % (testbench's own run at 11:00, before the last egress changes) | `make tb-test`, `make coverage` |
-| Whole design synthesized and packed | 75,144 LUT4s before packing (89 %), 80,098 logic cells after (95 %), 48,975 flops, 117 DP16KD, 12 MULT18X18D; the first full run's netlist had 77,530 and 99 % | CI run of commit 9bd7618 (12.5 min), `runs/2026-12-21-pnr-first/README.md` |
-| Full place and route | placement done, routing did not converge at 99 % of the logic cells | `runs/2026-12-21-pnr-first/README.md` |
+| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; one link queue test is a listed failure | `make unit-test` |
+| Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); line coverage 94.5 % on the tree of 15:40, before the last egress, queue and FIFO changes | `make tb-test`, `make coverage` |
+| Unit sizes and out-of-context timing | every unit measured again and cut; DPLL 2,959, PCS 1,381 a link, time unit 8,662, ingress 4,033, queue and framer 1,793 a link, egress 19,490 LUT4 | `runs/2026-12-21-unit-cuts/README.md` |
+| Whole design synthesized and packed | commit b989591 (time unit in): 66,296 LUT4s before packing (79 %), 70,378 logic cells after (84 %), 54,570 flops, 137 DP16KD, 26 MULT18X18D, 974 LUT RAM cells | `runs/2026-12-21-pnr-second/README.md` |
+| Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 % | `runs/2026-12-21-pnr-first/README.md`, `runs/2026-12-21-pnr-second/README.md` |
 
 ### Known issues
 
-- The design does not fit: 75,144 LUT4s before packing (89 %) and 95 % of the logic cells after, against the requirement's estimate of about 49,000 LUTs. The first full place and route did not finish routing, so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link PCS (about 1,830 LUT4s a link), the link queues and framers (about 1,600 a link) and the egress unit are each well over their estimates. About 15,000 LUT4s must come out before the next run.
-- The time unit (about 10,400 LUT4s) is built and tested alone but not instantiated in the top, because the top has no room for it. Card time in the top is raw core time, so the top-level time cases fail and the servo is not in the image. The right side's phase measurement is not built.
-- Out of context, the units were timed with a third of the clock in hand except where noted in their run figures: the ingress clock side reached 123.6 to 125.7 MHz against 133 MHz and the link queue's link side 125.8 to 145.2 MHz against 167 MHz before the FIFO write path was shortened, and neither was timed again after that change.
-- Two top-level cases fail and are listed in `tests/cases/top/known_failures.txt`, where they still run: `ci_stalls_errors` (after a 3 us stall of the ingress bus, cells leave the card with a gap in their payload words, cause not found yet) and `ci_reset_ingress_arith` (after a reset of the ingress domain alone the channels play 7.7 us earlier than L, cause not found yet). `ci_time_exchange` is listed too, because the time unit is not in the top.
-- The release case `release_reference_loss` fails: after both references stop for 200 us and return, the channel controls read their reset value at the end, so the core was reset again after the host rewrote the configuration; cause not found. The release cases at 5 Gb/s on ten and on nine links passed in the testbench's own run (20 ms each, latency constant within 222 ns), which is not recorded in `runs/` yet.
-- The CI cases of the top-level testbench take 95 to 370 s each, mostly the full-length DELAYF eye search at every training; a shorter eye search for CI, passed down from `sar_top`, is not built.
-- The egress unit reached only 85.95 MHz out of context against 133 MHz (26,040 logic cells against an estimate of about 12,200); the 32-way gathers and per-channel playout control are the limit, and moving per-channel state into distributed RAM with shared engines is the planned fix. Its slot logic was written from the specification before the pipeline model's rules P1 to P11 existed, with its own stalls and bypasses, and has not been compared with those rules.
+- The design does not fit well enough to place: 66,296 LUT4s before packing (79 %) and 84 % of the logic cells after, against the requirement's estimate of about 49,000 LUTs. The second full run did not get through placement (see its run record), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,793 LUT4 a link against 600), the egress unit (19,490 against 12,160) and the time unit (8,662 against 5,000) are the largest misses, and the link PCS is 1,381 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
+- Out of context the egress unit reaches only 84.99 MHz on core_clk, below the 100 MHz clock itself and far from the 133 MHz aim. The worst path runs from the merge's view address through a playout RAM read to the merge's sequence register, mostly routing.
+- The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows the older paragraphs of the specification, which the model's counterexamples show to be faulty for a shrink and for arming; the specification still holds both versions. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
+- The link queue unit test `far_core_reset_phases` fails at 7 of 10 clock offsets and is listed in its Makefile: after a far core reset the header's acknowledgement trails the merge's count by one and a cell is accepted twice. No cell is lost since the RX FIFO releases a word only when the merge takes it.
+- The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
+- The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
+- Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
+- After a reset of the ingress domain alone, every channel re-arms and the words sent until then are lost, about L plus the re-arm run. With REARM_RUN set to 0 a channel does not recover until the host restarts it.
+- The ingress absorbs framer bursts up to about 4,000 back-to-back words; the specification assumes the framer's backlog stays under 800 words (10.24 us at 5 Gb/s), which the requirements do not state.
+- The DPLL port and engines mark their state memories as having no read-write collision check; that a read and a write never meet on one address, or that the result does not matter when they do, is argued from the design and not tested.
 - The egress framer's 2.5 V input level is an assumption (the requirement gives the framer's level only for the ingress bus), see the pin plan.
 - A domain reset asserts asynchronously, so a write into a FIFO at the instant its writer's reset asserts may be torn; the flush that follows two cycles later clears the FIFO, but this has not been checked by the proof, which assumes resets change between clock edges.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
-- Release runs (full-length Verilator runs at 5 Gb/s on ten and nine links, four seeds of place and route, coverage, the netlist smoke test, the Icarus four-state run of the whole top) have not been run.
+- `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
+- Release runs (full-length Verilator runs at 5 Gb/s on ten and nine links, four seeds of place and route, the netlist smoke test, coverage) have not been run on the current RTL. The Icarus four-state run of the whole top passed on the tree of about 17:50. The reference-loss release case passed on both testbench binaries after the reference monitor fix.

@@ -1,0 +1,30 @@
+# Unit sizes and out-of-context timing after the cuts
+
+The first full run did not route at 99 % of the logic cells, so every unit that was over its estimate was measured again and cut. Each figure below comes from the unit synthesized alone with `synth_ecp5 -nowidelut` and placed and routed out of context with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --out-of-context --placer static`). LUT4 is the "Total LUT4s" line that nextpnr prints while packing, which counts a carry cell as two and a distributed RAM cell as six. Fmax is the figure after routing unless marked. The RTL of each row is the one that landed in the commit named.
+
+| Unit | Estimate, LUTs | Before | After | Clocks after, MHz (aim) | Commit |
+|---|---|---|---|---|---|
+| DPLL engines, port and registers | 8,000 | 8,164 | 2,959 | arith 126.4 (83), core 145.4 (133) | 8950fe8 |
+| Link PCS, one link | 900 | 1,834 | 1,381 | link 177.9 (167) | f93b8b5 |
+| Time unit, ten links and two bases | 5,000 | 9,872 | 8,662 | core 140.2 (133), link 206.7 (167) | 10bbf93 |
+| Ingress SAR | 5,000 | 4,176 | 4,033 | ingress 157.0 to 169.1, core 135.2 to 144.9, seeds 1 to 3 (133) | d7b8ed4 |
+| Link queue and framer, one link | 600 | 1,823 | 1,793 | queue link 161.7 (167), queue core 142.5, framer link 174.6 | d74e56a |
+| Spray | in the ingress estimate | 908 | 813 | core 146.5 (133) | d74e56a |
+| Egress merge, buffer, playout, NCOs | 12,160 | 24,526 | 19,490 | core 84.99 (133) | 7e5d64b |
+| cdc_fifo, 64 bits by 16, levels used | | 200 | 165 | both sides above 133 | f419b20 |
+
+The link queue figures were taken before the cdc_fifo rework, which saves about 100 LUT4 a link (its three FIFOs took 489 of the 1,793).
+
+## What was cut
+
+- DPLL: each engine computes an update bit-serially in five passes, so the 66-bit barrel shifters, saturations and clamp are gone. Channel state moved into block RAM. An update takes at most 470 arith cycles against the 1,024 before the apply tick.
+- Link PCS: the receive gearbox slips in two parts instead of a 10-way window multiplexer, the decoder works without a code table, and one encoder serves both lanes.
+- Time unit: the stamper picks its crossing words one-hot, the servo's constant products use two multipliers, and only the non-zero bits of the epoch value cross.
+- Egress: the playout's wide per-channel fields moved into distributed RAM read through ports, in place of 32-way gathers.
+- cdc_fifo: each side keeps its own pointer in binary and Gray, and the levels and flags are registered.
+
+## What is still over
+
+The link queue and framer are three times their estimate. Their three FIFOs alone take about 390 LUT4 a link after the rework, and the per-link counter blocks about 320. The egress unit is 7,300 over, mostly the NCOs' per-channel logic (about 190 LUT4 a channel) and the playout state machines, which run every cycle for all 32 channels. The time unit is 3,660 over, about 430 a link in moving the captured stamps and message fields into the crossing. Reaching the estimates needs time-shared per-channel and per-link engines, which we have not built.
+
+The egress unit misses its clock outright (84.99 MHz against 100 MHz). The worst path runs from the merge's view address through a playout RAM read to the merge's sequence register, 11.77 ns of which 9.64 ns is routing. The link queue's link side misses its aim by 5 MHz on the RX FIFO write pointer. Neither is fixed in the commits above.
