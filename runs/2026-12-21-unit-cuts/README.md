@@ -28,3 +28,7 @@ The link queue figures were taken before the cdc_fifo rework, which saves about 
 The link queue and framer are three times their estimate. Their three FIFOs alone take about 390 LUT4 a link after the rework, and the per-link counter blocks about 320. The egress unit is 7,300 over, mostly the NCOs' per-channel logic (about 190 LUT4 a channel) and the playout state machines, which run every cycle for all 32 channels. The time unit is 3,660 over, about 430 a link in moving the captured stamps and message fields into the crossing. Reaching the estimates needs time-shared per-channel and per-link engines, which we have not built.
 
 The egress unit misses its clock outright (84.99 MHz against 100 MHz). The worst path runs from the merge's view address through a playout RAM read to the merge's sequence register, 11.77 ns of which 9.64 ns is routing. The link queue's link side misses its aim by 5 MHz on the RX FIFO write pointer. Neither is fixed in the commits above.
+
+## A second pass at the egress clock
+
+A second pass registered the merge's channel-view reads, made the merge input's round-robin mask a register, built the playout's lowest-channel encoder as a tree and kept a playing flag per channel. Every step kept the 52 unit checks and a cycle-by-cycle trace of the unit's outputs equal to the RTL above. Five netlists, one seed each, reached 82.6 to 91.0 MHz: once the view path was gone, the worst path moved to the scheduler's arbiter (credit request, carry chain, choice, granted channel number) reaching per-channel flip-flops spread over about 50 columns, with 8 to 9.4 ns of its 11 to 12 ns in routing. The last netlist was 19,550 LUT4 and 84.31 MHz, no better than the one above, so none of it was kept. The next steps are a registered grant-side table read placed next to the tables, and the newest-copy flags in small RAMs instead of 32 flip-flops.

@@ -1,0 +1,46 @@
+# Second full-size place and route: placement did not finish
+
+After the unit cuts and with the time unit now in the top, the whole design of commit b989591 was synthesized from a clean checkout with `make synth` (Yosys 0.69, `synth_ecp5 -nowidelut`, 19 min on a shared machine) and given to nextpnr-ecp5 0.11.1 with the committed LPF, `--85k --package CABGA554 --speed 7`, seed 1 and no allow-fail or allow-unconstrained option. The same netlist had come out of a copy of the working tree at 16:56, on which the runs below were made; the cell counts of the two are identical.
+
+## Resources
+
+| Resource | First run | This run | Device |
+|---|---|---|---|
+| LUT4 before packing | 77,530 | 66,296 (79 %) | 83,640 |
+| of which carry LUTs | | 12,434 | |
+| of which distributed RAM and its write ports | | 5,844 | |
+| TRELLIS_COMB after packing | 83,028 (99 %) | 70,378 (84 %) | 83,640 |
+| TRELLIS_FF | 47,661 | 54,570 (65 %) | 83,640 |
+| distributed RAM cells (TRELLIS_RAMW) | 909 | 974 | 10,455 |
+| DP16KD | 117 | 137 | 208 |
+| MULT18X18D | 13 | 26 | 156 |
+
+## What happened
+
+| Run | Placer | Result |
+|---|---|---|
+| A | static, router2 | global placement converged in about 10 min (601 iterations, overlap COMB 10.0 %, HPWL 507,939); "Strict legalising 81222 cells" then ran for over an hour without finishing |
+| B | heap, default cell placement timeout | `ERROR: Unable to find legal placement for cell 'ingress_pins.bus_data_TRELLIS_FF_Q_34' of type 'TRELLIS_FF' after 10001 attempts`, in the first iteration of the main analytical placer |
+| C | heap, `--placer-heap-cell-placement-timeout 0` | no iteration of the main analytical placer finished in over an hour |
+
+The same three outcomes came from a netlist of the working tree at 15:30 (67,640 LUT4, 86 %), where the heap placer failed on `egress_unit.merge_input.port_data[6]_TRELLIS_FF_Q_61`. No run got to routing, so there are no timing, hold or crossing figures and no placement picture. The runs were stopped by hand.
+
+## Cause
+
+The first run placed at 99 % of the logic cells in 21 minutes, so the fill alone does not explain this. On ECP5 every flip-flop of a logic tile (four slices, eight flip-flops) must share one clock net, one set/reset net and one set/reset mode, and a tile with distributed RAM loses the flip-flops of its third slice. Counting the netlists:
+
+| | First run | This run |
+|---|---|---|
+| classes of flip-flops by clock, set/reset net and mode | 328 | 534 |
+| classes of eight or fewer flip-flops | 168 | 275 |
+| flip-flops with a synchronous set/reset net | 4,021 | 10,492 |
+| tiles needed if each class filled its own tiles | 6,132 | 7,082 |
+
+The unit cuts saved LUTs partly by letting counters and registers clear through the flip-flops' own synchronous reset instead of a LUT, which gives each register block its own set/reset net, and partly by moving state into distributed RAM. Both narrow the tiles where a flip-flop may go, and at 84 % of the logic cells the legalisers find no room or take too long. Folding every synchronous reset back into logic (a synthesis variant with `dfflegalize` allowing no synchronous-reset cells, not committed) removes those classes but comes to 76,634 LUT4 (91 %) on commit 32ab70f, whose RTL is about 700 LUT4 larger than b989591, so it costs about 9,600 LUT4 and is not the fix either.
+
+## Next
+
+- Take out the LUTs that the estimates allow for: the link queue and framer (1,793 a link against 600), the egress unit (19,490 against 12,160) and the time unit (8,662 against 5,000) need time-shared per-channel and per-link engines.
+- Give the counters of each clock domain one clear net, so that their flip-flops share tiles.
+- Move distributed RAM that is deeper than 16 into block RAM where the clock-to-out allows it (71 DP16KD are free).
+- Then place again with the static placer and both routers, and record it here.
