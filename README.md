@@ -48,7 +48,7 @@ Figures below name the commit or run record they come from.
 | Murphi models | four runs end with no error inside five minutes each, ten mutants fail as listed | `runs/model/README.md` |
 | FIFO flush | 204 randomized cases pass; SymbiYosys proof complete in nine tasks (data with levels, ports, reopen, each also with release on take) | `tb/unit/cdc_fifo`, `formal/cdc_fifo`, commit bd2b6de |
 | Reference model | 77 unit tests pass | `make model-test` |
-| Planted faults | all four rows of `faults/table.csv` caught (one LPF, three RTL) | `make faults` |
+| Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commit 679fbb7 |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
 | Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; one link queue test is a listed failure | `make unit-test` |
@@ -72,5 +72,6 @@ Figures below name the commit or run record they come from.
 - The egress framer's 2.5 V input level is an assumption (the requirement gives the framer's level only for the ingress bus), see the pin plan.
 - A domain reset asserts asynchronously, so a write into a FIFO at the instant its writer's reset asserts may be torn; the flush that follows two cycles later clears the FIFO, but this has not been checked by the proof, which assumes resets change between clock edges.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
+- CI took 1,388 s for commit 679fbb7 on a machine shared with other runs, against the aim of twenty minutes; synthesis of the whole design is the longest step.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
 - Release items not run: four seeds of place and route (placement does not finish), the netlist smoke test, the bitstream. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on the tree of about 17:50.
