@@ -360,9 +360,9 @@ Each playing channel has a read point, the sequence number ``h`` and ring positi
 - if ``d`` is ``8P`` or more the cell is early,
 - otherwise its position is ``q + d``, less ``8P`` if that reaches ``8P``.
 
-The slot table keeps a valid bit for each of the 2,048 slots. A cell whose slot is already valid is a duplicate. A cell whose header carries a word count other than the channel's egress ``W`` is dropped as a header error. Late, early and duplicate cells are dropped and counted, and cells for a channel that is clearing are counted as late. Cells for a disabled channel are dropped and counted in ``DISABLED_DROPS``.
+The slot table keeps a valid bit for each of the 2,048 slots. A cell whose slot is already valid is a duplicate. A cell whose header carries a word count other than the channel's egress ``W`` is dropped as a header error. Late, early and duplicate cells are dropped and counted, and cells for a channel that is clearing are dropped uncounted. Cells for a disabled channel are dropped and counted in ``DISABLED_DROPS``.
 
-The read point advances, and the slot's valid bit is cleared, on the grant of the cell's last word. A cell for the read point that arrives after its first word was granted is a duplicate if the slot is valid and late otherwise. A change of ``P`` is staged by the host and takes effect when ``q`` next wraps to 0.
+The read point advances, and the slot's valid bit is cleared, on the grant of the cell's last word. A cell for the read point that arrives after its first word was granted is a duplicate if the slot is valid and late otherwise. A change of ``P`` is staged by the host and takes effect as rule P6 gives.
 
 SECDED
 ~~~~~~
@@ -380,7 +380,7 @@ Channel start and re-arm
    * - Disabled
      - cells for the channel are dropped and counted
    * - Armed
-     - the first cell sets ``h`` to its sequence less the reorder depth ``R`` and ``q`` to 0, and starts the reorder window
+     - the first cell sets ``h`` as rule P11 gives (its sequence less the reorder depth ``R``, or the kept ``h`` if that is later) and ``q`` to 0, and starts the reorder window
    * - Window
      - cells are stored, and the lowest sequence stored is tracked with its position and stamp
    * - Playing
@@ -388,7 +388,7 @@ Channel start and re-arm
    * - Clearing
      - the ring's valid bits are cleared one slot a cycle, then the channel is armed again
 
-A channel goes from Playing to Clearing after a run of consecutive late, early or missing cells whose length the host sets (16 by default), for example when a source has paused for longer than its ring spans. The run counts late and early cells at the merge and missing cells at play, in Playing only, and a cell stored or played sets it back to zero. A re-arm caused at the merge waits for the end of the cell in play.
+A channel goes from Playing to Clearing after a run of consecutive late, early or missing cells whose length the host sets (16 by default), for example when a source has paused for longer than its ring spans. The run counts late and early cells at the merge and missing cells at play, in Playing only, and a cell stored or played sets it back to zero. When the run is reached the channel enters Clearing at once, and a cell in play is cut short (rule P10).
 
 A channel never starts from a cell that is already due. In Armed and Window such a cell is dropped as late, because a cell left open across a source pause carries a stale stamp. If the lowest cell stored is due by the end of the window, the channel re-arms instead of starting late. The reorder window must therefore be shorter than ``L - F - D_max`` for every channel, and the least ``L`` leaves 29.5 us for it against the default of 20 us.
 

@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from.
 
 - The design does not fit well enough to place: 66,951 LUT4s before packing (80 %) and 84 % of the logic cells after (CI of commit 679fbb7), against the requirement's estimate of about 49,000 LUTs. The second full run did not get through placement (see its run record), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,793 LUT4 a link against 600), the egress unit (19,490 against 12,160) and the time unit (8,662 against 5,000) are the largest misses, and the link PCS is 1,381 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
 - Out of context the egress unit reaches only 84.99 MHz on core_clk, below the 100 MHz clock itself and far from the 133 MHz aim. The worst path runs from the merge's view address through a playout RAM read to the merge's sequence register, mostly routing. A second pass that removed that path moved the limit to the scheduler's arbiter and stayed between 82.6 and 91.0 MHz, so it was not kept (`runs/2026-12-21-unit-cuts/README.md`).
-- The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows the older paragraphs of the specification, which the model's counterexamples show to be faulty for a shrink and for arming; the specification still holds both versions. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
+- The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming; the specification now gives only the model's rules, so the egress RTL does not meet it in these three points. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
 - The link queue unit test `far_core_reset_phases` fails at 7 of 10 clock offsets and is listed in its Makefile: after a far core reset the header's acknowledgement trails the merge's count by one and a cell is accepted twice. No cell is lost since the RX FIFO releases a word only when the merge takes it.
 - The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
