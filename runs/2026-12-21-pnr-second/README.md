@@ -27,7 +27,7 @@ The same three outcomes came from a netlist of the working tree at 15:30 (67,640
 
 ## Cause
 
-The first run placed at 99 % of the logic cells in 21 minutes, so the fill alone does not explain this. On ECP5 every flip-flop of a logic tile (four slices, eight flip-flops) must share one clock net, one set/reset net and one set/reset mode, and a tile with distributed RAM loses the flip-flops of its third slice. Counting the netlists:
+We have not found the cause. The first run placed at 99 % of the logic cells in 21 minutes, so the fill alone does not explain it. The constraint that the legalisers must meet is that on ECP5 every flip-flop of a logic tile (four slices, eight flip-flops) shares one clock net, one set/reset net and one set/reset mode, the two flip-flops of a slice share a clock enable, and a tile with distributed RAM loses the flip-flops of its third slice. The netlists differ from the first run's in these respects:
 
 | | First run | This run |
 |---|---|---|
@@ -35,12 +35,14 @@ The first run placed at 99 % of the logic cells in 21 minutes, so the fill alone
 | classes of eight or fewer flip-flops | 168 | 275 |
 | flip-flops with a synchronous set/reset net | 4,021 | 10,492 |
 | tiles needed if each class filled its own tiles | 6,132 | 7,082 |
+| distributed RAM cells | 909 | 974 |
+| DP16KD and MULT18X18D | 117 and 13 | 137 and 26 |
 
-The unit cuts saved LUTs partly by letting counters and registers clear through the flip-flops' own synchronous reset instead of a LUT, which gives each register block its own set/reset net, and partly by moving state into distributed RAM. Both narrow the tiles where a flip-flop may go, and at 84 % of the logic cells the legalisers find no room or take too long. Folding every synchronous reset back into logic (a synthesis variant with `dfflegalize` allowing no synchronous-reset cells, not committed) removes those classes but comes to 76,634 LUT4 (91 %) on commit 32ab70f, whose RTL is about 700 LUT4 larger than b989591, so it costs about 9,600 LUT4 and is not the fix either.
+The 32 NCOs load their accumulators through the flip-flops' synchronous reset (64 nets for 4,096 flip-flops), and the link queues (132 nets for 1,736), framers (30 for 670), PCS (60 for 194) and stampers (40 for 170) clear counters and registers the same way, several of them since today's cuts. The flip-flops fill only 65 % of their sites, so the classes alone should leave room, and we have not shown that they are what stops the legalisers. Folding every synchronous reset back into logic (a synthesis variant with `dfflegalize` allowing no synchronous-reset cells, not committed) removes those classes but comes to 76,634 LUT4 (91 %) on commit 32ab70f, whose RTL is about 700 LUT4 larger than b989591, so it costs about 9,600 LUT4 and is no way out either.
 
 ## Next
 
 - Take out the LUTs that the estimates allow for: the link queue and framer (1,793 a link against 600), the egress unit (19,490 against 12,160) and the time unit (8,662 against 5,000) need time-shared per-channel and per-link engines.
-- Give the counters of each clock domain one clear net, so that their flip-flops share tiles.
+- Give the counters of each register block one clear net shared across its domain, so that their flip-flops can share tiles, and find which cells the legalisers cannot place by placing the design with one unit at a time left out.
 - Move distributed RAM that is deeper than 16 into block RAM where the clock-to-out allows it (71 DP16KD are free).
 - Then place again with the static placer and both routers, and record it here.
