@@ -52,7 +52,7 @@ Figures below name the commit or run record they come from.
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
 | Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; one link queue test is a listed failure | `make unit-test` |
-| Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage 94.5 % on the tree of 15:40, before the last egress, queue and FIFO changes | `make tb-test`, `make coverage` |
+| Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
 | Unit sizes and out-of-context timing | every unit measured again and cut; DPLL 2,959, PCS 1,381 a link, time unit 8,662, ingress 4,033, queue and framer 1,793 a link, egress 19,490 LUT4 | `runs/2026-12-21-unit-cuts/README.md` |
 | Whole design synthesized and packed | CI run of commit 679fbb7 (time unit in, 1,388 s on a shared machine): 66,951 LUT4s before packing (80 %), 71,045 logic cells after (84 %), 54,927 flops, 137 DP16KD, 26 MULT18X18D, 974 LUT RAM cells; commit b989591, placed in the second run, had 66,296 and 84 % | CI, `runs/2026-12-21-pnr-second/README.md` |
 | Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 % | `runs/2026-12-21-pnr-first/README.md`, `runs/2026-12-21-pnr-second/README.md` |

@@ -23,7 +23,7 @@ After the unit cuts and with the time unit now in the top, the whole design of c
 | B | heap, default cell placement timeout | `ERROR: Unable to find legal placement for cell 'ingress_pins.bus_data_TRELLIS_FF_Q_34' of type 'TRELLIS_FF' after 10001 attempts`, in the first iteration of the main analytical placer |
 | C | heap, `--placer-heap-cell-placement-timeout 0` | no iteration of the main analytical placer finished in over an hour |
 
-The same three outcomes came from a netlist of the working tree at 15:30 (67,640 LUT4, 86 %), where the heap placer failed on `egress_unit.merge_input.port_data[6]_TRELLIS_FF_Q_61`. No run got to routing, so there are no timing, hold or crossing figures and no placement picture. The runs were stopped by hand.
+The heap placer allows a cell 10,000 attempts on this netlist. On the first run's netlist, placed again now for comparison, it allows 30,186,364 and gets through its first four iterations (100 to 148 s each, legal wirelength falling from 3.24 M to 2.04 M), so the heap failure is not the fill alone either. The same three outcomes came from a netlist of the working tree at 15:30 (67,640 LUT4, 86 %), where the heap placer failed on `egress_unit.merge_input.port_data[6]_TRELLIS_FF_Q_61`. No run got to routing, so there are no timing, hold or crossing figures and no placement picture. The runs were stopped by hand.
 
 ## Cause
 
