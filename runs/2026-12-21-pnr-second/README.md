@@ -19,11 +19,11 @@ After the unit cuts and with the time unit now in the top, the whole design of c
 
 | Run | Placer | Result |
 |---|---|---|
-| A | static, router2 | global placement converged in about 10 min (601 iterations, overlap COMB 10.0 %, HPWL 507,939); "Strict legalising 81222 cells" then ran for over an hour without finishing |
+| A | static, router2 | global placement converged in about 10 min (601 iterations, overlap COMB 10.0 %, HPWL 507,939); "Strict legalising 81222 cells" then ran for over two hours without finishing (stopped after 142 min in all) |
 | B | heap, default cell placement timeout | `ERROR: Unable to find legal placement for cell 'ingress_pins.bus_data_TRELLIS_FF_Q_34' of type 'TRELLIS_FF' after 10001 attempts`, in the first iteration of the main analytical placer |
-| C | heap, `--placer-heap-cell-placement-timeout 0` | no iteration of the main analytical placer finished in over an hour |
+| C | heap, `--placer-heap-cell-placement-timeout 0` | no iteration of the main analytical placer finished in 131 min |
 
-The heap placer allows a cell 10,000 attempts on this netlist. On the first run's netlist, placed again now for comparison, it allows 30,186,364 and gets through its first four iterations (100 to 148 s each, legal wirelength falling from 3.24 M to 2.04 M), so the heap failure is not the fill alone either. The same three outcomes came from a netlist of the working tree at 15:30 (67,640 LUT4, 86 %), where the heap placer failed on `egress_unit.merge_input.port_data[6]_TRELLIS_FF_Q_61`. No run got to routing, so there are no timing, hold or crossing figures and no placement picture. The runs were stopped by hand.
+The heap placer allows a cell 10,000 attempts on this netlist. On the first run's netlist, placed again now for comparison, it allows 30,186,364 and ran 32 iterations in 40 min (legal wirelength falling from 3.24 M to 1.31 M) before we stopped it, so the heap failure is not the fill alone either. The same three outcomes came from a netlist of the working tree at 15:30 (67,640 LUT4, 86 %), where the heap placer failed on `egress_unit.merge_input.port_data[6]_TRELLIS_FF_Q_61`. No run got to routing, so there are no timing, hold or crossing figures and no placement picture. The runs were stopped by hand.
 
 ## Cause
 
