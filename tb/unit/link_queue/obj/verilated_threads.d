@@ -1,8 +1,0 @@
-verilated_threads.o: \
- /opt/sim/share/verilator/include/verilated_threads.cpp \
- /opt/sim/share/verilator/include/verilatedos.h \
- /opt/sim/share/verilator/include/verilated_threads.h \
- /opt/sim/share/verilator/include/verilated.h \
- /opt/sim/share/verilator/include/verilated_config.h \
- /opt/sim/share/verilator/include/verilated_types.h \
- /opt/sim/share/verilator/include/verilated_funcs.h
