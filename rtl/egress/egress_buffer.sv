@@ -110,8 +110,16 @@ module egress_buffer (
     );
 
     // Each block output goes straight into a register beside it, because the
-    // block's clock-to-output leaves no time for logic on the way.
-    always_ff @(posedge core_clk) row_output[k] <= row_read_data[k];
+    // block's clock-to-output leaves no time for logic on the way. A payload
+    // row that was not read registers zero, through the flops' own reset, so
+    // the read mux below is a plain OR.
+    if (k == 0) begin : header_output
+      always_ff @(posedge core_clk) row_output[k] <= row_read_data[k];
+    end else begin : payload_output
+      always_ff @(posedge core_clk)
+        if (!block_select[k]) row_output[k] <= '0;
+        else                  row_output[k] <= row_read_data[k];
+    end
   end
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -131,10 +139,8 @@ module egress_buffer (
   logic        header_stage_valid;
 
   always_ff @(posedge core_clk) begin
-    low_group  <= ({72{output_select[1]}} & row_output[1]) | ({72{output_select[2]}} & row_output[2])
-                | ({72{output_select[3]}} & row_output[3]) | ({72{output_select[4]}} & row_output[4]);
-    high_group <= ({72{output_select[5]}} & row_output[5]) | ({72{output_select[6]}} & row_output[6])
-                | ({72{output_select[7]}} & row_output[7]);
+    low_group  <= row_output[1] | row_output[2] | row_output[3] | row_output[4];
+    high_group <= row_output[5] | row_output[6] | row_output[7];
     header_stage <= row_output[0];
     payload     <= low_group | high_group;
     header      <= header_stage;

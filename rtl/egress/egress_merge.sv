@@ -20,7 +20,7 @@ module egress_merge (
   input  logic [3*32-1:0]  channel_state,
   input  logic [31:0]      in_play,
   output logic [4:0]    view_address,
-  input  logic [15:0]   view_sequence_read,
+  input  logic [15:0]   view_sequence_read,   // read at view_address, a cycle later
   input  logic [10:0]   view_position_read,
   input  logic [8:0]    view_pages_read,
   input  logic [8:0]    view_staged_read,
@@ -153,16 +153,18 @@ module egress_merge (
       enable_gather   = enable_gather   | (view_select[c] & channel_enable[c]);
     end
     view_state    <= state_gather;
-    view_sequence <= view_sequence_read;
-    view_position <= view_position_read;
-    view_pages    <= view_pages_read;
-    view_staged   <= view_staged_read;
-    view_advances <= view_advances_read;
     view_in_play  <= play_gather;
-    view_resized  <= view_resized_read;
     view_words    <= words_gather;
     view_enable   <= enable_gather;
   end
+
+  // playout registers its part of the view
+  assign view_sequence = view_sequence_read;
+  assign view_position = view_position_read;
+  assign view_pages    = view_pages_read;
+  assign view_staged   = view_staged_read;
+  assign view_advances = view_advances_read;
+  assign view_resized  = view_resized_read;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -301,8 +303,14 @@ module egress_merge (
   // Lowest offset stored in the window with its stamp, the window's end and
   // the read point set at arming. Written by an arming and by a stored cell,
   // never both in one cycle, and read at stage 7 and by the window sweep.
+  // The record is in block RAM, so its address is chosen a cycle ahead and
+  // registered. The read passes a write on the same edge through, as the
+  // distributed RAM did.
+  (* ram_style = "block" *)
   logic [91:0] window_record [32];   // {end, found, offset, stamp, read point}
   logic [4:0]  sweep_channel;
+  logic [4:0]  record_address;
+  logic [4:0]  record_address_held;
   logic [91:0] record_read;
   logic        record_write;
   logic [4:0]  record_channel;
@@ -311,10 +319,14 @@ module egress_merge (
   logic [10:0] window_offset;
   logic [31:0] window_end;
 
-  assign record_read = window_record[at[7] ? channel_at[7] : sweep_channel];
+  assign record_address = at[6] ? channel_at[6] : (at[7] || core_reset) ? sweep_channel : sweep_channel + 5'd1;
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
     if (record_write) window_record[record_channel] <= record_data;
+    record_address_held <= record_address;
+  end
+
+  assign record_read = window_record[record_address_held];
 
   always_ff @(posedge core_clk)
     if (at[7]) begin

@@ -41,14 +41,12 @@ module egress_nco (
   logic [31:0] tick_ahead;
   logic [31:0] tick_now;
   logic        skip_early;
-  logic [16:0] skipped_early;
 
   always_ff @(posedge core_clk) begin
     tick_early    <= tick;
     tick_ahead    <= tick_early;
     tick_now      <= tick_ahead;
     skip_early    <= tick == tick_skipping;
-    skipped_early <= tick[16:0] - 17'd1;
   end
 
   // APPLY TICKS
@@ -113,8 +111,21 @@ module egress_nco (
   assign host_valid_next     = host_increment_valid || (host_valid && apply_load);
   assign host_channel_next   = host_increment_valid ? host_increment_channel : host_channel;
   assign host_value_next     = host_increment_valid ? host_increment_value : host_value;
-  assign apply_load_next     = apply_hit_next && answer_valid_next && answer_channel_next == tick[16:12]
-                            && !(host_valid_next && host_channel_next == tick[16:12]);
+
+  // The channel compares and the decodes are made beside each other, so
+  // that the load select is a short path.
+  logic        answer_here;
+  logic        host_here;
+  logic [31:0] tick_select;
+  logic [31:0] host_select;
+
+  assign answer_here     = dpll_increment_valid ? dpll_increment_channel == tick[16:12] : answer_channel == tick[16:12];
+  assign host_here       = host_increment_valid ? host_increment_channel == tick[16:12]
+                                                : host_valid && apply_load && host_channel == tick[16:12];
+  assign apply_load_next = apply_hit_next && answer_valid_next && answer_here && !host_here;
+  assign tick_select     = 32'd1 << tick[16:12];
+  assign host_select     = host_increment_valid ? 32'd1 << host_increment_channel
+                         : (host_valid && apply_load) ? 32'd1 << host_channel : 32'd0;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -128,8 +139,7 @@ module egress_nco (
       answer_valid <= answer_valid_next;
       host_valid   <= host_valid_next;
       apply_load   <= apply_load_next;
-      load_select  <= (apply_load_next || host_valid_next)
-                    ? 32'd1 << (apply_load_next ? tick[16:12] : host_channel_next) : 32'd0;
+      load_select  <= apply_load_next ? tick_select : host_select;
     end
 
   always_ff @(posedge core_clk) begin
@@ -174,18 +184,24 @@ module egress_nco (
     logic        armed;
     logic        pending;
     logic        marked_used;
-    logic [5:0]  mark_count;
+    logic [5:0]  mark_level;          // credits held when the marked credit is next
     logic        capture;
     logic        granted;
     logic        stopping;
+    logic [16:0] due_distance;
+    logic        added;
+    logic        marked_next;
 
     assign words_here  = words[3*c +: 3];
     assign granted     = grant[c];
     assign stopping    = stop[c];
     assign due_reached = waiting && due_match;
 
+    // A distance of one means that a skip of the tick passed the due tick.
+    assign due_distance = tick_early[16:0] - due;
+
     always_ff @(posedge core_clk)
-      due_match <= !start_select[c] && ((tick_early[16:0] == due) || (skip_early && skipped_early == due));
+      due_match <= !start_select[c] && due_distance[16:1] == 16'd0 && (!due_distance[0] || skip_early);
     assign sum         = {1'b0, accumulator} + {1'b0, increment};
 
     // increment
@@ -257,26 +273,32 @@ module egress_nco (
     // phase detector capture
     assign capture = armed && cell_start;
 
+    // The credits older than the captured one are the credits held less the
+    // level, so the level counts only the credits earned from the capture on.
+    // A credit lost to saturation is left out of both.
+    assign added       = granted || credits != 6'h3F;
+    assign marked_next = pending && !marked_used && credits == mark_level;
+
+    always_ff @(posedge core_clk)
+      if (capture)             mark_level <= {5'd0, added};
+      else if (carry && added) mark_level <= mark_level + 6'd1;
+
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
         armed       <= 1'b0;
         pending     <= 1'b0;
         marked_used <= 1'b0;
-        mark_count  <= '0;
       end else if (stopping || start_select[c]) begin
         armed       <= start_select[c];
         pending     <= 1'b0;
         marked_used <= 1'b0;
-        mark_count  <= '0;
       end else begin
         if (capture) begin
           armed       <= 1'b0;
           pending     <= 1'b1;
           marked_used <= 1'b0;
-          mark_count  <= credits - 6'(granted);
-        end else if (granted && pending && !marked_used) begin
-          if (mark_count == 6'd0) marked_used <= 1'b1;
-          else                    mark_count  <= mark_count - 6'd1;
+        end else if (granted && marked_next) begin
+          marked_used <= 1'b1;
         end
         if (sample_done_valid && sample_done_channel == 5'(c)) begin
           pending <= 1'b0;
@@ -285,7 +307,7 @@ module egress_nco (
         if (arm_hit && arm_channel == 5'(c)) armed <= 1'b1;
       end
 
-    assign grant_marked[c] = pending && !marked_used && mark_count == 6'd0;
+    assign grant_marked[c] = marked_next;
 
     logic [31:0] tick_at;
     logic [47:0] residue_at;

@@ -170,7 +170,6 @@ module egress_output (
   logic [31:0] sample_tick_held;
   logic [47:0] sample_residue;
   logic [47:0] sample_residue_held;
-  logic [47:0] sample_residue_out;
   logic        complete;
   logic [4:0]  complete_channel;
   logic [31:0] due;
@@ -202,7 +201,6 @@ module egress_output (
     due              <= header_data[39:8] + 32'(latency);
     sample_tick_held <= sample_tick;
     sample_residue_held <= sample_residue;
-    sample_residue_out  <= sample_residue_held;
   end
 
   assign difference = sample_tick_held - due;
@@ -227,8 +225,12 @@ module egress_output (
 
   // HAND-OVER
   // Channel c hands its completed sample to the DPLL side where tick mod 2^17
-  // is 4096c. A skipped tick counts as reached.
+  // is 4096c. A skipped tick counts as reached. The samples are in block RAM,
+  // read a cycle ahead, and each is written a cycle before its sample_valid,
+  // so that the read sees what a flop would hold.
+  (* ram_style = "block" *)
   logic [63:0] completed [32];       // {error, residue}
+  logic [63:0] completed_read;
   logic [31:0] completed_valid;
   logic        update_hit;
   logic [4:0]  update_channel;
@@ -236,7 +238,8 @@ module egress_output (
 
   always_ff @(posedge core_clk) begin
     tick_before <= tick;
-    if (sample_valid) completed[sample_channel] <= {sample_error, sample_residue_out};
+    if (complete) completed[complete_channel] <= {saturated, sample_residue_held};
+    completed_read <= completed[tick[16:12]];
   end
 
   // the hit is registered, a cycle after its tick
@@ -261,8 +264,8 @@ module egress_output (
       if (update_hit && completed_valid[update_channel]) begin
         phase_valid   <= 1'b1;
         phase_channel <= update_channel;
-        phase_error   <= completed[update_channel][63:48];
-        phase_residue <= completed[update_channel][47:0];
+        phase_error   <= completed_read[63:48];
+        phase_residue <= completed_read[47:0];
       end
       completed_valid <= (completed_valid | (sample_valid ? (32'd1 << sample_channel) : 32'd0))
                        & ~((update_hit && completed_valid[update_channel]) ? (32'd1 << update_channel) : 32'd0)

@@ -30,7 +30,7 @@ module egress_playout (
   // state seen by the merge
   output logic [3*32-1:0]  channel_state,
   output logic [31:0]      in_play,
-  input  logic [4:0]    view_channel,          // read point of one channel, read in the same cycle
+  input  logic [4:0]    view_channel,          // read point of one channel, registered on the next edge
   output logic [15:0]   view_sequence,
   output logic [10:0]   view_position,
   output logic [8:0]    view_pages,
@@ -203,11 +203,9 @@ module egress_playout (
     assign cell_rest    = granted ? (last ? 6'd0 : 6'(words_here - word))
                                   : (playing_cell ? 6'(words_here - word) + 6'd1 : 6'd0);
 
-    always_comb
-      if (rearm_set)         words_left_next = cell_rest;
-      else if (page_arrives) words_left_next = lookup_words;
-      else if (granted)      words_left_next = words_left - 6'd1;
-      else                   words_left_next = words_left;
+    logic [5:0] words_base;
+    assign words_base      = rearm_set ? cell_rest : page_arrives ? lookup_words : words_left;
+    assign words_left_next = words_base - 6'(granted && !rearm_set && !page_arrives);
 
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
@@ -517,20 +515,67 @@ module egress_playout (
   end
 
   // MERGE VIEW
+  // The read point and sizes are read into block RAM registers on the edge
+  // after their address, with the bypass values and the bank's select
+  // registered beside them, and the bank is chosen after the read. A bank
+  // write on the edge of a read is always replaced by a bypass, so a
+  // collision is never used. The staged size has no bypass, so its copy
+  // keeps the value from before a write on the same edge. The moves feed the
+  // merge's decision, which has no time for the block's clock-to-output, so
+  // they are still read from distributed RAM into a register.
+  (* ram_style = "block", no_rw_check *)
+  logic [35:0] grant_view [32];      // {sequence, position, pages}
+  (* ram_style = "block", no_rw_check *)
+  logic [26:0] merge_point_view [32];
+  (* ram_style = "block", no_rw_check *)
+  logic [8:0]  merge_ring_view [32];
+  (* ram_style = "block" *)
+  logic [8:0]  staged_view [32];
+
+  logic [35:0] grant_view_read;
+  logic [26:0] merge_point_view_read;
+  logic [8:0]  merge_ring_view_read;
+  logic [8:0]  staged_view_read;
   logic [1:0]  view_source;
-
   logic        view_pending;
+  logic        view_set;
+  logic        view_arm;
+  logic        view_staged_written;
+  logic [35:0] view_written;
+  logic [35:0] view_merge;
+  logic [4:0]  view_moves;
 
-  assign view_source        = point_source[2*view_channel +: 2];
-  assign view_pending       = pending && pending_channel == view_channel;
-  assign view_sequence      = view_pending ? written_sequence
-                            : pick_sequence(view_source, grant_sequence[view_channel], merge_sequence_at(view_channel));
-  assign view_position      = view_pending ? written_position
-                            : pick_position(view_source, grant_position[view_channel], merge_position_at(view_channel));
-  assign view_pages         = view_pending ? written_pages[16:8]
-                            : pick_ring(view_source, grant_pages[view_channel], merge_ring_at(view_channel));
-  assign {view_advances, view_resized} = view_pending ? written_moves : grant_moves[view_channel];
-  assign view_staged        = staged_written[view_channel] ? staged[view_channel][16:8] : 9'd1;
+  always_ff @(posedge core_clk) begin
+    if (pending)     grant_view[pending_channel]   <= {written_sequence, written_position, written_pages[16:8]};
+    if (set_pending) merge_point_view[set_channel] <= {set_sequence_held, set_position_held};
+    if (arm_pending) merge_ring_view[set_channel]  <= set_pages_held[16:8];
+    if (pages_write) staged_view[pages_channel]    <= pages_value;
+
+    grant_view_read       <= grant_view[view_channel];
+    merge_point_view_read <= merge_point_view[view_channel];
+    merge_ring_view_read  <= merge_ring_view[view_channel];
+    staged_view_read      <= staged_view[view_channel];
+    view_source           <= point_source[2*view_channel +: 2];
+    view_pending          <= pending && pending_channel == view_channel;
+    view_set              <= set_pending && set_channel == view_channel;
+    view_arm              <= arm_pending && set_channel == view_channel;
+    view_staged_written   <= staged_written[view_channel];
+    view_written          <= {written_sequence, written_position, written_pages[16:8]};
+    view_moves            <= (pending && pending_channel == view_channel) ? written_moves : grant_moves[view_channel];
+    view_merge            <= {set_sequence_held, set_position_held, set_pages_held[16:8]};
+  end
+
+  assign view_sequence = view_pending ? view_written[35:20]
+                       : pick_sequence(view_source, grant_view_read[35:20],
+                                       view_set ? view_merge[35:20] : merge_point_view_read[26:11]);
+  assign view_position = view_pending ? view_written[19:9]
+                       : pick_position(view_source, grant_view_read[19:9],
+                                       view_set ? view_merge[19:9] : merge_point_view_read[10:0]);
+  assign view_pages    = view_pending ? view_written[8:0]
+                       : pick_ring(view_source, grant_view_read[8:0],
+                                   view_arm ? view_merge[8:0] : merge_ring_view_read);
+  assign {view_advances, view_resized} = view_moves;
+  assign view_staged   = view_staged_written ? staged_view_read : 9'd1;
 
   // GRANTED WORD
   logic        word_valid;

@@ -96,16 +96,20 @@ module egress_registers (
     end
 
   // CHANNEL SETTINGS
-  // Flops feed the datapath. Read-back comes from distributed RAM copies,
-  // with a written flag per entry standing in for the reset value.
+  // Flops feed the datapath. Read-back comes from RAM copies, with a written
+  // flag per entry standing in for the reset value. A host access never
+  // reads a copy on the edge that writes it, except for the phase samples.
   logic [3:0]  control_copy [32];     // {words, enable}
   logic [31:0] control_written;
+  (* ram_style = "block", no_rw_check *)
   logic [8:0]  pages_copy [32];
   logic [31:0] pages_written;
   logic [31:0] base_low [32];
+  (* ram_style = "block", no_rw_check *)
   logic [15:0] base_high [32];
   logic [31:0] low_written;
   logic [31:0] high_written;
+  (* ram_style = "block" *)
   logic [15:0] phase_copy [32];
   logic [8:0]  written_pages;
   logic [7:0]  written_last;
@@ -114,12 +118,16 @@ module egress_registers (
                        : (reg_write_data[8:0] > 9'd256) ? 9'd256 : reg_write_data[8:0];
   assign written_last  = 8'(written_pages - 9'd1);
 
+  logic [31:0] channel_hit;          // one-hot channel of a channel register write
+
+  assign channel_hit = (reg_valid && reg_write && is_channel) ? 32'd1 << channel : 32'd0;
+
   for (genvar c = 0; c < 32; c++) begin : channel_setting
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
         channel_enable[c]       <= 1'b0;
         channel_words[3*c +: 3] <= 3'd7;
-      end else if (reg_valid && reg_write && is_channel && channel == 5'(c) && offset == 4'd1) begin
+      end else if (channel_hit[c] && offset == 4'd1) begin
         channel_enable[c]       <= reg_write_data[0];
         channel_words[3*c +: 3] <= (reg_write_data[6:4] == 3'd0) ? 3'd1 : reg_write_data[6:4];
       end
@@ -137,11 +145,11 @@ module egress_registers (
       pages_written   <= '0;
       low_written     <= '0;
       high_written    <= '0;
-    end else if (reg_valid && reg_write && is_channel) begin
-      if (offset == 4'd1)                   control_written[channel] <= 1'b1;
-      if (offset == 4'd2)                   pages_written[channel]   <= 1'b1;
-      if (offset == 4'd3)                   low_written[channel]     <= 1'b1;
-      if (offset == 4'd4)                   high_written[channel]    <= 1'b1;
+    end else begin
+      if (offset == 4'd1) control_written <= control_written | channel_hit;
+      if (offset == 4'd2) pages_written   <= pages_written | channel_hit;
+      if (offset == 4'd3) low_written     <= low_written | channel_hit;
+      if (offset == 4'd4) high_written    <= high_written | channel_hit;
     end
 
   // The copy is written one cycle after the flops, from their new value.
@@ -200,17 +208,21 @@ module egress_registers (
   assign count_step[3] = {1'b0, cell_merged};
   assign count_step[4] = {1'b0, disabled_drop};
 
+  // The live counts share one synchronous clear, for the reset and for a
+  // snapshot with clear, so that their upper bits need no logic for it. The
+  // steps are zero while the core is in reset.
+  logic count_clear;
+
+  assign count_clear = core_reset || (snapshot && snapshot_clear);
+
   for (genvar k = 0; k < 5; k++) begin : global_counter
+    always_ff @(posedge core_clk)
+      if (count_clear) live_count[k] <= 32'(count_step[k]);
+      else             live_count[k] <= live_count[k] + 32'(count_step[k]);
+
     always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) begin
-        live_count[k] <= '0;
-        held_count[k] <= '0;
-      end else if (snapshot) begin
-        held_count[k] <= live_count[k];
-        live_count[k] <= (snapshot_clear ? 32'd0 : live_count[k]) + 32'(count_step[k]);
-      end else begin
-        live_count[k] <= live_count[k] + 32'(count_step[k]);
-      end
+      if (core_reset)    held_count[k] <= '0;
+      else if (snapshot) held_count[k] <= live_count[k];
   end
 
   // CHANNEL COUNTERS
