@@ -18,24 +18,21 @@ module time_event_log (
   localparam logic [7:0] EVENT_REARM = 8'd6;
 
   // QUEUE
-  // Servo and link events come at most two in a row, so four places are
-  // enough. Re-arms wait in a mask and are logged when the queue is empty,
-  // the lowest channel first. The choice is found in two registered steps, a
-  // group of eight and then the channel, so a re-arm is logged at most every
-  // third cycle.
-  logic [31:0] queue [4];
-  logic [2:0]  queue_read, queue_write;
-  logic        queue_empty;
+  // Servo and link events come at most one a cycle and the log takes one a
+  // cycle, so each is held for one cycle only. Re-arms wait in a mask and are
+  // logged when no event is held, the lowest channel first. The choice is
+  // found in two registered steps, a group of eight and then the channel, so
+  // a re-arm is logged at most every third cycle.
+  logic [31:0] event_held;
+  logic        held_valid;
   logic [31:0] rearm_pending;
   logic [3:0]  group_any;
   logic [2:0]  group_lowest [4];
   logic [4:0]  rearm_choice;
-  logic [31:0] rearm_choice_bit;   // the choice, one hot
   logic        rearm_ready, rearm_write;
   logic [1:0]  rearm_recent;
 
-  assign queue_empty = queue_read == queue_write;
-  assign rearm_write = queue_empty && rearm_ready && rearm_recent == 2'b00;
+  assign rearm_write = !held_valid && rearm_ready && rearm_recent == 2'b00;
 
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
     lowest_of_eight = 3'd7;
@@ -55,43 +52,44 @@ module time_event_log (
     else                   next_choice = {2'd3, group_lowest[3]};
 
   // LOG
+  // A write and a read of one entry meet only when the log is empty or
+  // full, and the oldest entry is read again on the next cycle, so the block
+  // RAM's answer to such a read is left undefined instead of being made
+  // exact in logic.
+  (* no_rw_check *)
   logic [95:0] memory [512];
   logic [8:0]  write_pointer, read_pointer;
   logic        write, drop, take, full, empty;
   logic [31:0] write_code;
 
-  assign write      = !queue_empty || rearm_write;
-  assign write_code = !queue_empty ? queue[queue_read[1:0]] : {EVENT_REARM, 3'd0, rearm_choice, 16'd0};
+  assign write      = held_valid || rearm_write;
+  assign write_code = held_valid ? event_held : {EVENT_REARM, 3'd0, rearm_choice, 16'd0};
   assign take       = remove && !empty;
   assign drop       = write && full && !take;
 
   always_ff @(posedge core_clk)
-    if (event_valid) queue[queue_write[1:0]] <= event_code;
+    event_held <= event_code;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      queue_read    <= 3'd0;
-      queue_write   <= 3'd0;
-      rearm_pending    <= 32'd0;
-      group_any        <= 4'd0;
-      rearm_choice     <= 5'd0;
-      rearm_choice_bit <= 32'd0;
-      rearm_ready      <= 1'b0;
-      rearm_recent     <= 2'b00;
-      write_pointer    <= 9'd0;
-      read_pointer     <= 9'd0;
-      count            <= 10'd0;
-      full             <= 1'b0;
-      empty            <= 1'b1;
+      held_valid    <= 1'b0;
+      rearm_pending <= 32'd0;
+      group_any     <= 4'd0;
+      rearm_choice  <= 5'd0;
+      rearm_ready   <= 1'b0;
+      rearm_recent  <= 2'b00;
+      write_pointer <= 9'd0;
+      read_pointer  <= 9'd0;
+      count         <= 10'd0;
+      full          <= 1'b0;
+      empty         <= 1'b1;
     end else begin
-      if (event_valid) queue_write <= queue_write + 3'd1;
-      if (!queue_empty) queue_read <= queue_read + 3'd1;
-      rearm_pending <= (rearm_pending & ~(rearm_choice_bit & {32{rearm_write}})) |
+      held_valid    <= event_valid;
+      rearm_pending <= (rearm_pending & ~(rearm_write ? 32'd1 << rearm_choice : 32'd0)) |
                        (rearm ? 32'd1 << rearm_channel : 32'd0);
       for (int g = 0; g < 4; g++) group_any[g] <= rearm_pending[8*g +: 8] != 8'd0;
       rearm_ready   <= group_any != 4'd0;
-      rearm_choice     <= next_choice;
-      rearm_choice_bit <= 32'd1 << next_choice;
+      rearm_choice  <= next_choice;
       rearm_recent  <= {rearm_recent[0], rearm_write};
 
       if (write) write_pointer <= write_pointer + 9'd1;

@@ -59,41 +59,70 @@ module time_registers (
     end
 
   // DECODE
+  // The address is decoded into a registered one-hot select on the first
+  // cycle and the answer is formed from it on the second, so the read is a
+  // plain AND-OR of registered selects.
+  localparam int SOURCES = 11;
+
   logic        block, hit, missing;
   logic [7:0]  offset;
-  logic [31:0] read_value;
+  logic [SOURCES-1:0] select;
 
-  assign block          = reg_address[15:8] == 8'h0A;
-  assign offset         = reg_address[7:0];
-  assign offset_address = offset[3:0];
+  assign block  = reg_address[15:8] == 8'h0A;
+  assign offset = reg_address[7:0];
 
   always_comb begin
-    hit        = reg_valid && block;
-    missing    = 1'b0;
-    read_value = 32'd0;
+    hit     = reg_valid && block;
+    missing = 1'b0;
+    select  = '0;
     if (reg_valid && reg_address == TICK) begin
-      hit        = 1'b1;
-      read_value = tick_held;
+      hit       = 1'b1;
+      select[0] = 1'b1;
     end else
       case (offset)
-        CARD_TIME_HIGH:     read_value = card_held[79:48];
-        CARD_TIME_LOW:      read_value = card_held[47:16];
-        CARD_TIME_FRACTION: read_value = {16'd0, card_held[15:0]};
-        SERVO_CONTROL:      read_value = {20'd0, servo_forced_link, 3'd0, servo_forced, 3'd0, servo_enabled};
-        SERVO_STATE:        read_value = {20'd0, servo_link, 6'd0, servo_state};
-        EVENT_COUNT:        read_value = {22'd0, event_count};
-        EVENT_TIME_HIGH:    read_value = event_ns[63:32];
-        EVENT_TIME_LOW:     read_value = event_ns[31:0];
-        EVENT_CODE:         read_value = event_code;
+        CARD_TIME_HIGH:     select[1] = 1'b1;
+        CARD_TIME_LOW:      select[2] = 1'b1;
+        CARD_TIME_FRACTION: select[3] = 1'b1;
+        SERVO_CONTROL:      select[4] = 1'b1;
+        SERVO_STATE:        select[5] = 1'b1;
+        EVENT_COUNT:        select[6] = 1'b1;
+        EVENT_TIME_HIGH:    select[7] = 1'b1;
+        EVENT_TIME_LOW:     select[8] = 1'b1;
+        EVENT_CODE:         select[9] = 1'b1;
         default:
-          if (offset[7:4] == LINK_OFFSET[7:4] && offset[3:0] < 4'd10) read_value = offset_data;
+          if (offset[7:4] == LINK_OFFSET[7:4] && offset[3:0] < 4'd10) select[10] = 1'b1;
           else missing = 1'b1;
       endcase
   end
 
   // ACCESS
+  logic               hit_held, missing_held, control_write;
+  logic [SOURCES-1:0] select_held;
+  logic [5:0]         control_held;      // forced link, forced, enabled
+  logic [31:0]        read_value;
+
+  always_comb begin
+    read_value = ({20'd0, servo_forced_link, 3'd0, servo_forced, 3'd0, servo_enabled} & {32{select_held[4]}}) |
+                 ({20'd0, servo_link, 6'd0, servo_state} & {32{select_held[5]}}) |
+                 ({22'd0, event_count} & {32{select_held[6]}}) |
+                 ({16'd0, card_held[15:0]} & {32{select_held[3]}});
+    read_value = read_value | (tick_held & {32{select_held[0]}}) | (card_held[79:48] & {32{select_held[1]}}) |
+                 (card_held[47:16] & {32{select_held[2]}}) | (event_ns[63:32] & {32{select_held[7]}}) |
+                 (event_ns[31:0] & {32{select_held[8]}}) | (event_code & {32{select_held[9]}}) |
+                 (offset_data & {32{select_held[10]}});
+  end
+
+  always_ff @(posedge core_clk) begin
+    control_held   <= {reg_write_data[11:8], reg_write_data[4], reg_write_data[0]};
+    offset_address <= offset[3:0];
+  end
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
+      hit_held          <= 1'b0;
+      missing_held      <= 1'b0;
+      select_held       <= '0;
+      control_write     <= 1'b0;
       reg_done          <= 1'b0;
       reg_read_data     <= 32'd0;
       reg_status        <= 2'd0;
@@ -102,14 +131,19 @@ module time_registers (
       servo_forced_link <= 4'd0;
       event_remove      <= 1'b0;
     end else begin
-      reg_done      <= hit;
-      reg_read_data <= (hit && !reg_write && !missing) ? read_value : 32'd0;
-      reg_status    <= (hit && missing) ? 2'd2 : 2'd0;
+      hit_held      <= hit;
+      missing_held  <= hit && missing;
+      select_held   <= (hit && !reg_write) ? select : '0;
+      control_write <= hit && reg_write && block && offset == SERVO_CONTROL;
       event_remove  <= hit && !reg_write && block && offset == EVENT_CODE;
-      if (hit && reg_write && block && offset == SERVO_CONTROL) begin
-        servo_enabled     <= reg_write_data[0];
-        servo_forced      <= reg_write_data[4];
-        servo_forced_link <= reg_write_data[11:8];
+
+      reg_done      <= hit_held;
+      reg_read_data <= read_value;
+      reg_status    <= missing_held ? 2'd2 : 2'd0;
+      if (control_write) begin
+        servo_enabled     <= control_held[0];
+        servo_forced      <= control_held[1];
+        servo_forced_link <= control_held[5:2];
       end
     end
 

@@ -6,7 +6,6 @@ module time_servo (
   input  logic [15:0]  period_tick,        // raw tick modulo 2^16
   input  logic [63:0]  raw_ns,
   input  logic [79:0]  card_time,          // three ticks late
-  input  logic [31:0]  slew,
 
   // entries of the ten links, link l in bits 39l+38:39l
   input  logic [9:0]   entry_valid,
@@ -24,9 +23,11 @@ module time_servo (
   // card clock, on the apply tick
   output logic         apply,
   output logic [31:0]  apply_slew,
+  output logic         apply_new_slew,     // else the card clock keeps its slew
   output logic         apply_step,
   output logic [63:0]  step_tick,
   output logic [35:0]  step_phase,
+  output logic [63:0]  step_ns,
 
   output logic [1:0]   state,
   output logic [3:0]   link,
@@ -115,7 +116,9 @@ module time_servo (
   logic [31:0] link_offset_table [16];
 
   logic [9:0]  up, have, difference_valid;
-  logic [5:0]  count [10];
+  logic [5:0]  count_table [16];
+  logic [9:0]  count_fresh;        // the link's count reads as zero
+  logic [5:0]  count, count_held;  // of the committing link, and a cycle later
 
   logic [3:0]  offset_read, difference_read;
   logic [79:0] offset_value;
@@ -131,7 +134,7 @@ module time_servo (
 
   // ENTRY PORT
   typedef enum logic [4:0] {
-    C_IDLE, C_READ, C_SETTLE, C_CORRECT, C_TERMS, C_SUMS, C_STAMPS, C_DIFFERENCES, C_OFFSET, C_REBUILD,
+    C_IDLE, C_READ, C_SETTLE, C_CORRECT, C_TERMS, C_HALF, C_FRACTION, C_MASTER, C_OFFSET, C_REBUILD,
     C_HIGH, C_SUBTRACT, C_PHASE, C_SAMPLE, C_CLIP, C_ACCUMULATE
   } commit_step_t;
 
@@ -145,7 +148,7 @@ module time_servo (
   logic [31:0]  age_held;
   logic         slot_ready, taking;
   logic [272:0] entry;               // words shifted in from the bottom
-  logic [63:0]  raw_snapshot;
+  logic [31:0]  raw_high_held;      // raw ns bits 63:32 at the age
 
   assign slot_ready = commit_step == C_IDLE && slot_open && ready_held;
   assign taking     = slot_ready || commit_step == C_READ;
@@ -158,13 +161,25 @@ module time_servo (
 
   // An entry is ready 2,048 ns after its tag; one from before a core reset,
   // far ahead of raw time, is dropped. The age is taken two ticks before the
-  // slot, so the bounds are 20 ns less.
+  // slot, so the bounds are 20 ns less. The raw time of the age, with the
+  // borrow of its low word, gives the raw time at the tag for the rebuild,
+  // which is the same at the slot for any entry that is ready.
+  logic        age_borrow, age_late, age_stale;
+  logic [31:0] raw_high_aged;
+
+  // age >= 2,028 and age < -1,048,596 (0xFFEFFFEC), decoded from the bits
+  assign age_late  = !age_held[31] && (age_held[30:11] != 20'd0 ||
+                     (age_held[10:5] == 6'h3F && (age_held[4] || (age_held[3] && age_held[2]))));
+  assign age_stale = age_held[31] && !(age_held[30:21] == 10'h3FF && (age_held[20] ||
+                     (age_held[19:5] == 15'h7FFF && (age_held[4] || (age_held[3] && age_held[2])))));
+
   always_ff @(posedge core_clk) begin
-    word_held  <= read_word;
-    valid_held <= (entry_valid & read_select) != 10'd0;
-    valid_aged <= valid_held;
-    age_held   <= raw_ns[31:0] - word_held[36:5];
-    drop_held  <= $signed(age_held) < 32'sd0;
+    word_held                <= read_word;
+    valid_held               <= (entry_valid & read_select) != 10'd0;
+    valid_aged               <= valid_held;
+    {age_borrow, age_held}   <= {1'b0, raw_ns[31:0]} - {1'b0, word_held[36:5]};
+    raw_high_aged            <= raw_ns[63:32];
+    drop_held                <= age_held[31];
   end
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -172,7 +187,7 @@ module time_servo (
       ready_held <= 1'b0;
       shift      <= 1'b0;
     end else begin
-      ready_held <= valid_aged && ($signed(age_held) >= 32'sd2028 || $signed(age_held) < -32'sd1048596);
+      ready_held <= valid_aged && (age_late || age_stale);
       shift      <= taking;
     end
 
@@ -208,12 +223,17 @@ module time_servo (
 
   // COMMIT DATAPATH
   // Stamp corrections and the exchange, modulo 2^48 units
-  logic [7:0]         tap_sum, receive_ns;
+  // Only t2 + t3 enters the offset, so the two stamps are never formed: the
+  // ns terms of both go into one sum and the fraction terms into another.
+  logic [7:0]         tap_sum;
+  logic signed [8:0]  path_ns;             // transmit less receive path latency
+  logic signed [15:0] asymmetry_held;      // off the entry, next to the multiplier
   logic signed [23:0] asymmetry_product;
   logic [17:0]        tap_units;
   logic signed [21:0] half_asymmetry;
-  logic signed [25:0] receive_correction, transmit_correction;
-  logic [47:0]        t2, t3, forward, backward, offset_sum;
+  logic signed [23:0] fraction_terms;      // tap delay and twice the half asymmetry
+  logic [31:0]        raw_sum, stamp_ns;
+  logic [47:0]        master_sum, master_terms, offset_sum;
   logic [46:0]        offset_low;
 
   assign offset_low = offset_sum[47:1];
@@ -221,60 +241,53 @@ module time_servo (
   // Rebuild of the whole offset from its low 47 bits
   logic [47:0]        low_difference;       // tag units less the low offset, with the borrow in bit 47
   logic               tag_borrow;
-  logic [32:0]        high_difference;      // raw ns bits 63:31 at the slot less t4 bits 79:47
+  logic [32:0]        high_difference;      // raw ns bits 63:31 at the age less t4 bits 79:47
   logic [2:0]         high_carry;           // with the borrow of the tag's high word
   logic [79:0]        rebuilt, committed, measurement_offset, sample_difference;
   logic signed [31:0] sample, side_value;
   logic [37:0]        sum_held;
-  logic               sampling, master_carry, block_done, block_empty, sample_fits, sample_negative;
-  logic [31:0]        sample_low;
-
-  assign sample = sample_fits ? sample_low : (sample_negative ? 32'sh80000000 : 32'sh7FFFFFFF);
+  logic               sampling, master_carry, block_done, block_empty;
 
   assign master_carry = t4[46] && !low_difference[46];
 
   always_ff @(posedge core_clk) begin
     if (shift) entry <= {entry[233:0], word_held};
-    if (slot_ready) raw_snapshot <= raw_ns;
+    if (slot_ready) begin
+      raw_high_held <= raw_high_aged;
+      tag_borrow    <= age_borrow;
+    end
 
     if (commit_step == C_CORRECT) begin
       side_value        <= commit_link >= 4'd5 ? side_phase[63:32] : side_phase[31:0];
       tap_sum           <= 8'(tap_0) + 8'(tap_1);
-      receive_ns        <= 8'd137 + (receive_second ? 8'd4 : 8'd0) + 8'(slip_0) + 8'(slip_1) +
-                           (8'(deskew) << 3) + (8'(deskew) << 1);
-      asymmetry_product <= 24'(asymmetry) * 24'sd131;
+      path_ns           <= (transmit_second ? 9'sd70 : 9'sd66) - 9'sd137 - (receive_second ? 9'sd4 : 9'sd0) -
+                           9'(slip_0) - 9'(slip_1) - (9'(deskew) << 3) - (9'(deskew) << 1);
+      asymmetry_held    <= asymmetry;
+      raw_sum           <= receive_raw + transmit_raw;
+      master_sum        <= t1 + t4[47:0];
     end
     if (commit_step == C_TERMS) begin
-      tap_units      <= 18'(tap_sum) * 18'd820;
-      half_asymmetry <= 22'(asymmetry_product >>> 2);
+      tap_units         <= 18'(tap_sum) * 18'd820;
+      asymmetry_product <= 24'(asymmetry_held) * 24'sd131;
+      stamp_ns          <= raw_sum + 32'(path_ns);
     end
-    if (commit_step == C_SUMS) begin
-      receive_correction  <= $signed({2'b00, receive_ns, 16'd0}) + $signed({8'd0, tap_units}) + 26'(half_asymmetry);
-      transmit_correction <= $signed({2'b00, transmit_second ? 8'd70 : 8'd66, 16'd0}) - 26'(half_asymmetry);
-    end
-    if (commit_step == C_STAMPS) begin
-      t2 <= {receive_raw, 16'd0} - 48'(receive_correction);
-      t3 <= {transmit_raw, 16'd0} + 48'(transmit_correction);
-    end
-    if (commit_step == C_DIFFERENCES) begin
-      forward  <= t2 - t1;
-      backward <= t3 - t4[47:0];
-    end
-    if (commit_step == C_OFFSET) begin
-      offset_sum <= forward + backward + 48'd1;
-      tag_borrow <= raw_snapshot[31:0] < entry_tag;
-    end
+    if (commit_step == C_HALF)     half_asymmetry <= 22'(asymmetry_product >>> 2);
+    if (commit_step == C_FRACTION) fraction_terms <= $signed({6'd0, tap_units}) + (24'(half_asymmetry) <<< 1);
+    if (commit_step == C_MASTER)   master_terms   <= master_sum + 48'(fraction_terms);
+
+    // the one of the rounding goes in below the ns
+    if (commit_step == C_OFFSET) offset_sum <= {stamp_ns, 16'd1} - master_terms;
 
     // whole offset: raw time at the tag in units less t4 rebuilt
     if (commit_step == C_REBUILD) begin
       low_difference  <= {1'b0, entry_tag[30:0], 16'd0} - {1'b0, offset_low};
-      high_difference <= {raw_snapshot[63:32], entry_tag[31]} - t4[79:47];
+      high_difference <= {raw_high_held, entry_tag[31]} - t4[79:47];
     end
     if (commit_step == C_HIGH) high_carry <= {tag_borrow, 1'b0} + 3'(master_carry) + 3'(low_difference[47]);
     if (commit_step == C_SUBTRACT) rebuilt <= {high_difference - 33'(high_carry), offset_low};
     if (commit_step == C_PHASE) begin
-      block_empty        <= count[commit_link] == 6'd0;
-      block_done         <= count[commit_link] == 6'd63;
+      block_empty        <= count_held == 6'd0;
+      block_done         <= count_held == 6'd63;
       committed          <= rebuilt + 80'(side_value);
       measurement_offset <= offset_value;
       sampling           <= state != FREE && commit_link != link && have[link];
@@ -284,10 +297,8 @@ module time_servo (
       sample_difference         <= committed - measurement_offset;
     end
     if (commit_step == C_CLIP) begin
-      sample_fits     <= sample_difference[79:31] == {49{1'b0}} || sample_difference[79:31] == {49{1'b1}};
-      sample_negative <= sample_difference[79];
-      sample_low      <= sample_difference[31:0];
-      sum_held        <= block_empty ? 38'd0 : sum_table[commit_link];
+      sample   <= saturate80(sample_difference);
+      sum_held <= block_empty ? 38'd0 : sum_table[commit_link];
     end
     if (commit_step == C_ACCUMULATE && sampling) sum_table[commit_link] <= sum_held + 38'(sample);
   end
@@ -318,6 +329,7 @@ module time_servo (
   logic signed [31:0] clipped;
   logic signed [31:0] target_difference, difference_held;
   logic signed [31:0] next_error, next_integral, next_correction, next_slew;
+  logic               new_integral, new_slew;   // else the live value is kept
   logic signed [34:0] correction_sum;
   logic signed [33:0] error_wide;
   logic [1:0]         next_state;
@@ -362,6 +374,16 @@ module time_servo (
   logic signed [34:0] error_less;
   logic signed [32:0] integral_sum, drive, drive_held;
 
+  // drive < -65 x 2^16 and drive > 65 x 2^16 (0x410000), decoded from the bits
+  logic        drive_low, drive_high;
+  logic [31:16] drive_inverse;
+
+  assign drive_inverse = ~drive_held[31:16];
+  assign drive_low  = drive_held[32] && (drive_inverse[31:23] != 9'd0 ||
+                      (drive_inverse[22] && (drive_inverse[21:17] != 5'd0 || drive_inverse[16])));
+  assign drive_high = !drive_held[32] && (drive_held[31:23] != 9'd0 ||
+                      (drive_held[22] && (drive_held[21:17] != 5'd0 || (drive_held[16] && drive_held[15:0] != 16'd0))));
+
   assign error_less   = 35'(error_wide) - 35'(next_correction);
   assign integral_sum = 33'(integral) + 33'(next_error);
   assign drive        = 33'(next_error >>> 2) + 33'(next_integral >>> 6);
@@ -385,16 +407,23 @@ module time_servo (
   assign count_reset = commit_step == C_CORRECT && !commit_drop && !commit_result && event_kind == DOWN;
   assign count_step  = commit_step == C_ACCUMULATE && sampling;
 
-  always_ff @(posedge core_clk)
-    if (commit_step == C_PHASE) count_next <= count[commit_link] + 6'd1;
+  // The counts are kept in distributed RAM, and a count that is cleared is
+  // marked fresh instead of written, so that all of them can clear at once.
+  // The committing link's count is read a cycle before its use, which is
+  // safe because only that commit writes it.
+  assign count = (count_fresh & commit_select) != 10'd0 ? 6'd0 : count_table[commit_link];
+
+  always_ff @(posedge core_clk) begin
+    count_held <= count;
+    if (commit_step == C_PHASE) count_next <= count_held + 6'd1;
+    if (count_step) count_table[commit_link] <= count_next;
+  end
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset)
-      for (int i = 0; i < 10; i++) count[i] <= 6'd0;
-    else
-      for (int i = 0; i < 10; i++)
-        if (count_clear || (count_reset && commit_select[i])) count[i] <= 6'd0;
-        else if (count_step && commit_select[i])              count[i] <= count_next;
+    if (core_reset)       count_fresh <= 10'h3FF;
+    else if (count_clear) count_fresh <= 10'h3FF;
+    else if (count_reset) count_fresh <= count_fresh | commit_select;
+    else if (count_step)  count_fresh <= count_fresh & ~commit_select;
 
   // One write port for the differences, so that they stay in distributed RAM:
   // a block of 64 samples done, a lock that clears the measurement link's,
@@ -446,6 +475,7 @@ module time_servo (
       apply              <= 1'b0;
       apply_step         <= 1'b0;
       apply_slew         <= 32'd0;
+      apply_new_slew     <= 1'b0;
       event_valid        <= 1'b0;
       event_kind_held    <= 3'd0;
       event_link_held    <= 4'd0;
@@ -498,10 +528,10 @@ module time_servo (
             endcase
           end else
             commit_step <= C_TERMS;
-        C_TERMS:       commit_step <= C_SUMS;
-        C_SUMS:        commit_step <= C_STAMPS;
-        C_STAMPS:      commit_step <= C_DIFFERENCES;
-        C_DIFFERENCES: commit_step <= C_OFFSET;
+        C_TERMS:       commit_step <= C_HALF;
+        C_HALF:        commit_step <= C_FRACTION;
+        C_FRACTION:    commit_step <= C_MASTER;
+        C_MASTER:      commit_step <= C_OFFSET;
         C_OFFSET:      commit_step <= C_REBUILD;
         C_REBUILD:     commit_step <= C_HIGH;
         C_HIGH:        commit_step <= C_SUBTRACT;
@@ -535,8 +565,8 @@ module time_servo (
           next_state            <= state;
           next_link             <= link;
           next_correction       <= correction;
-          next_integral         <= integral;
-          next_slew             <= slew;
+          new_integral          <= 1'b0;
+          new_slew              <= 1'b0;
           next_left_reference   <= left_reference;
           next_difference_valid <= difference_valid;
           calibrate             <= 1'b0;
@@ -550,6 +580,8 @@ module time_servo (
             next_state            <= FREE;
             next_slew             <= 32'd0;
             next_integral         <= 32'd0;
+            new_slew              <= 1'b1;
+            new_integral          <= 1'b1;
             next_correction       <= 32'd0;
             next_left_reference   <= 1'b0;
             next_difference_valid <= 10'd0;
@@ -565,6 +597,8 @@ module time_servo (
               next_correction       <= 32'd0;
               next_integral         <= 32'd0;
               next_slew             <= 32'd0;
+              new_integral          <= 1'b1;
+              new_slew              <= 1'b1;
               next_left_reference   <= pick_held < 4'd5;
               next_difference_valid <= 10'd1 << pick_held;
               event_first_valid     <= 1'b1;
@@ -670,6 +704,7 @@ module time_servo (
 
         U_INTEGRAL: begin
           next_integral <= saturate35(35'(integral_sum));
+          new_integral  <= 1'b1;
           update_step   <= U_DRIVE;
         end
 
@@ -680,9 +715,10 @@ module time_servo (
 
         // The slew opposes the drive, within 100 ppm
         U_SLEW: begin
-          if (drive_held < -33'(SLEW_LIMIT))     next_slew <= SLEW_LIMIT;
-          else if (drive_held > 33'(SLEW_LIMIT)) next_slew <= -SLEW_LIMIT;
-          else                                   next_slew <= 32'(-drive_held);
+          if (drive_low)       next_slew <= SLEW_LIMIT;
+          else if (drive_high) next_slew <= -SLEW_LIMIT;
+          else                 next_slew <= 32'(-drive_held);
+          new_slew    <= 1'b1;
           update_step <= U_HOLD;
         end
 
@@ -690,14 +726,15 @@ module time_servo (
         default:
           if (apply_prepare) begin
             if (branch == B_NONE) update_step <= U_IDLE;
-            apply      <= branch != B_NONE;
-            apply_slew <= next_slew;
-            apply_step <= branch == B_LOCK;
+            apply          <= branch != B_NONE;
+            apply_slew     <= next_slew;
+            apply_new_slew <= new_slew;
+            apply_step     <= branch == B_LOCK;
           end else if (apply) begin
             update_step      <= U_IDLE;
             state            <= next_state;
             link             <= next_link;
-            integral         <= next_integral;
+            if (new_integral) integral <= next_integral;
             correction       <= next_correction;
             left_reference   <= next_left_reference;
             difference_valid <= next_difference_valid;
@@ -778,10 +815,12 @@ module time_servo (
     end
   end
 
+  assign step_ns = step_time[79:16];
+
   // Only the sign of the rebuilt low part and its borrow are needed, the
-  // halving drops bit 0 of the sum, and the tag lies clear of the low bits
-  // of the first word
+  // halving drops bit 0 of the sum, the tag lies clear of the low bits of
+  // the first word, and the age bounds do not look at its two lowest bits
   logic unused;
-  assign unused = ^{low_difference[45:0], offset_sum[0], entry[272:271], ahead[4:0], raw_update[16:0]};
+  assign unused = ^{low_difference[45:0], offset_sum[0], age_held[1:0], entry[272:271], ahead[4:0], raw_update[16:0]};
 
 endmodule

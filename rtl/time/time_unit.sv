@@ -33,9 +33,9 @@ module time_unit (
   output logic [31:0]  epoch_value
 );
 
-  logic        apply, apply_step;
-  logic [31:0] apply_slew, slew;
-  logic [63:0] step_tick, raw_ns;
+  logic        apply, apply_step, apply_new_slew;
+  logic [31:0] apply_slew;
+  logic [63:0] step_tick, step_ns, raw_ns;
   logic [15:0] period_tick;
   logic [35:0] step_phase;
   logic [79:0] card_time;
@@ -55,13 +55,14 @@ module time_unit (
     .core_reset        (core_reset),
     .apply             (apply),
     .apply_slew        (apply_slew),
+    .apply_new_slew    (apply_new_slew),
     .apply_step        (apply_step),
     .step_tick         (step_tick),
     .step_phase        (step_phase),
+    .step_ns           (step_ns),
     .period_tick       (period_tick),
     .raw_ns            (raw_ns),
     .tick              (tick),
-    .slew              (slew),
     .card_time         (card_time),
     .epoch             (epoch),
     .epoch_value_valid (epoch_value_valid),
@@ -74,7 +75,6 @@ module time_unit (
     .period_tick    (period_tick),
     .raw_ns         (raw_ns),
     .card_time      (card_time),
-    .slew           (slew),
     .entry_valid    (entry_valid),
     .entry_word     (entry_word),
     .entry_take     (entry_take),
@@ -85,9 +85,11 @@ module time_unit (
     .forced_link    (servo_forced_link),
     .apply          (apply),
     .apply_slew     (apply_slew),
+    .apply_new_slew (apply_new_slew),
     .apply_step     (apply_step),
     .step_tick      (step_tick),
     .step_phase     (step_phase),
+    .step_ns        (step_ns),
     .state          (servo_state),
     .link           (servo_link),
     .offset_address (offset_address),

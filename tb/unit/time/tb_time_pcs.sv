@@ -367,17 +367,29 @@ module tb_time_pcs;
       base_checks++;
     end
 
+  // The core forms only the sum of the two stamps. Each stamp is made here
+  // from the fields that the core committed, with the corrections of the
+  // specification, to hold them against the pins.
+  function automatic real receive_stamp();
+    real latency;
+    latency = (unit.servo.receive_second ? 141.0 : 137.0) + real'(unit.servo.slip_0) + real'(unit.servo.slip_1) +
+              10.0 * real'(unit.servo.deskew) + 820.0 / 65536.0 * (real'(unit.servo.tap_0) + real'(unit.servo.tap_1));
+    return real'(unit.servo.receive_raw) - latency;
+  endfunction
+
+  function automatic real transmit_stamp();
+    return real'(unit.servo.transmit_raw) + (unit.servo.transmit_second ? 70.0 : 66.0);
+  endfunction
+
   always @(posedge core_clk) begin
-    if (int'(unit.servo.commit_step) == 7) begin     // C_DIFFERENCES: both stamps are in
+    if (int'(unit.servo.commit_step) == 7) begin     // C_MASTER: the fields are in
       int receive_key, transmit_key;
       results_seen++;
       receive_key  = int'(unit.servo.receive_raw);
       transmit_key = int'(unit.servo.transmit_raw);
       if (arrival.exists(receive_key) && departure.exists(transmit_key)) begin
-        worst_receive  = worse(worst_receive, RAW_ORIGIN + real'(unit.servo.t2) / 65536.0 + half_asymmetry() -
-                                              arrival[receive_key]);
-        worst_transmit = worse(worst_transmit, RAW_ORIGIN + real'(unit.servo.t3) / 65536.0 + half_asymmetry() -
-                                               departure[transmit_key]);
+        worst_receive  = worse(worst_receive, RAW_ORIGIN + receive_stamp() - arrival[receive_key]);
+        worst_transmit = worse(worst_transmit, RAW_ORIGIN + transmit_stamp() - departure[transmit_key]);
         stamps_checked++;
       end else unmatched++;
     end

@@ -35,8 +35,7 @@ module tb_time_unit (
   output logic         apply_step,
   output logic [3:0]   commit_step,
   output logic [3:0]   commit_link,
-  output logic [47:0]  commit_t2,
-  output logic [47:0]  commit_t3
+  output logic [46:0]  commit_offset_low
 );
 
   time_unit unit (
@@ -77,7 +76,6 @@ module tb_time_unit (
   assign apply_step       = unit.servo.apply_step;
   assign commit_step      = 4'(unit.servo.commit_step);
   assign commit_link      = unit.servo.commit_link;
-  assign commit_t2        = unit.servo.t2;
-  assign commit_t3        = unit.servo.t3;
+  assign commit_offset_low = unit.servo.offset_low;
 
 endmodule

@@ -267,19 +267,19 @@ private:
         if (t.apply && t.apply_step)
             ++steps_seen;
 
-        // both stamps of each exchange the core commits, to the bit
-        if (t.commit_step == 7) {   // C_DIFFERENCES: both stamps are in
+        // the low offset of each exchange the core commits, to the bit
+        if (t.commit_step == 9) {   // C_REBUILD: t2 - t1 + t3 - t4 is in
             std::deque<EntryStamps>& queue = stamps_[t.commit_link];
             if (queue.empty())
-                fail(format("tick %llu: stamps of link %u with no exchange", static_cast<unsigned long long>(tick_),
+                fail(format("tick %llu: offset of link %u with no exchange", static_cast<unsigned long long>(tick_),
                             t.commit_link));
             else {
                 const EntryStamps& expected = queue.front();
-                if (static_cast<uint128>(t.commit_t2) != expected.t2 || static_cast<uint128>(t.commit_t3) != expected.t3)
-                    fail(format("tick %llu: link %u stamps 0x%012llx 0x%012llx where the model has 0x%012llx 0x%012llx",
+                if (static_cast<uint128>(t.commit_offset_low) != expected.offset_low)
+                    fail(format("tick %llu: link %u low offset 0x%012llx where the model has 0x%012llx",
                                 static_cast<unsigned long long>(tick_), t.commit_link,
-                                static_cast<unsigned long long>(t.commit_t2), static_cast<unsigned long long>(t.commit_t3),
-                                static_cast<unsigned long long>(expected.t2), static_cast<unsigned long long>(expected.t3)));
+                                static_cast<unsigned long long>(t.commit_offset_low),
+                                static_cast<unsigned long long>(expected.offset_low)));
                 queue.pop_front();
                 ++stamps_checked;
             }
@@ -368,7 +368,7 @@ void lock_and_follow(Bench& bench, std::vector<std::string>& notes) {
         bench.fail(format("%llu steps", static_cast<unsigned long long>(bench.steps_seen)));
     if (bench.model.state() != ServoState::locked)
         bench.fail("not locked");
-    notes.push_back(format("%zu updates, %llu exchanges with both stamps checked, largest change of a tick after the lock %.6f ns",
+    notes.push_back(format("%zu updates, %llu exchanges with the low offset checked, largest change of a tick after the lock %.6f ns",
                            bench.model.updates.size(), static_cast<unsigned long long>(bench.stamps_checked),
                            bench.largest_step_deviation));
 }
