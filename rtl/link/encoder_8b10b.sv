@@ -10,20 +10,27 @@ module encoder_8b10b (
   output logic [9:0] code              // bit 0 (a) first on the line
 );
 
-  logic [9:0] table_minus, table_plus;
+  logic [9:0] table_minus;
+  logic [2:0] table_mask;
   logic       table_flip;
 
+  // The positive form is kept as flips of the negative one, which takes
+  // three flip-flops in place of ten.
+  /* verilator lint_off PINCONNECTEMPTY */
   encoder_8b10b_table code_table (
     .data           (symbol_data),
     .k              (symbol_k),
     .code_minus     (table_minus),
-    .code_plus      (table_plus),
+    .code_plus      (),
+    .plus_mask      (table_mask),
     .disparity_flip (table_flip)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // LOOKUP STAGE
   logic       lookup_valid, lookup_lane;
-  logic [9:0] lookup_minus, lookup_plus;
+  logic [9:0] lookup_minus, lookup_flips;
+  logic [2:0] lookup_mask;
   logic       lookup_flip;
 
   always_ff @(posedge clk or posedge reset)
@@ -33,12 +40,14 @@ module encoder_8b10b (
   always_ff @(posedge clk) begin
     lookup_lane  <= symbol_lane;
     lookup_minus <= table_minus;
-    lookup_plus  <= table_plus;
+    lookup_mask  <= table_mask;
     lookup_flip  <= table_flip;
   end
 
   // DISPARITY STAGE, positive in bit l for lane l
   logic [1:0] positive;
+
+  assign lookup_flips = {lookup_mask[1], {2{lookup_mask[1] ^ lookup_mask[0]}}, lookup_mask[1], {6{lookup_mask[2]}}};
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -48,7 +57,7 @@ module encoder_8b10b (
     end else begin
       code_valid <= lookup_valid;
       if (lookup_valid) begin
-        code                  <= positive[lookup_lane] ? lookup_plus : lookup_minus;
+        code                  <= lookup_minus ^ ({10{positive[lookup_lane]}} & lookup_flips);
         positive[lookup_lane] <= positive[lookup_lane] ^ lookup_flip;
       end
     end

@@ -4,6 +4,7 @@ module encoder_8b10b_table (
   input  logic       k,
   output logic [9:0] code_minus,       // running disparity negative, bit 0 (a) first on the line
   output logic [9:0] code_plus,        // running disparity positive
+  output logic [2:0] plus_mask,        // code_plus as flips of code_minus: 6b, 4b, g and h only
   output logic       disparity_flip    // the symbol changes the running disparity
 );
 
@@ -92,21 +93,30 @@ module encoder_8b10b_table (
 
   // Control symbols are the exact complement of their negative form. Only
   // K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7 are defined.
+  logic alternate_swap;
+
   always_comb begin
     if (k && x == 5'd28) begin
       minus_word     = {6'b001111, four_code(y, x, 1'b1, 1'b1)};
-      plus_word      = ~minus_word;
       disparity_flip = !four_unbalanced;
     end else if (k) begin
       minus_word     = {six, 4'b1000};
-      plus_word      = ~minus_word;
       disparity_flip = 1'b0;
     end else begin
       minus_word     = {six, four_code(y, x, six_unbalanced, 1'b0)};
-      plus_word      = {(six_unbalanced || x == 5'd7) ? ~six : six, four_code(y, x, !six_unbalanced, 1'b0)};
       disparity_flip = six_unbalanced ^ four_unbalanced;
     end
   end
+
+  // The positive form differs from the negative one by whole sub-blocks,
+  // except after the balanced D.11, D.13, D.14, D.17, D.18 and D.20, where
+  // D.x.7 trades P7 for A7 or back, which flips g and h only.
+  assign alternate_swap = !k && y == 3'd7 && !six_unbalanced &&
+                          (x == 5'd11 || x == 5'd13 || x == 5'd14 || x == 5'd17 || x == 5'd18 || x == 5'd20);
+  assign plus_mask      = {k || six_unbalanced || x == 5'd7,
+                           k || ((y == 3'd0 || y == 3'd3 || y == 3'd4 || y == 3'd7) && !alternate_swap),
+                           alternate_swap};
+  assign plus_word      = minus_word ^ {{6{plus_mask[2]}}, {4{plus_mask[1]}} ^ {1'b0, {2{plus_mask[0]}}, 1'b0}};
 
   assign code_minus = line_order(minus_word);
   assign code_plus  = line_order(plus_word);

@@ -2,7 +2,7 @@
 module gearbox_10to4 (
   input  logic       link_clk,
   input  logic       link_reset,
-  input  logic [2:0] frame_phase,
+  input  logic [4:0] phase,            // one-hot, bit k in frame phase k
   input  logic [9:0] code,             // bit 0 (a) first on the line
   input  logic       load_a,           // code is symbol A of the next frame
   input  logic       load_b,           // code is symbol B of the next frame
@@ -21,13 +21,11 @@ module gearbox_10to4 (
     end else begin
       if (load_a) symbol_a <= code;
       if (load_b) symbol_b <= code;
-      case (frame_phase)
-        3'd1:    word <= symbol_a[3:0];
-        3'd2:    word <= symbol_a[7:4];
-        3'd3:    word <= {symbol_b[1:0], symbol_a[9:8]};
-        3'd4:    word <= symbol_b[5:2];
-        default: word <= symbol_b[9:6];
-      endcase
+      word <= ({4{phase[1]}} & symbol_a[3:0]) |
+              ({4{phase[2]}} & symbol_a[7:4]) |
+              ({4{phase[3]}} & {symbol_b[1:0], symbol_a[9:8]}) |
+              ({4{phase[4]}} & symbol_b[5:2]) |
+              ({4{phase[0]}} & symbol_b[9:6]);
     end
 
 endmodule

@@ -1,20 +1,21 @@
 // Four-to-ten receive gearbox taking two symbols a five-cycle frame at a bit offset set by bit slips.
 module gearbox_4to10 #(
-  parameter int CAPTURE_PHASE = 0
+  parameter int CAPTURE_PHASE = 0,
+  parameter int LANE          = 0      // lane 1 hands over each symbol a cycle after lane 0
 ) (
   input  logic       link_clk,
   input  logic       link_reset,
-  input  logic [2:0] frame_phase,
+  input  logic [4:0] phase,            // one-hot, bit k in frame phase k
   input  logic [3:0] word,             // from IDDRX2F, bit 0 (Q0) earliest
   input  logic       slip,
-  output logic       code_valid,       // symbol A, then symbol B on the next cycle
+  output logic       code_valid,       // symbol A, then symbol B two cycles later
   output logic [9:0] code,             // bit 0 (a) earliest
   output logic [3:0] bit_slip,
   output logic [2:0] gearbox_phase     // frame cycle in which the first bit of symbol A left the IDDRX2F
 );
 
-  localparam logic [2:0] FIRST_PHASE  = 3'((CAPTURE_PHASE + 1) % 5);
-  localparam logic [2:0] SECOND_PHASE = 3'((CAPTURE_PHASE + 2) % 5);
+  localparam int FIRST_PHASE  = (CAPTURE_PHASE + 1 + LANE) % 5;  // symbol A taken from the window
+  localparam int SECOND_PHASE = (CAPTURE_PHASE + 3 + LANE) % 5;  // symbol B
 
   // Symbol A starts b+19 bits back from the newest bit, and the newest word
   // left the IDDRX2F in the cycle before the capture.
@@ -42,9 +43,9 @@ module gearbox_4to10 #(
   assign recent  = {tail, word[0], word[1], word[2], word[3]};
   always_comb
     case (word_offset)
-      2'd0:    capture = frame_phase == 3'(CAPTURE_PHASE);
-      2'd1:    capture = frame_phase == 3'((CAPTURE_PHASE + 4) % 5);
-      default: capture = frame_phase == 3'((CAPTURE_PHASE + 3) % 5);
+      2'd0:    capture = phase[CAPTURE_PHASE];
+      2'd1:    capture = phase[(CAPTURE_PHASE + 4) % 5];
+      default: capture = phase[(CAPTURE_PHASE + 3) % 5];
     endcase
 
   always_ff @(posedge link_clk or posedge link_reset)
@@ -61,21 +62,26 @@ module gearbox_4to10 #(
     end
 
   // SYMBOLS
-  // The choice of symbol A is registered a cycle ahead, to keep the phase
+  // Symbol B is copied in the cycle before it is handed over, because a
+  // slip of eight or nine bits loads the next window in that cycle. The
+  // choice of symbol A is registered a cycle ahead, to keep the phase
   // decode out of the decoder's first stage.
-  logic first;
+  logic       first;
+  logic [9:0] second;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       first      <= 1'b0;
       code_valid <= 1'b0;
     end else begin
-      first      <= frame_phase == 3'(CAPTURE_PHASE);
-      code_valid <= (frame_phase == FIRST_PHASE) || (frame_phase == SECOND_PHASE);
+      first      <= phase[(FIRST_PHASE + 4) % 5];
+      code_valid <= phase[FIRST_PHASE] || phase[SECOND_PHASE];
     end
 
-  always_ff @(posedge link_clk)
-    code <= first ? line_order(window[19:10]) : line_order(window[9:0]);
+  always_ff @(posedge link_clk) begin
+    if (phase[(SECOND_PHASE + 4) % 5]) second <= line_order(window[9:0]);
+    code <= first ? line_order(window[19:10]) : second;
+  end
 
   always_comb begin
     gearbox_phase = start_phase(0);

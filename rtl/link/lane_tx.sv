@@ -4,7 +4,7 @@ module lane_tx (
   input  logic       link_clk,
   input  logic       link_reset,
   input  logic       ddr_reset,
-  input  logic [2:0] frame_phase,
+  input  logic [4:0] phase,            // one-hot frame phase
   input  logic [9:0] code,             // bit 0 (a) first on the line
   input  logic       load_a,
   input  logic       load_b,
@@ -16,7 +16,7 @@ module lane_tx (
   gearbox_10to4 gearbox (
     .link_clk    (link_clk),
     .link_reset  (link_reset),
-    .frame_phase (frame_phase),
+    .phase       (phase),
     .code        (code),
     .load_a      (load_a),
     .load_b      (load_b),

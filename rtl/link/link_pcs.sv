@@ -49,56 +49,89 @@ module link_pcs #(
   // FRAME PHASE
   // Five link cycles carry two symbols a lane; every gearbox and pair slot
   // is placed by this count.
+  // The gearboxes and the transmit slots take the phase one-hot, bit k in
+  // frame phase k, which saves a decode at each use. The count is kept for
+  // the stamp phases.
   logic [2:0] frame_phase;
+  logic [4:0] phase;
 
   always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset)                 frame_phase <= 3'd0;
-    else if (frame_phase == 3'd4)   frame_phase <= 3'd0;
-    else                            frame_phase <= frame_phase + 3'd1;
+    if (link_reset) begin
+      frame_phase <= 3'd0;
+      phase       <= 5'b00001;
+    end else begin
+      frame_phase <= (frame_phase == 3'd4) ? 3'd0 : frame_phase + 3'd1;
+      phase       <= {phase[3:0], phase[4]};
+    end
 
   // RECEIVE LANES
-  logic [1:0]  tap_load, tap_step, slip;
-  logic [1:0]  symbol_valid, symbol_k, symbol_error, lane_comma;
-  logic [15:0] symbol_data;
-  logic [19:0] lane_symbol;
+  logic [1:0]  tap_load, tap_step, slip, code_valid;
+  logic [19:0] code;
 
   for (genvar l = 0; l < 2; l++) begin : lane
-    lane_rx receive (
+    lane_rx #(
+      .LANE (l)
+    ) receive (
       .edge_clk      (edge_clk),
       .link_clk      (link_clk),
       .link_reset    (link_reset),
       .ddr_reset     (ddr_reset),
       .rx_pad        (lane_rx_pad[l]),
-      .frame_phase   (frame_phase),
+      .phase         (phase),
       .tap_load      (tap_load[l]),
       .tap_step      (tap_step[l]),
       .slip          (slip[l]),
-      .symbol_valid  (symbol_valid[l]),
-      .symbol_data   (symbol_data[8*l +: 8]),
-      .symbol_k      (symbol_k[l]),
-      .symbol_error  (symbol_error[l]),
-      .tap           (lane_tap[7*l +: 7]),
+      .code_valid    (code_valid[l]),
+      .code          (code[10*l +: 10]),
       .bit_slip      (lane_bit_slip[4*l +: 4]),
       .gearbox_phase (lane_gearbox_phase[3*l +: 3])
     );
-
-    assign lane_symbol[10*l +: 10] = {symbol_error[l], symbol_k[l], symbol_data[8*l +: 8]};
   end
 
-  // The training sees each symbol one cycle later, through a register.
-  logic       training_symbol;
-  logic [1:0] training_error;
+  // DECODER
+  // The lanes hand over their symbols on alternate cycles, so one decoder
+  // serves both.
+  logic       symbol_valid, symbol_lane, symbol_k, bad_code, bad_disparity;
+  logic [7:0] symbol_data;
+  logic [9:0] symbol;
+
+  decoder_8b10b decoder (
+    .clk             (link_clk),
+    .reset           (link_reset),
+    .code_valid      (code_valid != 2'b00),
+    .code_lane       (code_valid[1]),
+    .code            (code_valid[1] ? code[19:10] : code[9:0]),
+    .symbol_valid    (symbol_valid),
+    .symbol_lane     (symbol_lane),
+    .symbol_data     (symbol_data),
+    .symbol_k        (symbol_k),
+    .code_error      (bad_code),
+    .disparity_error (bad_disparity)
+  );
+
+  assign symbol = {bad_code || bad_disparity, symbol_k, symbol_data};
+
+  // The training sees both lanes of a symbol time together, in the cycle
+  // after lane 1's symbol, and lane 0's flags wait a cycle for it.
+  logic       training_symbol, comma, waiting_comma, waiting_error;
+  logic [1:0] lane_comma, training_error;
+
+  assign comma = symbol_valid && symbol_k && symbol_data == 8'hBC && !symbol[9];
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       training_symbol <= 1'b0;
       training_error  <= 2'b00;
       lane_comma      <= 2'b00;
+      waiting_comma   <= 1'b0;
+      waiting_error   <= 1'b0;
     end else begin
-      training_symbol <= symbol_valid[0];
-      for (int l = 0; l < 2; l++) begin
-        training_error[l] <= symbol_valid[l] && symbol_error[l];
-        lane_comma[l]     <= symbol_valid[l] && symbol_k[l] && symbol_data[8*l +: 8] == 8'hBC && !symbol_error[l];
+      training_symbol <= symbol_valid && symbol_lane;
+      training_error  <= {2{symbol_valid && symbol_lane}} & {symbol[9], waiting_error};
+      lane_comma      <= {2{symbol_valid && symbol_lane}} & {comma, waiting_comma};
+      if (symbol_valid && !symbol_lane) begin
+        waiting_comma <= comma;
+        waiting_error <= symbol[9];
       end
     end
 
@@ -112,8 +145,9 @@ module link_pcs #(
   deskew lane_deskew (
     .link_clk     (link_clk),
     .link_reset   (link_reset),
-    .symbol_valid (symbol_valid[0]),
-    .lane_symbol  (lane_symbol),
+    .symbol_valid (symbol_valid),
+    .symbol_lane  (symbol_lane),
+    .symbol       (symbol),
     .delay        (deskew_delay[1:0]),
     .delayed_lane (deskew_lane),
     .pair_valid   (pair_valid),
@@ -164,6 +198,7 @@ module link_pcs #(
     .link_reset     (link_reset),
     .ddr_reset      (ddr_reset),
     .frame_phase    (frame_phase),
+    .phase          (phase),
     .link_number    (link_number),
     .link_up        (link_up),
     .training_state (training_state),
@@ -193,6 +228,7 @@ module link_pcs #(
     .lane_error       (training_error),
     .tap_load         (tap_load),
     .tap_step         (tap_step),
+    .lane_tap         (lane_tap),
     .slip             (slip),
     .pair_valid       (pair_valid),
     .skew_found       (skew_found),

@@ -35,7 +35,7 @@ module link_pcs_receive (
   localparam logic [7:0] STM = 8'hF7;  // K23.7
 
   // PAIR CLASSES, registered with the pair
-  logic       valid, clean, complement;
+  logic       valid, clean, control, complement;
   logic       is_com, is_aln, is_stm, is_start, is_complement;
   logic [15:0] data;
   logic [1:0]  k, error;
@@ -53,14 +53,15 @@ module link_pcs_receive (
       is_complement <= 1'b0;
     end else begin
       valid         <= pair_valid;
-      is_com        <= clean && pair_k == 2'b11 && pair_data == {COM, COM};
-      is_aln        <= clean && pair_k == 2'b11 && pair_data == {ALN, ALN};
-      is_stm        <= clean && pair_k == 2'b11 && pair_data == {STM, STM};
-      is_start      <= clean && pair_k == 2'b11 && (pair_data == {COM, COM} || pair_data == {SCF, SCF} || pair_data == {STM, STM});
+      is_com        <= control && pair_data[7:0] == COM;
+      is_aln        <= control && pair_data[7:0] == ALN;
+      is_stm        <= control && pair_data[7:0] == STM;
+      is_start      <= control && (pair_data[7:0] == COM || pair_data[7:0] == SCF || pair_data[7:0] == STM);
       is_complement <= clean && pair_k == 2'b00 && complement;
     end
 
   assign clean      = lane_error == 2'b00;
+  assign control    = clean && pair_k == 2'b11 && pair_data[7:0] == pair_data[15:8];
   assign complement = pair_data[7:0] == ~pair_data[15:8];
 
   always_ff @(posedge link_clk) begin
@@ -103,37 +104,41 @@ module link_pcs_receive (
     end
 
   // LINK MONITOR
+  // An error count stops mattering at eight, because the link then goes
+  // down and the monitor is cleared before another eight can arrive, so it
+  // is kept in three bits.
   logic [7:0] block_count;
-  logic [3:0] lane_errors [2];
+  logic [2:0] lane_errors [2];
   logic [6:0] quiet_count;
+  logic       block_end;
+  logic [1:0] eighth_error;
+
+  assign block_end = block_count == 8'd255;
+
+  always_comb
+    for (int l = 0; l < 2; l++) eighth_error[l] = error[l] && lane_errors[l] == 3'd7;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       block_count    <= 8'd0;
-      lane_errors[0] <= 4'd0;
-      lane_errors[1] <= 4'd0;
-      quiet_count    <= 7'd0;
-      error_limit    <= 1'b0;
-      start_timeout  <= 1'b0;
-    end else if (!monitor_enable) begin
-      block_count    <= 8'd0;
-      lane_errors[0] <= 4'd0;
-      lane_errors[1] <= 4'd0;
+      lane_errors[0] <= 3'd0;
+      lane_errors[1] <= 3'd0;
       quiet_count    <= 7'd0;
       error_limit    <= 1'b0;
       start_timeout  <= 1'b0;
     end else begin
-      error_limit   <= 1'b0;
-      start_timeout <= 1'b0;
-      if (valid) begin
+      error_limit   <= monitor_enable && valid && !block_end && eighth_error != 2'b00;
+      start_timeout <= monitor_enable && valid && !is_start && quiet_count == 7'd127;
+      if (!monitor_enable) begin
+        block_count    <= 8'd0;
+        lane_errors[0] <= 3'd0;
+        lane_errors[1] <= 3'd0;
+        quiet_count    <= 7'd0;
+      end else if (valid) begin
         block_count <= block_count + 8'd1;
-        for (int l = 0; l < 2; l++) begin
-          if (block_count == 8'd255)     lane_errors[l] <= 4'd0;
-          else if (lane_errors[l] != 4'd8) lane_errors[l] <= lane_errors[l] + 4'(error[l]);
-          if (error[l] && lane_errors[l] == 4'd7 && block_count != 8'd255) error_limit <= 1'b1;
-        end
         quiet_count <= is_start ? 7'd0 : quiet_count + 7'd1;
-        if (!is_start && quiet_count == 7'd127) start_timeout <= 1'b1;
+        for (int l = 0; l < 2; l++)
+          lane_errors[l] <= block_end ? 3'd0 : lane_errors[l] + 3'(error[l]);
       end
     end
 

@@ -74,29 +74,29 @@ module link_pcs_registers (
     end
 
   // DECODE
-  logic        hit, missing;
+  // Each register's select already carries the access checks, so that the
+  // read data is an OR of selected fields.
+  logic        own, read, missing;
   logic [4:0]  offset;
+  logic [15:0] select;
   logic [31:0] read_value;
 
-  assign offset = reg_address[4:0];
+  assign offset  = reg_address[4:0];
+  assign own     = reg_valid && reg_address[15:5] == 11'(6'd32 + 6'(link_number));
+  assign read    = own && !reg_write;
+  assign missing = offset == 5'd6 || offset == 5'd7;
 
-  always_comb begin
-    hit        = reg_valid && reg_address[15:5] == 11'(6'd32 + 6'(link_number));
-    missing    = 1'b0;
-    read_value = 32'd0;
-    case (offset)
-      LINK_CONTROL: read_value = {31'd0, training_enable};
-      LINK_STATUS:  read_value = {25'd0, xoff_sent, xoff_received, link_up, 1'b0, training_step};
-      LANE_ALIGN_0: read_value = {17'd0, lane_gearbox_phase[2:0], lane_bit_slip[3:0], 1'b0, lane_tap[6:0]};
-      LANE_ALIGN_1: read_value = {17'd0, lane_gearbox_phase[5:3], lane_bit_slip[7:4], 1'b0, lane_tap[13:7]};
-      DESKEW:       read_value = {28'd0, deskew_lane, deskew_delay};
-      ASYMMETRY:    read_value = {{16{asymmetry[15]}}, asymmetry};
-      CODE_ERRORS:  read_value = code_errors_held;
-      RETRAINS:     read_value = retrains_held;
-      5'd6, 5'd7:   missing    = 1'b1;
-      default:      hit        = 1'b0;
-    endcase
-  end
+  always_comb
+    for (int i = 0; i < 16; i++) select[i] = read && offset == 5'(i);
+
+  assign read_value = ({32{select[4'(LINK_CONTROL)]}} & {31'd0, training_enable}) |
+                      ({32{select[4'(LINK_STATUS)]}}  & {25'd0, xoff_sent, xoff_received, link_up, 1'b0, training_step}) |
+                      ({32{select[4'(LANE_ALIGN_0)]}} & {17'd0, lane_gearbox_phase[2:0], lane_bit_slip[3:0], 1'b0, lane_tap[6:0]}) |
+                      ({32{select[4'(LANE_ALIGN_1)]}} & {17'd0, lane_gearbox_phase[5:3], lane_bit_slip[7:4], 1'b0, lane_tap[13:7]}) |
+                      ({32{select[4'(DESKEW)]}}       & {28'd0, deskew_lane, deskew_delay}) |
+                      ({32{select[4'(ASYMMETRY)]}}    & {{16{asymmetry[15]}}, asymmetry}) |
+                      ({32{select[4'(CODE_ERRORS)]}}  & code_errors_held) |
+                      ({32{select[4'(RETRAINS)]}}     & retrains_held);
 
   // ACCESS
   always_ff @(posedge link_clk or posedge link_reset)
@@ -108,11 +108,11 @@ module link_pcs_registers (
       retrain         <= 1'b0;
       asymmetry       <= 16'd0;
     end else begin
-      reg_done      <= hit;
-      reg_read_data <= (hit && !reg_write && !missing) ? read_value : 32'd0;
-      reg_status    <= (hit && missing) ? 2'd2 : 2'd0;
+      reg_done      <= own && (offset <= 5'd7 || offset == CODE_ERRORS || offset == RETRAINS);
+      reg_read_data <= read_value;
+      reg_status    <= (own && missing) ? 2'd2 : 2'd0;
       retrain       <= 1'b0;
-      if (hit && reg_write) begin
+      if (own && reg_write) begin
         if (offset == LINK_CONTROL) begin
           training_enable <= reg_write_data[0];
           retrain         <= reg_write_data[1];

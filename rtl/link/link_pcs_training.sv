@@ -17,6 +17,7 @@ module link_pcs_training #(
   output logic [1:0]  tap_load,
   output logic [1:0]  tap_step,
   output logic [1:0]  slip,
+  output logic [13:0] lane_tap,        // lane l in 7l+6:7l, a cycle after each load or step
 
   // deskewed pairs
   input  logic        pair_valid,
@@ -113,6 +114,22 @@ module link_pcs_training #(
     endcase
   endfunction
 
+  // The load value of each wait, less one for the symbol or pair of the
+  // load cycle, with its zero flag. The table is built from constants, so
+  // that the load needs no subtractor.
+  function automatic logic [16:0] load_entry(input int index);
+    int length;
+    length = wait_length(wait_t'(index / 2));
+    if (index % 2 == 1 && length > 1) load_entry = {length == 2, 16'(length - 2)};
+    else                              load_entry = {length == 1, 16'(length - 1)};
+  endfunction
+
+  logic [16:0] load_value [16];
+
+  for (genvar index = 0; index < 16; index++) begin : load_table
+    assign load_value[index] = load_entry(index);
+  end
+
   wait_t       wait_name;
   logic [15:0] count;
   logic        count_zero, count_load, count_valid;
@@ -128,32 +145,42 @@ module link_pcs_training #(
       count      <= 16'd0;
       count_zero <= 1'b1;
     end else if (count_load) begin
-      count      <= 16'(wait_length(wait_name) - 1 - int'(count_valid && wait_length(wait_name) > 1));
-      count_zero <= count_valid ? wait_length(wait_name) <= 2 : wait_length(wait_name) == 1;
+      {count_zero, count} <= load_value[{wait_name, count_valid}];
     end else if (count_valid && !count_zero) begin
       count      <= count - 16'd1;
       count_zero <= count == 16'd1;
     end
 
   // PER LANE
-  // The centre of the current run of good taps moves up one tap for every
-  // second tap added, so the centre of the widest run is kept as it grows.
-  // A run never outgrows the widest, so it takes over when it equals it.
+  // A run of n good taps that ends at the current tap has its centre n/2
+  // taps back, rounded down, so the centre of the widest run is taken when
+  // the run grows. A run never outgrows the widest, so it takes over when
+  // it equals it.
   logic [6:0]  sweep_tap;
   logic [1:0]  comma_found, tap_bad, lane_slipping, sets_full, arrived, at_centre;
+  logic [1:0]  slipped, settled_comma;
   logic [3:0]  since_comma [2];
   logic [4:0]  good_sets   [2];
   logic [7:0]  run_length  [2];
-  logic [6:0]  run_centre  [2];
   logic [7:0]  best_length [2];
   logic [6:0]  centre      [2];
+  logic [7:0]  next_length [2];
   logic [6:0]  next_centre [2];
 
   for (genvar l = 0; l < 2; l++) begin : lane_flags
     assign lane_slipping[l] = since_comma[l] == 4'd15;
+    assign settled_comma[l] = lane_comma[l] && (!slipped[l] || since_comma[l][3]);
     assign sets_full[l]     = good_sets[l] == 5'(SET_COUNT);
-    assign next_centre[l]   = (run_length[l] == 8'd0) ? sweep_tap : run_centre[l] + 7'(!run_length[l][0]);
+    assign next_length[l]   = run_length[l] + 8'd1;
+    assign next_centre[l]   = sweep_tap - next_length[l][7:1];
   end
+
+  // A lane's tap follows the sweep until it has arrived at its centre.
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) lane_tap <= 14'd0;
+    else
+      for (int l = 0; l < 2; l++)
+        lane_tap[7*l +: 7] <= arrived[l] ? centre[l] : sweep_tap;
 
   // The comparison is registered. It is looked at every fourth cycle, and
   // its inputs change only then.
@@ -167,14 +194,15 @@ module link_pcs_training #(
   logic        skew_seen, best_skew_lane;
   logic [1:0]  best_skew_depth;
   logic [1:0]  sets_checked;
-  logic [4:0]  received_count, sent_count;
   logic        received_full, sent_full;
   logic [5:0]  slip_count;
   logic [1:0]  attempt;
   logic [1:0]  cycle_count;
 
-  assign received_full = received_count == 5'(SET_COUNT);
-  assign sent_full     = sent_count == 5'(SET_COUNT);
+  // The handshake counts received sets in good_sets[0] and sent sets in
+  // good_sets[1], which word alignment has finished with.
+  assign received_full = sets_full[0];
+  assign sent_full     = sets_full[1];
 
   // A link that was up, or a retrain asked for by the host, counts as a
   // retrain. A failed step starts the sweep again without counting. The
@@ -202,14 +230,13 @@ module link_pcs_training #(
       slip_count      <= 6'd0;
       attempt         <= 2'd0;
       comma_found     <= 2'b00;
+      slipped         <= 2'b00;
       tap_bad         <= 2'b00;
       arrived         <= 2'b00;
       skew_seen       <= 1'b0;
       best_skew_lane  <= 1'b0;
       best_skew_depth <= 2'd0;
       sets_checked    <= 2'd0;
-      received_count  <= 5'd0;
-      sent_count      <= 5'd0;
       deskew_delay    <= 3'd0;
       deskew_lane     <= 1'b0;
       tap_load        <= 2'b00;
@@ -222,7 +249,6 @@ module link_pcs_training #(
         since_comma[l] <= 4'd0;
         good_sets[l]   <= 5'd0;
         run_length[l]  <= 8'd0;
-        run_centre[l]  <= 7'd0;
         best_length[l] <= 8'd0;
         centre[l]      <= 7'd0;
       end
@@ -251,6 +277,7 @@ module link_pcs_training #(
           SWEEP_START: begin
             tap_load  <= 2'b11;
             sweep_tap <= 7'd0;
+            arrived   <= 2'b00;
             wait_for(WAIT_SETTLE);
             for (int l = 0; l < 2; l++) begin
               run_length[l]  <= 8'd0;
@@ -263,24 +290,29 @@ module link_pcs_training #(
           SWEEP_SETTLE, SWEEP_MOVE:
             if (symbols_done) begin
               comma_found <= 2'b00;
+              slipped     <= 2'b00;
               wait_for(WAIT_ALIGN);
               for (int l = 0; l < 2; l++) since_comma[l] <= 4'd0;
               state <= SWEEP_ALIGN;
             end
 
           // Each lane slips until K28.5 lands on a symbol boundary, so that
-          // the count that follows sees sampling errors and not framing.
+          // the count that follows sees sampling errors and not framing. For
+          // eight symbols after a slip a K28.5 is not taken, because it may
+          // still come from the old offset while the slip makes its way down
+          // the receive pipeline, and the count would then run misaligned.
           SWEEP_ALIGN:
             if (symbol_valid) begin
               for (int l = 0; l < 2; l++)
-                if (lane_comma[l])
+                if (settled_comma[l])
                   comma_found[l] <= 1'b1;
                 else if (!comma_found[l]) begin
                   since_comma[l] <= since_comma[l] + 4'd1;
                   slip[l]        <= lane_slipping[l];
+                  if (lane_slipping[l]) slipped[l] <= 1'b1;
                 end
-              if ((comma_found | lane_comma) == 2'b11 || symbols_over) begin
-                tap_bad <= ~(comma_found | lane_comma);
+              if ((comma_found | settled_comma) == 2'b11 || symbols_over) begin
+                tap_bad <= ~(comma_found | settled_comma);
                 wait_for(WAIT_EYE);
                 state   <= SWEEP_COUNT;
               end
@@ -297,10 +329,9 @@ module link_pcs_training #(
               if (tap_bad[l])
                 run_length[l] <= 8'd0;
               else begin
-                run_length[l] <= run_length[l] + 8'd1;
-                run_centre[l] <= next_centre[l];
+                run_length[l] <= next_length[l];
                 if (run_length[l] == best_length[l]) begin
-                  best_length[l] <= run_length[l] + 8'd1;
+                  best_length[l] <= next_length[l];
                   centre[l]      <= next_centre[l];
                 end
               end
@@ -392,7 +423,7 @@ module link_pcs_training #(
           DESKEW_CHECK: begin
             if (set_received && sets_checked != 2'd2) sets_checked <= sets_checked + 2'd1;
             if (sets_checked == 2'd2) begin
-              received_count <= 5'd0;
+              good_sets[0]   <= 5'd0;
               monitor_enable <= 1'b1;
               wait_for(WAIT_SET);
               state          <= HANDSHAKE_ALIGNED;
@@ -414,13 +445,13 @@ module link_pcs_training #(
             end else if (set_received) begin
               wait_for(WAIT_SET);
               if (set_state[0])
-                received_count <= 5'd0;
+                good_sets[0] <= 5'd0;
               else if (set_state[1] || set_state[2]) begin
-                received_count <= received_count + 5'd1;
-                if (received_count == 5'(SET_COUNT - 1)) begin
-                  received_count <= 5'd0;
-                  sent_count     <= 5'd0;
-                  state          <= HANDSHAKE_READY;
+                good_sets[0] <= good_sets[0] + 5'd1;
+                if (good_sets[0] == 5'(SET_COUNT - 1)) begin
+                  good_sets[0] <= 5'd0;
+                  good_sets[1] <= 5'd0;
+                  state        <= HANDSHAKE_READY;
                 end
               end
             end
@@ -434,11 +465,11 @@ module link_pcs_training #(
             end else begin
               if (set_received) begin
                 wait_for(WAIT_SET);
-                if (set_state[0])                        received_count <= 5'd0;
-                else if (set_state[2] && !received_full) received_count <= received_count + 5'd1;
+                if (set_state[0])                        good_sets[0] <= 5'd0;
+                else if (set_state[2] && !received_full) good_sets[0] <= good_sets[0] + 5'd1;
               end
               if (set_end && set_end_state == READY && !sent_full)
-                sent_count <= sent_count + 5'd1;
+                good_sets[1] <= good_sets[1] + 5'd1;
               if (set_end && sent_full && received_full) begin
                 link_up <= 1'b1;
                 state   <= UP;

@@ -5,6 +5,7 @@ module link_pcs_transmit (
   input  logic        link_reset,
   input  logic        ddr_reset,
   input  logic [2:0]  frame_phase,
+  input  logic [4:0]  phase,           // one-hot, bit k in frame phase k
   input  logic [3:0]  link_number,
   input  logic        link_up,
   input  logic [7:0]  training_state,
@@ -30,7 +31,7 @@ module link_pcs_transmit (
   logic [1:0] set_pair;
   logic [7:0] set_state;
 
-  assign slot = (frame_phase == 3'd0) || (frame_phase == 3'd2);
+  assign slot = phase[0] || phase[2];
 
   // A set keeps the state byte that it started with.
   always_ff @(posedge link_clk or posedge link_reset)
@@ -72,7 +73,7 @@ module link_pcs_transmit (
   assign tx_pair_take = slot && link_up;
   assign pair_data    = link_up ? tx_pair_data : training_data;
   assign pair_k       = link_up ? tx_pair_k    : training_k;
-  assign lane_select  = (frame_phase == 3'd2) || (frame_phase == 3'd4);
+  assign lane_select  = phase[2] || phase[4];
 
   // The reset keeps synthesis from moving this register behind the code
   // table, where its multiplexers would join the table's path.
@@ -97,7 +98,7 @@ module link_pcs_transmit (
   encoder_8b10b encoder (
     .clk          (link_clk),
     .reset        (link_reset),
-    .symbol_valid (frame_phase != 3'd0),
+    .symbol_valid (!phase[0]),
     .symbol_lane  (lane_select),
     .symbol_data  (symbol_data),
     .symbol_k     (symbol_k),
@@ -109,7 +110,7 @@ module link_pcs_transmit (
   // slots the pair count holds, and the link comes up only in a slot cycle.
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) set_end <= 1'b0;
-    else            set_end <= (frame_phase == 3'd4 || frame_phase == 3'd1) && !link_up && set_pair == 2'd3;
+    else            set_end <= (phase[4] || phase[1]) && !link_up && set_pair == 2'd3;
 
   assign set_end_state = set_state;
 
@@ -121,15 +122,14 @@ module link_pcs_transmit (
   // lane 1 A, lane 0 B and lane 1 B, each in time for its gearbox.
   logic [3:0] load;
 
-  assign load = {4{code_valid}} & {frame_phase == 3'd1, frame_phase == 3'd0,
-                                   frame_phase == 3'd4, frame_phase == 3'd3};
+  assign load = {4{code_valid}} & {phase[1], phase[0], phase[4], phase[3]};
 
   lane_tx lane_0 (
     .edge_clk    (edge_clk),
     .link_clk    (link_clk),
     .link_reset  (link_reset),
     .ddr_reset   (ddr_reset),
-    .frame_phase (frame_phase),
+    .phase       (phase),
     .code        (code),
     .load_a      (load[0]),
     .load_b      (load[2]),
@@ -141,7 +141,7 @@ module link_pcs_transmit (
     .link_clk    (link_clk),
     .link_reset  (link_reset),
     .ddr_reset   (ddr_reset),
-    .frame_phase (frame_phase),
+    .phase       (phase),
     .code        (code),
     .load_a      (load[1]),
     .load_b      (load[3]),

@@ -34,11 +34,12 @@ module tb_codec;
   logic [7:0] table_data;
   logic       table_k;
   logic [9:0] table_minus, table_plus;
+  logic [2:0] table_mask;
   logic       table_flip;
 
   encoder_8b10b_table code_table (
     .data (table_data), .k (table_k),
-    .code_minus (table_minus), .code_plus (table_plus), .disparity_flip (table_flip)
+    .code_minus (table_minus), .code_plus (table_plus), .plus_mask (table_mask), .disparity_flip (table_flip)
   );
 
   // Defined symbols: 256 data and 12 control.
@@ -63,43 +64,48 @@ module tb_codec;
   endtask
 
   // ENCODER AND DECODER
+  // Both serve two lanes. The random stream alternates the lanes, each with
+  // its own running disparity.
   logic       encode_valid, code_valid, decode_in_valid, symbol_valid, symbol_k, code_error, disparity_error;
   logic [7:0] encode_data, symbol_data;
-  logic       encode_k;
+  logic       encode_k, encode_lane, decode_lane, symbol_lane;
   logic [9:0] code, decode_code;
 
   encoder_8b10b encoder (
     .clk (clk), .reset (reset),
-    .symbol_valid (encode_valid), .symbol_lane (1'b0), .symbol_data (encode_data), .symbol_k (encode_k),
+    .symbol_valid (encode_valid), .symbol_lane (encode_lane), .symbol_data (encode_data), .symbol_k (encode_k),
     .code_valid (code_valid), .code (code)
   );
 
   decoder_8b10b decoder (
     .clk (clk), .reset (reset),
-    .code_valid (decode_in_valid), .code (decode_code),
-    .symbol_valid (symbol_valid), .symbol_data (symbol_data), .symbol_k (symbol_k),
+    .code_valid (decode_in_valid), .code_lane (decode_lane), .code (decode_code),
+    .symbol_valid (symbol_valid), .symbol_lane (symbol_lane), .symbol_data (symbol_data), .symbol_k (symbol_k),
     .code_error (code_error), .disparity_error (disparity_error)
   );
 
-  // One word into a freshly reset decoder, after a word that sets the
-  // running disparity positive if asked.
-  task automatic decode_one(input logic positive, input logic [9:0] word,
+  // One word into a freshly reset decoder on one lane, after a word that
+  // sets that lane's running disparity positive if asked and the other
+  // lane's if not.
+  task automatic decode_one(input logic lane, input logic positive, input logic [9:0] word,
                             output logic [8:0] result, output logic bad_code, output logic bad_disparity);
     reset = 1'b1;
     decode_in_valid = 1'b0;
     @(negedge clk);
     reset = 1'b0;
-    if (positive) begin
-      decode_in_valid = 1'b1;
-      decode_code = line_order(10'b001111_1010);
-      @(negedge clk);
-    end
     decode_in_valid = 1'b1;
+    decode_lane = positive ? lane : !lane;
+    decode_code = line_order(10'b001111_1010);
+    @(negedge clk);
+    decode_lane = lane;
     decode_code = word;
     @(negedge clk);
     decode_in_valid = 1'b0;
-    while (!symbol_valid) @(negedge clk);
-    if (positive) @(negedge clk);
+    while (!(symbol_valid && symbol_lane == lane)) @(negedge clk);
+    if (positive) begin
+      @(negedge clk);
+      while (!(symbol_valid && symbol_lane == lane)) @(negedge clk);
+    end
     result        = {symbol_k, symbol_data};
     bad_code      = code_error;
     bad_disparity = disparity_error;
@@ -109,7 +115,9 @@ module tb_codec;
     encode_valid = 1'b0;
     encode_data = 8'd0;
     encode_k = 1'b0;
+    encode_lane = 1'b0;
     decode_in_valid = 1'b0;
+    decode_lane = 1'b0;
     decode_code = 10'd0;
     #2;
 
@@ -158,23 +166,24 @@ module tb_codec;
     // EVERY WORD INTO THE DECODER
     begin
       automatic int wrong = 0;
-      for (int positive = 0; positive < 2; positive++)
-        for (int w = 0; w < 1024; w++) begin
-          automatic logic [8:0] result;
-          automatic logic bad_code, bad_disparity;
-          automatic int here = -1, other = -1;
-          for (int i = 0; i < 268; i++) begin
-            if ((positive != 0 ? symbol_plus[i] : symbol_minus[i]) == 10'(w)) here = i;
-            if ((positive != 0 ? symbol_minus[i] : symbol_plus[i]) == 10'(w)) other = i;
+      for (int lane = 0; lane < 2; lane++)
+        for (int positive = 0; positive < 2; positive++)
+          for (int w = 0; w < 1024; w++) begin
+            automatic logic [8:0] result;
+            automatic logic bad_code, bad_disparity;
+            automatic int here = -1, other = -1;
+            for (int i = 0; i < 268; i++) begin
+              if ((positive != 0 ? symbol_plus[i] : symbol_minus[i]) == 10'(w)) here = i;
+              if ((positive != 0 ? symbol_minus[i] : symbol_plus[i]) == 10'(w)) other = i;
+            end
+            decode_one(lane[0], positive[0], 10'(w), result, bad_code, bad_disparity);
+            if (here >= 0) begin
+              if (bad_code || bad_disparity || result != symbols[here]) wrong++;
+            end else if (other >= 0) begin
+              if (bad_code || !bad_disparity) wrong++;
+            end else if (!bad_code || bad_disparity) wrong++;
           end
-          decode_one(positive[0], 10'(w), result, bad_code, bad_disparity);
-          if (here >= 0) begin
-            if (bad_code || bad_disparity || result != symbols[here]) wrong++;
-          end else if (other >= 0) begin
-            if (bad_code || !bad_disparity) wrong++;
-          end else if (!bad_code || bad_disparity) wrong++;
-        end
-      check(wrong == 0, "decoder verdict on all 1,024 words at both running disparities");
+      check(wrong == 0, "decoder verdict on all 1,024 words at both running disparities on both lanes");
     end
 
     // RANDOM STREAM THROUGH ENCODER AND DECODER
@@ -185,6 +194,7 @@ module tb_codec;
       automatic logic [8:0] expected [$];
       automatic logic [8:0] coded [$];
       automatic logic [6:0] recent = 7'd0;
+      automatic logic [1:0] coded_lane = 2'b00;
       reset = 1'b1;
       @(negedge clk);
       reset = 1'b0;
@@ -198,6 +208,7 @@ module tb_codec;
             else if (pick < 6)  symbol = {1'b1, 8'h7C};
             else                symbol = {1'b0, 8'($urandom)};
             encode_valid = 1'b1;
+            encode_lane  = n[0];
             {encode_k, encode_data} = symbol;
             expected.push_back(symbol);
             coded.push_back(symbol);
@@ -208,12 +219,16 @@ module tb_codec;
         begin
           while (received < 20000) begin
             @(posedge clk);
+            coded_lane = {coded_lane[0], encode_lane};
             #1;
             decode_in_valid = code_valid;
+            decode_lane     = coded_lane[1];
             decode_code     = code;
             if (fault == 1 && received == 10000 && code_valid) decode_code[3] = !code[3];
+            // The line properties are those of lane 0's own stream.
             if (code_valid) begin
               automatic logic [8:0] this_symbol = coded.pop_front();
+              if (!coded_lane[1])
               for (int i = 0; i < 10; i++) begin
                 run = (code[i] == last_bit) ? run + 1 : 1;
                 if (run > longest_run) longest_run = run;
@@ -224,18 +239,18 @@ module tb_codec;
                 if ((recent == 7'b0011111 || recent == 7'b1100000) && !(this_symbol == {1'b1, 8'hBC} && i == 6))
                   stray_comma++;
               end
-              if (sum > worst_sum || -sum > worst_sum) worst_sum = sum < 0 ? -sum : sum;
+              if (!coded_lane[1] && (sum > worst_sum || -sum > worst_sum)) worst_sum = sum < 0 ? -sum : sum;
             end
             if (symbol_valid) begin
               automatic logic [8:0] want = expected.pop_front();
-              if ({symbol_k, symbol_data} != want) mismatched++;
+              if ({symbol_k, symbol_data} != want || symbol_lane != received[0]) mismatched++;
               if (code_error || disparity_error) errors++;
               received++;
             end
           end
         end
       join
-      check(mismatched == 0 && errors == 0, "20,000 random symbols through encoder and decoder");
+      check(mismatched == 0 && errors == 0, "20,000 random symbols through encoder and decoder, lanes alternating");
       check(longest_run <= 5, "run length at most 5");
       check(worst_sum <= 2, "running disparity within one code word");
       check(stray_comma == 0, "comma only at the start of K28.5");

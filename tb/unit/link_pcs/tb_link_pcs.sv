@@ -204,6 +204,7 @@ module tb_link_pcs;
 
   int passed = 0;
   int failed = 0;
+  int deskew_pairs = 0, deskew_windows = 0, deskew_wrong = 0;
 
   // Planted faults, each of which one of the checks must catch:
   // 1 a 5 ns inversion of one lane during traffic, 2 a line delay changed
@@ -482,6 +483,9 @@ module tb_link_pcs;
   task automatic check_eye(input string when);
     real offset [4];
     bit  centred = 1;
+    check(pcs_a.lane[0].receive.input_delay.tap == tap_a[6:0] && pcs_a.lane[1].receive.input_delay.tap == tap_a[13:7] &&
+          pcs_b.lane[0].receive.input_delay.tap == tap_b[6:0] && pcs_b.lane[1].receive.input_delay.tap == tap_b[13:7],
+          {"reported taps are the DELAYF settings, ", when});
     offset[0] = sample_offset(PHASE_B, PHASE_A, b_to_a_0.delay, int'(tap_a[6:0]));
     offset[1] = sample_offset(PHASE_B, PHASE_A, b_to_a_1.delay, int'(tap_a[13:7]));
     offset[2] = sample_offset(PHASE_A, PHASE_B, a_to_b_0.delay, int'(tap_b[6:0]));
@@ -651,7 +655,6 @@ module tb_link_pcs;
   // DESKEW WINDOW
   // State 10 of the training is the skew measurement, which must see exactly
   // 12 pairs, three periods of the marker.
-  int deskew_pairs = 0, deskew_windows = 0, deskew_wrong = 0;
   logic deskew_measuring = 1'b0;
 
   always @(posedge link_clk_a) begin
