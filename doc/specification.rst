@@ -292,7 +292,7 @@ Training
 
 A link comes up in these steps, which are repeated for every retrain:
 
-1. Each lane sweeps its DELAYF through 128 taps. At each tap it first slips the gearbox until a K28.5 lands on a symbol boundary, which counts as an error if it fails within 256 symbols, and then counts code errors over 1,024 symbols. It sets the tap at the centre of the widest error-free run. Every sweep starts with a wait of 256 symbols, so that the far end has time to fall back to training sets. The DELAYF is returned to a tap by a load (LOADN) and upward steps only, because the primitive ignores a step at either end of its range.
+1. Each lane sweeps its DELAYF through 128 taps. At each tap it first slips the gearbox until a K28.5 lands on a symbol boundary, which counts as an error if it fails within 256 symbols, and then counts code errors over 1,024 symbols. A K28.5 is taken only from the ninth symbol after a slip, because the symbols before it may still come from the old offset. It sets the tap at the centre of the widest error-free run. Every sweep starts with a wait of 256 symbols, so that the far end has time to fall back to training sets. The DELAYF is returned to a tap by a load (LOADN) and upward steps only, because the primitive ignores a step at either end of its range.
 2. Word alignment slips the gearbox a bit at a time until a K28.5 lands on a symbol boundary and 16 consecutive training sets are seen with no code error.
 3. Deskew delays the earlier lane by whole symbols until the K28.3 markers of both lanes arrive in the same pair. The skew is measured over 12 pairs, three periods of the marker. The marker repeats every four pairs, so skew is resolved only within one symbol either way, and the shortest matching delay is taken. The deskew delay is therefore at most three symbols. The two lanes of a link are routed together on the board, so their skew is far below one symbol (20 ns).
 4. The PCS sends state 0x01 once aligned and deskewed, and 0x02 once it has received 16 training sets with state 0x01 or 0x02. The link is up when it has itself sent 16 complete training sets with state 0x02 and has received 16 with state 0x02. The first condition keeps one end from coming up while the other is still short of its count, which would let each knock the other down.
@@ -313,6 +313,7 @@ Go-back-N
 - A frame is started only when all eight words of the next cell to send are in the TX CDC FIFO, and an idle set follows every eight frames sent back to back.
 - The framer tells the core side of the queue three things through one small FIFO: an acknowledgement, a replay (the core restarts its reader at the acknowledged cell) and, when the link comes up or the core returns from reset, a sync that sets the core's acknowledge and write points.
 - While the RX FIFO holds no cell accepted since the link came up, ``ack`` is the next expected sequence number.
+- A flush of the RX FIFO with the link up (a core reset) loses the cells that it holds. The receiver then expects again the oldest cell that the merge had not read in full when the flush began. It counts the cells in the FIFO from the free space of the last cycle before the flush, together with the expected sequence number and the cells accepted at that instant, because the FIFO reports no free space while it flushes. A frame whose commit falls in the first cycle of the flush is not taken by the FIFO and does not count as accepted.
 - The replay timer runs while at least one sent cell is unacknowledged. It restarts when ``ack`` moves and after each replay, and after a replay the replayed cells count as unsent.
 - A control pair or a pair with a code error inside a frame aborts the frame, which is counted as a CRC error. A start symbol that aborts a frame starts the next one.
 - The framer checks a received ``ack`` against its window one cycle after the header. When a replay starts in that cycle, the next frame has just moved back to the old ``ack``, so a new ``ack`` moves it up.
@@ -694,7 +695,7 @@ The units meet at the signals below. A *cell stream* carries a cell as eight wor
      - link
    * - PCS ``l``
      - framer ``l``
-     - RX pair ``rx_pair_valid``, ``rx_pair_data[15:0]``, ``rx_pair_k[1:0]``, ``rx_pair_error``, and ``link_up``
+     - RX pair ``rx_pair_valid``, ``rx_pair_data[15:0]``, ``rx_pair_k[1:0]``, ``rx_pair_error``, and ``link_up``; while ``rx_pair_error`` is set, data and ``k`` carry no meaning
      - link
    * - PCS ``l``
      - time link ``l``

@@ -24,7 +24,7 @@ module link_framer (
 
   // ack and replay handshake to the core, write side
   output logic        pointer_valid,
-  output logic [15:0] pointer_data,     // {kind[1:0], ack[6:0], point[6:0]}
+  output logic [15:0] pointer_data,     // {kind[1:0], ack[6:0], top[6:0]}
   input  logic        pointer_ready,
   output logic        framer_up,        // to the core through a synchronizer
 
@@ -68,38 +68,49 @@ module link_framer (
   localparam logic [3:0] SETTLE_CYCLES = 4'd15;
   localparam logic [8:0] REPLAY_CYCLES = 9'd500;
 
+  // The replay timer steps a 9-bit LFSR (x^9 + x^5 + 1, period 511) instead
+  // of counting, which saves its carry chain. It expires at the state that
+  // lies REPLAY_CYCLES - 1 steps after the seed.
+  localparam logic [8:0] REPLAY_SEED = 9'd1;
+
+  function automatic logic [8:0] lfsr_step(input logic [8:0] state);
+    return {state[7:0], state[8] ^ state[4]};
+  endfunction
+
+  function automatic logic [8:0] lfsr_after(input int steps);
+    logic [8:0] state;
+    state = REPLAY_SEED;
+    for (int i = 0; i < steps; i++) state = lfsr_step(state);
+    return state;
+  endfunction
+
+  localparam logic [8:0] REPLAY_LAST = lfsr_after(int'(REPLAY_CYCLES) - 1);
+
   // SESSION
   // A session runs from link up to link down. framer_up stays low for at
   // least DOWN_CYCLES after a link down, which covers the synchronizer and
   // the FIFO latency, so that the core sees every down and no entry of the
-  // old session reaches either side once the next one starts.
+  // old session reaches either side once the next one starts. The same
+  // counter then times the settling of a new session.
   logic       session;
   logic       session_start;
-  logic [6:0] down_count;
-  logic [3:0] settle_count;
+  logic [6:0] session_count;
   logic       settled;
 
-  assign session_start = link_up && !session && down_count == DOWN_CYCLES;
-  assign settled       = settle_count == SETTLE_CYCLES;
+  assign session_start = link_up && !session && session_count == DOWN_CYCLES;
+  assign settled       = session_count == 7'(SETTLE_CYCLES);
   assign framer_up     = session;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      session      <= 1'b0;
-      down_count   <= 7'd0;
-      settle_count <= 4'd0;
+      session       <= 1'b0;
+      session_count <= 7'd0;
     end else begin
-      if (!link_up) begin
-        session    <= 1'b0;
-        down_count <= 7'd0;
-      end else if (session_start) begin
-        session <= 1'b1;
-      end else if (!session) begin
-        down_count <= down_count + 7'd1;
-      end
+      if (!link_up)           session <= 1'b0;
+      else if (session_start) session <= 1'b1;
 
-      if (!session)     settle_count <= 4'd0;
-      else if (!settled) settle_count <= settle_count + 4'd1;
+      if (!link_up || session_start)                            session_count <= 7'd0;
+      else if (session ? !settled : session_count != DOWN_CYCLES) session_count <= session_count + 7'd1;
     end
 
   // RECEIVE PATH
@@ -113,11 +124,32 @@ module link_framer (
   logic [6:0] expected;
   logic       room;
   logic [9:0] write_free;           // rx_write_free, registered to cut the path through the FIFO
+  logic [3:0] pending_then;
+  logic [6:0] expected_then;
+  logic [6:0] room_then;
   logic [3:0] pending_words;
-  logic [6:0] session_cells;        // accepted since the session started, up to 64
+  logic [6:0] session_room;         // 64 less the cells accepted in the session, down to 0
+
+  // The first stage of the ack count is held through a flush at its last
+  // values before it, because the FIFO reports no free space while it
+  // flushes and the last cell taken by the merge may not have reached the
+  // ack yet.
+  logic flush_ending;
+  logic flushing_before;
+
+  assign flush_ending = flushing_before && !rx_write_flushing;
+
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) flushing_before <= 1'b0;
+    else            flushing_before <= rx_write_flushing;
 
   always_ff @(posedge link_clk)
-    write_free <= rx_write_free;
+    if (!rx_write_flushing) begin
+      write_free    <= rx_write_free;
+      pending_then  <= pending_words;
+      expected_then <= expected;
+      room_then     <= session_room;
+    end
 
   assign room = |write_free[9:3];
 
@@ -152,65 +184,61 @@ module link_framer (
   // a frame not yet committed, rounding a part cell up, so ack never passes
   // a cell that the merge has not read in full and never moves back. The
   // count takes four register stages, and every other term goes along
-  // with it, so that ack is taken at one instant.
-  logic [3:0] pending_then;
-  logic [6:0] expected_then, expected_later, expected_last;
-  logic [6:0] session_then, session_later;
-  logic [6:0] fifo_cells;
-  logic [6:0] unread_cells;
+  // with it, so that ack is taken at one instant. The unread cells are 64
+  // less the larger of the free cells and the room left in the session, so
+  // ack is expected plus 64 plus that larger count, modulo 128.
+  logic [6:0] expected_later, expected_last;
+  logic [6:0] room_later;
+  logic [6:0] free_cells;
+  logic [6:0] larger;
   logic [6:0] ack_out;
   logic       xoff_out;
   logic [2:0] ack_wait;             // cycles until the stages hold the present state
   logic       xoff_above;           // 48 cells or more
   logic       xoff_below;           // 40 cells or fewer
 
-  assign xoff_above = fifo_cells[6] || (fifo_cells[5] && fifo_cells[4]);
-  assign xoff_below = !fifo_cells[6] && (!fifo_cells[5] || (!fifo_cells[4] && (!fifo_cells[3] || fifo_cells[2:0] == 3'd0)));
+  assign xoff_above = free_cells <= 7'd16;
+  assign xoff_below = free_cells >= 7'd24;
 
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset)                            pending_words <= 4'd0;
-    else if (rx_write_commit || rx_write_abort || rx_write_flushing) pending_words <= 4'd0;
-    else if (rx_write_valid && rx_write_ready)  pending_words <= pending_words + 4'd1;
+  always_ff @(posedge link_clk)
+    if (!session || rx_write_commit || rx_write_abort || rx_write_flushing) pending_words <= 4'd0;
+    else if (rx_write_valid && rx_write_ready)                               pending_words <= pending_words + 4'd1;
 
   always_ff @(posedge link_clk) begin
-    pending_then   <= pending_words;
-    expected_then  <= expected;
-    session_then   <= session_cells;
-    fifo_cells     <= 7'd64 - 7'((write_free + 10'(pending_then)) >> 3);
+    free_cells     <= 7'((write_free + 10'(pending_then)) >> 3);
     expected_later <= expected_then;
-    session_later  <= session_then;
-    unread_cells   <= (fifo_cells < session_later) ? fifo_cells : session_later;
+    room_later     <= room_then;
+    larger         <= (free_cells > room_later) ? free_cells : room_later;
     expected_last  <= expected_later;
   end
 
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) begin
-      expected      <= 7'd0;
-      session_cells <= 7'd0;
-      ack_out       <= 7'd0;
-      xoff_out      <= 1'b0;
-      ack_wait      <= 3'd4;
-    end else if (!session) begin
-      expected      <= 7'd0;
-      session_cells <= 7'd0;
-      ack_out       <= 7'd0;
-      xoff_out      <= 1'b0;
-      ack_wait      <= 3'd4;
-    end else if (rx_write_flushing) begin
+  // Session state is cleared synchronously while out of a session. The link
+  // reset clears session asynchronously, so this clear covers the reset
+  // too, and it uses the flip-flops' own set/reset input instead of logic.
+  always_ff @(posedge link_clk)
+    if (!session) begin
+      expected     <= 7'd0;
+      session_room <= 7'd64;
+      ack_out      <= 7'd0;
+      xoff_out     <= 1'b0;
+      ack_wait     <= 3'd4;
+    end else if (flush_ending) begin
       // A flush with the link still up (core reset) loses the unread cells,
-      // so expect them again from the oldest unacknowledged one.
-      expected      <= ack_out;
-      session_cells <= 7'd0;
-      ack_wait      <= 3'd4;
+      // so expect them again from the oldest unacknowledged one. The ack has
+      // been kept up through the flush from the held counts.
+      expected     <= ack_out;
+      session_room <= 7'd64;
+      ack_wait     <= 3'd4;
     end else begin
-      if (frame_accepted) begin
+      // A commit in the cycle that a flush begins is not taken.
+      if (frame_accepted && !rx_write_flushing) begin
         expected <= expected + 7'd1;
-        if (session_cells != 7'd64) session_cells <= session_cells + 7'd1;
+        if (session_room != 7'd0) session_room <= session_room - 7'd1;
       end
       if (ack_wait != 3'd0) begin
         ack_wait <= ack_wait - 3'd1;
       end else begin
-        ack_out <= expected_last - unread_cells;
+        ack_out <= {~expected_last[6], expected_last[5:0]} + larger;
         if (xoff_above)      xoff_out <= 1'b1;
         else if (xoff_below) xoff_out <= 1'b0;
       end
@@ -225,7 +253,7 @@ module link_framer (
   logic [6:0] top;
   logic [6:0] acked;
   logic       xoff_in;
-  logic [8:0] replay_timer;
+  logic [8:0] replay_timer;         // LFSR state, see REPLAY_LAST
   logic       replay;
   logic       frame_start;
   logic       frame_busy;
@@ -251,7 +279,14 @@ module link_framer (
   logic       ack_passes;
   logic       replayed;             // replay on the cycle before
 
-  assign ack_offset = header_ack - acked;
+  // Each window test is the borrow of one subtraction, so that it maps onto
+  // a carry chain directly behind the one of ack_offset.
+  logic [7:0] window_margin;        // negative for an ack beyond the cells sent
+  logic [7:0] next_margin;          // negative for an ack past the next frame
+
+  assign ack_offset    = header_ack - acked;
+  assign window_margin = {1'b0, 7'(top - acked)} - {1'b0, ack_offset};
+  assign next_margin   = {1'b0, 7'(next_sequence - acked)} - {1'b0, ack_offset};
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
@@ -265,9 +300,9 @@ module link_framer (
   always_ff @(posedge link_clk) begin
     ack_seen_xoff   <= header_xoff;
     ack_seen_value  <= header_ack;
-    ack_in_window   <= ack_offset <= 7'(top - acked);
+    ack_in_window   <= !window_margin[7];
     ack_new         <= ack_offset != 7'd0;
-    ack_passes_next <= ack_offset > 7'(next_sequence - acked);
+    ack_passes_next <= next_margin[7];
   end
 
   assign ack_valid   = session && ack_seen && ack_in_window;
@@ -275,21 +310,15 @@ module link_framer (
   assign ack_passes  = ack_valid && (replayed ? ack_new : ack_passes_next);
   assign ack_ignored = session && ack_seen && !ack_in_window;
 
-  assign replay = session && !xoff_in && acked != top && !ack_moves && replay_timer == REPLAY_CYCLES - 9'd1;
+  assign replay = session && !xoff_in && acked != top && !ack_moves && replay_timer == REPLAY_LAST;
 
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) begin
+  always_ff @(posedge link_clk)
+    if (!session) begin
       next_sequence <= 7'd0;
       top           <= 7'd0;
       acked         <= 7'd0;
       xoff_in       <= 1'b0;
-      replay_timer  <= 9'd0;
-    end else if (!session) begin
-      next_sequence <= 7'd0;
-      top           <= 7'd0;
-      acked         <= 7'd0;
-      xoff_in       <= 1'b0;
-      replay_timer  <= 9'd0;
+      replay_timer  <= REPLAY_SEED;
     end else begin
       if (ack_seen) xoff_in <= ack_seen_xoff;
 
@@ -306,8 +335,8 @@ module link_framer (
       end
       if (ack_valid) acked <= ack_seen_value;
 
-      if (acked == top || xoff_in || ack_moves || replay) replay_timer <= 9'd0;
-      else                                                replay_timer <= replay_timer + 9'd1;
+      if (acked == top || xoff_in || ack_moves || replay) replay_timer <= REPLAY_SEED;
+      else                                                replay_timer <= lfsr_step(replay_timer);
     end
 
   assign xoff_received = xoff_in;
@@ -364,13 +393,13 @@ module link_framer (
 
   always_comb begin
     pointer_valid = 1'b0;
-    pointer_data  = {POINT_ACK, acked, 7'd0};
+    pointer_data  = {POINT_ACK, acked, top};
     if (session && sync_pending) begin
       pointer_valid = settled;
       pointer_data  = {POINT_SYNC, acked, top};
     end else if (session && rewind_pending) begin
       pointer_valid = 1'b1;
-      pointer_data  = {POINT_REWIND, acked, 7'd0};
+      pointer_data  = {POINT_REWIND, acked, top};
     end else if (session && reported_ack != acked) begin
       pointer_valid = 1'b1;
     end
@@ -389,7 +418,7 @@ module link_framer (
         else                                   rewind_pending <= 1'b0;
         reported_ack <= acked;
       end
-      if (replay) rewind_pending <= 1'b1;
+      if (replayed) rewind_pending <= 1'b1;
       if (session_start || (flushed && !tx_flushing)) begin
         sync_pending   <= 1'b1;
         rewind_pending <= 1'b0;
@@ -424,6 +453,6 @@ module link_framer (
   );
 
   logic unused;
-  assign unused = ^tx_level[2:0];
+  assign unused = ^{tx_level[2:0], window_margin[6:0], next_margin[6:0]};
 
 endmodule

@@ -42,10 +42,17 @@ module link_framer_receive (
   localparam logic [5:0] LAST_TIME_PAIR = 6'd9;
 
   // INPUT REGISTER
+  // The pair is classified on its way into the register, which keeps the
+  // symbol compares off the paths that start from it.
   logic        pair_valid;
   logic [15:0] pair_data;
-  logic [1:0]  pair_k;
-  logic        pair_error;
+  logic [7:0]  lane0, lane1;
+  logic        is_scf, is_stm, is_com, is_data;
+  logic        both_k;
+
+  assign lane0  = pair_data[7:0];
+  assign lane1  = pair_data[15:8];
+  assign both_k = !rx_pair_error && rx_pair_k == 2'b11;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) pair_valid <= 1'b0;
@@ -53,21 +60,12 @@ module link_framer_receive (
 
   always_ff @(posedge link_clk)
     if (rx_pair_valid) begin
-      pair_data  <= rx_pair_data;
-      pair_k     <= rx_pair_k;
-      pair_error <= rx_pair_error;
+      pair_data <= rx_pair_data;
+      is_scf    <= both_k && rx_pair_data == {SCF, SCF};
+      is_stm    <= both_k && rx_pair_data == {STM, STM};
+      is_com    <= both_k && rx_pair_data == {COM, COM};
+      is_data   <= !rx_pair_error && rx_pair_k == 2'b00;
     end
-
-  // PAIR CLASSES
-  logic [7:0] lane0, lane1;
-  logic       is_scf, is_stm, is_com, is_data;
-
-  assign lane0   = pair_data[7:0];
-  assign lane1   = pair_data[15:8];
-  assign is_scf  = !pair_error && pair_k == 2'b11 && lane0 == SCF && lane1 == SCF;
-  assign is_stm  = !pair_error && pair_k == 2'b11 && lane0 == STM && lane1 == STM;
-  assign is_com  = !pair_error && pair_k == 2'b11 && lane0 == COM && lane1 == COM;
-  assign is_data = !pair_error && pair_k == 2'b00;
 
   // PARSER
   typedef enum logic [1:0] {HUNT, IDLE_SET, FRAME, TIME} state_t;
@@ -79,29 +77,26 @@ module link_framer_receive (
   logic        crc_second;          // lane 1 byte still to go into the CRC
   logic        accepting;
   logic        sequence_ok;
-  logic [6:0]  frame_ack;
-  logic        frame_xoff;
   logic [143:0] pairs;               // received pairs, the latest in bits 15:0
   logic         frame_cut;
+  logic         start;
+  logic         body_pair;
+  logic         crc_good;
 
   assign frame_cut = pair_valid && (state == FRAME || state == TIME) && !is_data;
+  assign start     = pair_valid && enable && (is_scf || is_stm);
+  assign body_pair = pair_valid && enable && is_data && (state == FRAME || state == TIME);
+  assign crc_good  = {lane0, lane1} == crc;
 
   always_ff @(posedge link_clk or posedge link_reset) begin
     if (link_reset) begin
       state             <= HUNT;
-      index             <= 6'd0;
-      crc               <= 16'hFFFF;
       crc_second        <= 1'b0;
       accepting         <= 1'b0;
-      sequence_ok       <= 1'b0;
-      frame_ack         <= 7'd0;
-      frame_xoff        <= 1'b0;
       fifo_write_valid  <= 1'b0;
       fifo_write_commit <= 1'b0;
       fifo_write_abort  <= 1'b0;
       header_valid      <= 1'b0;
-      header_xoff       <= 1'b0;
-      header_ack        <= 7'd0;
       frame_accepted    <= 1'b0;
       crc_error         <= 1'b0;
       sequence_drop     <= 1'b0;
@@ -120,8 +115,7 @@ module link_framer_receive (
 
       // Pairs are at least two cycles apart, so the CRC takes lane 0 on the
       // pair's cycle and lane 1 on the next.
-      crc_second <= 1'b0;
-      if (crc_second) crc <= crc_next;
+      crc_second <= body_pair;
 
       // a flush in mid-frame loses the words written so far
       if (accepting && !fifo_write_ready) accepting <= 1'b0;
@@ -137,51 +131,33 @@ module link_framer_receive (
           fifo_write_abort <= accepting;
         end
 
-        if (is_scf || is_stm) begin
-          if (is_scf) state <= FRAME;
-          else        state <= TIME;
-          index <= 6'd1;
-          crc   <= 16'hFFFF;
+        if (is_scf) begin
+          state <= FRAME;
+        end else if (is_stm) begin
+          state <= TIME;
         end else if (is_com) begin
           state <= IDLE_SET;
         end else if (state == IDLE_SET) begin
-          state <= HUNT;
-          if (is_data && lane1 == ~lane0) begin
-            header_valid <= 1'b1;
-            header_xoff  <= lane0[7];
-            header_ack   <= lane0[6:0];
-          end
+          state        <= HUNT;
+          header_valid <= is_data && lane1 == ~lane0;
         end else if (state == TIME && is_data) begin
-          index      <= index + 6'd1;
-          crc        <= crc_next;
-          crc_second <= 1'b1;
           if (index == LAST_TIME_PAIR) begin
             state      <= HUNT;
-            time_valid <= {lane0, lane1} == crc;
-            crc_error  <= {lane0, lane1} != crc;
+            time_valid <= crc_good;
+            crc_error  <= !crc_good;
           end
         end else if (state == FRAME && is_data) begin
-          index      <= index + 6'd1;
-          crc        <= crc_next;
-          crc_second <= 1'b1;
-
-          if (index == 6'd1) begin
-            frame_xoff  <= lane1[7];
-            frame_ack   <= lane1[6:0];
-            sequence_ok <= !lane0[7] && lane0[6:0] == expected_sequence;
-            accepting   <= !lane0[7] && lane0[6:0] == expected_sequence && room && fifo_write_ready;
-          end
+          if (index == 6'd1)
+            accepting <= !lane0[7] && lane0[6:0] == expected_sequence && room && fifo_write_ready;
 
           if (index >= 6'd2 && index < LAST_PAIR && index[1:0] == 2'd1)
             fifo_write_valid <= accepting && fifo_write_ready;
 
           if (index == LAST_PAIR) begin
-            state <= HUNT;
+            state     <= HUNT;
             accepting <= 1'b0;
-            if ({lane0, lane1} == crc) begin
+            if (crc_good) begin
               header_valid      <= 1'b1;
-              header_xoff       <= frame_xoff;
-              header_ack        <= frame_ack;
               frame_accepted    <= accepting && fifo_write_ready;
               fifo_write_commit <= accepting && fifo_write_ready;
               fifo_write_abort  <= accepting && !fifo_write_ready;
@@ -196,6 +172,25 @@ module link_framer_receive (
           state <= HUNT;
         end
       end
+    end
+  end
+
+  // FRAME FIELDS
+  // The link header of an idle set and of a frame share one register, which
+  // holds from the header pair to header_valid because any other pair in
+  // between ends the frame.
+  always_ff @(posedge link_clk) begin
+    if (start)          index <= 6'd1;
+    else if (body_pair) index <= index + 6'd1;
+
+    if (start)                          crc <= 16'hFFFF;
+    else if (body_pair || crc_second)   crc <= crc_next;
+
+    if (pair_valid && state == IDLE_SET)
+      {header_xoff, header_ack} <= lane0;
+    else if (body_pair && state == FRAME && index == 6'd1) begin
+      {header_xoff, header_ack} <= lane1;
+      sequence_ok <= !lane0[7] && lane0[6:0] == expected_sequence;
     end
   end
 

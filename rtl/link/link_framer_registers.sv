@@ -25,119 +25,133 @@ module link_framer_registers (
 );
 
   localparam int COUNTERS = 6;
-  localparam logic [2:0] LAST_COUNTER = 3'(COUNTERS - 1);
+  localparam int CRC_COUNTER = 2;
 
-  // COUNTER BANK
-  // Counts at entries 0 to 5 and snapshot values at 8 to 13 of one LUT RAM,
-  // served in turn by one adder. Each event waits in a small pending count
-  // until its counter's turn comes round.
-  (* ram_style = "distributed" *)
-  logic [31:0] bank [16];
-  logic [3:0]  bank_read_address;
-  logic [31:0] bank_read_data;
-  logic        bank_write;
-  logic [3:0]  bank_write_address;
-  logic [31:0] value;               // entry read on the cycle before its write
-  logic [2:0]  amount;
+  // COUNTER RINGS
+  // The counts circulate through a ring of registers and pass one adder at
+  // the head, one counter a cycle. The snapshots circulate in a second ring
+  // in step with the first, so the snapshot of the counter at the head is
+  // always in the last snapshot register.
+  logic [31:0] count    [COUNTERS];
+  logic [31:0] captured [COUNTERS];
+  logic [COUNTERS-1:0] turn;        // one-hot, counter at the head
+  logic [31:0] head;
+  logic [3:0]  amount;
+  logic        zeroing;
+  logic        capturing;
+  logic        clearing;
+  logic [2:0]  round;               // cycles left in a zeroing or capture round
 
-  always_ff @(posedge link_clk)
-    if (bank_write) bank[bank_write_address] <= value + 32'(amount);
+  assign head = count[COUNTERS-1];
 
-  assign bank_read_data = bank[bank_read_address];
+  always_ff @(posedge link_clk) begin
+    if (zeroing || (capturing && clearing)) count[0] <= 32'd0;
+    else                                    count[0] <= head + 32'(amount);
+    for (int i = 1; i < COUNTERS; i++) count[i] <= count[i-1];
+
+    if (zeroing)        captured[0] <= 32'd0;
+    else if (capturing) captured[0] <= head;
+    else                captured[0] <= captured[COUNTERS-1];
+    for (int i = 1; i < COUNTERS; i++) captured[i] <= captured[i-1];
+  end
+
+  // ROUNDS
+  // A zeroing round follows reset. A snapshot starts a capture round, in
+  // which each count is copied as it passes the head, without the events
+  // still pending, and with clear is restarted at zero. Pending events then
+  // go into the next snapshot, which the interface allows for events up to
+  // eight cycles before the snapshot.
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) begin
+      turn      <= COUNTERS'(1);
+      zeroing   <= 1'b1;
+      capturing <= 1'b0;
+      clearing  <= 1'b0;
+      round     <= 3'(COUNTERS - 1);
+    end else begin
+      turn <= {turn[COUNTERS-2:0], turn[COUNTERS-1]};
+      if (zeroing || capturing) begin
+        round <= round - 3'd1;
+        if (round == 3'd0) begin
+          zeroing   <= 1'b0;
+          capturing <= 1'b0;
+        end
+      end else if (snapshot) begin
+        capturing <= 1'b1;
+        clearing  <= snapshot_clear;
+        round     <= 3'(COUNTERS - 1);
+      end
+    end
+
+  // PENDING EVENTS
+  // Only CRC errors can come more than once between two visits of their
+  // counter, at most one a pair. A count passed over by a clearing capture
+  // keeps its pending events for the next visit.
+  logic [COUNTERS-1:0] events;
+  logic [COUNTERS-1:0] pending;
+  logic [2:0]          crc_pending;
+  logic [COUNTERS-1:0] take;
+
+  // The amount for a counter is taken from its pending events one cycle
+  // before it reaches the head, so that the adder starts from registers.
+  logic hold_next;                  // the next head is zeroed or cleared, so its events wait
+
+  assign events    = {replay, full_drop, sequence_drop, crc_error, frame_received, frame_sent};
+  assign hold_next = zeroing ? round != 3'd0 : capturing ? clearing && round != 3'd0 : snapshot && snapshot_clear;
+  assign take      = hold_next ? '0 : {turn[COUNTERS-2:0], turn[COUNTERS-1]};
+
+  // A pending CRC count is the flag plus the extra events.
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) begin
+      pending     <= '0;
+      crc_pending <= 3'd0;
+      amount      <= 4'd0;
+    end else begin
+      pending <= (pending & ~take) | events;
+      if (take[CRC_COUNTER])     crc_pending <= 3'd0;
+      else if (crc_error && crc_pending != 3'd7 && pending[CRC_COUNTER]) crc_pending <= crc_pending + 3'd1;
+      amount <= 4'(|(pending & take)) + (take[CRC_COUNTER] ? {1'b0, crc_pending} : 4'd0);
+    end
 
   // REGISTER DECODE
   // FRAMES_SENT 8, FRAMES_RECEIVED 9, CRC_ERRORS 10, SEQUENCE_DROPS 12,
   // FULL_DROPS 13, REPLAYS 14; the PCS answers CODE_ERRORS 11 and RETRAINS 15
   logic [4:0] offset;
   logic       hit;
-  logic       reading;
   logic [2:0] select;
+  logic       waiting;
+  logic [COUNTERS-1:0] wanted;
 
-  assign offset  = reg_address[4:0];
-  assign hit     = reg_valid && offset[4:3] == 2'b01 && offset[2:0] != 3'd3 && offset[2:0] != 3'd7
-                   && reg_address[15:5] == {7'b0000010, link_number};
-  assign reading = hit && !reg_write;
-  assign select  = offset[2] ? offset[2:0] - 3'd1 : offset[2:0];
+  assign offset = reg_address[4:0];
+  assign hit    = reg_valid && offset[4:3] == 2'b01 && offset[2:0] != 3'd3 && offset[2:0] != 3'd7
+                  && reg_address[15:5] == {7'b0000010, link_number};
+  assign select = offset[2] ? offset[2:0] - 3'd1 : offset[2:0];
 
-  // SEQUENCER
-  // After reset every entry is zeroed. A snapshot copies each count to its
-  // snapshot entry in one round, and with clear a second round restarts
-  // each count at its pending events. A register read takes the read port
-  // for its cycle and the round waits. The copy starts one cycle late, so
-  // that the write of the last visit lands before its entry is read.
-  typedef enum logic [1:0] {ZEROING, COUNTING, COPYING, CLEARING} mode_t;
+  // A read waits until its counter's snapshot comes round, at most
+  // COUNTERS - 1 cycles. Writes to these read-only registers complete and
+  // change nothing, and reads during the zeroing round return zero.
+  logic answer;
 
-  mode_t      mode;
-  logic [3:0] step;
-  logic       clear_waiting;
-  logic       settle;
-  logic       visit;
-  logic       visit_last;
-  logic       consume;
-
-  assign visit      = !reading && !settle;
-  assign visit_last = mode == ZEROING ? step == 4'd15 : step[2:0] == LAST_COUNTER;
-  assign consume    = visit && (mode == COUNTING || mode == CLEARING);
-
-  assign bank_read_address = reading ? {1'b1, select} : {1'b0, step[2:0]};
+  assign answer = waiting && |(wanted & turn);
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
-      mode          <= ZEROING;
-      step          <= 4'd0;
-      clear_waiting <= 1'b0;
-      settle        <= 1'b0;
-    end else if (snapshot && mode != ZEROING) begin
-      mode          <= COPYING;
-      step          <= 4'd0;
-      clear_waiting <= snapshot_clear;
-      settle        <= 1'b1;
-    end else if (visit) begin
-      step <= visit_last ? 4'd0 : step + 4'd1;
-      if (visit_last) begin
-        if (mode == COPYING && clear_waiting) mode <= CLEARING;
-        else                                  mode <= COUNTING;
-      end
+      waiting  <= 1'b0;
+      wanted   <= '0;
+      reg_done <= 1'b0;
     end else begin
-      settle <= 1'b0;
+      reg_done <= answer || (hit && reg_write);
+      if (hit && !reg_write) begin
+        waiting <= 1'b1;
+        wanted  <= COUNTERS'(1) << select;
+      end else if (answer) begin
+        waiting <= 1'b0;
+      end
     end
 
-  // PENDING EVENTS
-  logic [COUNTERS-1:0] events;
-  logic [2:0]          pending [COUNTERS];
-
-  assign events = {replay, full_drop, sequence_drop, crc_error, frame_received, frame_sent};
-
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset)
-      for (int i = 0; i < COUNTERS; i++) pending[i] <= 3'd0;
-    else
-      for (int i = 0; i < COUNTERS; i++)
-        if (consume && step[2:0] == 3'(i)) pending[i] <= 3'(events[i]);
-        else if (pending[i] != 3'd7)       pending[i] <= pending[i] + 3'(events[i]);
-
-  // WRITE STAGE
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) bank_write <= 1'b0;
-    else            bank_write <= visit;
-
-  always_ff @(posedge link_clk) begin
-    bank_write_address <= {mode == COPYING || (mode == ZEROING && step[3]), step[2:0]};
-    amount             <= consume ? pending[step[2:0]] : 3'd0;
-    if (mode == ZEROING || mode == CLEARING) value <= 32'd0;
-    else                                     value <= bank_read_data;
-  end
-
-  // RESPONSE
-  // Writes to these read-only registers complete and change nothing. Reads
-  // while the bank is being zeroed return zero.
-  always_ff @(posedge link_clk or posedge link_reset)
-    if (link_reset) reg_done <= 1'b0;
-    else            reg_done <= hit;
-
   always_ff @(posedge link_clk)
-    if (!reading || mode == ZEROING) reg_read_data <= 32'd0;
-    else                             reg_read_data <= bank_read_data;
+    if (!answer || zeroing) reg_read_data <= 32'd0;
+    else                    reg_read_data <= captured[COUNTERS-1];
 
   assign reg_status = 2'd0;
 

@@ -84,104 +84,89 @@ module link_framer_transmit (
 
   // PAIR SEQUENCER
   logic decide;
+  logic frame_allowed;
 
-  assign decide      = enable && advance && phase == DECIDE;
-  assign time_start  = decide && time_request;
-  assign frame_start = decide && !time_request && cell_ready && frames_since_idle != FRAMES_PER_IDLE;
-  assign cell_take   = enable && advance && phase == DATA && pair_in_word == 2'd3 && word_ok;
-  assign frame_busy  = phase == HEADER || phase == DATA;
+  assign decide        = enable && advance && phase == DECIDE;
+  assign frame_allowed = !time_request && cell_ready && frames_since_idle != FRAMES_PER_IDLE;
+  assign time_start    = decide && time_request;
+  assign frame_start   = decide && frame_allowed;
+  assign cell_take     = enable && advance && phase == DATA && pair_in_word == 2'd3 && word_ok;
+  assign frame_busy    = phase == HEADER || phase == DATA;
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) advance <= 1'b0;
     else            advance <= tx_pair_take;
 
-  always_ff @(posedge link_clk or posedge link_reset) begin
+  // SEQUENCER STATE
+  always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       phase             <= IDLE_SECOND;
-      pair_in_word      <= 2'd0;
-      word_number       <= 3'd0;
       frames_since_idle <= 4'd0;
-      frame_sequence    <= 7'd0;
-      broken            <= 1'b0;
       crc_pending       <= 1'b0;
-      crc               <= 16'hFFFF;
-      tx_pair_data      <= {COM, COM};
-      tx_pair_k         <= 2'b11;
     end else begin
-      crc_pending <= 1'b0;
-      if (crc_pending) crc <= crc_next;
+      crc_pending <= enable && advance && (phase == HEADER || phase == DATA || phase == BODY);
 
       // Out of a session the builder starts over with an idle set, so that no
       // half-sent frame resumes when the link comes back.
       if (!enable) begin
         phase             <= IDLE_SECOND;
         frames_since_idle <= 4'd0;
-        tx_pair_data      <= {COM, COM};
-        tx_pair_k         <= 2'b11;
       end else if (advance) begin
         case (phase)
-          IDLE_SECOND: begin
-            phase        <= DECIDE;
-            tx_pair_data <= {~{xoff, ack}, xoff, ack};
-            tx_pair_k    <= 2'b00;
-          end
-          HEADER: begin
-            phase        <= DATA;
-            pair_in_word <= 2'd0;
-            word_number  <= 3'd0;
-            crc_pending  <= 1'b1;
-            tx_pair_data <= {xoff, ack, 1'b0, frame_sequence};
-            tx_pair_k    <= 2'b00;
-          end
-          DATA: begin
-            crc_pending  <= 1'b1;
-            tx_pair_data <= data_pair;
-            pair_in_word <= pair_in_word + 2'd1;
-            if (!word_ok) broken <= 1'b1;
-            if (pair_in_word == 2'd3) begin
-              word_number <= word_number + 3'd1;
-              if (word_number == 3'd7) phase <= CHECK;
-            end
-          end
-          BODY: begin
-            crc_pending  <= 1'b1;
-            tx_pair_data <= body_pair_swapped;
-            tx_pair_k    <= 2'b00;
-            pair_in_word <= pair_in_word + 2'd1;
-            if (pair_in_word == 2'd3) begin
-              word_number <= word_number + 3'd1;
-              if (word_number[0]) phase <= CHECK;
-            end
-          end
-          CHECK: begin
-            phase        <= DECIDE;
-            tx_pair_data <= broken ? ~{crc[7:0], crc[15:8]} : {crc[7:0], crc[15:8]};
-          end
+          IDLE_SECOND: phase <= DECIDE;
+          HEADER:      phase <= DATA;
+          DATA:        if (pair_in_word == 2'd3 && word_number == 3'd7) phase <= CHECK;
+          BODY:        if (pair_in_word == 2'd3 && word_number[0]) phase <= CHECK;
+          CHECK:       phase <= DECIDE;
           default:
             if (time_start) begin
-              phase        <= BODY;
-              pair_in_word <= 2'd0;
-              word_number  <= 3'd0;
-              broken       <= 1'b0;
-              crc          <= 16'hFFFF;
-              tx_pair_data <= {STM, STM};
-              tx_pair_k    <= 2'b11;
+              phase <= BODY;
             end else if (frame_start) begin
               phase             <= HEADER;
               frames_since_idle <= frames_since_idle + 4'd1;
-              frame_sequence    <= cell_sequence;
-              broken            <= 1'b0;
-              crc               <= 16'hFFFF;
-              tx_pair_data      <= {SCF, SCF};
-              tx_pair_k         <= 2'b11;
             end else begin
               phase             <= IDLE_SECOND;
               frames_since_idle <= 4'd0;
-              tx_pair_data      <= {COM, COM};
-              tx_pair_k         <= 2'b11;
             end
         endcase
       end
+    end
+
+  // PAIR OUTPUT
+  // The pair counters restart at every decision, since both a frame and a
+  // time message begin there.
+  always_ff @(posedge link_clk) begin
+    if (decide) begin
+      pair_in_word <= 2'd0;
+      word_number  <= 3'd0;
+    end else if (enable && advance && (phase == DATA || phase == BODY)) begin
+      pair_in_word <= pair_in_word + 2'd1;
+      if (pair_in_word == 2'd3) word_number <= word_number + 3'd1;
+    end
+
+    if (decide)                                              broken <= 1'b0;
+    else if (enable && advance && phase == DATA && !word_ok) broken <= 1'b1;
+
+    if (frame_start) frame_sequence <= cell_sequence;
+
+    if (decide)           crc <= 16'hFFFF;
+    else if (crc_pending) crc <= crc_next;
+
+    // Only the first pair of a set, frame or message is a control pair.
+    if (!enable)      tx_pair_k <= 2'b11;
+    else if (advance) tx_pair_k <= {2{phase == DECIDE}};
+
+    if (!enable) begin
+      tx_pair_data <= {COM, COM};
+    end else if (advance) begin
+      case (phase)
+        IDLE_SECOND: tx_pair_data <= {~{xoff, ack}, xoff, ack};
+        HEADER:      tx_pair_data <= {xoff, ack, 1'b0, frame_sequence};
+        DATA:        tx_pair_data <= data_pair;
+        BODY:        tx_pair_data <= body_pair_swapped;
+        CHECK:       tx_pair_data <= broken ? ~{crc[7:0], crc[15:8]} : {crc[7:0], crc[15:8]};
+        default:     tx_pair_data <= time_request ? {STM, STM} : frame_allowed ? {SCF, SCF} : {COM, COM};
+      endcase
     end
   end
 

@@ -73,13 +73,13 @@ module link_queue (
 
   // POINTERS
   // Sequence numbers are 7 bits and a ring slot is a sequence's low 6 bits.
-  // ack_point..write_point are the cells held, read_point the next cell into
-  // the TX CDC FIFO, respray_point the next cell to re-spray.
+  // ack_point..write_point are the cells held and read_point is the next
+  // cell into the TX CDC FIFO. While down, ack_point is the next cell to
+  // re-spray, since a re-sprayed cell is no longer held.
   logic       up;                   // session in step with the framer
   logic [6:0] ack_point;
   logic [6:0] read_point;
   logic [6:0] write_point;
-  logic [6:0] respray_point;
   logic [6:0] ring_cells;
   logic [6:0] unsent_cells;
 
@@ -157,7 +157,7 @@ module link_queue (
   assign message_ack   = held_data[13:7];
   assign message_point = held_data[6:0];
 
-  assign respray_left = respray_active || respray_point != write_point;
+  assign respray_left = respray_active || ring_cells != 7'd0;
   assign sync_waiting = held && !up && link_up && message_kind == POINT_SYNC;
   assign take_sync    = sync_waiting && !respray_left && !in_progress;
   assign message      = held && up && link_up && message_kind != POINT_SYNC && message_in_ring;
@@ -172,22 +172,24 @@ module link_queue (
   // The checks against the pointers are made as the message is taken. Only
   // messages change ack_point, and read_point and write_point can only have
   // grown in the cycle between. A stale check can then at worst move
-  // read_point back to ack, and the framer drops the cells read again.
-  logic [6:0] arriving_ack;
+  // read_point back to ack, and the framer drops the cells read again. Both
+  // checks count back from the write point, so they share one subtraction.
+  logic [6:0] behind_write;          // cells from the arriving ack to the write point
 
-  assign arriving_ack = pointer_read_data[13:7];
+  assign behind_write = write_point - pointer_read_data[13:7];
 
   always_ff @(posedge core_clk)
     if (!held) begin
       held_data       <= pointer_read_data;
-      message_in_ring <= 7'(arriving_ack - ack_point) <= ring_cells;
-      ack_passes_read <= 7'(arriving_ack - ack_point) > 7'(read_point - ack_point);
+      message_in_ring <= behind_write <= ring_cells;
+      ack_passes_read <= behind_write < unsent_cells;
     end
 
   // A link that comes up again before its ring could be re-sprayed, because
   // no other link was up, drops the rest of the ring and counts it. The drop
-  // waits out a re-spray grant that may already be on its way.
-  assign drop = dropping && !respray_active && !respray_ready;
+  // waits out a re-spray grant that may already be on its way, and a cell
+  // still being written, so that one drop takes the whole ring.
+  assign drop = dropping && !respray_active && !respray_ready && !in_progress;
   assign queue_up = up;
 
   // READER
@@ -207,18 +209,16 @@ module link_queue (
   // POINTER UPDATES
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      up            <= 1'b0;
-      ack_point     <= 7'd0;
-      read_point    <= 7'd0;
-      write_point   <= 7'd0;
-      respray_point <= 7'd0;
-      dropping      <= 1'b0;
+      up          <= 1'b0;
+      ack_point   <= 7'd0;
+      read_point  <= 7'd0;
+      write_point <= 7'd0;
+      dropping    <= 1'b0;
     end else begin
       if (write_last) write_point <= write_point + 7'd1;
 
       if (up && !link_up) begin
-        up            <= 1'b0;
-        respray_point <= ack_point;
+        up <= 1'b0;
       end else if (take_sync) begin
         up          <= 1'b1;
         ack_point   <= message_ack;
@@ -235,22 +235,16 @@ module link_queue (
       end
 
       // re-spray while down
-      if (!up && respray_active && respray_word == 3'd7) begin
-        respray_point <= respray_point + 7'd1;
-        ack_point     <= respray_point + 7'd1;
-      end
+      if (!up && respray_active && respray_word == 3'd7) ack_point <= ack_point + 7'd1;
       dropping <= !drop && sync_waiting && respray_left && respray_blocked;
-      if (drop) begin
-        respray_point <= write_point;
-        ack_point     <= write_point;
-      end
+      if (drop) ack_point <= write_point;
     end
 
   // READ PORT
   // The reader owns the ring's read port while up, the re-spray while down.
   assign ring_read         = up ? reader_active : 1'b1;
   assign ring_read_address = up ? {reader_cell[5:0], reader_word}
-                                : {respray_point[5:0], respray_active ? respray_word : 3'd0};
+                                : {ack_point[5:0], respray_active ? respray_word : 3'd0};
 
   // READER TO THE TX CDC FIFO
   always_ff @(posedge core_clk or posedge core_reset)
@@ -291,13 +285,11 @@ module link_queue (
   logic       respray_cell;
   logic [6:0] respray_dropped;
 
-  assign respray_pending = !up && !dropping
-                           && (respray_active ? respray_point + 7'd1 != write_point : respray_point != write_point);
-  assign respray_start   = respray_ready && !up && !respray_active && respray_point != write_point;
+  assign respray_pending = !up && !dropping && (respray_active ? ring_cells != 7'd1 : ring_cells != 7'd0);
+  assign respray_start   = respray_ready && !up && !respray_active && ring_cells != 7'd0;
   assign respray_cell    = respray_start;
   assign respray_data    = ring_read_data;
-  // While down, ack_point moves with respray_point, so the ring's count is
-  // the count of cells not yet re-sprayed.
+  // While down, the ring's count is the count of cells not yet re-sprayed.
   assign respray_dropped = drop ? ring_cells : 7'd0;
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -320,8 +312,8 @@ module link_queue (
 
   // CROSSINGS
   logic [3:0] unused_flushing;
-  logic [2:0] unused_pointer_free;
-  logic [2:0] unused_pointer_level;
+  logic [1:0] unused_pointer_free;
+  logic [1:0] unused_pointer_level;
 
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) tx_fifo (
     .write_clk      (core_clk),
@@ -344,7 +336,7 @@ module link_queue (
   );
 
 
-  cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) pointer_fifo (
+  cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(1)) pointer_fifo (
     .write_clk      (link_clk),
     .write_reset    (link_reset),
     .write_valid    (pointer_valid),

@@ -21,35 +21,70 @@ module link_queue_registers (
   output logic [1:0]  reg_status
 );
 
-
   // COUNTERS
-  // The counters and read data take a synchronous clear, which the
-  // flip-flops do for free, instead of the asynchronous reset. The domain
-  // reset is longer than a cycle, so it still clears them. A snapshot with
-  // clear restarts a counter at the increment of its cycle.
+  // The two counts take turns at one adder. They pass through a pair of
+  // registers, and the one at the head takes its pending events as it goes
+  // round. Events of one counter are at least eight cycles apart, so one
+  // pending value each is enough. A snapshot copies the sum of the count at
+  // the head in its own cycle and of the other in the next, and that second
+  // sum leaves out an event of the snapshot's cycle, which stays pending.
+  logic [31:0] head;                // count whose turn it is
+  logic [31:0] tail;
+  logic [31:0] sum;
+  logic        turn;                // RESPRAY_DROPS at the head, else RESPRAYED
+  logic        cell_pending;
+  logic [6:0]  dropped_pending;
+  logic        cell_new;            // event on the cycle before
+  logic        dropped_new;
+  logic        snapshot_second;
+  logic        clear_second;
+  logic        hold;
+  logic [6:0]  amount;
+  logic        capture;
   logic        restart;
-  logic [31:0] count, held;
-  logic [31:0] dropped, dropped_held;
+  logic [31:0] held;
+  logic [31:0] dropped_held;
 
-  assign restart = core_reset || (snapshot && snapshot_clear);
+  assign hold    = snapshot_second && (turn ? dropped_new : cell_new);
+  assign amount  = hold ? 7'd0 : turn ? dropped_pending : 7'(cell_pending);
+  assign sum     = head + 32'(amount);
+  assign capture = snapshot || snapshot_second;
+  assign restart = core_reset || (snapshot && snapshot_clear) || (snapshot_second && clear_second);
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      held         <= 32'd0;
-      dropped_held <= 32'd0;
-    end else if (snapshot) begin
-      held         <= count;
-      dropped_held <= dropped;
-    end
+    head <= tail;
+    if (restart) tail <= 32'd0;
+    else         tail <= sum;
 
-    if (restart) begin
-      count   <= 32'(respray_cell && !core_reset);
-      dropped <= core_reset ? 32'd0 : 32'(respray_dropped);
-    end else begin
-      count   <= count + 32'(respray_cell);
-      dropped <= dropped + 32'(respray_dropped);
-    end
+    if (core_reset)            held <= 32'd0;
+    else if (capture && !turn) held <= sum;
+
+    if (core_reset)            dropped_held <= 32'd0;
+    else if (capture && turn)  dropped_held <= sum;
   end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      turn            <= 1'b0;
+      cell_pending    <= 1'b0;
+      dropped_pending <= 7'd0;
+      cell_new        <= 1'b0;
+      dropped_new     <= 1'b0;
+      snapshot_second <= 1'b0;
+      clear_second    <= 1'b0;
+    end else begin
+      turn            <= !turn;
+      cell_new        <= respray_cell;
+      dropped_new     <= respray_dropped != 7'd0;
+      snapshot_second <= snapshot;
+      clear_second    <= snapshot_clear;
+
+      if (respray_cell)        cell_pending <= 1'b1;
+      else if (!turn && !hold) cell_pending <= 1'b0;
+
+      if (respray_dropped != 7'd0) dropped_pending <= respray_dropped;
+      else if (turn && !hold)      dropped_pending <= 7'd0;
+    end
 
   // REGISTER DECODE
   // QUEUE_STATUS 16, RESPRAYED 17, RESPRAY_DROPS 18

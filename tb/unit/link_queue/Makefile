@@ -26,8 +26,8 @@ PHASE_TESTS := two_way_replay two_way_xoff far_core_reset_phases
 # Tests that fail on the design as it stands, listed in the README's known
 # issues. The test target passes when every failure is one of them and each
 # of them still fails somewhere, and a fault or mutant counts as caught only
-# by another failure.
-KNOWN_FAILURES := far_core_reset_phases
+# by another failure. The list is empty at present.
+KNOWN_FAILURES :=
 
 # $(1) simulator command, $(2) log: the whole sequence, then each phase test
 # from each offset, one PASS or FAIL line a run.
@@ -41,7 +41,11 @@ endef
 # $(1) log: the failures other than the known ones.
 empty :=
 space := $(empty) $(empty)
+ifeq ($(strip $(KNOWN_FAILURES)),)
+new_failures = grep -E '^FAIL' $(1)
+else
 new_failures = grep -E '^FAIL' $(1) | grep -vE '^FAIL ($(subst $(space),|,$(strip $(KNOWN_FAILURES))))( |$$)'
+endif
 
 test: $(OUT)/Vtb_link_queue
 	$(call run_all,$(OUT)/Vtb_link_queue,$(OUT)/test.log)
@@ -75,10 +79,10 @@ mutants:
 	  dir=$(BUILD)/mutant_$$mutant; mkdir -p $$dir/rtl; \
 	  cp $(RTL) $$dir/rtl/; \
 	  case $$mutant in \
-	    ack_at_accept)    sed -i 's/ack_out <= expected_last - unread_cells;/ack_out <= expected;/' $$dir/rtl/link_framer.sv ;; \
+	    ack_at_accept)    sed -i 's/ack_out <= {~expected_last\[6\], expected_last\[5:0\]} + larger;/ack_out <= expected;/' $$dir/rtl/link_framer.sv ;; \
 	    no_replay)        sed -i 's/assign replay = session /assign replay = 1'"'"'b0 /' $$dir/rtl/link_framer.sv ;; \
 	    ack_after_replay) sed -i 's/(replayed ? ack_new : ack_passes_next)/ack_passes_next/' $$dir/rtl/link_framer.sv ;; \
-	    xoff_early)       sed -i 's/assign xoff_above = fifo_cells\[6\] || (fifo_cells\[5\] \&\& fifo_cells\[4\]);/assign xoff_above = fifo_cells[6] || fifo_cells[5];/' $$dir/rtl/link_framer.sv ;; \
+	    xoff_early)       sed -i 's/assign xoff_above = free_cells <= 7.d16;/assign xoff_above = free_cells <= 7'"'"'d32;/' $$dir/rtl/link_framer.sv ;; \
 	  esac; \
 	  if cmp -s $$dir/rtl/link_framer.sv $(ROOT)/rtl/link/link_framer.sv; then echo "mutant $$mutant did not apply"; exit 1; fi; \
 	  verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_queue \

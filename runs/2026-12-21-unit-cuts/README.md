@@ -32,3 +32,21 @@ The egress unit misses its clock outright (84.99 MHz against 100 MHz). The worst
 ## A second pass at the egress clock
 
 A second pass registered the merge's channel-view reads, made the merge input's round-robin mask a register, built the playout's lowest-channel encoder as a tree and kept a playing flag per channel. Every step kept the 52 unit checks and a cycle-by-cycle trace of the unit's outputs equal to the RTL above. Five netlists, one seed each, reached 82.6 to 91.0 MHz: once the view path was gone, the worst path moved to the scheduler's arbiter (credit request, carry chain, choice, granted channel number) reaching per-channel flip-flops spread over about 50 columns, with 8 to 9.4 ns of its 11 to 12 ns in routing. The last netlist was 19,550 LUT4 and 84.31 MHz, no better than the one above, so none of it was kept. The next steps are a registered grant-side table read placed next to the tables, and the newest-copy flags in small RAMs instead of 32 flip-flops.
+
+## A third pass at four units
+
+Each unit was measured part by part again and cut where a change kept its tests and its behaviour at the ports. Figures are from the unit alone, as above, with the yosys flow of the time (synchronous clears still in the flip-flops).
+
+| Unit | Before | After | Clocks after, MHz (aim) | Commit |
+|---|---|---|---|---|
+| Egress merge, buffer, playout, NCOs | 19,490 | 17,368 | core 80.6 and 82.0 on seeds 1 and 2 (133); 78.5 and 79.5 before on the same seeds | aee1267 |
+| Time unit | 8,484 | 7,937 | core 141.4 (133), link 219.5 (167) | 0f05905 |
+| Link PCS, one link | 1,381 | 1,071 | link 172.7, 180.8 and 174.8 on seeds 1 to 3 (167) | 1ab202d |
+| Link queue and framer, one link | 1,741 | 1,506 | link 172.2, core 157.5 in one synthesis (167, 133) | this landing |
+
+- Egress: each NCO compares its due tick with one subtraction and finds the sampled grant by counting credits since the capture. Tables that are read into a register anyway moved to block RAM (12 more DP16KD), and unread payload rows of the buffer register zero, so the read mux is a plain OR. The unit's output trace is byte-identical to the RTL before. Two further moves to block RAM put the block's 4.85 ns clock-to-output on the grant loop and fell to 69 MHz, so they were dropped. What is left is per-channel logic that runs every cycle (about 175 LUT4 a channel in the NCOs, 140 in the playout).
+- Time unit: the servo forms only the sum t2 + t3, which is all the offset needs, and the card clock keeps its ns count as a running sum. The ten links' crossing logic and the core's read mux over it (about 4,400 LUT4) are unchanged, because the head word must carry the whole 32-bit tag to stay bit exact.
+- Link PCS: one 8b/10b decoder, built from the sub-block classes, serves both lanes, which hand over their symbols on alternate cycles. The pad-to-pad latencies in the unit testbench are unchanged to the picosecond. The full 1,024-symbol sweep found a race after a slip, fixed by taking a K28.5 only from the ninth symbol after it.
+- Link queue and framer: the framer's counters circulate past one adder (350 more flip-flops a link), the ack is formed with one subtractor fewer, and the replay timer is a 9-bit LFSR. The three clock-crossing FIFOs (417 LUT4) are now 28 % of a link. The cause of the listed failure `far_core_reset_phases` was found and fixed: during a flush the FIFO reports no free space from its first cycle while the ack lags it by about seven link cycles, so a cell that the merge had just read was expected again. The first stage of the ack count is now held at its values from before the flush.
+
+None of the four reaches its estimate. The misses are in per-channel and per-link logic that runs every cycle, which needs time-shared engines.
