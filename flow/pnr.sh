@@ -10,7 +10,7 @@ mkdir -p "$out"
 # place and route
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placement.svg" \
   --textcfg "$out/sar_top.config" \
