@@ -48,30 +48,34 @@ Figures below name the commit or run record they come from.
 | Murphi models | four runs end with no error inside five minutes each, ten mutants fail as listed | `runs/model/README.md` |
 | FIFO flush | 204 randomized cases pass; SymbiYosys proof complete in nine tasks (data with levels, ports, reopen, each also with release on take) | `tb/unit/cdc_fifo`, `formal/cdc_fifo`, commit bd2b6de |
 | Reference model | 77 unit tests pass | `make model-test` |
-| Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commit 679fbb7 |
+| Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commit 846a9c9 |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
-| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; one link queue test is a listed failure | `make unit-test` |
+| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; no listed failures since `far_core_reset_phases` was fixed in commit 31bc157 | `make unit-test` |
 | Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
-| Unit sizes and out-of-context timing | every unit measured again and cut; DPLL 2,959, PCS 1,381 a link, time unit 8,662, ingress 4,033, queue and framer 1,793 a link, egress 19,490 LUT4 | `runs/2026-12-21-unit-cuts/README.md` |
-| Whole design synthesized and packed | CI run of commit 679fbb7 (time unit in, 1,388 s on a shared machine): 66,951 LUT4s before packing (80 %), 71,045 logic cells after (84 %), 54,927 flops, 137 DP16KD, 26 MULT18X18D, 974 LUT RAM cells; commit b989591, placed in the second run, had 66,296 and 84 % | CI, `runs/2026-12-21-pnr-second/README.md` |
-| Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 % | `runs/2026-12-21-pnr-first/README.md`, `runs/2026-12-21-pnr-second/README.md` |
+| Unit sizes and out-of-context timing | every unit measured again and cut, four of them twice; DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4 | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157 |
+| Whole design synthesized and packed | CI run of commit 846a9c9 from a clean clone (878 s): 70,631 LUT4s before packing (84 %), 74,321 logic cells after (88 %), 57,130 flops, 149 DP16KD, 26 MULT18X18D, 746 LUT RAM cells, with every synchronous clear in logic; the same flow on commit 1ab202d gives 72,185 LUT4s, and 61,670 with the clears left in the flip-flops | CI, `runs/2026-12-21-pnr-third/README.md` |
+| Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 %; third run found the cause (synchronous clears) and, with them built in logic, places the whole design in about 30 min, but router2 does not converge at 88 to 90 % of the logic cells | `runs/2026-12-21-pnr-first/README.md`, `runs/2026-12-21-pnr-second/README.md`, `runs/2026-12-21-pnr-third/README.md` |
 
 ### Known issues
 
-- The design does not fit well enough to place: 66,951 LUT4s before packing (80 %) and 84 % of the logic cells after (CI of commit 679fbb7), against the requirement's estimate of about 49,000 LUTs. The second full run did not get through placement (see its run record), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,793 LUT4 a link against 600), the egress unit (19,490 against 12,160) and the time unit (8,662 against 5,000) are the largest misses, and the link PCS is 1,381 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
-- Out of context the egress unit reaches only 84.99 MHz on core_clk, below the 100 MHz clock itself and far from the 133 MHz aim. The worst path runs from the merge's view address through a playout RAM read to the merge's sequence register, mostly routing. A second pass that removed that path moved the limit to the scheduler's arbiter and stayed between 82.6 and 91.0 MHz, so it was not kept (`runs/2026-12-21-unit-cuts/README.md`).
+- The design does not route. Built with the committed flow, commit 846a9c9 comes to 70,631 LUT4s before packing (84 %) and 74,321 logic cells after (88 %) in CI, against the requirement's estimate of about 49,000 LUTs. With every synchronous clear in logic the whole design places in about 30 min, but router2 stalls at about 17,000 overused wires at 90 % of the logic cells (third run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,506 LUT4 a link out of context against 600, 417 of them in the three clock-crossing FIFOs), the egress unit (17,368 against 12,160) and the time unit (7,937 against 5,000) are the largest misses, and the link PCS is 1,071 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
+- Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about 10,500 LUT4 (61,670 with the clears in the flip-flops and 72,185 without, both on the RTL of commit 1ab202d). Most of it is in the NCOs' read-out copies and accumulator clears, the link counters, the clock-crossing FIFOs' pointer clears and the PCS and framer counters (third run record). Those clears still have to be rebuilt so that they cost no LUT.
+- Out of context the egress unit reaches only 80.6 and 82.0 MHz on core_clk on seeds 1 and 2 (commit aee1267), below the 100 MHz clock itself and far from the 133 MHz aim. The worst path is the scheduler's arbiter loop or a register read from the phase-sample block RAM, mostly routing and block clock-to-output (`runs/2026-12-21-unit-cuts/README.md`).
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming; the specification now gives only the model's rules, so the egress RTL does not meet it in these three points. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
-- The link queue unit test `far_core_reset_phases` fails at 7 of 10 clock offsets and is listed in its Makefile: after a far core reset the header's acknowledgement trails the merge's count by one and a cell is accepted twice. No cell is lost since the RX FIFO releases a word only when the merge takes it.
 - The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
+- If a core reset alone flushes a link's time crossing FIFO while its stamper is in the middle of a seven-word result, the stamper writes the remaining words after the flush and they are committed as an entry without a head word. The fix (stamper returns to word 0 while the FIFO flushes) is not made.
+- The time unit writes LINK_OFFSET in its update loop, 20 to 40 ticks after the update tick, while the reference model applies it at the apply tick; a host read in that window differs from the model.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
 - After a reset of the ingress domain alone, every channel re-arms and the words sent until then are lost, about L plus the re-arm run. With REARM_RUN set to 0 a channel does not recover until the host restarts it.
 - The ingress absorbs framer bursts up to about 4,000 back-to-back words; the specification assumes the framer's backlog stays under 800 words (10.24 us at 5 Gb/s), which the requirements do not state.
 - The DPLL port and engines mark their state memories as having no read-write collision check; that a read and a write never meet on one address, or that the result does not matter when they do, is argued from the design and not tested.
 - The egress framer's 2.5 V input level is an assumption (the requirement gives the framer's level only for the ingress bus), see the pin plan.
 - A domain reset asserts asynchronously, so a write into a FIFO at the instant its writer's reset asserts may be torn; the flush that follows two cycles later clears the FIFO, but this has not been checked by the proof, which assumes resets change between clock edges.
+- The PCS decoder rework (commit 1ab202d) decodes only valid code words exactly, so the data of a pair flagged with an error differs from before, and the unit testbench's error burst now counts 9 code errors where it counted 15. The specification does not fix which invalid words count, and the bench checks only that at least 8 are counted.
+- In a trial, yosys-slang evaluated a `case` statement inside an `initial` block wrongly (it took the last item or the default), so a table filled that way would synthesize with wrong contents. No committed RTL fills a table that way.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
-- CI took 1,388 s for commit 679fbb7 on a machine shared with other runs, against the aim of twenty minutes; synthesis of the whole design is the longest step.
+- CI of commit 846a9c9 took 878 s from a clean clone, within the aim of twenty minutes; earlier CI runs on a loaded machine took up to 1,388 s, so the margin depends on the machine's load.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
-- Release items not run: four seeds of place and route (placement does not finish), the netlist smoke test, the bitstream. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on the tree of about 17:50.
+- Release items not run: four seeds of place and route (routing does not converge), the netlist smoke test, the bitstream. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commit 846a9c9 (`make icarus`).
