@@ -111,8 +111,8 @@ module egress_buffer (
 
     // Each block output goes straight into a register beside it, because the
     // block's clock-to-output leaves no time for logic on the way. A payload
-    // row that was not read registers zero, through the flops' own reset, so
-    // the read mux below is a plain OR.
+    // row that was not read registers zero, so the read mux below is a plain
+    // OR.
     if (k == 0) begin : header_output
       always_ff @(posedge core_clk) row_output[k] <= row_read_data[k];
     end else begin : payload_output

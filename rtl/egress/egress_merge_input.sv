@@ -102,8 +102,8 @@ module egress_merge_input (
 
   // CAPTURE
   // Every port is registered before the mux, since its data comes straight
-  // from a block RAM output. A port not taken registers zero, through the
-  // flop's own reset, so the mux is a plain OR.
+  // from a block RAM output. A port not taken registers zero, so the mux is
+  // a plain OR.
   logic [63:0] port_data [10];
   logic [9:0]  taken;
   logic [2:0]  taken_index;

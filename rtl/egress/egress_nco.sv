@@ -318,8 +318,8 @@ module egress_nco (
         residue_at <= accumulator;
       end
 
-    // Every channel but the one asked for shows zero, through the flops'
-    // own reset, so the readout is a plain OR.
+    // Every channel but the one asked for shows zero, so the readout is a
+    // plain OR.
     always_ff @(posedge core_clk)
       if (readout_channel == 5'(c)) begin
         tick_shown[c]    <= tick_at;

@@ -209,8 +209,7 @@ module egress_registers (
   assign count_step[4] = {1'b0, disabled_drop};
 
   // The live counts share one synchronous clear, for the reset and for a
-  // snapshot with clear, so that their upper bits need no logic for it. The
-  // steps are zero while the core is in reset.
+  // snapshot with clear. The steps are zero while the core is in reset.
   logic count_clear;
 
   assign count_clear = core_reset || (snapshot && snapshot_clear);

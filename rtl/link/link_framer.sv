@@ -214,7 +214,7 @@ module link_framer (
 
   // Session state is cleared synchronously while out of a session. The link
   // reset clears session asynchronously, so this clear covers the reset
-  // too, and it uses the flip-flops' own set/reset input instead of logic.
+  // too.
   always_ff @(posedge link_clk)
     if (!session) begin
       expected     <= 7'd0;

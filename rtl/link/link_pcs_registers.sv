@@ -48,7 +48,7 @@ module link_pcs_registers (
 
   // COUNTERS
   // The counts clear synchronously, on link_reset as well as on a snapshot
-  // with clear, so that the clear goes to the flip-flops' own reset input.
+  // with clear.
   // An event in the cycle of the clear is kept.
   logic [31:0] code_errors, retrains, code_errors_held, retrains_held;
   logic        clear;

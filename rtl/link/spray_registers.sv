@@ -24,9 +24,9 @@ module spray_registers (
   localparam logic [15:0] CELLS_SPRAYED = 16'h0116;
 
   // COUNTERS
-  // The counters and read data take a synchronous clear, which the
-  // flip-flops do for free, instead of the asynchronous reset. The domain
-  // reset is longer than a cycle, so it still clears them. A snapshot with
+  // The counters and read data take a synchronous clear instead of the
+  // asynchronous reset. The domain reset is longer than a cycle, so it still
+  // clears them. A snapshot with
   // clear restarts a counter at the increment of its cycle.
   logic        restart;
   logic [31:0] respray_count, respray_held;
