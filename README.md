@@ -70,7 +70,7 @@ Figures below name the commit or run record they come from.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
 - After a reset of the ingress domain alone, every channel re-arms and the words sent until then are lost, about L plus the re-arm run. With REARM_RUN set to 0 a channel does not recover until the host restarts it.
 - The ingress absorbs framer bursts up to about 4,000 back-to-back words; the specification assumes the framer's backlog stays under 800 words (10.24 us at 5 Gb/s), which the requirements do not state.
-- The DPLL port and engines mark their state memories as having no read-write collision check; that a read and a write never meet on one address, or that the result does not matter when they do, is argued from the design and not tested.
+- Memories in the DPLL port and engines, the egress unit (buffer rows, slot and page tables, counters, playout tables), the link queue ring and the time unit's event log are marked as having no read-write collision check. That a read and a write never meet on one address, or that the result does not matter when they do, is not tested, because the attribute has no effect in simulation; for the DPLL and the event log it is argued from the design.
 - The egress framer's 2.5 V input level is an assumption (the requirement gives the framer's level only for the ingress bus), see the pin plan.
 - A domain reset asserts asynchronously, so a write into a FIFO at the instant its writer's reset asserts may be torn; the flush that follows two cycles later clears the FIFO, but this has not been checked by the proof, which assumes resets change between clock edges.
 - The PCS decoder rework (commit 1ab202d) decodes only valid code words exactly, so the data of a pair flagged with an error differs from before, and the unit testbench's error burst now counts 9 code errors where it counted 15. The specification does not fix which invalid words count, and the bench checks only that at least 8 are counted.
