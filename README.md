@@ -59,7 +59,7 @@ Figures below name the commit or run record they come from.
 
 ### Known issues
 
-- The design does not route. Built with the committed flow, commit 846a9c9 comes to 70,631 LUT4s before packing (84 %) and 74,321 logic cells after (88 %) in CI, against the requirement's estimate of about 49,000 LUTs. With every synchronous clear in logic the whole design places in about 30 min, but router2 stalls at 17,000 to 20,000 overused wires at 88 to 90 % of the logic cells (third run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,506 LUT4 a link out of context against 600, 417 of them in the three clock-crossing FIFOs), the egress unit (17,368 against 12,160) and the time unit (7,937 against 5,000) are the largest misses, and the link PCS is 1,071 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
+- The design does not route. Built with the committed flow, commit 846a9c9 comes to 70,631 LUT4s before packing (84 %) and 74,321 logic cells after (88 %) in CI, against the requirement's estimate of about 49,000 LUTs. With every synchronous clear in logic the whole design places in about 30 min, but router2 stalls at 17,000 to 21,000 overused wires at 88 to 90 % of the logic cells (third run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,506 LUT4 a link out of context against 600, 417 of them in the three clock-crossing FIFOs), the egress unit (17,368 against 12,160) and the time unit (7,937 against 5,000) are the largest misses, and the link PCS is 1,071 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about 10,500 LUT4 (61,670 with the clears in the flip-flops and 72,185 without, both on the RTL of commit 1ab202d). Most of it is in the NCOs' read-out copies and accumulator clears, the link counters, the clock-crossing FIFOs' pointer clears and the PCS and framer counters (third run record). Those clears still have to be rebuilt so that they cost no LUT.
 - Out of context the egress unit reaches only 80.6 and 82.0 MHz on core_clk on seeds 1 and 2 (commit aee1267), below the 100 MHz clock itself and far from the 133 MHz aim. The worst path is the scheduler's arbiter loop or a register read from the phase-sample block RAM, mostly routing and block clock-to-output (`runs/2026-12-21-unit-cuts/README.md`).
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming; the specification now gives only the model's rules, so the egress RTL does not meet it in these three points. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
