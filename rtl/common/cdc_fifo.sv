@@ -3,7 +3,11 @@ module cdc_fifo #(
   parameter int WIDTH      = 64,
   parameter int DEPTH_LOG2 = 4,
   parameter bit COMMIT     = 1'b0,
-  parameter bit RELEASE_ON_TAKE = 1'b0   // writer sees a word as read once taken, not once fetched
+  parameter bit RELEASE_ON_TAKE = 1'b0,  // writer sees a word as read once taken, not once fetched
+  // Only synthesis reads the storage style.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string RAM_STYLE = "auto"    // "block" puts the storage in EBR
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -48,7 +52,7 @@ module cdc_fifo #(
     return value;
   endfunction
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  (* ram_style = RAM_STYLE *) logic [WIDTH-1:0] storage [DEPTH];
 
   // Pointers and flush states take their first value at configuration and
   // are never cleared by a domain reset, which could reach the other side

@@ -336,7 +336,7 @@ module dpll_port (
                     | (!sending ? {25'd0, 1'b1, 1'b0, clear_channel, 16'd0}
                        : step == 3'd4 ? {25'd0, 1'b0, sample_tag, sample_channel, sample_error} : 48'd0);
 
-  cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) request_fifo (
+  cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(4), .RAM_STYLE("block")) request_fifo (
     .write_clk (core_clk), .write_reset (core_reset),
     .write_valid (push_valid), .write_data ({push_last, push_data}), .write_commit (1'b0), .write_abort (1'b0),
     .write_ready (push_ready), .write_free (), .write_flushing (),
@@ -361,7 +361,7 @@ module dpll_port (
   assign request_data = {assembled[166:144], assembled[47:0], assembled[95:48], assembled[143:96]};
 
   // ANSWERS
-  cdc_fifo #(.WIDTH(54), .DEPTH_LOG2(4)) answer_fifo (
+  cdc_fifo #(.WIDTH(54), .DEPTH_LOG2(4), .RAM_STYLE("block")) answer_fifo (
     .write_clk (arith_clk), .write_reset (arith_reset),
     .write_valid (answer_valid), .write_data (answer_data), .write_commit (1'b0), .write_abort (1'b0),
     .write_ready (answer_ready), .write_free (), .write_flushing (),

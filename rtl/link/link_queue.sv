@@ -315,7 +315,7 @@ module link_queue (
   logic [1:0] unused_pointer_free;
   logic [1:0] unused_pointer_level;
 
-  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) tx_fifo (
+  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4), .RAM_STYLE("block")) tx_fifo (
     .write_clk      (core_clk),
     .write_reset    (core_reset),
     .write_valid    (tx_write_valid),

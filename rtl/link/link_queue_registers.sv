@@ -49,19 +49,23 @@ module link_queue_registers (
   assign amount  = hold ? 7'd0 : turn ? dropped_pending : 7'(cell_pending);
   assign sum     = head + 32'(amount);
   assign capture = snapshot || snapshot_second;
-  assign restart = core_reset || (snapshot && snapshot_clear) || (snapshot_second && clear_second);
+  assign restart = (snapshot && snapshot_clear) || (snapshot_second && clear_second);
 
-  always_ff @(posedge core_clk) begin
-    head <= tail;
-    if (restart) tail <= 32'd0;
-    else         tail <= sum;
+  // The restart is written as a mask, so that synthesis keeps it in logic.
+  // As a flip-flop clear it would be one net with every other link's, and
+  // such a net across the die stalls the placer's legaliser.
+  always_ff @(posedge core_clk) head <= tail;
 
-    if (core_reset)            held <= 32'd0;
-    else if (capture && !turn) held <= sum;
-
-    if (core_reset)            dropped_held <= 32'd0;
-    else if (capture && turn)  dropped_held <= sum;
-  end
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      tail         <= 32'd0;
+      held         <= 32'd0;
+      dropped_held <= 32'd0;
+    end else begin
+      tail <= sum & {32{!restart}};
+      if (capture && !turn) held <= sum;
+      if (capture && turn)  dropped_held <= sum;
+    end
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -98,8 +102,9 @@ module link_queue_registers (
     if (core_reset) reg_done <= 1'b0;
     else            reg_done <= hit_status || hit_count || hit_dropped;
 
-  always_ff @(posedge core_clk)
-    if (core_reset || reg_write || !(hit_status || hit_count || hit_dropped)) reg_read_data <= 32'd0;
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)                                                          reg_read_data <= 32'd0;
+    else if (reg_write || !(hit_status || hit_count || hit_dropped))         reg_read_data <= 32'd0;
     else if (hit_status)                                                     reg_read_data <= {17'd0, fifo_cells, 1'b0, ring_cells};
     else if (hit_count)                                                      reg_read_data <= held;
     else                                                                     reg_read_data <= dropped_held;

@@ -24,33 +24,30 @@ module spray_registers (
   localparam logic [15:0] CELLS_SPRAYED = 16'h0116;
 
   // COUNTERS
-  // The counters and read data take a synchronous clear instead of the
-  // asynchronous reset. The domain reset is longer than a cycle, so it still
-  // clears them. A snapshot with
-  // clear restarts a counter at the increment of its cycle.
+  // A snapshot with clear restarts a counter at the increment of its cycle.
+  // The restart is written as a mask, so that synthesis keeps it in logic
+  // and does not join it with the link counters' clear into one net across
+  // the die.
   logic        restart;
   logic [31:0] respray_count, respray_held;
   logic [31:0] sprayed_count, sprayed_held;
 
-  assign restart = core_reset || (snapshot && snapshot_clear);
+  assign restart = snapshot && snapshot_clear;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      respray_held <= 32'd0;
-      sprayed_held <= 32'd0;
-    end else if (snapshot) begin
-      respray_held <= respray_count;
-      sprayed_held <= sprayed_count;
-    end
-
-    if (restart) begin
-      respray_count <= 32'(cell_resprayed && !core_reset);
-      sprayed_count <= 32'(cell_sprayed && !core_reset);
+      respray_held  <= 32'd0;
+      sprayed_held  <= 32'd0;
+      respray_count <= 32'd0;
+      sprayed_count <= 32'd0;
     end else begin
-      respray_count <= respray_count + 32'(cell_resprayed);
-      sprayed_count <= sprayed_count + 32'(cell_sprayed);
+      if (snapshot) begin
+        respray_held <= respray_count;
+        sprayed_held <= sprayed_count;
+      end
+      respray_count <= (respray_count & {32{!restart}}) + 32'(cell_resprayed);
+      sprayed_count <= (sprayed_count & {32{!restart}}) + 32'(cell_sprayed);
     end
-  end
 
   // REGISTER DECODE
   logic hit_enable, hit_respray, hit_sprayed;
@@ -68,8 +65,9 @@ module spray_registers (
       reg_done <= hit_enable || hit_respray || hit_sprayed;
     end
 
-  always_ff @(posedge core_clk)
-    if (core_reset || reg_write || !(hit_enable || hit_respray || hit_sprayed)) reg_read_data <= 32'd0;
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)                                                           reg_read_data <= 32'd0;
+    else if (reg_write || !(hit_enable || hit_respray || hit_sprayed))        reg_read_data <= 32'd0;
     else if (hit_enable)                                                      reg_read_data <= {22'd0, link_enable};
     else if (hit_respray)                                                     reg_read_data <= respray_held;
     else                                                                      reg_read_data <= sprayed_held;
