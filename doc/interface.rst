@@ -399,7 +399,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - A snapshot and an increment in the same cycle
      - the snapshot holds the value before the increment, which appears in the next snapshot
    * - A snapshot with clear and an increment in the same cycle
-     - the counter restarts at the increment of that cycle, so no event is lost
+     - the counter restarts at the increment of that cycle, so no event is lost; the link PCS counters (``CODE_ERRORS``, ``RETRAINS``) add that increment one link cycle later, so a snapshot in that next cycle would show it only in the following snapshot, and two snapshots are never that close because each is a separate host access
    * - Two links delivering copies of one cell
      - the merge writes the copy it takes first in its round robin and drops the other as a duplicate; which copy is written is free
    * - A merge write and a playout read of one slot

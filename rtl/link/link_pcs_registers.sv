@@ -47,22 +47,28 @@ module link_pcs_registers (
   localparam logic [4:0] RETRAINS     = 5'd15;
 
   // COUNTERS
-  // The counts clear synchronously, on link_reset as well as on a snapshot
-  // with clear.
-  // An event in the cycle of the clear is kept.
+  // The counts clear to zero on link_reset and on a snapshot with clear, so
+  // that the adders need no load path. An event in the cycle of a clear
+  // waits a cycle and is then added, so a snapshot in the very next cycle
+  // would show it only in the snapshot after. Snapshots come from separate
+  // host accesses and are never that close.
   logic [31:0] code_errors, retrains, code_errors_held, retrains_held;
-  logic        clear;
+  logic [1:0]  code_errors_waiting;
+  logic        retrains_waiting, clear;
 
   assign clear = link_reset || (snapshot && snapshot_clear);
 
-  always_ff @(posedge link_clk)
+  always_ff @(posedge link_clk) begin
     if (clear) begin
-      code_errors <= 32'(code_error[0]) + 32'(code_error[1]);
-      retrains    <= 32'(retrain_event);
+      code_errors <= 32'd0;
+      retrains    <= 32'd0;
     end else begin
-      code_errors <= code_errors + 32'(code_error[0]) + 32'(code_error[1]);
-      retrains    <= retrains + 32'(retrain_event);
+      code_errors <= code_errors + 32'(code_error[0]) + 32'(code_error[1]) + 32'(code_errors_waiting);
+      retrains    <= retrains + 32'(retrain_event) + 32'(retrains_waiting);
     end
+    code_errors_waiting <= clear ? 2'(code_error[0]) + 2'(code_error[1]) : 2'd0;
+    retrains_waiting    <= clear && retrain_event;
+  end
 
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
