@@ -183,7 +183,7 @@ Channel ``c`` (0 to 31) has its registers at ``0x0200 + 16c``, in the core domai
      - ``RING_PAGES``
      - RW
      - 1
-     - ``P``, 1 to 256, takes effect at the next wrap of the read point
+     - ``P``, 1 to 256. A write is staged and takes effect when the read point wraps for the second time after it, or at once while the channel is armed. Reads return the staged value.
    * - 3
      - ``INCREMENT_LOW``
      - RW
@@ -391,7 +391,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - An event of a link-domain framer counter and a snapshot up to eight link cycles later
      - the event may appear only in the next snapshot; no event is lost or counted twice
    * - A host write of ``RING_PAGES`` and the wrap of the read point in the same cycle
-     - the wrap uses the value held before the write, and the new value applies at the next wrap
+     - the wrap in the cycle of the write does not count, and the new value takes effect at the second wrap after the write
    * - A host write of ``INCREMENT_HIGH`` and a DPLL update of the channel
      - the write loads ``B`` and the increment and clears the channel's integral and stage, and the update is discarded
    * - A counter read and an increment

@@ -506,7 +506,7 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
 - P4. When the playout clears a slot in the cycle that the merge sets it, the slot stays invalid.
 - P5. The playout never reads a slot in the cycle the merge writes it, with no bypass, because the merge writes only a slot that is invalid at its test and stays so until its commit, and the playout reads only a slot that was valid at its first word.
 - P6. A change of ``P`` takes effect when ``q`` wraps to 0 for the second time after it is staged, or at once when the channel is armed. After the first of those wraps, a cell whose position lies past the next wrap is early if that position is at or beyond ``8P`` of the staged size. The host stages one change at a time.
-- P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after it has read the channel's new size back.
+- P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after two laps of the old ring have been played since the write.
 - P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
 - P9. The run that re-arms a channel counts late and early cells at classification, cells dropped by P2, and missing cells at the first word's grant, only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.

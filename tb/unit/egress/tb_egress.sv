@@ -248,17 +248,50 @@ module tb_egress;
         send_cell(i, next_cell.channel, next_cell.number, next_cell.words, next_cell.stamp);
       end
 
+  // Cells sent at a chosen tick, kept in order of that tick.
+  typedef struct {
+    int          fifo_index;
+    int          channel;
+    int          number;
+    int          words;
+    logic [31:0] stamp;
+    logic [31:0] at;
+  } timed_t;
+
+  timed_t timed [$];
+
+  function automatic void send_at(input int fifo_index, input int channel, input int number, input int words,
+                                  input logic [31:0] stamp, input logic [31:0] at);
+    int place;
+    place = timed.size();
+    while (place > 0 && $signed(timed[place-1].at - at) > 0) place--;
+    timed.insert(place, '{fifo_index, channel, number, words, stamp, at});
+  endfunction
+
+  always @(posedge core_clk)
+    while (timed.size() > 0 && $signed(tick - timed[0].at) >= 0) begin
+      timed_t next_cell;
+      next_cell = timed.pop_front();
+      send_cell(next_cell.fifo_index, next_cell.channel, next_cell.number, next_cell.words, next_cell.stamp);
+    end
+
+  task automatic wait_tick(input logic [31:0] at);
+    while ($signed(tick - at) < 0) @(posedge core_clk);
+  endtask
+
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
 
+  string test_name = "bench";
+
   task automatic check(input bit condition, input string name);
     if (condition) begin
       passed++;
-      $display("PASS %s", name);
+      $display("PASS %s: %s", test_name, name);
     end else begin
       failed++;
-      $display("FAIL %s", name);
+      $display("FAIL %s: %s", test_name, name);
     end
   endtask
 
@@ -357,6 +390,7 @@ module tb_egress;
       fifo_head[i]    = fifo_tail[i];
       planned_head[i] = planned_tail[i];
     end
+    timed.delete();
     for (int c = 0; c < 32; c++) begin
       played_count[c] = 0;
       rearm_counts[c] = 0;
@@ -405,6 +439,7 @@ module tb_egress;
   initial begin
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
     run_tests();
+    test_name = "bench";
     check(register_faults == 0, "every register access answered");
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
@@ -412,7 +447,7 @@ module tb_egress;
 
   initial begin
     #50ms;
-    $display("FAIL time-out");
+    $display("FAIL bench: time-out in %s", test_name);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish(0);
   end

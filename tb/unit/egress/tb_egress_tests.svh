@@ -2,6 +2,8 @@
 
 localparam logic [47:0] WORD_EVERY_4  = 48'h4000_0000_0000;
 localparam logic [47:0] WORD_EVERY_16 = 48'h1000_0000_0000;
+localparam logic [47:0] WORD_EVERY_32 = 48'h0800_0000_0000;
+localparam logic [47:0] WORD_EVERY_64 = 48'h0400_0000_0000;
 
 // Cells first to last of a channel, sent in the order given, with stamps
 // spacing ticks apart from base.
@@ -28,6 +30,7 @@ task automatic wait_planned();
     @(posedge core_clk);
     busy = 1'b0;
     for (int i = 0; i < 10; i++) if (planned_head[i] != planned_tail[i] || fifo_head[i] != fifo_tail[i]) busy = 1'b1;
+    if (timed.size() != 0) busy = 1'b1;
   end
 endtask
 
@@ -452,17 +455,413 @@ task automatic test_run_reset();
         "a played cell resets the run and a duplicate neither counts nor resets it");
 endtask
 
+// Outcome of cell number of a channel whose words start at position first:
+// 1 its own words, 0 filler, -1 anything else.
+function automatic int cell_outcome(input int channel, input int number, input int words, input int first);
+  bit own, empty;
+  own   = 1'b1;
+  empty = 1'b1;
+  if (first + words > played_count[channel]) return -1;
+  for (int k = 1; k <= words; k++) begin
+    if (played[channel][first + k - 1] !== payload_word(channel, number, k)) own = 1'b0;
+    if (played[channel][first + k - 1] !== 64'd0) empty = 1'b0;
+  end
+  return own ? 1 : empty ? 0 : -1;
+endfunction
+
+// CELLS THAT RACE THE READ POINT
+// Two channels with rings of 32 and a cell every 32 ticks, one of two words
+// a cell and one of a single word, whose first word is also its last. Lap 1
+// and lap 3 come 300 ticks ahead. Each cell of lap 2 is sent a little later
+// against its due tick than the one before, so the sweep runs from cells
+// stored just ahead of their first word, through cells that reach the slot
+// table about the first or last word's grant, to cells that are late on
+// arrival. A cell made valid after its first word's grant plays filler and
+// is not counted late, so late cells are at most the filler cells.
+task automatic test_read_point_race();
+  localparam int CHANNELS [2] = '{22, 25};
+  localparam int WORDS [2]    = '{2, 1};
+  localparam logic [47:0] INCREMENTS [2] = '{WORD_EVERY_16, WORD_EVERY_32};
+  int none [$] = '{};
+  logic [31:0] base, due0, first_due;
+  int channel, words;
+  int outcome, stored, filler, other;
+  int late_count, missing_count, duplicate_count, early_count;
+  bit whole, counted, next_lap, swept;
+  restart();
+  set_timing(600, 100, 4, 200);
+  for (int i = 0; i < 2; i++) set_channel(CHANNELS[i], 1'b1, WORDS[i], 4, 52 + 4 * i, INCREMENTS[i]);
+  first_due = tick + 32'd620;
+  for (int i = 0; i < 2; i++) begin
+    channel = CHANNELS[i];
+    due0    = first_due + 32'(8 * i);
+    base    = due0 - 32'd600;
+    for (int n = 0; n <= 95; n++)
+      if (n >= 32 && n <= 63)
+        send_at(3 * i + 1, channel, n, WORDS[i], base + 32'(32 * n),
+                due0 + 32'(32 * n) - 32'd40 + 32'((3 * (n - 32)) / 2));
+      else
+        send_at(3 * i + (n < 32 ? 0 : 2), channel, n, WORDS[i], base + 32'(32 * n), due0 + 32'(32 * n) - 32'd300);
+  end
+  wait_tick(first_due + 32'(32 * 95 + 24));
+  take_snapshot();
+  whole    = 1'b1;
+  counted  = 1'b1;
+  next_lap = 1'b1;
+  swept    = 1'b1;
+  for (int i = 0; i < 2; i++) begin
+    channel = CHANNELS[i];
+    words   = WORDS[i];
+    stored  = 0;
+    filler  = 0;
+    other   = 0;
+    for (int n = 32; n <= 63; n++) begin
+      outcome = cell_outcome(channel, n, words, words * n);
+      if (outcome == 1) stored++;
+      else if (outcome == 0) filler++;
+      else other++;
+    end
+    get_counter(channel, 10, late_count);
+    get_counter(channel, 11, early_count);
+    get_counter(channel, 12, duplicate_count);
+    get_counter(channel, 13, missing_count);
+    $display("  channel %0d, lap 2: %0d cells played, %0d as filler, %0d otherwise; %0d late, %0d missing, %0d duplicate, %0d early",
+             channel, stored, filler, other, late_count, missing_count, duplicate_count, early_count);
+    whole    &= other == 0;
+    swept    &= stored >= 3 && filler >= 3;
+    counted  &= missing_count == filler && late_count <= filler && duplicate_count == 0 && early_count == 0;
+    next_lap &= played_matches(channel, 0, 31, words, none) && played_matches(channel, 64, 95, words, none, 64 * words);
+  end
+  check(whole, "a cell that races its first word plays whole or as filler");
+  check(swept, "the sweep runs from stored to late cells");
+  check(counted, "filler is counted missing once and late cells are at most the filler cells");
+  check(next_lap, "the laps before and after the race play, so no raced slot stays valid");
+endtask
+
+// WINDOW END WHILE A CELL IS IN THE PIPELINE
+// Twelve channels, each armed by cell 10, get cell 9 at a different time
+// around the end of their window. Cell 9 either is stored in time and
+// starts the channel, or is late against the new read point and leaves its
+// slot empty for cell 17 a lap later.
+task automatic test_window_race();
+  localparam int CHANNELS = 12;
+  int early_count, late_count, duplicate_count;
+  int none [$] = '{};
+  logic [31:0] start [CHANNELS];
+  int first_nine, late_nine;
+  bit consistent;
+  restart();
+  set_timing(1000, 300, 4, 200);
+  for (int c = 0; c < CHANNELS; c++) set_channel(c, 1'b1, 2, 1, 60 + c, WORD_EVERY_16);
+  start[0] = tick + 32'd20;
+  for (int c = 0; c < CHANNELS; c++) begin
+    start[c] = start[0] + 32'(81 * c);
+    send_at(c % 5, c, 10, 2, start[c], start[c]);
+    send_at(5 + c % 5, c, 9, 2, start[c] - 32'd32, start[c] + 32'd300 - 32'd40 + 32'(8 * c));
+    for (int n = 11; n <= 16; n++) send_at(c % 5, c, n, 2, start[c] + 32'(32 * (n - 10)), start[c] + 32'd500);
+    for (int n = 17; n <= 20; n++)
+      send_at(c % 5, c, n, 2, start[c] + 32'(32 * (n - 10)), start[c] + 32'd1000 + 32'(32 * (n - 10)) - 32'd100);
+  end
+  wait_tick(start[CHANNELS - 1] + 32'd1000 + 32'(32 * 11));
+  take_snapshot();
+  first_nine = 0;
+  late_nine  = 0;
+  consistent = 1'b1;
+  for (int c = 0; c < CHANNELS; c++) begin
+    get_counter(c, 10, late_count);
+    get_counter(c, 11, early_count);
+    get_counter(c, 12, duplicate_count);
+    if (cell_outcome(c, 9, 2, 0) == 1) begin
+      first_nine++;
+      if (!played_matches(c, 9, 20, 2, none) || late_count != 0) consistent = 1'b0;
+    end else begin
+      late_nine++;
+      if (!played_matches(c, 10, 20, 2, none) || late_count != 1) consistent = 1'b0;
+    end
+    if (early_count != 0 || duplicate_count != 0) consistent = 1'b0;
+  end
+  $display("  cell 9 started %0d channels and was late on %0d", first_nine, late_nine);
+  check(consistent, "a cell behind the read point set at the window end is counted late and its slot stays empty");
+  check(first_nine >= 1 && late_nine >= 1, "the window ends on both sides of the cell");
+endtask
+
+// RING SHRINK AT THE SECOND WRAP
+// Two words a cell at a word every 16 ticks make a cell every 32 ticks.
+// Each batch of cells is sent so that it meets the merge while the read
+// point is in the middle of a known cell. The shrink to one page is staged
+// with the read point in the second page and cells already stored past the
+// wrap, in the part of the ring that leaves.
+task automatic test_shrink_second_wrap();
+  localparam int RING    = 20;
+  localparam int PARTNER = 21;
+  int none [$] = '{};
+  logic [31:0] base, due0, value;
+  int early_count, late_count, duplicate_count, missing_count;
+  restart();
+  set_timing(1200, 100, 4, 16);
+  set_channel(RING, 1'b1, 2, 2, 50, WORD_EVERY_16);
+  base = tick + 32'd20;
+  due0 = base + 32'd1200;
+  // the read point sits on cell k from due0 + 32k - 14 to due0 + 32k + 18
+  for (int n = 0; n <= 7; n++) send_at(0, RING, n, 2, base + 32'(32 * n), base);
+  for (int n = 8; n <= 13; n++) send_at(0, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 3 - 12));
+  for (int n = 14; n <= 22; n++) send_at(0, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 7 - 12));
+  for (int n = 23; n <= 31; n++) send_at(0, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 16 - 12));
+  for (int n = 32; n <= 36; n++) send_at(0, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 24 - 12));
+  send_at(1, RING, 38, 2, base + 32'(32 * 38), due0 + 32'(32 * 30 - 12));
+  for (int n = 36; n <= 37; n++) send_at(1, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 30 - 12));
+  for (int n = 38; n <= 40; n++) send_at(2, RING, n, 2, base + 32'(32 * n), due0 + 32'(32 * 32 - 12));
+  wait_tick(due0 + 32'(32 * 5));
+  reg_set(channel_register(RING, 2), 32'd1);
+  wait_tick(due0 + 32'(32 * 29));
+  reg_get(channel_register(RING, 2), value);
+  check(value == 32'd1, "RING_PAGES reads the staged size");
+  // The page that left goes to another channel, whose cells come 100 ticks
+  // ahead of their due tick, so the window is cut to fit.
+  reg_set(16'h0101, 32'd40);
+  set_channel(PARTNER, 1'b1, 2, 1, 51, WORD_EVERY_16);
+  base = tick + 32'd24 - ((tick - due0) & 32'd15);
+  for (int n = 0; n <= 15; n++) send_at(3, PARTNER, n, 2, base + 32'(32 * n), base + 32'(32 * n) + 32'd1100);
+  wait_planned();
+  wait_idle(RING, 2000);
+  wait_idle(PARTNER, 2000);
+  check(played_matches(RING, 0, 40, 2, none), "cells stored past the first wrap after the shrink play");
+  take_snapshot();
+  get_counter(RING, 11, early_count);
+  get_counter(RING, 10, late_count);
+  get_counter(RING, 12, duplicate_count);
+  get_counter(RING, 13, missing_count);
+  $display("  %0d early, %0d late, %0d duplicate, %0d missing", early_count, late_count, duplicate_count, missing_count);
+  check(early_count == 2 && late_count == 0 && duplicate_count == 0 && missing_count == 16,
+        "between the wraps only cells past the staged ring are early");
+  get_counter(PARTNER, 12, duplicate_count);
+  check(played_matches(PARTNER, 0, 15, 2, none) && duplicate_count == 0,
+        "the page that left the ring holds no valid slot");
+endtask
+
+// RACE AT THE WRAP THAT APPLIES A SHRINK
+// Eight channels of two pages stage a shrink to one page before their first
+// wrap, and get cell 27, the last of the lap that ends at the second wrap,
+// at a different time around its first word or around its last word, whose
+// grant makes the wrap. A word every 64 ticks keeps the merge half loaded,
+// and every other cell comes 160 ticks ahead, which fits the ring before and
+// after the change. Cells that would reach the merge beside a cell 27 go 24
+// ticks earlier, so that no cell 27 waits in the round robin and misses its
+// time. Once the size has changed, each second page goes to a channel of its
+// own.
+task automatic test_shrink_race();
+  localparam int CHANNELS = 8;
+  localparam int OFFSETS [CHANNELS] = '{-30, -22, -14, -6, 50, 52, 54, 56};
+  int none [$] = '{};
+  logic [31:0] start [2 * CHANNELS];
+  logic [31:0] race [CHANNELS];
+  logic [31:0] value, send;
+  int late_count, early_count, duplicate_count;
+  int stored, filler;
+  bit consistent, partners_play, sizes_read;
+  restart();
+  set_timing(600, 60, 4, 200);
+  for (int c = 0; c < CHANNELS; c++) set_channel(c, 1'b1, 2, 2, 72 + 2 * c, WORD_EVERY_64);
+  start[0] = tick + 32'd200;
+  for (int c = 0; c < CHANNELS; c++) begin
+    start[c] = start[0] + 32'(81 * c);
+    race[c]  = start[c] + 32'd600 + 32'(128 * 27 + OFFSETS[c]);
+    send_at((c + 5) % 10, c, 27, 2, start[c] + 32'(128 * 27), race[c]);
+  end
+  for (int c = 0; c < CHANNELS; c++)
+    for (int n = 0; n <= 35; n++)
+      if (n != 27) begin
+        send = start[c] + 32'd600 + 32'(128 * n) - 32'd160;
+        for (int r = 0; r < CHANNELS; r++)
+          if ($signed(send - race[r]) > -20 && $signed(send - race[r]) < 20) send -= 32'd24;
+        send_at(c % 10, c, n, 2, start[c] + 32'(128 * n), send);
+      end
+  wait_tick(start[CHANNELS - 1] + 32'd600 + 32'(128 * 2));
+  for (int c = 0; c < CHANNELS; c++) reg_set(channel_register(c, 2), 32'd1);
+
+  // after the second wrap of every channel
+  wait_tick(start[CHANNELS - 1] + 32'd600 + 32'(128 * 29));
+  sizes_read = 1'b1;
+  for (int c = 0; c < CHANNELS; c++) begin
+    reg_get(channel_register(c, 2), value);
+    if (value != 32'd1) sizes_read = 1'b0;
+  end
+  for (int c = CHANNELS; c < 2 * CHANNELS; c++) set_channel(c, 1'b1, 2, 1, 72 + 2 * (c - CHANNELS) + 1, WORD_EVERY_64);
+  start[CHANNELS] = tick + 32'd200 + ((start[0] + 32'(81 * CHANNELS) - tick - 32'd200) & 32'd63);
+  for (int c = CHANNELS; c < 2 * CHANNELS; c++) begin
+    start[c] = start[CHANNELS] + 32'(81 * (c - CHANNELS));
+    for (int n = 0; n <= 15; n++)
+      send_at(c % 10, c, n, 2, start[c] + 32'(128 * n), start[c] + 32'd600 + 32'(128 * n) - 32'd130);
+  end
+  wait_tick(start[2 * CHANNELS - 1] + 32'd600 + 32'(128 * 16));
+  take_snapshot();
+  stored     = 0;
+  filler     = 0;
+  consistent = 1'b1;
+  for (int c = 0; c < CHANNELS; c++) begin
+    int outcome;
+    int skip [$];
+    get_counter(c, 10, late_count);
+    get_counter(c, 11, early_count);
+    get_counter(c, 12, duplicate_count);
+    outcome = cell_outcome(c, 27, 2, 54);
+    if (outcome == 1) stored++;
+    if (outcome == 0) begin
+      filler++;
+      skip.push_back(27);
+    end
+    if (outcome < 0 || late_count > int'(outcome == 0) || early_count != 0 || duplicate_count != 0
+        || !played_matches(c, 0, 35, 2, skip))
+      consistent = 1'b0;
+  end
+  partners_play = 1'b1;
+  for (int c = CHANNELS; c < 2 * CHANNELS; c++) begin
+    get_counter(c, 12, duplicate_count);
+    if (duplicate_count != 0 || !played_matches(c, 0, 15, 2, none)) partners_play = 1'b0;
+  end
+  $display("  cell 27 played on %0d channels and as filler on %0d", stored, filler);
+  check(sizes_read, "RING_PAGES reads back the new size");
+  check(consistent, "a cell at the last position plays whole or as filler across the shrinking wrap");
+  check(stored >= 1 && filler >= 1, "the first word's grant falls on both sides of the cell");
+  check(partners_play, "a page that left a ring is free for another ring");
+endtask
+
+// RUN REACHED WITH A CELL IN PLAY
+// Seven words a cell, a word every 16 ticks. Three early cells arrive while
+// cell 5 plays its first words, which reaches a run of three. A cell that
+// meets the channel while its ring of 32 pages is cleared is not counted.
+task automatic test_run_cuts_cell();
+  localparam int CHANNEL = 23;
+  int none [$] = '{};
+  logic [31:0] base, state;
+  int early_count, late_count, duplicate_count, rearms;
+  int spent, cut_at;
+  bit seen_clearing, still_clearing;
+  restart();
+  set_timing(1500, 100, 4, 3);
+  set_channel(CHANNEL, 1'b1, 7, 32, 100, WORD_EVERY_16);
+  base = tick + 32'd20;
+  for (int n = 0; n <= 9; n++) send_at(0, CHANNEL, n, 7, base + 32'(112 * n), base + 32'(112 * n));
+  while (played_count[CHANNEL] < 5 * 7 + 1) @(posedge core_clk);
+  for (int n = 0; n < 3; n++) send_cell(1, CHANNEL, 1000 + n, 7, tick + 32'd500);
+  seen_clearing = 1'b0;
+  spent = 0;
+  while (!seen_clearing && spent < 1000) begin
+    reg_get(channel_register(CHANNEL, 5), state);
+    seen_clearing = state[2:0] == 3'd4;
+    spent += 6;
+  end
+  send_cell(2, CHANNEL, 8, 7, base + 32'(112 * 8));
+  cycles(60);
+  reg_get(channel_register(CHANNEL, 5), state);
+  still_clearing = state[2:0] == 3'd4;
+  cycles(600);
+  reg_get(channel_register(CHANNEL, 5), state);
+  $display("  CHANNEL_STATE after clearing %08h", state);
+  check(state[2:0] == 3'd1 && state[31:16] == 16'd5, "the read point stays on the cell cut short");
+  cut_at = played_count[CHANNEL];
+  take_snapshot();
+  get_counter(CHANNEL, 10, late_count);
+  get_counter(CHANNEL, 11, early_count);
+  get_counter(CHANNEL, 12, duplicate_count);
+  get_counter(CHANNEL, 14, rearms);
+  $display("  %0d words played, %0d late, %0d early, %0d duplicate, %0d re-arms", cut_at, late_count, early_count,
+           duplicate_count, rearms);
+  check(seen_clearing && rearms == 1 && early_count == 3, "three early cells reach the run and the channel clears");
+  check(played_matches(CHANNEL, 0, 4, 7, none) && cell_outcome(CHANNEL, 5, cut_at - 35, 35) == 1 && cut_at < 6 * 7,
+        "the cell in play is cut short when the run is reached");
+  check(still_clearing && late_count == 0 && duplicate_count == 0, "a cell of a clearing channel is dropped uncounted");
+endtask
+
+// READ POINT KEPT ACROSS A RE-ARM
+// Cells 100 to 105 play, and 106 to 108 are missing and re-arm the channel
+// with a run of three. The kept read point is 108, or 109 where the filler
+// of 108 is played out, and the cells below are chosen to give the same
+// outcome with either. Later cells come with fresh stamps, so that only the
+// kept read point can make them late.
+task automatic test_rearm_read_point();
+  localparam int CHANNEL = 24;
+  int none [$] = '{};
+  logic [31:0] base, state, kept_state, behind_state, window_state;
+  int late_count, skip, spent, restart_skip;
+  restart();
+  set_timing(800, 100, 4, 3);
+  set_channel(CHANNEL, 1'b1, 2, 2, 140, WORD_EVERY_16);
+  base = tick + 32'd20;
+  for (int n = 100; n <= 105; n++)
+    send_at(0, CHANNEL, n, 2, base + 32'(32 * (n - 100)), base + 32'd800 + 32'(32 * (n - 100)) - 32'd200);
+  wait_tick(base + 32'd800 + 32'(32 * 6));
+  state = 32'd3;
+  spent = 0;
+  while (state[2:0] != 3'd1 && spent < 2000) begin
+    reg_get(channel_register(CHANNEL, 5), state);
+    spent += 6;
+  end
+  kept_state = state;
+  check(kept_state[2:0] == 3'd1, "a run of three missing cells re-arms the channel");
+
+  send_cell(0, CHANNEL, 104, 2, tick + 32'd300);
+  cycles(60);
+  reg_get(channel_register(CHANNEL, 5), behind_state);
+  check(behind_state[2:0] == 3'd1, "a first cell behind the kept read point leaves the channel armed");
+
+  skip = played_count[CHANNEL];
+  base = tick + 32'd50;
+  send_cell(0, CHANNEL, 110, 2, base);
+  cycles(40);
+  reg_get(channel_register(CHANNEL, 5), window_state);
+  $display("  CHANNEL_STATE re-armed %08h, after cell 104 %08h, after cell 110 %08h", kept_state, behind_state,
+           window_state);
+  check(window_state[2:0] == 3'd2 && window_state[31:16] == kept_state[31:16],
+        "a cell just ahead of the kept read point arms it at the kept read point");
+  send_cell(0, CHANNEL, 107, 2, base - 32'd96);
+  for (int n = 111; n <= 116; n++) send_cell(0, CHANNEL, n, 2, base + 32'(32 * (n - 110)));
+  wait_tick(base + 32'd800 + 32'(32 * 8));
+  take_snapshot();
+  get_counter(CHANNEL, 10, late_count);
+  check(played_matches(CHANNEL, 110, 116, 2, none, skip) && late_count == 2,
+        "cells behind the kept read point are late and the channel plays on from the arming cell");
+
+  // a source restart far ahead arms at its own sequence less R
+  state = 32'd3;
+  spent = 0;
+  while (state[2:0] != 3'd1 && spent < 2000) begin
+    reg_get(channel_register(CHANNEL, 5), state);
+    spent += 6;
+  end
+  restart_skip = played_count[CHANNEL];
+  base = tick + 32'd50;
+  for (int n = 0; n <= 5; n++) send_cell(0, CHANNEL, 16500 + n, 2, base + 32'(32 * n));
+  cycles(40);
+  reg_get(channel_register(CHANNEL, 5), window_state);
+  wait_tick(base + 32'd800 + 32'(32 * 7));
+  check(state[2:0] == 3'd1 && window_state[31:16] == 16'(16500 - 4) && played_matches(CHANNEL, 16500, 16505, 2, none, restart_skip),
+        "a restart far ahead of the kept read point arms at its sequence less R");
+endtask
+
 task automatic run_tests();
-  test_registers();
-  test_in_order();
-  test_drops();
-  test_missing();
-  test_ecc();
-  test_pages();
-  test_full_rate();
-  test_phase();
-  test_admission();
-  test_window_rearm();
-  test_fast_events();
-  test_run_reset();
+  string only;
+  int    ran;
+  if (!$value$plusargs("test=%s", only)) only = "";
+  ran = 0;
+  if (only == "" || only == "registers") begin test_name = "registers"; test_registers(); ran++; end
+  if (only == "" || only == "in_order") begin test_name = "in_order"; test_in_order(); ran++; end
+  if (only == "" || only == "drops") begin test_name = "drops"; test_drops(); ran++; end
+  if (only == "" || only == "missing") begin test_name = "missing"; test_missing(); ran++; end
+  if (only == "" || only == "ecc") begin test_name = "ecc"; test_ecc(); ran++; end
+  if (only == "" || only == "pages") begin test_name = "pages"; test_pages(); ran++; end
+  if (only == "" || only == "full_rate") begin test_name = "full_rate"; test_full_rate(); ran++; end
+  if (only == "" || only == "phase") begin test_name = "phase"; test_phase(); ran++; end
+  if (only == "" || only == "admission") begin test_name = "admission"; test_admission(); ran++; end
+  if (only == "" || only == "window_rearm") begin test_name = "window_rearm"; test_window_rearm(); ran++; end
+  if (only == "" || only == "fast_events") begin test_name = "fast_events"; test_fast_events(); ran++; end
+  if (only == "" || only == "run_reset") begin test_name = "run_reset"; test_run_reset(); ran++; end
+  if (only == "" || only == "read_point_race") begin test_name = "read_point_race"; test_read_point_race(); ran++; end
+  if (only == "" || only == "window_race") begin test_name = "window_race"; test_window_race(); ran++; end
+  if (only == "" || only == "shrink_second_wrap") begin test_name = "shrink_second_wrap"; test_shrink_second_wrap(); ran++; end
+  if (only == "" || only == "shrink_race") begin test_name = "shrink_race"; test_shrink_race(); ran++; end
+  if (only == "" || only == "run_cuts_cell") begin test_name = "run_cuts_cell"; test_run_cuts_cell(); ran++; end
+  if (only == "" || only == "rearm_read_point") begin test_name = "rearm_read_point"; test_rearm_read_point(); ran++; end
+  test_name = "bench";
+  check(ran > 0, "a test was run");
 endtask

@@ -33,6 +33,7 @@ Outside CI:
 | `make -C formal/cdc_fifo prove` | the SymbiYosys proof of the FIFO flush |
 | `make -C model release` | the full-length rate-target runs of the reference model |
 | `make icarus` | the four-state run in Icarus |
+| `make -C tb/unit/egress mutants` | four planted faults in copies of the egress slot logic, each caught by a rule test |
 | `make coverage` | line coverage of the top-level testbench |
 
 Stages are redone when the content of their inputs changes, not their dates (`scripts/run_stage.py`). `build/` may be a link to a cache folder. `scripts/cdc_report.py` checks every clock crossing of a routed design, and `scripts/placement_picture.py` draws the placement picture of a run record.
@@ -51,7 +52,7 @@ Figures below name the commit or run record they come from.
 | Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commit 846a9c9 |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
-| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; no listed failures since `far_core_reset_phases` was fixed in commit 31bc157 | `make unit-test` |
+| Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; the egress testbench lists three known failures (P6, P10, P11), the others none | `make unit-test` |
 | Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
 | Unit sizes and out-of-context timing | every unit measured again and cut, four of them twice; DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4 | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157 |
 | Whole design synthesized and packed | CI run of commit 846a9c9 from a clean clone (878 s): 70,631 LUT4s before packing (84 %), 74,321 logic cells after (88 %), 57,130 flops, 149 DP16KD, 26 MULT18X18D, 746 LUT RAM cells, with every synchronous clear in logic; the same flow on commit 1ab202d gives 72,185 LUT4s, and 61,670 with the clears left in the flip-flops | CI, `runs/2026-12-21-pnr-third/README.md` |
@@ -62,7 +63,7 @@ Figures below name the commit or run record they come from.
 - The design does not route. Built with the committed flow, commit 846a9c9 comes to 70,631 LUT4s before packing (84 %) and 74,321 logic cells after (88 %) in CI, against the requirement's estimate of about 49,000 LUTs. With every synchronous clear in logic the whole design places in about 30 min, but router2 stalls at 17,000 to 21,000 overused wires at 88 to 90 % of the logic cells (third run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,506 LUT4 a link out of context against 600, 417 of them in the three clock-crossing FIFOs), the egress unit (17,368 against 12,160) and the time unit (7,937 against 5,000) are the largest misses, and the link PCS is 1,071 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about 10,500 LUT4 (61,670 with the clears in the flip-flops and 72,185 without, both on the RTL of commit 1ab202d). Most of it is in the NCOs' read-out copies and accumulator clears, the link counters, the clock-crossing FIFOs' pointer clears and the PCS and framer counters (third run record). Those clears still have to be rebuilt so that they cost no LUT.
 - Out of context the egress unit reaches only 80.6 and 82.0 MHz on core_clk on seeds 1 and 2 (commit aee1267), below the 100 MHz clock itself and far from the 133 MHz aim. The worst path is the scheduler's arbiter loop or a register read from the phase-sample block RAM, mostly routing and block clock-to-output (`runs/2026-12-21-unit-cuts/README.md`).
-- The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the window (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming; the specification now gives only the model's rules, so the egress RTL does not meet it in these three points. No unit test drives a mid-pipeline change of a channel (P2), the collision cases (P4, P5) or a page leaving (P7).
+- The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the reorder depth (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming. The unit tests `shrink_second_wrap`, `run_cuts_cell` and `rearm_read_point` check these rules and fail; they are listed as known failures in `tb/unit/egress/Makefile`, where a known failure that starts passing also fails the run. The tests `read_point_race` (P2 to P5), `window_race` (P2, P8) and `shrink_race` (P7) pass. They send the critical cell over a range of times, because the RTL's stages do not fall on the model's cycles, and `make -C tb/unit/egress mutants` shows four planted slot faults caught by them. Where the window ends is not pinned: the RTL ends it up to about 40 cycles after its timer, and no test checks that against P8.
 - The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
 - If a core reset alone flushes a link's time crossing FIFO while its stamper is in the middle of a seven-word result, the stamper writes the remaining words after the flush and they are committed as an entry without a head word. The fix (stamper returns to word 0 while the FIFO flushes) is not made.
