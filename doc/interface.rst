@@ -394,6 +394,8 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - the wrap in the cycle of the write does not count, and the new value takes effect at the second wrap after the write
    * - A host write of ``INCREMENT_HIGH`` and a DPLL update of the channel
      - the write loads ``B`` and the increment and clears the channel's integral and stage, and the update is discarded
+   * - A read of ``LINK_OFFSET`` and a servo update
+     - a read that arrives before the update's apply tick (128 ticks after the update tick) returns the old offsets, and a read that arrives on it or later returns the new ones; a read that arrives in the nine ticks after the apply tick is answered up to nine cycles late, while the offsets are written
    * - A counter read and an increment
      - reads return the snapshot, so they never meet
    * - A snapshot and an increment in the same cycle

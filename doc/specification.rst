@@ -635,6 +635,8 @@ The pointers are kept through FLUSH because the reader may still be finishing a 
 
 The RX FIFO releases a word to its writer when the merge takes it, not when the word is fetched into the FIFO's output register. A flush that drops the output register therefore never lets the framer count that word as read. The RX FIFO holds 512 words, output register included. The other FIFOs release a word when it is fetched and hold one word more than their depth. A side whose clock stops stays where it is, and the live side then stays blocked in WAIT until the stopped side's clock returns and it catches up. A side uses the other's pointer only in RUN, which it reaches at least two transitions after the other side cleared its pointer, so a stale copy in the synchronizer is never used.
 
+A time stamper writes an exchange into its crossing FIFO as seven words, which the core sees only once the last one is committed. A flush drops the words of an exchange that were written but not committed, so the stamper returns to the exchange's first word while its write side flushes and writes the whole exchange again once the FIFO is open. The core never takes an entry without its head word.
+
 What a reset of one domain alone does:
 
 .. list-table::

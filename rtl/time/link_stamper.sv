@@ -32,7 +32,8 @@ module link_stamper (
   output logic         entry_valid,
   output logic [38:0]  entry_word,
   output logic         entry_commit,
-  input  logic         entry_ready
+  input  logic         entry_ready,
+  input  logic         entry_flushing
 );
 
   localparam logic [7:0] SYNC     = 8'h01;
@@ -190,6 +191,10 @@ module link_stamper (
         else if (down_pending)     select[DOWN_WORD]     <= 1'b1;
         else if (up_pending)       select[UP_WORD]       <= 1'b1;
         else if (training_pending) select[TRAINING_WORD] <= 1'b1;
+      end else if (entry_flushing) begin
+        // The flush drops the words of a result already written, so the
+        // entry is chosen again, from its first word, once the FIFO is open.
+        select <= 10'd0;
       end else if (entry_ready) begin
         select <= {3'b000, select[5:0], 1'b0};
         if (select[6])             result_pending   <= 1'b0;

@@ -34,7 +34,7 @@ module time_link (
   input  logic         entry_hold       // in the middle of an entry
 );
 
-  logic        write_valid, write_commit, write_ready;
+  logic        write_valid, write_commit, write_ready, write_flushing;
   logic [38:0] write_word;
 
   link_stamper stamper (
@@ -59,7 +59,8 @@ module time_link (
     .entry_valid        (write_valid),
     .entry_word         (write_word),
     .entry_commit       (write_commit),
-    .entry_ready        (write_ready)
+    .entry_ready        (write_ready),
+    .entry_flushing     (write_flushing)
   );
 
   // An entry becomes visible to the core only with its last word. Eight
@@ -74,7 +75,7 @@ module time_link (
     .write_abort    (1'b0),
     .write_ready    (write_ready),
     .write_free     (),
-    .write_flushing (),
+    .write_flushing (write_flushing),
     .read_clk       (core_clk),
     .read_reset     (core_reset),
     .read_valid     (entry_valid),

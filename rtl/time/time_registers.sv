@@ -25,6 +25,7 @@ module time_registers (
   input  logic [3:0]  servo_link,
   output logic [3:0]  offset_address,
   input  logic [31:0] offset_data,
+  input  logic        offset_busy,
 
   // event log
   input  logic [9:0]  event_count,
@@ -96,7 +97,10 @@ module time_registers (
   end
 
   // ACCESS
-  logic               hit_held, missing_held, control_write;
+  // A read of LINK_OFFSET waits while the servo writes the table after an
+  // update, which takes ten cycles at most, so that it never returns a mix
+  // of old and new offsets.
+  logic               hit_held, missing_held, control_write, waiting;
   logic [SOURCES-1:0] select_held;
   logic [5:0]         control_held;      // forced link, forced, enabled
   logic [31:0]        read_value;
@@ -112,9 +116,11 @@ module time_registers (
                  (offset_data & {32{select_held[10]}});
   end
 
+  assign waiting = select_held[10] && offset_busy;
+
   always_ff @(posedge core_clk) begin
-    control_held   <= {reg_write_data[11:8], reg_write_data[4], reg_write_data[0]};
-    offset_address <= offset[3:0];
+    control_held <= {reg_write_data[11:8], reg_write_data[4], reg_write_data[0]};
+    if (!waiting) offset_address <= offset[3:0];
   end
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -131,13 +137,13 @@ module time_registers (
       servo_forced_link <= 4'd0;
       event_remove      <= 1'b0;
     end else begin
-      hit_held      <= hit;
+      hit_held      <= hit || waiting;
       missing_held  <= hit && missing;
-      select_held   <= (hit && !reg_write) ? select : '0;
+      if (!waiting) select_held <= (hit && !reg_write) ? select : '0;
       control_write <= hit && reg_write && block && offset == SERVO_CONTROL;
       event_remove  <= hit && !reg_write && block && offset == EVENT_CODE;
 
-      reg_done      <= hit_held;
+      reg_done      <= hit_held && !waiting;
       reg_read_data <= read_value;
       reg_status    <= missing_held ? 2'd2 : 2'd0;
       if (control_write) begin

@@ -33,6 +33,7 @@ module time_servo (
   output logic [3:0]   link,
   input  logic [3:0]   offset_address,
   output logic [31:0]  offset_data,
+  output logic         offset_busy,        // LINK_OFFSET is being written
 
   output logic         event_valid,
   output logic [31:0]  event_code          // kind in 31:24, link in 19:16, value in 8:0
@@ -77,9 +78,9 @@ module time_servo (
   // SCHEDULE
   // Link l commits on ticks 32l modulo 512, outside the quiet ends of a
   // period. Its head entry is looked at from three ticks before its slot, and
-  // the same link is read until the commit is done, 21 ticks after the slot.
+  // the same link is read until the commit is done, 23 ticks after the slot.
   // The schedule's flags are decoded a tick ahead from the next tick's count.
-  logic        update_start, slot_open, apply_prepare, snapshot_tick;
+  logic        update_start, slot_open, apply_prepare, rewrite_prepare, snapshot_tick;
   logic [15:0] next_tick;
   logic [8:0]  ahead;
   logic [3:0]  read_link;
@@ -90,16 +91,18 @@ module time_servo (
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      update_start  <= 1'b0;
-      slot_open     <= 1'b0;
-      apply_prepare <= 1'b0;
-      snapshot_tick <= 1'b0;
+      update_start    <= 1'b0;
+      slot_open       <= 1'b0;
+      apply_prepare   <= 1'b0;
+      rewrite_prepare <= 1'b0;
+      snapshot_tick   <= 1'b0;
     end else begin
-      update_start  <= next_tick == 16'd0;
-      slot_open     <= next_tick >= QUIET_START && next_tick < QUIET_END &&
-                       next_tick[4:0] == 5'd0 && next_tick[8:5] <= 4'd9;
-      apply_prepare <= next_tick == APPLY_TICK - 16'd1;
-      snapshot_tick <= next_tick == 16'd3;
+      update_start    <= next_tick == 16'd0;
+      slot_open       <= next_tick >= QUIET_START && next_tick < QUIET_END &&
+                         next_tick[4:0] == 5'd0 && next_tick[8:5] <= 4'd9;
+      apply_prepare   <= next_tick == APPLY_TICK - 16'd1;
+      rewrite_prepare <= next_tick == APPLY_TICK - 16'd4;
+      snapshot_tick   <= next_tick == 16'd3;
     end
 
   always_ff @(posedge core_clk) begin
@@ -135,7 +138,7 @@ module time_servo (
   // ENTRY PORT
   typedef enum logic [4:0] {
     C_IDLE, C_READ, C_SETTLE, C_CORRECT, C_TERMS, C_HALF, C_FRACTION, C_MASTER, C_OFFSET, C_REBUILD,
-    C_HIGH, C_SUBTRACT, C_PHASE, C_SAMPLE, C_CLIP, C_ACCUMULATE
+    C_HIGH, C_SUBTRACT, C_PHASE, C_SAMPLE, C_CLIP, C_ACCUMULATE, C_FETCH, C_SUM
   } commit_step_t;
 
   commit_step_t commit_step;
@@ -243,8 +246,9 @@ module time_servo (
   logic               tag_borrow;
   logic [32:0]        high_difference;      // raw ns bits 63:31 at the age less t4 bits 79:47
   logic [2:0]         high_carry;           // with the borrow of the tag's high word
-  logic [79:0]        rebuilt, committed, measurement_offset, sample_difference;
-  logic signed [31:0] sample, side_value;
+  logic [79:0]        rebuilt, committed;
+  logic signed [31:0] side_value;
+  logic signed [31:0] clipped;             // a sample, or a link offset in the update
   logic [37:0]        sum_held;
   logic               sampling, master_carry, block_done, block_empty;
 
@@ -286,21 +290,14 @@ module time_servo (
     if (commit_step == C_HIGH) high_carry <= {tag_borrow, 1'b0} + 3'(master_carry) + 3'(low_difference[47]);
     if (commit_step == C_SUBTRACT) rebuilt <= {high_difference - 33'(high_carry), offset_low};
     if (commit_step == C_PHASE) begin
-      block_empty        <= count_held == 6'd0;
-      block_done         <= count_held == 6'd63;
-      committed          <= rebuilt + 80'(side_value);
-      measurement_offset <= offset_value;
-      sampling           <= state != FREE && commit_link != link && have[link];
+      block_empty <= count_held == 6'd0;
+      block_done  <= count_held == 6'd63;
+      committed   <= rebuilt + 80'(side_value);
+      sampling    <= state != FREE && commit_link != link && have[link];
     end
-    if (commit_step == C_SAMPLE) begin
-      offset_table[commit_link] <= committed;
-      sample_difference         <= committed - measurement_offset;
-    end
-    if (commit_step == C_CLIP) begin
-      sample   <= saturate80(sample_difference);
-      sum_held <= block_empty ? 38'd0 : sum_table[commit_link];
-    end
-    if (commit_step == C_ACCUMULATE && sampling) sum_table[commit_link] <= sum_held + 38'(sample);
+    if (commit_step == C_SAMPLE) offset_table[commit_link] <= committed;
+    if (commit_step == C_CLIP) sum_held <= block_empty ? 38'd0 : sum_table[commit_link];
+    if (commit_step == C_ACCUMULATE && sampling) sum_table[commit_link] <= sum_held + 38'(clipped);
   end
 
   // UPDATE STATE
@@ -324,14 +321,13 @@ module time_servo (
   logic [3:0]         remainder;
   logic [6:0]         divide_count;
   logic [3:0]         loop_index, loop_held, loop_summed, loop_clipped;
+  logic               rewriting;     // second pass of the loop, which writes LINK_OFFSET
   logic signed [31:0] rebased;
   logic               rebase_write;
-  logic signed [31:0] clipped;
   logic signed [31:0] target_difference, difference_held;
   logic signed [31:0] next_error, next_integral, next_correction, next_slew;
   logic               new_integral, new_slew;   // else the live value is kept
   logic signed [34:0] correction_sum;
-  logic signed [33:0] error_wide;
   logic [1:0]         next_state;
   logic [3:0]         next_link;
   logic               next_left_reference;
@@ -384,7 +380,7 @@ module time_servo (
   assign drive_high = !drive_held[32] && (drive_held[31:23] != 9'd0 ||
                       (drive_held[22] && (drive_held[21:17] != 5'd0 || (drive_held[16] && drive_held[15:0] != 16'd0))));
 
-  assign error_less   = 35'(error_wide) - 35'(next_correction);
+  assign error_less   = 35'(signed'(loop_low)) - 35'(next_correction);
   assign integral_sum = 33'(integral) + 33'(next_error);
   assign drive        = 33'(next_error >>> 2) + 33'(next_integral >>> 6);
 
@@ -433,7 +429,7 @@ module time_servo (
   logic [31:0] difference_data;
   logic [37:0] sample_sum;
 
-  assign sample_sum = sum_held + 38'(sample);
+  assign sample_sum = sum_held + 38'(clipped);
 
   always_comb begin
     difference_write   = 1'b0;
@@ -466,6 +462,7 @@ module time_servo (
       have               <= 10'd0;
       difference_valid   <= 10'd0;
       update_step        <= U_IDLE;
+      rewriting          <= 1'b0;
       branch             <= B_NONE;
       state              <= FREE;
       link               <= 4'd0;
@@ -538,11 +535,13 @@ module time_servo (
         C_SUBTRACT:    commit_step <= C_PHASE;
         C_PHASE:       commit_step <= C_SAMPLE;
         C_SAMPLE: begin
-          commit_step <= C_CLIP;
+          commit_step <= C_FETCH;
           up          <= up | commit_select;
           have        <= have | commit_select;
         end
-        C_CLIP: commit_step <= C_ACCUMULATE;
+        C_FETCH:      commit_step <= C_SUM;
+        C_SUM:        commit_step <= C_CLIP;
+        C_CLIP:       commit_step <= C_ACCUMULATE;
         default: begin
           commit_step <= C_IDLE;
           if (sampling && block_done) difference_valid <= difference_valid | commit_select;
@@ -578,11 +577,8 @@ module time_servo (
           if (!enabled_held) begin
             branch                <= B_DISABLE;
             next_state            <= FREE;
-            next_slew             <= 32'd0;
-            next_integral         <= 32'd0;
             new_slew              <= 1'b1;
             new_integral          <= 1'b1;
-            next_correction       <= 32'd0;
             next_left_reference   <= 1'b0;
             next_difference_valid <= 10'd0;
             event_first_valid     <= state != FREE;
@@ -594,9 +590,6 @@ module time_servo (
               choice                <= pick_held;
               next_state            <= LOCKED;
               next_link             <= pick_held;
-              next_correction       <= 32'd0;
-              next_integral         <= 32'd0;
-              next_slew             <= 32'd0;
               new_integral          <= 1'b1;
               new_slew              <= 1'b1;
               next_left_reference   <= pick_held < 4'd5;
@@ -632,7 +625,17 @@ module time_servo (
             branch <= B_STAY;
           end
 
-        U_READ: update_step <= U_OFFSET;
+        // The values that a lock or a stop clears are cleared a step after
+        // the choice, from the registered branch, to keep them off its
+        // decision.
+        U_READ: begin
+          if (branch == B_DISABLE || branch == B_LOCK) begin
+            next_slew       <= 32'd0;
+            next_integral   <= 32'd0;
+            next_correction <= 32'd0;
+          end
+          update_step <= U_OFFSET;
+        end
 
         U_OFFSET: begin
           loop_index <= 4'd0;
@@ -680,9 +683,10 @@ module time_servo (
           end
         end
 
-        // Link offsets against card time, then the sum for the error; the
-        // read, the sum, the saturation and the write of an entry take four
-        // cycles.
+        // Link offsets against card time, then the sum for the error. Only
+        // the error is kept from this pass, and LINK_OFFSET is written by the
+        // second pass. The read, the sum and the saturation of an entry take
+        // three cycles.
         U_LOOP: begin
           loop_index <= loop_index + 4'd1;
           if (loop_index == 4'd13) begin
@@ -691,14 +695,13 @@ module time_servo (
           end
         end
 
-        U_ERROR: begin
-          if (loop_fits) error_wide <= loop_low;
-          else error_wide <= loop_negative ? -34'sd8589934592 : 34'sd8589934591;
-          update_step <= U_LESS;
-        end
+        U_ERROR: update_step <= U_LESS;
 
         U_LESS: begin
-          next_error  <= saturate35(error_less);
+          // A sum beyond 34 bits saturates whatever the correction
+          if (loop_fits)          next_error <= saturate35(error_less);
+          else if (loop_negative) next_error <= 32'sh80000000;
+          else                    next_error <= 32'sh7FFFFFFF;
           update_step <= U_INTEGRAL;
         end
 
@@ -730,21 +733,37 @@ module time_servo (
             apply_slew     <= next_slew;
             apply_new_slew <= new_slew;
             apply_step     <= branch == B_LOCK;
-          end else if (apply) begin
-            update_step      <= U_IDLE;
-            state            <= next_state;
-            link             <= next_link;
-            if (new_integral) integral <= next_integral;
-            correction       <= next_correction;
-            left_reference   <= next_left_reference;
-            difference_valid <= next_difference_valid;
-            event_valid      <= event_first_valid;
-            event_kind_held  <= event_first_kind;
-            event_link_held  <= event_first_link;
-            event_value_held <= event_first_value;
-            event_second     <= event_second_valid;
           end
       endcase
+
+      // The update always waits in U_HOLD for its apply tick, so the apply
+      // is taken without decoding the step, which keeps these wide loads
+      // off the step's decode.
+      if (apply) begin
+        update_step      <= U_IDLE;
+        state            <= next_state;
+        link             <= next_link;
+        if (new_integral) integral <= next_integral;
+        correction       <= next_correction;
+        left_reference   <= next_left_reference;
+        difference_valid <= next_difference_valid;
+        event_valid      <= event_first_valid;
+        event_kind_held  <= event_first_kind;
+        event_link_held  <= event_first_link;
+        event_value_held <= event_first_value;
+        event_second     <= event_second_valid;
+      end
+
+      // The loop runs again around the apply tick and writes LINK_OFFSET, so
+      // that link l changes on the tick after the apply tick plus l, and the
+      // register block holds a read of the table until the last one.
+      if (rewrite_prepare) begin
+        rewriting  <= 1'b1;
+        loop_index <= 4'd0;
+      end else if (rewriting) begin
+        loop_index <= loop_index + 4'd1;
+        if (loop_index == 4'd12) rewriting <= 1'b0;
+      end
 
       if (event_second) begin
         event_second     <= 1'b0;
@@ -756,16 +775,22 @@ module time_servo (
     end
 
   // UPDATE DATAPATH
+  // A commit reads the measurement link's offset and then its own new one,
+  // from an address that is registered to keep the table's read off the
+  // long decode of the steps.
+  logic [3:0] commit_read;
+
+  always_ff @(posedge core_clk)
+    commit_read <= commit_step == C_SAMPLE ? commit_link : link;
+
   always_comb begin
-    offset_read     = link;
-    difference_read = choice;
-    case (update_step)
-      U_READ:   offset_read = choice;
-      U_LOOP:   offset_read = loop_index >= 4'd10 ? next_link : loop_index;
-      U_REBASE: difference_read = loop_index;
-      default: ;
-    endcase
+    if (update_step == U_LOOP || rewriting) offset_read = loop_index >= 4'd10 ? next_link : loop_index;
+    else if (update_step == U_READ)         offset_read = choice;
+    else                                    offset_read = commit_read;
+    difference_read = update_step == U_REBASE ? loop_index : choice;
   end
+
+  assign offset_busy = rewriting && loop_index >= 4'd4;
 
   // The card time of the update tick arrives three ticks later. The raw ns
   // of an update tick is a multiple of 655,360, so its low 17 bits are zero
@@ -775,14 +800,33 @@ module time_servo (
     if (snapshot_tick) card_offset <= {card_time[79:33] - raw_update[63:17], card_time[32:0]};
   end
 
+  // SHARED SUM
+  // The update's link offsets and the commit's sample against the
+  // measurement link use one 80-bit sum and one saturation. Updates and
+  // commits never overlap, because no commit runs in the quiet ends of a
+  // period. The commit reads its new offset back from the table, so that
+  // the sum takes one operand from the table alone. A lock or a sample
+  // negates the other operand as its complement, and the one is added as
+  // the carry into sum_wide.
+  logic negate;
+
+  assign negate = commit_step == C_PHASE || commit_step == C_SUM || branch == B_LOCK;
+
   always_ff @(posedge core_clk) begin
-    if (update_step == U_READ) offset_held <= offset_value;
+    if (update_step == U_READ || update_step == U_LOOP || rewriting || commit_step == C_SUBTRACT ||
+        commit_step == C_FETCH)
+      offset_held <= offset_value;
+    if (update_step == U_OFFSET || commit_step == C_PHASE)
+      effective_offset <= negate ? ~offset_held : card_offset;
+    if (update_step == U_LOOP || rewriting || commit_step == C_SUM)
+      sum_wide <= 80'(({offset_held, 1'b1} + {effective_offset, negate}) >> 1);
+    if (update_step == U_LOOP || rewriting || commit_step == C_CLIP) clipped <= saturate80(sum_wide);
+  end
+
+  always_ff @(posedge core_clk) begin
     if (update_step == U_OFFSET) begin
-      difference_held  <= difference_value;
-      // A lock negates the chosen offset as its complement, and the one is
-      // added as the carry into sum_wide.
-      effective_offset <= branch == B_LOCK ? ~offset_held : card_offset;
-      step_time        <= {raw_update[63:17], 17'd1290, 16'd0} - offset_held;
+      difference_held <= difference_value;
+      step_time       <= {raw_update[63:17], 17'd1290, 16'd0} - offset_held;
     end
     if (update_step == U_DIVIDE && divide_count == 7'd63) begin
       step_tick  <= {quotient[62:0], {remainder, quotient[63]} >= 5'd10};
@@ -798,21 +842,18 @@ module time_servo (
       rebase_write    <= loop_index != 4'd0 && loop_held < 4'd10 && next_difference_valid[loop_held];
     end
     if (difference_write) difference_table[difference_address] <= difference_data;
-    if (update_step == U_LOOP) begin
-      offset_held  <= offset_value;
+    if (update_step == U_LOOP || rewriting) begin
       loop_held    <= loop_index;
-      sum_wide     <= 80'(({offset_held, 1'b1} + {effective_offset, branch == B_LOCK}) >> 1);
       loop_summed  <= loop_held;
-      clipped      <= saturate80(sum_wide);
       loop_clipped <= loop_summed;
-      if (loop_index >= 4'd2 && loop_summed == 4'd10) begin
-        loop_low      <= sum_wide[33:0];
-        loop_negative <= sum_wide[79];
-        loop_fits     <= sum_wide[79:33] == {47{1'b0}} || sum_wide[79:33] == {47{1'b1}};
-      end
-      if (loop_index >= 4'd3 && loop_clipped < 4'd10 && have[loop_clipped])
-        link_offset_table[loop_clipped] <= clipped;
     end
+    if (update_step == U_LOOP && loop_index >= 4'd2 && loop_summed == 4'd10) begin
+      loop_low      <= sum_wide[33:0];
+      loop_negative <= sum_wide[79];
+      loop_fits     <= sum_wide[79:33] == {47{1'b0}} || sum_wide[79:33] == {47{1'b1}};
+    end
+    if (rewriting && loop_index >= 4'd3 && loop_clipped < 4'd10 && have[loop_clipped])
+      link_offset_table[loop_clipped] <= clipped;
   end
 
   assign step_ns = step_time[79:16];

@@ -42,6 +42,7 @@ module time_unit (
 
   logic        servo_enabled, servo_forced;
   logic [3:0]  servo_forced_link, servo_link, offset_address;
+  logic        offset_busy;
   logic [1:0]  servo_state;
   logic [31:0] offset_data;
 
@@ -94,6 +95,7 @@ module time_unit (
     .link           (servo_link),
     .offset_address (offset_address),
     .offset_data    (offset_data),
+    .offset_busy    (offset_busy),
     .event_valid    (event_valid),
     .event_code     (event_code)
   );
@@ -133,6 +135,7 @@ module time_unit (
     .servo_link        (servo_link),
     .offset_address    (offset_address),
     .offset_data       (offset_data),
+    .offset_busy       (offset_busy),
     .event_count       (event_count),
     .event_ns          (oldest_ns),
     .event_code        (oldest_code),

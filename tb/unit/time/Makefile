@@ -38,6 +38,12 @@ $(OUT)/stamper/Vtb_link_stamper: $(MODEL) $(ROOT)/rtl/time/link_stamper.sv tb_li
 	  -o $(OUT)/stamper/Vtb_link_stamper $(ROOT)/rtl/time/link_stamper.sv tb_link_stamper.sv $(CURDIR)/stamper_main.cpp \
 	  > $(OUT)/stamper/build.log 2>&1 || (tail -40 $(OUT)/stamper/build.log; exit 1)
 
+$(OUT)/link/Vtb_time_link: $(MODEL) $(COMMON) $(ROOT)/rtl/time/link_stamper.sv $(ROOT)/rtl/time/time_link.sv tb_time_link.sv link_main.cpp
+	mkdir -p $(OUT)/link
+	$(VERILATE_CC) --top-module tb_time_link -Mdir $(OUT)/link/obj -CFLAGS "$(CXXFLAGS_TB)" -LDFLAGS "$(MODEL)" \
+	  -o $(OUT)/link/Vtb_time_link $(COMMON) $(ROOT)/rtl/time/link_stamper.sv $(ROOT)/rtl/time/time_link.sv \
+	  tb_time_link.sv $(CURDIR)/link_main.cpp > $(OUT)/link/build.log 2>&1 || (tail -40 $(OUT)/link/build.log; exit 1)
+
 $(OUT)/pcs/tb_time_pcs: tb_time_pcs.sv $(TIME) $(PCS) $(MODELS) $(COMMON)
 	mkdir -p $(OUT)/pcs
 	$(VERILATE) --top-module tb_time_pcs -Mdir $(OUT)/pcs -o tb_time_pcs tb_time_pcs.sv $(MODELS) $(COMMON) $(PCS) \
@@ -45,12 +51,13 @@ $(OUT)/pcs/tb_time_pcs: tb_time_pcs.sv $(TIME) $(PCS) $(MODELS) $(COMMON)
 
 # Every bench must end on its own summary line, and the last line printed
 # here adds them up.
-test: $(OUT)/unit/Vtb_time_unit $(OUT)/stamper/Vtb_link_stamper $(OUT)/pcs/tb_time_pcs
+test: $(OUT)/unit/Vtb_time_unit $(OUT)/stamper/Vtb_link_stamper $(OUT)/link/Vtb_time_link $(OUT)/pcs/tb_time_pcs
 	$(OUT)/stamper/Vtb_link_stamper | tee $(OUT)/stamper.log
+	$(OUT)/link/Vtb_time_link | tee $(OUT)/link.log
 	$(OUT)/unit/Vtb_time_unit | tee $(OUT)/unit.log
 	$(OUT)/pcs/tb_time_pcs | tee $(OUT)/pcs.log
 	@passed=0; failed=0; \
-	for log in stamper unit pcs; do \
+	for log in stamper link unit pcs; do \
 	  line=$$(grep -E '$(SUMMARY)' $(OUT)/$$log.log | tail -n 1); \
 	  [ -n "$$line" ] || { echo "$$log: no summary line"; exit 1; }; \
 	  echo "$$log: $$line"; \
@@ -61,8 +68,8 @@ test: $(OUT)/unit/Vtb_time_unit $(OUT)/stamper/Vtb_link_stamper $(OUT)/pcs/tb_ti
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Each planted checker fault must make its bench report a failure.
-faults: $(OUT)/unit/Vtb_time_unit $(OUT)/stamper/Vtb_link_stamper $(OUT)/pcs/tb_time_pcs
-	@set -e; for run in stamper/Vtb_link_stamper:1 stamper/Vtb_link_stamper:2 unit/Vtb_time_unit:1 \
+faults: $(OUT)/unit/Vtb_time_unit $(OUT)/stamper/Vtb_link_stamper $(OUT)/link/Vtb_time_link $(OUT)/pcs/tb_time_pcs
+	@set -e; for run in stamper/Vtb_link_stamper:1 stamper/Vtb_link_stamper:2 link/Vtb_time_link:1 unit/Vtb_time_unit:1 \
 	    unit/Vtb_time_unit:2 unit/Vtb_time_unit:3 pcs/tb_time_pcs:1 pcs/tb_time_pcs:2; do \
 	  bench=$${run%%:*}; fault=$${run##*:}; log=$(OUT)/fault_$$(basename $$bench)_$$fault.log; \
 	  $(OUT)/$$bench +fault=$$fault > $$log 2>&1 || true; \
@@ -79,13 +86,15 @@ lint:
 	verilator $(LINT_FLAGS) --top-module time_link_base $(COMMON) $(TIME)
 
 # OUT-OF-CONTEXT TIMING
+# Each unit goes through the project's synthesis script with its own top.
 # The core side at 133 MHz; the link units with both of their clocks at
 # 167 MHz, which is the link side's target and more than the core needs.
 timing:
 	mkdir -p $(OUT)/timing
 	for unit in time_unit time_link time_link_base; do \
+	  sed "s/sar_top/$$unit/g" $(ROOT)/flow/synth.ys > $(OUT)/timing/$$unit.ys; \
 	  yosys -q -l $(OUT)/timing/$$unit.yosys.log -p "read_slang $(COMMON) $(TIME) --top $$unit; \
-	    synth_ecp5 -nowidelut -top $$unit; tee -o $(OUT)/timing/$$unit.stat.txt stat; \
+	    script $(OUT)/timing/$$unit.ys; tee -o $(OUT)/timing/$$unit.stat.txt stat; \
 	    write_json $(OUT)/timing/$$unit.json" || exit 1; \
 	done
 	nextpnr-ecp5 $(DEVICE) --json $(OUT)/timing/time_unit.json --out-of-context --placer static --freq 133 \

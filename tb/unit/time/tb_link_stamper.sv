@@ -21,7 +21,8 @@ module tb_link_stamper (
   output logic         entry_valid,
   output logic [38:0]  entry_word,
   output logic         entry_commit,
-  input  logic         entry_ready
+  input  logic         entry_ready,
+  input  logic         entry_flushing
 );
 
   link_stamper stamper (.*);

@@ -178,6 +178,29 @@ public:
         return 0;
     }
 
+    // A read of LINK_OFFSET, with the model's value of the cycle after the
+    // request, in which the register block looks the table up
+    int32_t read_link_offset(int link, int32_t& expected) {
+        top_->reg_valid = 1;
+        top_->reg_write = 0;
+        top_->reg_address = static_cast<uint16_t>(0x0A10 + link);
+        top_->reg_write_data = 0;
+        cycle();
+        top_->reg_valid = 0;
+        for (int i = 0; i < 16; ++i) {
+            if (top_->reg_done) {
+                const int32_t value = static_cast<int32_t>(top_->reg_read_data);
+                cycle();
+                return value;
+            }
+            cycle();
+            if (i == 0)
+                expected = model.link_offset(link);
+        }
+        fail(format("no answer at 0x%04x", 0x0A10 + link));
+        return 0;
+    }
+
     // The snapshot holds card time of three ticks before the strobe and the
     // tick of the strobe's own cycle
     void snapshot() {
@@ -543,6 +566,42 @@ void registers_and_log(Bench& bench, std::vector<std::string>& notes) {
     notes.push_back(format("%zu events logged, the last %u read back", logged, count));
 }
 
+// LINK_OFFSET read back to back from just before each update until after
+// its apply tick. Every read returns the model's value, also while the
+// update writes the table.
+void link_offset_at_update(Bench& bench, std::vector<std::string>& notes) {
+    std::mt19937 random(17);
+    std::array<int64_t, time_links> bias{};
+    for (int link = 0; link < time_links; ++link)
+        bias[link] = 30000 * link - 65536;
+    std::array<int32_t, time_links> last{};
+    int reads = 0;
+    int changes = 0;
+    int mismatches = 0;
+    for (uint64_t update = 2; update <= 9; ++update) {
+        // the last exchange lands up to one interval after the given tick
+        exchanges(bench, 0x3FF, update * servo_period - 18000, 16000, random, bias);
+        bench.run_to(update * servo_period - 4 + update % 4);
+        int link = static_cast<int>(update);
+        while (bench.cycles() < update * servo_period + 180) {
+            const uint64_t at = bench.cycles();
+            int32_t expected = 0;
+            const int32_t value = bench.read_link_offset(link, expected);
+            if (value != expected && mismatches++ < 5)
+                bench.fail(format("LINK_OFFSET %d read at tick %llu of the period is %d where the model has %d", link,
+                                  static_cast<unsigned long long>(at % servo_period), value, expected));
+            if (expected != last[link])
+                ++changes;
+            last[link] = expected;
+            ++reads;
+            link = (link + 1) % time_links;
+        }
+    }
+    if (changes < 20)
+        bench.fail(format("the offsets changed only %d times", changes));
+    notes.push_back(format("%d reads around eight updates, %d changes of value seen", reads, changes));
+}
+
 struct Test {
     const char* name;
     Body body;
@@ -563,6 +622,7 @@ int main(int argc, char** argv) {
         {"unit_right_side_calibration", right_side_calibration},
         {"unit_forced_and_disabled", forced_and_disabled},
         {"unit_registers_and_log", registers_and_log},
+        {"unit_link_offset_at_update", link_offset_at_update},
     };
 
     int passed = 0;

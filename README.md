@@ -66,8 +66,6 @@ Figures below name the commit or run record they come from.
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the reorder depth (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming. The unit tests `shrink_second_wrap`, `run_cuts_cell` and `rearm_read_point` check these rules and fail; they are listed as known failures in `tb/unit/egress/Makefile`, where a known failure that starts passing also fails the run. The tests `read_point_race` (P2 to P5), `window_race` (P2, P8) and `shrink_race` (P7) pass. They send the critical cell over a range of times, because the RTL's stages do not fall on the model's cycles, and `make -C tb/unit/egress mutants` shows four planted slot faults caught by them. Where the window ends is not pinned: the RTL ends it up to about 40 cycles after its timer, and no test checks that against P8.
 - The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
-- If a core reset alone flushes a link's time crossing FIFO while its stamper is in the middle of a seven-word result, the stamper writes the remaining words after the flush and they are committed as an entry without a head word. The fix (stamper returns to word 0 while the FIFO flushes) is not made.
-- The time unit writes LINK_OFFSET in its update loop, 20 to 40 ticks after the update tick, while the reference model applies it at the apply tick; a host read in that window differs from the model.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
 - After a reset of the ingress domain alone, every channel re-arms and the words sent until then are lost, about L plus the re-arm run. With REARM_RUN set to 0 a channel does not recover until the host restarts it.
 - The ingress absorbs framer bursts up to about 4,000 back-to-back words; the specification assumes the framer's backlog stays under 800 words (10.24 us at 5 Gb/s), which the requirements do not state.
