@@ -36,17 +36,18 @@ module egress_nco (
 
   // TICK PIPELINE
   logic [31:0] tick_early;
-  logic [31:0] tick_skipping;         // the tick that follows a skip
+  logic [1:0]  tick_skipping;         // low bits of the tick that follows a skip
   logic        before_apply;          // the last tick was one short of an apply tick
   logic [31:0] tick_ahead;
   logic [31:0] tick_now;
   logic        skip_early;
 
+  // The tick moves by 0, 1 or 2 a cycle, so its two low bits show a skip.
   always_ff @(posedge core_clk) begin
     tick_early    <= tick;
     tick_ahead    <= tick_early;
     tick_now      <= tick_ahead;
-    skip_early    <= tick == tick_skipping;
+    skip_early    <= tick[1:0] == tick_skipping;
   end
 
   // APPLY TICKS
@@ -63,7 +64,7 @@ module egress_nco (
   assign apply_hit_next = tick[11:0] == 12'd2048 || (before_apply && tick[11:0] == 12'd2049);
 
   always_ff @(posedge core_clk) begin
-    tick_skipping <= tick + 32'd2;
+    tick_skipping <= tick[1:0] + 2'd2;
     before_apply  <= tick[11:0] == 12'd2047;
   end
 
@@ -84,8 +85,8 @@ module egress_nco (
   // A DPLL answer waits for its channel's apply tick, and is dropped at any
   // other. A host write discards an answer for its channel. The host load
   // waits a cycle when an apply tick takes the load port. The load of each
-  // cycle is worked out a cycle ahead from the next state of these
-  // registers, so that the channels see it from a register, for timing.
+  // cycle is decided a cycle ahead and registered as a channel number, so
+  // that the decision does not drive the wide fan-out.
   logic        answer_valid;
   logic [4:0]  answer_channel;
   logic [47:0] answer_value;
@@ -93,241 +94,172 @@ module egress_nco (
   logic [4:0]  host_channel;
   logic [47:0] host_value;
   logic        apply_load;
+  logic        load_valid;
+  logic [4:0]  load_channel;
   logic [31:0] load_select;
   logic [47:0] load_value;
 
   logic        answer_valid_next;
   logic [4:0]  answer_channel_next;
-  logic [47:0] answer_value_next;
   logic        host_valid_next;
   logic [4:0]  host_channel_next;
-  logic [47:0] host_value_next;
   logic        apply_load_next;
   logic        answer_cancel;         // a host load for the answer's channel is waiting
 
   assign answer_valid_next   = dpll_increment_valid || (answer_valid && !(apply_hit || answer_cancel));
   assign answer_channel_next = dpll_increment_valid ? dpll_increment_channel : answer_channel;
-  assign answer_value_next   = dpll_increment_valid ? dpll_increment_value : answer_value;
   assign host_valid_next     = host_increment_valid || (host_valid && apply_load);
   assign host_channel_next   = host_increment_valid ? host_increment_channel : host_channel;
-  assign host_value_next     = host_increment_valid ? host_increment_value : host_value;
 
-  // The channel compares and the decodes are made beside each other, so
-  // that the load select is a short path.
   logic        answer_here;
   logic        host_here;
-  logic [31:0] tick_select;
-  logic [31:0] host_select;
 
   assign answer_here     = dpll_increment_valid ? dpll_increment_channel == tick[16:12] : answer_channel == tick[16:12];
   assign host_here       = host_increment_valid ? host_increment_channel == tick[16:12]
                                                 : host_valid && apply_load && host_channel == tick[16:12];
   assign apply_load_next = apply_hit_next && answer_valid_next && answer_here && !host_here;
-  assign tick_select     = 32'd1 << tick[16:12];
-  assign host_select     = host_increment_valid ? 32'd1 << host_increment_channel
-                         : (host_valid && apply_load) ? 32'd1 << host_channel : 32'd0;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      answer_valid <= 1'b0;
-      host_valid   <= 1'b0;
+      answer_valid  <= 1'b0;
+      host_valid    <= 1'b0;
       apply_load    <= 1'b0;
       answer_cancel <= 1'b0;
-      load_select   <= '0;
+      load_valid    <= 1'b0;
     end else begin
       answer_cancel <= host_valid_next && host_channel_next == answer_channel_next;
-      answer_valid <= answer_valid_next;
-      host_valid   <= host_valid_next;
-      apply_load   <= apply_load_next;
-      load_select  <= apply_load_next ? tick_select : host_select;
+      answer_valid  <= answer_valid_next;
+      host_valid    <= host_valid_next;
+      apply_load    <= apply_load_next;
+      load_valid    <= apply_load_next || host_valid_next;
     end
 
   always_ff @(posedge core_clk) begin
     answer_channel <= answer_channel_next;
-    answer_value   <= answer_value_next;
     host_channel   <= host_channel_next;
-    host_value     <= host_value_next;
-    load_value     <= apply_load_next ? answer_value_next : host_value_next;
+    load_channel   <= apply_load_next ? tick[16:12] : host_channel_next;
+    if (dpll_increment_valid) answer_value <= dpll_increment_value;
+    if (host_increment_valid) host_value   <= host_increment_value;
   end
 
+  assign load_select = load_valid ? 32'd1 << load_channel : '0;
+  assign load_value  = apply_load ? answer_value : host_value;
+
+  // STARTS
+  logic        start_taken;
+  logic [4:0]  start_number;
   logic [31:0] start_select;
   logic [16:0] start_due_low;
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) start_select <= '0;
-    else            start_select <= start_valid ? (32'd1 << start_channel) : '0;
+    if (core_reset) begin
+      start_taken  <= 1'b0;
+      start_select <= '0;
+    end else begin
+      start_taken  <= start_valid;
+      start_select <= start_valid ? (32'd1 << start_channel) : '0;
+    end
 
-  always_ff @(posedge core_clk) start_due_low <= start_due;
+  always_ff @(posedge core_clk) begin
+    start_number  <= start_channel;
+    start_due_low <= start_due;
+  end
+
+  // DUE SCAN
+  // The channels compare only the low seven bits of their due tick. The full
+  // due ticks are kept here, and each channel's distance to its due tick is
+  // worked out again every 32 cycles, two cycles before it is written. The
+  // tick moves at most 70 in that time, so a channel that is near, within
+  // -126 to 1 ticks when last checked, stays where the low bits alone decide.
+  // A check whose read of the due tick met a start of its channel is dropped.
+  (* ram_style = "distributed" *)
+  logic [16:0] due_memory [32];
+  logic [4:0]  scan_channel;
+  logic [31:0] scan_select;           // scan_channel, one-hot
+  logic [4:0]  scan_read;             // the channel read a cycle ago
+  logic [16:0] scan_due;
+  logic        scan_stale;
+  logic        scan_cancel;
+  logic        scan_near;
+  logic        start_near;
+  logic [31:0] scan_write;
+
+  // distance bits 16:1, true for -126 to 1
+  function automatic logic within_reach(input logic [15:0] half);
+    return (half[15:6] == 10'h3FF && half[5:0] != 6'd0) || half == 16'd0;
+  endfunction
+
+  // Bit 0 of a distance does not decide the reach.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] scan_distance;
+  logic [16:0] start_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The start's reach is worked out from the inputs a cycle early, so that
+  // it is ready from a register with the start itself.
+  assign scan_distance  = tick_early[16:0] - scan_due;
+  assign start_distance = tick[16:0] - start_due;
+
+  always_ff @(posedge core_clk)
+    if (start_taken) due_memory[start_number] <= start_due_low;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      scan_channel <= '0;
+      scan_select  <= 32'd1;
+      scan_stale   <= 1'b1;
+      scan_cancel  <= 1'b1;
+    end else begin
+      scan_channel <= scan_channel + 5'd1;
+      scan_select  <= {scan_select[30:0], scan_select[31]};
+      scan_stale   <= start_taken && start_number == scan_channel;
+      scan_cancel  <= scan_stale || (start_taken && start_number == scan_read);
+    end
+
+  always_ff @(posedge core_clk) begin
+    scan_read  <= scan_channel;
+    scan_due   <= due_memory[scan_channel];
+    scan_near  <= within_reach(scan_distance[16:1]);
+    start_near <= within_reach(start_distance[16:1]);
+  end
+
+  assign scan_write = scan_cancel ? '0 : {scan_select[1:0], scan_select[31:2]};   // the channel read two cycles ago
+
+  // GRANTS AND SAMPLES
+  logic [31:0] done_select;
+  logic [31:0] arm_select;
+  logic [31:0] show_select;
+
+  assign done_select = sample_done_valid ? 32'd1 << sample_done_channel : '0;
+  assign arm_select  = arm_hit ? 32'd1 << arm_channel : '0;
+  assign show_select = 32'd1 << readout_channel;
 
   // CHANNELS
   logic [31:0] tick_shown [32];
   logic [47:0] residue_shown [32];
 
   for (genvar c = 0; c < 32; c++) begin : channel
-    logic [47:0] increment;
-    logic [47:0] accumulator;
-    logic [48:0] sum;
-    logic        waiting;
-    logic        running;
-    logic [16:0] due;
-    logic        due_match;
-    logic        due_reached;
-    logic        carry;
-    logic [5:0]  credits;             // a grant waits at most some 40 cycles
-    logic [5:0]  credits_next;
-    logic [5:0]  credit_step;
-    logic [2:0]  credits_low;
-    logic [2:0]  phase;
-    logic        phase_zero;
-    logic [2:0]  words_here;
-    logic        cell_start;
-    logic        armed;
-    logic        pending;
-    logic        marked_used;
-    logic [5:0]  mark_level;          // credits held when the marked credit is next
-    logic        capture;
-    logic        granted;
-    logic        stopping;
-    logic [16:0] due_distance;
-    logic        added;
-    logic        marked_next;
-
-    assign words_here  = words[3*c +: 3];
-    assign granted     = grant[c];
-    assign stopping    = stop[c];
-    assign due_reached = waiting && due_match;
-
-    // A distance of one means that a skip of the tick passed the due tick.
-    assign due_distance = tick_early[16:0] - due;
-
-    always_ff @(posedge core_clk)
-      due_match <= !start_select[c] && due_distance[16:1] == 16'd0 && (!due_distance[0] || skip_early);
-    assign sum         = {1'b0, accumulator} + {1'b0, increment};
-
-    // increment
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) increment <= '0;
-      else if (load_select[c]) increment <= load_value;
-
-    // accumulator
-    always_ff @(posedge core_clk)
-      if (due_reached)  accumulator <= '0;
-      else if (running) accumulator <= sum[47:0];
-
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) begin
-        waiting <= 1'b0;
-        running <= 1'b0;
-        carry   <= 1'b0;
-      end else begin
-        // The start loads 2^48 - I, so the add of the due tick carries with a
-        // residue of zero.
-        carry <= !stopping && (due_reached || (running && sum[48]));
-        if (stopping) begin
-          waiting <= 1'b0;
-          running <= 1'b0;
-        end else if (start_select[c]) begin
-          waiting <= 1'b1;
-          running <= 1'b0;
-        end else if (due_reached) begin
-          waiting <= 1'b0;
-          running <= 1'b1;
-        end
-      end
-
-    always_ff @(posedge core_clk)
-      if (start_select[c]) due <= start_due_low;
-
-    // credits
-    // one carry chain: the step is +1, -1 or 0
-    assign credit_step  = (carry && !granted && credits != 6'h3F) ? 6'd1
-                        : (!carry && granted)                     ? 6'h3F : 6'd0;
-    assign credits_next = credits + credit_step;
-    assign credits_low  = (credits[5:3] != 3'd0) ? 3'd7 : credits[2:0];
-    assign cell_start   = carry && phase_zero;
-
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) begin
-        credits        <= '0;
-        phase          <= '0;
-        phase_zero     <= 1'b1;
-      end else if (stopping || !running) begin
-        credits        <= '0;
-        phase          <= '0;
-        phase_zero     <= 1'b1;
-      end else begin
-        credits        <= credits_next;
-        if (carry) begin
-          phase      <= (phase + 3'd1 >= words_here) ? 3'd0 : phase + 3'd1;
-          phase_zero <= phase + 3'd1 >= words_here;
-        end
-      end
-
-    // The scheduler removes the grants it has made since, so a last credit
-    // is never granted twice.
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset)    credit_left[3*c +: 3] <= '0;
-      else if (stopping) credit_left[3*c +: 3] <= '0;
-      else               credit_left[3*c +: 3] <= (credits_low == 3'd7 || !granted) ? credits_low : credits_low - 3'd1;
-
-    // phase detector capture
-    assign capture = armed && cell_start;
-
-    // The credits older than the captured one are the credits held less the
-    // level, so the level counts only the credits earned from the capture on.
-    // A credit lost to saturation is left out of both.
-    assign added       = granted || credits != 6'h3F;
-    assign marked_next = pending && !marked_used && credits == mark_level;
-
-    always_ff @(posedge core_clk)
-      if (capture)             mark_level <= {5'd0, added};
-      else if (carry && added) mark_level <= mark_level + 6'd1;
-
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) begin
-        armed       <= 1'b0;
-        pending     <= 1'b0;
-        marked_used <= 1'b0;
-      end else if (stopping || start_select[c]) begin
-        armed       <= start_select[c];
-        pending     <= 1'b0;
-        marked_used <= 1'b0;
-      end else begin
-        if (capture) begin
-          armed       <= 1'b0;
-          pending     <= 1'b1;
-          marked_used <= 1'b0;
-        end else if (granted && marked_next) begin
-          marked_used <= 1'b1;
-        end
-        if (sample_done_valid && sample_done_channel == 5'(c)) begin
-          pending <= 1'b0;
-          if (sample_done_missing) armed <= 1'b1;
-        end
-        if (arm_hit && arm_channel == 5'(c)) armed <= 1'b1;
-      end
-
-    assign grant_marked[c] = marked_next;
-
-    logic [31:0] tick_at;
-    logic [47:0] residue_at;
-
-    always_ff @(posedge core_clk)
-      if (capture) begin
-        tick_at    <= tick_now;
-        residue_at <= accumulator;
-      end
-
-    // Every channel but the one asked for shows zero, so the readout is a
-    // plain OR.
-    always_ff @(posedge core_clk)
-      if (readout_channel == 5'(c)) begin
-        tick_shown[c]    <= tick_at;
-        residue_shown[c] <= residue_at;
-      end else begin
-        tick_shown[c]    <= '0;
-        residue_shown[c] <= '0;
-      end
+    egress_nco_channel nco (
+      .core_clk, .core_reset, .tick_now, .tick_early (tick_early[6:0]), .skip_early,
+      .words          (words[3*c +: 3]),
+      .start          (start_select[c]),
+      .start_due      (start_due_low[6:0]),
+      .start_near,
+      .scan           (scan_write[c]),
+      .scan_near,
+      .stop           (stop[c]),
+      .load           (load_select[c]),
+      .load_value,
+      .credit_left    (credit_left[3*c +: 3]),
+      .granted        (grant[c]),
+      .marked         (grant_marked[c]),
+      .sample_done    (done_select[c]),
+      .sample_missing (sample_done_missing),
+      .arm            (arm_select[c]),
+      .show           (show_select[c]),
+      .tick_shown     (tick_shown[c]),
+      .residue_shown  (residue_shown[c])
+    );
   end
 
   // SAMPLE READOUT
