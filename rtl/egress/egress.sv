@@ -98,8 +98,9 @@ module egress (
   logic [15:0] set_sequence;
   logic [10:0] set_position;
   logic [16:0] start_due;
-  logic        window_rearm_valid;
-  logic [4:0]  window_rearm_channel;
+  logic [31:0] arm_select;
+  logic [31:0] start_select;
+  logic [31:0] window_rearm_select;
   logic        stored_valid;
   logic        dropped_valid;
   logic [4:0]  run_channel;
@@ -142,7 +143,7 @@ module egress (
     .view_advances_read (view_advances),
     .view_resized_read  (view_resized),
     .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position, .start_due,
-    .window_rearm_valid, .window_rearm_channel,
+    .arm_select, .start_select, .window_rearm_select,
     .stored_valid, .dropped_valid, .run_channel,
     .table_valid  (merge_table_valid),
     .table_index  (merge_table_index),
@@ -203,6 +204,7 @@ module egress (
   logic [3*32-1:0] room_left;
   logic [31:0]     grant;
   logic [4:0]      grant_channel;
+  logic [31:0]     chosen;
   logic [4:0]      chosen_channel;
   logic [31:0]     grant_marked;
   logic [31:0]     stop;
@@ -228,7 +230,8 @@ module egress (
     .readout_channel, .readout_tick, .readout_residue
   );
 
-  egress_scheduler scheduler (.core_clk, .core_reset, .credit_left, .room_left, .grant, .grant_channel, .chosen_channel);
+  egress_scheduler scheduler (.core_clk, .core_reset, .credit_left, .room_left, .grant, .grant_channel, .chosen,
+                              .chosen_channel);
 
   // PLAYOUT
   logic        read_valid;
@@ -247,12 +250,12 @@ module egress (
     .enable (slot_table_ready),
     .channel_enable, .channel_words, .rearm_run,
     .pages_write, .pages_channel, .pages_value, .pages_last,
-    .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position,
-    .window_rearm_valid, .window_rearm_channel,
+    .arm_valid, .arm_channel, .start_channel, .set_sequence, .set_position,
+    .arm_select, .start_select, .window_rearm_select,
     .stored_valid, .dropped_valid, .run_channel,
     .channel_state, .in_play,
     .view_channel, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances, .view_resized,
-    .grant, .grant_channel, .chosen_channel, .grant_marked, .room_left, .stop,
+    .grant, .grant_channel, .chosen, .chosen_channel, .grant_marked, .room_left, .stop,
     .table_index  (playout_table_index),
     .table_page   (playout_table_page),
     .slot_write   (playout_slot_write),

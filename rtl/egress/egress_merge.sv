@@ -35,8 +35,9 @@ module egress_merge (
   output logic [15:0]   set_sequence,         // read point of the arm or the start
   output logic [10:0]   set_position,
   output logic [16:0]   start_due,            // low bits of the due tick of the first cell
-  output logic          window_rearm_valid,
-  output logic [4:0]    window_rearm_channel,
+  output logic [31:0]   arm_select,           // one-hot copy of the arm
+  output logic [31:0]   start_select,         // and of the start
+  output logic [31:0]   window_rearm_select,  // a window that ends in a re-arm
   output logic          stored_valid,
   output logic          dropped_valid,
   output logic [4:0]    run_channel,
@@ -181,19 +182,22 @@ module egress_merge (
 
   // STAGE 0: header and its check
   logic [63:8] header;
-  logic [7:0]  header_crc;
+  logic [7:0]  header_crc_high;
+  logic [7:0]  header_crc_low;
   logic [7:0]  header_check;
   logic        check_ok;
 
-  // The CRC is registered before its compare, for timing.
+  // The CRC is linear, so it is registered as the parts of the upper and
+  // lower halves of the header and joined in the compare, for timing.
   always_ff @(posedge core_clk)
     if (at[0]) begin
-      header       <= word_data[63:8];
-      header_crc   <= crc8(word_data[63:8]);
-      header_check <= word_data[7:0];
+      header          <= word_data[63:8];
+      header_crc_high <= crc8({word_data[63:36], 28'd0});
+      header_crc_low  <= crc8({28'd0, word_data[35:8]});
+      header_check    <= word_data[7:0];
     end
 
-  assign check_ok = header_crc == header_check;
+  assign check_ok = (header_crc_high ^ header_crc_low) == header_check;
 
   logic [4:0]  cell_channel;
   logic [15:0] cell_sequence;
@@ -210,7 +214,7 @@ module egress_merge (
     for (int k = 3; k <= 8; k++) channel_at[k] <= channel_at[k-1];
   end
 
-  // STAGE 1: offset from the read point
+  // STAGE 1: read point
   logic [2:0]  first_state;
   logic [15:0] first_sequence;
   logic [10:0] first_position;
@@ -219,7 +223,7 @@ module egress_merge (
   logic        first_resized;
   logic        header_bad;
   logic        was_disabled;
-  logic [15:0] offset;
+  logic [10:0] offset;
   logic [31:0] due;
   logic [31:0] tick_now;
 
@@ -237,17 +241,19 @@ module egress_merge (
         first_sequence <= cell_sequence - 16'(reorder_depth);
         first_position <= '0;
         first_pages    <= view_staged;
-        offset         <= 16'(reorder_depth);
       end else begin
         first_sequence <= view_sequence;
         first_position <= view_position;
         first_pages    <= view_pages;
-        offset         <= cell_sequence - view_sequence;
       end
     end
   end
 
-  // STAGE 2: late, early, ring position, and arming
+  // STAGE 2: offset, late, early, ring position, and arming
+  // The offset is taken here rather than beside the read of the channel
+  // view, whose block RAM output leaves no time for the subtraction. It is
+  // the reorder depth for an arming cell as well.
+  logic [15:0] offset_now;
   logic        is_late;
   logic        is_early;
   logic        offset_small;         // under 16, so the read point may reach it within the stages
@@ -255,16 +261,18 @@ module egress_merge (
   logic [11:0] position_raw;
   logic [11:0] ring_size;
 
+  assign offset_now  = cell_sequence - first_sequence;
   assign ring_size   = {first_pages, 3'b000};
   assign already_due = $signed(tick_now - due) >= 0;
 
   always_ff @(posedge core_clk)
     if (at[2]) begin
-      is_late      <= offset[15] || first_state == CLEARING
+      offset       <= offset_now[10:0];
+      is_late      <= offset_now[15] || first_state == CLEARING
                    || ((first_state == ARMED || first_state == WINDOW) && already_due);
-      is_early     <= !offset[15] && 16'(ring_size) <= offset;
-      offset_small <= offset[15:4] == 12'd0;
-      position_raw <= {1'b0, first_position} + {1'b0, offset[10:0]};
+      is_early     <= !offset_now[15] && 16'(ring_size) <= offset_now;
+      offset_small <= offset_now[15:4] == 12'd0;
+      position_raw <= {1'b0, first_position} + {1'b0, offset_now[10:0]};
     end
 
   logic [15:0] arm_sequence;
@@ -277,10 +285,12 @@ module egress_merge (
       arm_valid    <= 1'b0;
       arm_channel  <= '0;
       arm_sequence <= '0;
+      arm_select   <= '0;
     end else begin
       arm_valid    <= arm_next;
       arm_channel  <= channel_at[2];
       arm_sequence <= first_sequence;
+      arm_select   <= arm_next ? 32'd1 << channel_at[2] : 32'd0;
     end
 
   // STAGE 3: one conditional wrap
@@ -517,17 +527,21 @@ module egress_merge (
   logic [15:0] start_sequence;
   logic [10:0] start_position;
 
+  logic [31:0] sweep_check_select;
+
+  assign sweep_check_select = 32'd1 << sweep_check_channel;
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      start_valid          <= 1'b0;
-      window_rearm_valid   <= 1'b0;
-      start_channel        <= '0;
-      window_rearm_channel <= '0;
+      start_valid         <= 1'b0;
+      start_channel       <= '0;
+      start_select        <= '0;
+      window_rearm_select <= '0;
     end else begin
-      start_valid          <= sweep_act && !sweep_late;
-      window_rearm_valid   <= sweep_act && sweep_late;
-      start_channel        <= sweep_check_channel;
-      window_rearm_channel <= sweep_check_channel;
+      start_valid         <= sweep_act && !sweep_late;
+      start_channel       <= sweep_check_channel;
+      start_select        <= (sweep_act && !sweep_late) ? sweep_check_select : 32'd0;
+      window_rearm_select <= (sweep_act && sweep_late) ? sweep_check_select : 32'd0;
     end
 
   always_ff @(posedge core_clk) begin

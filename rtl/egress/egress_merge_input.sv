@@ -19,7 +19,9 @@ module egress_merge_input (
 
   // ELIGIBLE FIFOS
   // A FIFO qualifies with a whole cell. The one being read must also hold the
-  // next cell, counted over the words of the current one still in it.
+  // next cell, counted over the words of the current one still in it. The
+  // levels are tested bit by bit, which synthesis would otherwise build as
+  // carry chains.
   logic        active;
   logic [2:0]  index;
   logic [9:0]  current;
@@ -29,24 +31,27 @@ module egress_merge_input (
     if (core_reset) eligible <= '0;
     else
       for (int i = 0; i < 10; i++)
-        eligible[i] <= rx_valid[i] && ((active && current[i]) ? rx_level[10*i +: 10] >= 10'd16
-                                                              : rx_level[10*i +: 10] >= 10'd8);
+        eligible[i] <= rx_valid[i] && ((active && current[i]) ? |rx_level[10*i+4 +: 6]     // 16 or more
+                                                              : |rx_level[10*i+3 +: 7]);   // 8 or more
 
   // ROUND ROBIN
-  // FIFOs above the last one taken go first; the lowest set bit is isolated
-  // on the carry chain.
-  logic [9:0]  last;
+  // FIFOs above the last one taken go first. The lowest set bit and the
+  // mask above it both come from one decrement, and the mask is kept in a
+  // register rather than worked out again from the last choice.
   logic [9:0]  above;
   logic [9:0]  masked;
   logic [10:0] masked_less;
   logic [9:0]  eligible_less;
+  logic        use_masked;
   logic [9:0]  choice;
+  logic [9:0]  above_next;
 
-  assign above         = ~((last << 1) - 10'd1) & ~last;
   assign masked        = eligible & above;
   assign masked_less   = {1'b0, masked} - 11'd1;
   assign eligible_less = eligible - 10'd1;
-  assign choice        = !masked_less[10] ? (masked & ~masked_less[9:0]) : (eligible & ~eligible_less);
+  assign use_masked    = !masked_less[10];
+  assign choice        = use_masked ? (masked & ~masked_less[9:0]) : (eligible & ~eligible_less);
+  assign above_next    = use_masked ? ~(masked ^ masked_less[9:0]) : ~(eligible ^ eligible_less);
 
   // SEQUENCE
   // The next FIFO is chosen on word 6 so that its header follows word 7.
@@ -56,7 +61,7 @@ module egress_merge_input (
   logic       abort;
   logic       finish;
 
-  assign decide = enable && (choice != '0) && (active ? (index == 3'd6) : !next_valid);
+  assign decide = enable && (eligible != '0) && (active ? (index == 3'd6) : !next_valid);
   assign abort  = active && index == 3'd0 && (rx_valid & current) == '0;
   assign finish = active && index == 3'd7;
 
@@ -67,14 +72,14 @@ module egress_merge_input (
       current    <= '0;
       next_valid <= 1'b0;
       next       <= '0;
-      last       <= 10'd1;
+      above      <= 10'h3FE;
       rx_ready   <= '0;
       rx_hold    <= '0;
     end else begin
       if (decide) begin
         next_valid <= 1'b1;
         next       <= choice;
-        last       <= choice;
+        above      <= above_next;
       end
 
       if (abort) begin

@@ -17,12 +17,12 @@ module egress_playout (
   // requests of the merge, applied on the next edge
   input  logic          arm_valid,
   input  logic [4:0]    arm_channel,
-  input  logic          start_valid,
   input  logic [4:0]    start_channel,
   input  logic [15:0]   set_sequence,          // read point of an arm or a start
   input  logic [10:0]   set_position,
-  input  logic          window_rearm_valid,
-  input  logic [4:0]    window_rearm_channel,
+  input  logic [31:0]   arm_select,            // arm, start and window re-arm, one-hot
+  input  logic [31:0]   start_select,
+  input  logic [31:0]   window_rearm_select,
   input  logic          stored_valid,          // a cell stored, or late or early, for the run
   input  logic          dropped_valid,
   input  logic [4:0]    run_channel,
@@ -41,7 +41,8 @@ module egress_playout (
   // scheduler and NCOs
   input  logic [31:0]   grant,
   input  logic [4:0]    grant_channel,
-  input  logic [4:0]    chosen_channel,        // the channel of the next cycle's grant
+  input  logic [31:0]   chosen,                // one-hot channel of the next cycle's grant
+  input  logic [4:0]    chosen_channel,        // and its number
   input  logic [31:0]   grant_marked,
   output logic [3*32-1:0] room_left,           // grants the channel can take, up to 7, less this cycle's
   output logic [31:0]   stop,
@@ -82,6 +83,66 @@ module egress_playout (
   // in the same cycle. A merge decision made in cycle D sees the grants up to
   // D - 2 and writes the slot table at the end of D + 1, so a first word
   // granted in D - 1 still finds the cell that the decision stored.
+
+  // Small per-channel sums are written as gates. Synthesis would build each
+  // as a carry chain, and every chain costs cells to enter and leave it.
+  function automatic logic [8:0] add_step(input logic [8:0] base, input logic [1:0] step);
+    logic [8:0] sum;
+    logic       carry;
+    carry = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      logic addend;
+      addend = (i < 2) ? step[i] : 1'b0;
+      sum[i] = base[i] ^ addend ^ carry;
+      carry  = (base[i] & addend) | (base[i] & carry) | (addend & carry);
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [5:0] take_one(input logic [5:0] base, input logic take);
+    logic [5:0] result;
+    logic       borrow;
+    borrow = take;
+    for (int i = 0; i < 6; i++) begin
+      result[i] = base[i] ^ borrow;
+      borrow    = borrow & !base[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] add_one(input logic [5:0] base);
+    logic [5:0] result;
+    logic       carry;
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      result[i] = base[i] ^ carry;
+      carry     = carry & base[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic at_least(input logic [8:0] value, input logic [7:0] limit);
+    logic below;
+    logic equal;
+    below = 1'b0;
+    equal = !value[8];
+    for (int i = 7; i >= 0; i--) begin
+      below = below | (equal & !value[i] & limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return !below;
+  endfunction
+
+  // One decoder for each request bus serves all the channels.
+  function automatic logic [31:0] decode(input logic valid, input logic [4:0] number);
+    logic [3:0] low;
+    logic [7:0] high;
+    logic [31:0] hits;
+    for (int i = 0; i < 4; i++) low[i] = number[1:0] == 2'(i);
+    for (int i = 0; i < 8; i++) high[i] = valid && number[4:2] == 3'(i);
+    for (int c = 0; c < 32; c++) hits[c] = low[c % 4] && high[c / 4];
+    return hits;
+  endfunction
 
   function automatic logic [4:0] one_hot_index(input logic [31:0] bits);
     logic [4:0] index;
@@ -128,6 +189,24 @@ module egress_playout (
   logic        result_missing;
   logic [4:0]  result_channel;
 
+  logic [31:0] window_rearm_hits;
+  logic [31:0] arm_hits;
+  logic [31:0] start_hits;
+  logic [31:0] stored_hits;
+  logic [31:0] dropped_hits;
+  logic [31:0] result_hits;
+  logic [31:0] lookup_hits;
+  logic [31:0] clear_hits;
+
+  assign window_rearm_hits = window_rearm_select;
+  assign arm_hits          = arm_select;
+  assign start_hits        = start_select;
+  assign stored_hits       = decode(stored_valid, run_channel);
+  assign dropped_hits      = decode(dropped_valid, run_channel);
+  assign result_hits       = decode(result_valid, result_channel);
+  assign lookup_hits       = decode(lookup_done, lookup_done_channel);
+  assign clear_hits        = decode(clear_done, clear_done_channel);
+
   for (genvar c = 0; c < 32; c++) begin : channel
     logic [2:0]  state;
     logic [1:0]  source;
@@ -160,7 +239,7 @@ module egress_playout (
     assign granted      = grant[c] && state == PLAYING;
     assign first        = word == 3'd1;
     assign last         = word >= words_here;
-    assign window_end   = !enabled || (window_rearm_valid && window_rearm_channel == 5'(c));
+    assign window_end   = !enabled || window_rearm_hits[c];
 
     // The re-arm waits for the cell in play to end, and nothing may be
     // granted beyond it.
@@ -171,8 +250,8 @@ module egress_playout (
     assign first_now[c]  = first;
     assign last_now[c]   = last;
     assign word_now[c]   = word;
-    assign arm_take[c]   = state == ARMED && enabled && arm_valid && arm_channel == 5'(c);
-    assign start_take[c] = state == WINDOW && !window_end && start_valid && start_channel == 5'(c);
+    assign arm_take[c]   = state == ARMED && enabled && arm_hits[c];
+    assign start_take[c] = state == WINDOW && !window_end && start_hits[c];
     assign point_source[2*c +: 2] = source;
     assign page_arrival[c]        = page_arrives;
 
@@ -186,26 +265,28 @@ module egress_playout (
         hit_played  <= 1'b0;
         hit_missing <= 1'b0;
       end else begin
-        hit_stored  <= stored_valid && run_channel == 5'(c);
-        hit_dropped <= dropped_valid && run_channel == 5'(c);
-        hit_played  <= result_valid && !result_missing && result_channel == 5'(c);
-        hit_missing <= result_valid && result_missing && result_channel == 5'(c);
+        hit_stored  <= stored_hits[c];
+        hit_dropped <= dropped_hits[c];
+        hit_played  <= result_hits[c] && !result_missing;
+        hit_missing <= result_hits[c] && result_missing;
       end
 
     assign run_reset = state == PLAYING && (hit_stored || hit_played);
     assign run_step  = 2'(state == PLAYING && hit_dropped) + 2'(state == PLAYING && hit_missing);
-    assign run_next  = (run_reset ? 9'd0 : run) + 9'(run[8] ? 2'd0 : run_step);
+    assign run_next  = add_step(run_reset ? 9'd0 : run, run[8] ? 2'd0 : run_step);
 
     // Grants left on the page. A re-arm cuts them to the rest of the cell in
     // play, so nothing is granted beyond it.
     assign rearm_set    = state == PLAYING && !rearm_pending && (!enabled || run_reached);
-    assign page_arrives = lookup_done && lookup_done_channel == 5'(c) && state == PLAYING && !rearm_pending;
-    assign cell_rest    = granted ? (last ? 6'd0 : 6'(words_here - word))
-                                  : (playing_cell ? 6'(words_here - word) + 6'd1 : 6'd0);
+    assign page_arrives = lookup_hits[c] && state == PLAYING && !rearm_pending;
+    logic [5:0]  word_rest;            // W less word, six bits wide
+    assign word_rest    = {{3{word > words_here}}, 3'(words_here - word)};
+    assign cell_rest    = granted ? (last ? 6'd0 : word_rest)
+                                  : (playing_cell ? add_one(word_rest) : 6'd0);
 
     logic [5:0] words_base;
     assign words_base      = rearm_set ? cell_rest : page_arrives ? lookup_words : words_left;
-    assign words_left_next = words_base - 6'(granted && !rearm_set && !page_arrives);
+    assign words_left_next = take_one(words_base, granted && !rearm_set && !page_arrives);
 
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
@@ -224,7 +305,7 @@ module egress_playout (
         stop[c] <= 1'b0;
         if (state == PLAYING) begin
           run         <= run_next;
-          run_reached <= rearm_run != 8'd0 && run >= 9'(rearm_run);
+          run_reached <= rearm_run != 8'd0 && at_least(run, rearm_run);
           if (rearm_set) begin
             rearm_pending <= 1'b1;
             rearm_by_run  <= enabled;
@@ -278,7 +359,7 @@ module egress_playout (
               stop[c]       <= 1'b1;
             end
           default:
-            if (clear_done && clear_done_channel == 5'(c)) state <= enabled ? ARMED : DISABLED;
+            if (clear_hits[c]) state <= enabled ? ARMED : DISABLED;
         endcase
       end
 
@@ -294,7 +375,7 @@ module egress_playout (
       if (core_reset) clear_needed[c] <= 1'b0;
       else if ((state == PLAYING && leave) || (state == WINDOW && window_end))
         clear_needed[c] <= 1'b1;
-      else if (clear_done && clear_done_channel == 5'(c))
+      else if (clear_hits[c])
         clear_needed[c] <= 1'b0;
 
     // room for grants, up to 7, after this cycle's grant
@@ -308,7 +389,7 @@ module egress_playout (
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) rearm_seen[c] <= 1'b0;
       else rearm_seen[c] <= (leave && rearm_by_run)
-                         || (state == WINDOW && enabled && window_rearm_valid && window_rearm_channel == 5'(c));
+                         || (state == WINDOW && enabled && window_rearm_hits[c]);
 
     assign channel_state[3*c +: 3] = state;
     assign in_play[c]              = playing_cell;
@@ -409,21 +490,8 @@ module egress_playout (
     end
   end
 
-  function automatic logic [15:0] merge_sequence_at(input logic [4:0] channel_number);
-    return (set_pending && set_channel == channel_number) ? set_sequence_held : merge_sequence[channel_number];
-  endfunction
-
-  function automatic logic [10:0] merge_position_at(input logic [4:0] channel_number);
-    return (set_pending && set_channel == channel_number) ? set_position_held : merge_position[channel_number];
-  endfunction
-
   function automatic logic [8:0] merge_ring_at(input logic [4:0] channel_number);
     return (arm_pending && set_channel == channel_number) ? set_pages_held[16:8] : merge_pages[channel_number];
-  endfunction
-
-  function automatic logic [16:0] merge_pages_at(input logic [4:0] channel_number);
-    return (arm_pending && set_channel == channel_number) ? set_pages_held
-                                                          : {merge_pages[channel_number], merge_last_page[channel_number]};
   endfunction
 
   // GRANT BANK
@@ -446,27 +514,63 @@ module egress_playout (
   logic [4:0]  pending_channel;
   logic        early_pending;
 
-  assign early_source  = point_source[2*chosen_channel +: 2];
+  // The one-hot choice selects the source, in parallel with the number that
+  // addresses the tables.
+  logic early_set;
+  logic early_arm;
+
+  always_comb begin
+    early_source = '0;
+    for (int c = 0; c < 32; c++) early_source = early_source | ({2{chosen[c]}} & point_source[2*c +: 2]);
+  end
+
   assign early_pending = pending && pending_channel == chosen_channel;
+  assign early_set     = set_pending && set_channel == chosen_channel;
+  assign early_arm     = arm_pending && set_channel == chosen_channel;
 
   always_ff @(posedge core_clk) begin
     early_sequence <= early_pending ? written_sequence
-                    : pick_sequence(early_source, grant_sequence[chosen_channel], merge_sequence_at(chosen_channel));
+                    : pick_sequence(early_source, grant_sequence[chosen_channel],
+                                    early_set ? set_sequence_held : merge_sequence[chosen_channel]);
     early_position <= early_pending ? written_position
-                    : pick_position(early_source, grant_position[chosen_channel], merge_position_at(chosen_channel));
+                    : pick_position(early_source, grant_position[chosen_channel],
+                                    early_set ? set_position_held : merge_position[chosen_channel]);
     early_pages    <= early_pending ? written_pages
                     : pick_pages(early_source, {grant_pages[chosen_channel], grant_last_page[chosen_channel]},
-                                 merge_pages_at(chosen_channel));
-    early_moves    <= early_pending ? written_moves : grant_moves[chosen_channel];
+                                 early_arm ? set_pages_held
+                                           : {merge_pages[chosen_channel], merge_last_page[chosen_channel]});
     early_page     <= page_of[chosen_channel];
   end
+
+  // The moves and the staged size are read plainly and their bypass is
+  // registered beside them, so that synthesis keeps the register on the
+  // data rather than moving it to the address.
+  logic [4:0]  early_moves_read;
+  logic [4:0]  early_moves_written;
+  logic        early_moves_pending;
+  logic [16:0] early_staged_read;
+  logic        early_staged_written;
+  logic [16:0] early_staged_new;
+  logic        early_staged_pending;
+
+  always_ff @(posedge core_clk) begin
+    early_moves_read     <= grant_moves[chosen_channel];
+    early_moves_written  <= written_moves;
+    early_moves_pending  <= early_pending;
+    early_staged_read    <= staged[chosen_channel];
+    early_staged_written <= staged_written[chosen_channel];
+    early_staged_new     <= {pages_value, pages_last};
+    early_staged_pending <= pages_write && pages_channel == chosen_channel;
+  end
+
+  assign early_moves = early_moves_pending ? early_moves_written : early_moves_read;
 
   always_ff @(posedge core_clk)
     if (page_arrival != '0) page_of[lookup_done_channel] <= table_page;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) early_stale <= 1'b0;
-    else            early_stale <= grant_last && grant_channel == chosen_channel;
+    else            early_stale <= (taken & last_now_bits & chosen) != '0;
 
   logic [15:0] current_sequence;
   logic [10:0] current_position;
@@ -483,13 +587,25 @@ module egress_playout (
   assign current_position  = early_stale ? written_position : early_position;
   assign {current_pages, current_last_page} = early_stale ? written_pages : early_pages;
   assign {current_advances, current_resized} = early_stale ? written_moves : early_moves;
-  assign grant_staged      = pick_staged(staged_written[grant_channel], staged[grant_channel]);
+  assign grant_staged      = early_staged_pending ? early_staged_new : pick_staged(early_staged_written, early_staged_read);
+
+  // The ring end and the size change are worked out for both records and
+  // picked after, to keep the late select off the comparisons.
+  logic early_ring_end;
+  logic written_ring_end;
+  logic early_resize;
+  logic written_resize;
+
+  assign early_ring_end   = early_position == {early_pages[7:0], 3'b111};
+  assign written_ring_end = written_position == {written_pages[7:0], 3'b111};
+  assign early_resize     = grant_staged[16:8] != early_pages[16:8];
+  assign written_resize   = grant_staged[16:8] != written_pages[16:8];
 
   assign grant_last     = (taken & last_now_bits) != '0;
-  assign ring_end       = current_position == {current_last_page, 3'b111};
+  assign ring_end       = early_stale ? written_ring_end : early_ring_end;
   assign next_position  = ring_end ? 11'd0 : current_position + 11'd1;
   assign grant_crossing = current_position[2:0] == 3'b111 || ring_end;
-  assign resize         = ring_end && grant_staged[16:8] != current_pages;
+  assign resize         = ring_end && (early_stale ? written_resize : early_resize);
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -543,7 +659,8 @@ module egress_playout (
   logic        view_staged_written;
   logic [35:0] view_written;
   logic [35:0] view_merge;
-  logic [4:0]  view_moves;
+  logic [4:0]  view_moves_read;
+  logic [4:0]  view_moves_written;
 
   always_ff @(posedge core_clk) begin
     if (pending)     grant_view[pending_channel]   <= {written_sequence, written_position, written_pages[16:8]};
@@ -561,7 +678,8 @@ module egress_playout (
     view_arm              <= arm_pending && set_channel == view_channel;
     view_staged_written   <= staged_written[view_channel];
     view_written          <= {written_sequence, written_position, written_pages[16:8]};
-    view_moves            <= (pending && pending_channel == view_channel) ? written_moves : grant_moves[view_channel];
+    view_moves_read       <= grant_moves[view_channel];
+    view_moves_written    <= written_moves;
     view_merge            <= {set_sequence_held, set_position_held, set_pages_held[16:8]};
   end
 
@@ -574,7 +692,7 @@ module egress_playout (
   assign view_pages    = view_pending ? view_written[8:0]
                        : pick_ring(view_source, grant_view_read[8:0],
                                    view_arm ? view_merge[8:0] : merge_ring_view_read);
-  assign {view_advances, view_resized} = view_moves;
+  assign {view_advances, view_resized} = view_pending ? view_moves_written : view_moves_read;
   assign view_staged   = view_staged_written ? staged_view_read : 9'd1;
 
   // GRANTED WORD
@@ -726,22 +844,13 @@ module egress_playout (
   logic [4:0]  picked_channel;
   logic [1:0]  lookup_source;
 
-  // The number of the lowest waiting channel is worked out beside the
-  // one-hot pick rather than from it, to keep both paths short.
-  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
-    logic [4:0] index;
-    index = '0;
-    for (int c = 31; c >= 0; c--) if (bits[c]) index = 5'(c);
-    return index;
-  endfunction
-
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       picked_valid   <= 1'b0;
       picked_channel <= '0;
     end else begin
       picked_valid   <= lookup_issue;
-      picked_channel <= lowest_index(lookup_wanted);
+      picked_channel <= one_hot_index(lookup_pick);
     end
 
   assign lookup_source     = point_source[2*picked_channel +: 2];
@@ -841,7 +950,7 @@ module egress_playout (
     if (core_reset) clear_wanted <= '0;
     else
       for (int c = 0; c < 32; c++)
-        clear_wanted[c] <= clear_needed[c] && channel_state[3*c +: 3] == CLEARING && !(clear_done && clear_done_channel == 5'(c));
+        clear_wanted[c] <= clear_needed[c] && channel_state[3*c +: 3] == CLEARING && !clear_hits[c];
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin

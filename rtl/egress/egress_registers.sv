@@ -109,7 +109,7 @@ module egress_registers (
   logic [15:0] base_high [32];
   logic [31:0] low_written;
   logic [31:0] high_written;
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   logic [15:0] phase_copy [32];
   logic [8:0]  written_pages;
   logic [7:0]  written_last;
@@ -320,13 +320,31 @@ module egress_registers (
   logic        later_channel;
   logic [3:0]  later_offset;
 
+  // The block RAM copies are addressed from the request itself, a cycle
+  // ahead of the others, so that their outputs go straight into a register.
+  // A phase sample written on the edge of that read is taken from its own
+  // register instead.
+  logic [8:0]  pages_early;
+  logic [15:0] high_early;
+  logic [15:0] phase_early;
+  logic        phase_bypass;
+  logic [15:0] phase_bypass_value;
+
+  always_ff @(posedge core_clk) begin
+    pages_early        <= pages_copy[channel];
+    high_early         <= base_high[channel];
+    phase_early        <= phase_copy[channel];
+    phase_bypass       <= sample_valid && sample_channel == channel;
+    phase_bypass_value <= sample_error;
+  end
+
   always_ff @(posedge core_clk) begin
     read_control         <= control_copy[held_channel_number];
-    read_pages           <= pages_copy[held_channel_number];
+    read_pages           <= pages_early;
     read_pages_written   <= pages_written[held_channel_number];
     read_low             <= low_held;
-    read_high            <= base_high[held_channel_number];
-    read_phase           <= phase_copy[held_channel_number];
+    read_high            <= high_early;
+    read_phase           <= phase_bypass ? phase_bypass_value : phase_early;
     read_control_written <= control_written[held_channel_number];
     read_low_written     <= low_written[held_channel_number];
     read_high_written    <= high_written[held_channel_number];

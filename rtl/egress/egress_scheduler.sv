@@ -6,7 +6,8 @@ module egress_scheduler (
   input  logic [3*32-1:0] room_left,      // grants playout can take, up to 7, reported the same way
   output logic [31:0] grant,              // one-hot, two cycles after the arbiter chose it
   output logic [4:0]  grant_channel,      // its number
-  output logic [4:0]  chosen_channel      // the number of the next cycle's grant
+  output logic [31:0] chosen,             // one-hot channel of the next cycle's grant
+  output logic [4:0]  chosen_channel      // and its number
 );
 
   // The arbiter's own loop stays beside it: the grant goes out to the
@@ -30,19 +31,6 @@ module egress_scheduler (
     chosen_earlier <= chosen_before;
   end
 
-  // The choice's number is registered beside it, since it addresses the
-  // playout's tables directly.
-  logic [4:0] chosen_number = '0;
-
-  always_ff @(posedge core_clk) begin
-    logic [4:0] number;
-    number = '0;
-    for (int c = 0; c < 32; c++) if (choice[c]) number = number | 5'(c);
-    chosen_number <= number;
-  end
-
-  assign chosen_channel = chosen_number;
-
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       grant         <= '0;
@@ -52,54 +40,76 @@ module egress_scheduler (
       grant_channel <= chosen_channel;
     end
 
-  // CREDIT REGISTERS
+  // CREDIT
   // The counts land in a register here first. The credit after the three
-  // older grants in flight is then worked out as at least two or exactly
-  // one, so that the newest grant needs one gate.
+  // older grants in flight is worked out as at least two or exactly one, so
+  // that this cycle's choice needs one gate more.
   logic [3*32-1:0] left;
   logic [31:0]     credit_sure;
   logic [31:0]     credit_unless;
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) begin
-      left          <= '0;
-      credit_sure   <= '0;
-      credit_unless <= '0;
-    end else begin
+    if (core_reset) left <= '0;
+    else
       for (int c = 0; c < 32; c++)
         left[3*c +: 3] <= (room_left[3*c +: 3] < credit_left[3*c +: 3]) ? room_left[3*c +: 3] : credit_left[3*c +: 3];
-      for (int c = 0; c < 32; c++) begin
-        logic [2:0] taken;
-        taken = 3'(chosen_last[c]) + 3'(chosen_before[c]) + 3'(chosen_earlier[c]);
-        credit_sure[c]   <= left[3*c +: 3] >= taken + 3'd2;
-        credit_unless[c] <= left[3*c +: 3] == taken + 3'd1;
-      end
+
+  always_comb
+    for (int c = 0; c < 32; c++) begin
+      logic [2:0] taken;
+      taken = 3'(chosen_last[c]) + 3'(chosen_before[c]) + 3'(chosen_earlier[c]);
+      credit_sure[c]   = left[3*c +: 3] >= taken + 3'd2;
+      credit_unless[c] = left[3*c +: 3] == taken + 3'd1;
     end
-
-  logic [31:0] request;
-
-  assign request = credit_sure | (credit_unless & ~chosen_last);
 
   // ARBITER
   // Channels above the last choice go first. A single decrement of the
   // candidate vector gives both its lowest set bit and the mask of the bits
-  // above it, so the loop through the mask holds one carry chain.
-  logic [31:0] above;
+  // above it. The requests and the masked requests are registered, so that
+  // each carry chain starts at a flip-flop.
+  logic [31:0] request;
   logic [31:0] masked;
+  logic [31:0] above;
   logic [32:0] masked_less;
   logic [31:0] request_less;
   logic        use_masked;
   logic [31:0] above_next;
+  logic [31:0] above_kept;
+  logic [31:0] request_next;
 
-  assign masked       = request & above;
   assign masked_less  = {1'b0, masked} - 33'd1;
   assign request_less = request - 32'd1;
   assign use_masked   = !masked_less[32];    // the borrow out says masked is empty
   assign choice       = use_masked ? (masked & ~masked_less[31:0]) : (request & ~request_less);
   assign above_next   = use_masked ? ~(masked ^ masked_less[31:0]) : ~(request ^ request_less);
+  assign above_kept   = (request != '0) ? above_next : above;
+  assign request_next = credit_sure | (credit_unless & ~choice);
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) above <= '1;
-    else if (request != '0) above <= above_next;
+    if (core_reset) begin
+      above   <= '1;
+      request <= '0;
+      masked  <= '0;
+    end else begin
+      above   <= above_kept;
+      request <= request_next;
+      masked  <= request_next & above_kept;
+    end
+
+  // Each bit of the next grant's number is registered beside the choice as
+  // one OR over the sixteen channels that have the bit set. Like the grant
+  // history it needs no reset.
+  logic [4:0] chosen_number = '0;
+
+  always_ff @(posedge core_clk)
+    for (int b = 0; b < 5; b++) begin
+      logic [15:0] members;
+      for (int k = 0; k < 16; k++)
+        members[k] = choice[((k >> b) << (b + 1)) | (1 << b) | (k & ((1 << b) - 1))];
+      chosen_number[b] <= |members;
+    end
+
+  assign chosen         = chosen_last;
+  assign chosen_channel = chosen_number;
 
 endmodule

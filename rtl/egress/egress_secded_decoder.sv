@@ -31,6 +31,17 @@ module egress_secded_decoder (
 
   localparam logic [511:0] COLUMNS = hsiao_columns();
 
+  // syndromes of a single-bit error, data or check bit
+  function automatic logic [255:0] single_syndromes();
+    logic [255:0] single;
+    single = '0;
+    for (int j = 0; j < 64; j++) single[COLUMNS[8*j +: 8]] = 1'b1;
+    for (int i = 0; i < 8; i++) single[1 << i] = 1'b1;
+    return single;
+  endfunction
+
+  localparam logic [255:0] SINGLE = single_syndromes();
+
   // SYNDROME
   logic [7:0]  recomputed;
   logic [7:0]  syndrome;
@@ -50,13 +61,9 @@ module egress_secded_decoder (
 
   // CORRECTION
   logic [63:0] flip;
-  logic        check_bit_error;
 
-  always_comb begin
+  always_comb
     for (int j = 0; j < 64; j++) flip[j] = (syndrome == COLUMNS[8*j +: 8]);
-    check_bit_error = 1'b0;
-    for (int i = 0; i < 8; i++) if (syndrome == 8'(1 << i)) check_bit_error = 1'b1;
-  end
 
   always_ff @(posedge core_clk) data <= stage_data ^ flip;
 
@@ -67,8 +74,8 @@ module egress_secded_decoder (
       uncorrected <= 1'b0;
     end else begin
       data_valid  <= stage_valid;
-      corrected   <= stage_valid && ((|flip) || check_bit_error);
-      uncorrected <= stage_valid && (syndrome != 8'd0) && !((|flip) || check_bit_error);
+      corrected   <= stage_valid && SINGLE[syndrome];
+      uncorrected <= stage_valid && (syndrome != 8'd0) && !SINGLE[syndrome];
     end
 
 endmodule
