@@ -64,8 +64,6 @@ module link_framer (
   localparam logic [1:0] POINT_REWIND = 2'd1;
   localparam logic [1:0] POINT_SYNC   = 2'd2;
 
-  localparam logic [6:0] DOWN_CYCLES   = 7'd64;
-  localparam logic [3:0] SETTLE_CYCLES = 4'd15;
   localparam logic [8:0] REPLAY_CYCLES = 9'd500;
 
   // The replay timer steps a 9-bit LFSR (x^9 + x^5 + 1, period 511) instead
@@ -88,17 +86,19 @@ module link_framer (
 
   // SESSION
   // A session runs from link up to link down. framer_up stays low for at
-  // least DOWN_CYCLES after a link down, which covers the synchronizer and
+  // least 64 cycles after a link down, which covers the synchronizer and
   // the FIFO latency, so that the core sees every down and no entry of the
   // old session reaches either side once the next one starts. The same
-  // counter then times the settling of a new session.
+  // counter then gives a new session 15 cycles to settle.
   logic       session;
   logic       session_start;
   logic [6:0] session_count;
   logic       settled;
 
-  assign session_start = link_up && !session && session_count == DOWN_CYCLES;
-  assign settled       = session_count == 7'(SETTLE_CYCLES);
+  // The count stops at 64 out of a session and at 15 in one, so that a
+  // single bit or the low four bits tell when it gets there.
+  assign session_start = link_up && !session && session_count[6];
+  assign settled       = &session_count[3:0];
   assign framer_up     = session;
 
   always_ff @(posedge link_clk or posedge link_reset)
@@ -110,7 +110,7 @@ module link_framer (
       else if (session_start) session <= 1'b1;
 
       if (!link_up || session_start)                            session_count <= 7'd0;
-      else if (session ? !settled : session_count != DOWN_CYCLES) session_count <= session_count + 7'd1;
+      else if (session ? !settled : !session_count[6])            session_count <= session_count + 7'd1;
     end
 
   // RECEIVE PATH
@@ -297,13 +297,24 @@ module link_framer (
       replayed <= replay;
     end
 
-  always_ff @(posedge link_clk) begin
-    ack_seen_xoff   <= header_xoff;
-    ack_seen_value  <= header_ack;
-    ack_in_window   <= !window_margin[7];
-    ack_new         <= ack_offset != 7'd0;
-    ack_passes_next <= next_margin[7];
-  end
+  // These registers are cleared with the session state although nothing
+  // reads them out of a session. The clear then drives more than 64
+  // flip-flops, and synthesis keeps such a clear in the flip-flops instead
+  // of building it in logic.
+  always_ff @(posedge link_clk)
+    if (!session) begin
+      ack_seen_xoff   <= 1'b0;
+      ack_seen_value  <= 7'd0;
+      ack_in_window   <= 1'b0;
+      ack_new         <= 1'b0;
+      ack_passes_next <= 1'b0;
+    end else begin
+      ack_seen_xoff   <= header_xoff;
+      ack_seen_value  <= header_ack;
+      ack_in_window   <= !window_margin[7];
+      ack_new         <= ack_offset != 7'd0;
+      ack_passes_next <= next_margin[7];
+    end
 
   assign ack_valid   = session && ack_seen && ack_in_window;
   assign ack_moves   = ack_valid && ack_new;
@@ -384,8 +395,8 @@ module link_framer (
   // POINTERS TO THE CORE
   // A sync gives the core the session's ack and top at its start and after
   // a flush of the crossings, a rewind asks the core to read again from ack,
-  // and an ack frees entries. The sync waits SETTLE_CYCLES so that the core
-  // sees framer_up first.
+  // and an ack frees entries. The sync waits for the session to settle, so
+  // that the core sees framer_up first.
   logic       sync_pending;
   logic       rewind_pending;
   logic [6:0] reported_ack;

@@ -31,51 +31,49 @@ module link_framer_registers (
   // The counts circulate through a ring of registers and pass one adder at
   // the head, one counter a cycle. The snapshots circulate in a second ring
   // in step with the first, so the snapshot of the counter at the head is
-  // always in the last snapshot register.
+  // always in the last snapshot register. Both rings take the asynchronous
+  // reset, which clears them without a round of their own.
   logic [31:0] count    [COUNTERS];
   logic [31:0] captured [COUNTERS];
   logic [COUNTERS-1:0] turn;        // one-hot, counter at the head
   logic [31:0] head;
   logic [3:0]  amount;
-  logic        zeroing;
   logic        capturing;
   logic        clearing;
-  logic [2:0]  round;               // cycles left in a zeroing or capture round
+  logic [2:0]  round;               // cycles left in a capture round
 
   assign head = count[COUNTERS-1];
 
-  always_ff @(posedge link_clk) begin
-    if (zeroing || (capturing && clearing)) count[0] <= 32'd0;
-    else                                    count[0] <= head + 32'(amount);
-    for (int i = 1; i < COUNTERS; i++) count[i] <= count[i-1];
+  always_ff @(posedge link_clk or posedge link_reset)
+    if (link_reset) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i]    <= 32'd0;
+        captured[i] <= 32'd0;
+      end
+    end else begin
+      count[0] <= (head + 32'(amount)) & {32{!(capturing && clearing)}};
+      for (int i = 1; i < COUNTERS; i++) count[i] <= count[i-1];
 
-    if (zeroing)        captured[0] <= 32'd0;
-    else if (capturing) captured[0] <= head;
-    else                captured[0] <= captured[COUNTERS-1];
-    for (int i = 1; i < COUNTERS; i++) captured[i] <= captured[i-1];
-  end
+      captured[0] <= capturing ? head : captured[COUNTERS-1];
+      for (int i = 1; i < COUNTERS; i++) captured[i] <= captured[i-1];
+    end
 
   // ROUNDS
-  // A zeroing round follows reset. A snapshot starts a capture round, in
-  // which each count is copied as it passes the head, without the events
-  // still pending, and with clear is restarted at zero. Pending events then
-  // go into the next snapshot, which the interface allows for events up to
-  // eight cycles before the snapshot.
+  // A snapshot starts a capture round, in which each count is copied as it
+  // passes the head, without the events still pending, and with clear is
+  // restarted at zero. Pending events then go into the next snapshot, which
+  // the interface allows for events up to eight cycles before the snapshot.
   always_ff @(posedge link_clk or posedge link_reset)
     if (link_reset) begin
       turn      <= COUNTERS'(1);
-      zeroing   <= 1'b1;
       capturing <= 1'b0;
       clearing  <= 1'b0;
-      round     <= 3'(COUNTERS - 1);
+      round     <= 3'd0;
     end else begin
       turn <= {turn[COUNTERS-2:0], turn[COUNTERS-1]};
-      if (zeroing || capturing) begin
+      if (capturing) begin
         round <= round - 3'd1;
-        if (round == 3'd0) begin
-          zeroing   <= 1'b0;
-          capturing <= 1'b0;
-        end
+        if (round == 3'd0) capturing <= 1'b0;
       end else if (snapshot) begin
         capturing <= 1'b1;
         clearing  <= snapshot_clear;
@@ -94,10 +92,10 @@ module link_framer_registers (
 
   // The amount for a counter is taken from its pending events one cycle
   // before it reaches the head, so that the adder starts from registers.
-  logic hold_next;                  // the next head is zeroed or cleared, so its events wait
+  logic hold_next;                  // the next head is cleared, so its events wait
 
   assign events    = {replay, full_drop, sequence_drop, crc_error, frame_received, frame_sent};
-  assign hold_next = zeroing ? round != 3'd0 : capturing ? clearing && round != 3'd0 : snapshot && snapshot_clear;
+  assign hold_next = capturing ? clearing && round != 3'd0 : snapshot && snapshot_clear;
   assign take      = hold_next ? '0 : {turn[COUNTERS-2:0], turn[COUNTERS-1]};
 
   // A pending CRC count is the flag plus the extra events.
@@ -129,7 +127,7 @@ module link_framer_registers (
 
   // A read waits until its counter's snapshot comes round, at most
   // COUNTERS - 1 cycles. Writes to these read-only registers complete and
-  // change nothing, and reads during the zeroing round return zero.
+  // change nothing.
   logic answer;
 
   assign answer = waiting && |(wanted & turn);
@@ -150,8 +148,7 @@ module link_framer_registers (
     end
 
   always_ff @(posedge link_clk)
-    if (!answer || zeroing) reg_read_data <= 32'd0;
-    else                    reg_read_data <= captured[COUNTERS-1];
+    reg_read_data <= captured[COUNTERS-1] & {32{answer}};
 
   assign reg_status = 2'd0;
 

@@ -385,7 +385,7 @@ module link_queue (
   // REGISTERS
   logic [6:0] fifo_cells;
 
-  assign fifo_cells = 7'((merge_level + 10'd7) >> 3);
+  assign fifo_cells = merge_level[9:3] + 7'(|merge_level[2:0]);
 
   link_queue_registers registers (
     .core_clk       (core_clk),

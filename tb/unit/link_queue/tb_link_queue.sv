@@ -40,6 +40,8 @@ module tb_link_queue;
   localparam int HEADER_LAG = 16;   // link cycles from a merge's read or the RX FIFO's level to the header sent
   localparam int RING_LAG   = 400;  // core cycles from a far merge's read to the ring entry freed
   localparam int READS_KEPT = 8192;
+  localparam int REPLAY_DELAY_FIRST = 181;  // line delays of the replay_meets_ack test, link cycles
+  localparam int REPLAY_DELAY_LAST  = 201;
 
   longint core_cycle = 0;
   always @(posedge core_clk) core_cycle++;

@@ -439,6 +439,32 @@ task automatic test_time_messages();
   finish_test("time_messages");
 endtask
 
+// A replay that falls in the cycle in which a new ack is checked. The ack
+// must still move the next frame up to it (rule L3), or the framer waits
+// for a cell that the core no longer sends and the link stops. Lone cells
+// are sent over a range of line delays around the replay timeout, so that
+// for one of them the ack arrives exactly as the timer expires (at 191
+// link cycles with the present pipelines).
+task automatic test_replay_meets_ack();
+  int total_errors;
+  $display("TEST replay_meets_ack");
+  defaults();
+  total_errors = 0;
+  for (int delay = REPLAY_DELAY_FIRST; delay <= REPLAY_DELAY_LAST; delay++) begin
+    line_delay = delay;
+    start_all();
+    for (int c = 1; c <= 4 * LINKS; c++) begin
+      cells_to_send = c;
+      repeat (1500) @(posedge core_clk);
+    end
+    drain(200);
+    $display("  line delay %0d: replays %0d", delay, replays);
+    total_errors += errors;
+  end
+  errors = total_errors;
+  finish_test("replay_meets_ack");
+endtask
+
 // +test=NAME runs one test alone.
 function automatic bit selected(input string name);
   string only;
@@ -463,4 +489,5 @@ task automatic link_test_sequence();
   if (selected("two_way_xoff")) test_two_way_xoff();
   if (selected("two_way_replay")) test_two_way_replay();
   if (selected("time_messages")) test_time_messages();
+  if (selected("replay_meets_ack")) test_replay_meets_ack();
 endtask

@@ -64,7 +64,6 @@ Figures below name the commit or run record they come from.
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about 10,500 LUT4 (61,670 with the clears in the flip-flops and 72,185 without, both on the RTL of commit 1ab202d). Most of it is in the NCOs' read-out copies and accumulator clears, the link counters, the clock-crossing FIFOs' pointer clears and the PCS and framer counters (third run record). Those clears still have to be rebuilt so that they cost no LUT.
 - Out of context the egress unit reaches only 80.6 and 82.0 MHz on core_clk on seeds 1 and 2 (commit aee1267), below the 100 MHz clock itself and far from the 133 MHz aim. The worst path is the scheduler's arbiter loop or a register read from the phase-sample block RAM, mostly routing and block clock-to-output (`runs/2026-12-21-unit-cuts/README.md`).
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the reorder depth (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming. The unit tests `shrink_second_wrap`, `run_cuts_cell` and `rearm_read_point` check these rules and fail; they are listed as known failures in `tb/unit/egress/Makefile`, where a known failure that starts passing also fails the run. The tests `read_point_race` (P2 to P5), `window_race` (P2, P8) and `shrink_race` (P7) pass. They send the critical cell over a range of times, because the RTL's stages do not fall on the model's cycles, and `make -C tb/unit/egress mutants` shows four planted slot faults caught by them. Where the window ends is not pinned: the RTL ends it up to about 40 cycles after its timer, and no test checks that against P8.
-- The link queue mutant `ack_after_replay` (the framer fault fixed in commit d74e56a) is not caught by any test, so `make -C tb/unit/link_queue mutants` fails.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
 - After a reset of the ingress domain alone, every channel re-arms and the words sent until then are lost, about L plus the re-arm run. With REARM_RUN set to 0 a channel does not recover until the host restarts it.
