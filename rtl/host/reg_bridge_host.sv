@@ -67,7 +67,7 @@ module reg_bridge_host (
         logic [2:0] request_level, response_free, response_level;
         logic       request_flushing, response_flushing;
 
-        cdc_fifo #(.WIDTH(54), .DEPTH_LOG2(2), .RAM_STYLE("block")) request_fifo (
+        cdc_fifo #(.WIDTH(54), .DEPTH_LOG2(2)) request_fifo (
             .write_clk(host_clk), .write_reset(host_reset),
             .write_valid(push[d]), .write_data(push_data[d]), .write_commit(1'b0), .write_abort(1'b0),
             .write_ready(write_ready[d]), .write_free(request_free), .write_flushing(write_flushing[d]),

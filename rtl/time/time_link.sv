@@ -66,7 +66,7 @@ module time_link (
   // An entry becomes visible to the core only with its last word. Eight
   // places hold a result and an event.
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_fifo #(.WIDTH(39), .DEPTH_LOG2(3), .COMMIT(1'b1), .RAM_STYLE("block")) crossing (
+  cdc_fifo #(.WIDTH(39), .DEPTH_LOG2(3), .COMMIT(1'b1)) crossing (
     .write_clk      (link_clk),
     .write_reset    (link_reset),
     .write_valid    (write_valid),
