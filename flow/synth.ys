@@ -3,11 +3,12 @@ synth_ecp5 -nowidelut -top sar_top -run begin:map_ffs
 
 # The eight flip-flops of a logic tile share one clock and one set/reset net,
 # and nextpnr's legaliser stalls on the groups that synchronous clears form.
-# Synchronous clears are built in logic, except in the NCO channels, the link
-# framers and the link PCS counters, where each clear net drives 64 or more
-# flip-flops of one channel or one link. Keeping every clear of 64 or more
-# flip-flops in the flip-flops stalled the legaliser for over an hour.
-select -set local_clears a:src=*egress_nco* a:src=*link_framer* a:src=*link_pcs_registers* %u %u
+# Synchronous clears are built in logic, except in the NCO channels, where
+# each clear net drives 64 or 80 flip-flops of one channel. Keeping every
+# clear of 64 or more flip-flops in the flip-flops stalled the legaliser for
+# over an hour, and keeping those of the link framers and PCS counters as
+# well as the NCOs' stalled it for over 20 minutes.
+select -set local_clears a:src=*egress_nco*
 dfflegalize -minsrst 64 -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x @local_clears
 dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_DLATCH_?_ x @local_clears %n
 

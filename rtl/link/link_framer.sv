@@ -297,24 +297,13 @@ module link_framer (
       replayed <= replay;
     end
 
-  // These registers are cleared with the session state although nothing
-  // reads them out of a session. The clear then drives more than 64
-  // flip-flops, and synthesis keeps such a clear in the flip-flops instead
-  // of building it in logic.
-  always_ff @(posedge link_clk)
-    if (!session) begin
-      ack_seen_xoff   <= 1'b0;
-      ack_seen_value  <= 7'd0;
-      ack_in_window   <= 1'b0;
-      ack_new         <= 1'b0;
-      ack_passes_next <= 1'b0;
-    end else begin
-      ack_seen_xoff   <= header_xoff;
-      ack_seen_value  <= header_ack;
-      ack_in_window   <= !window_margin[7];
-      ack_new         <= ack_offset != 7'd0;
-      ack_passes_next <= next_margin[7];
-    end
+  always_ff @(posedge link_clk) begin
+    ack_seen_xoff   <= header_xoff;
+    ack_seen_value  <= header_ack;
+    ack_in_window   <= !window_margin[7];
+    ack_new         <= ack_offset != 7'd0;
+    ack_passes_next <= next_margin[7];
+  end
 
   assign ack_valid   = session && ack_seen && ack_in_window;
   assign ack_moves   = ack_valid && ack_new;

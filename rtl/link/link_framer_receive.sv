@@ -197,13 +197,8 @@ module link_framer_receive (
   // WORD ASSEMBLY
   // The shift keeps one pair more than a time message body, so that the
   // body is still in place behind its CRC pair for the cycle of time_valid.
-  // The shift is cleared at each start together with the index and the CRC,
-  // so that their clear drives more than 64 flip-flops and synthesis keeps
-  // it in the flip-flops instead of building it in logic.
   always_ff @(posedge link_clk) begin
-    if (start)           pairs <= '0;
-    else if (pair_valid) pairs <= {pairs[127:0], lane0, lane1};
-
+    if (pair_valid) pairs <= {pairs[127:0], lane0, lane1};
     if (pair_valid && index[1:0] == 2'd1) fifo_write_data <= {pairs[47:0], lane0, lane1};
   end
 
