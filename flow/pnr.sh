@@ -8,9 +8,12 @@ seed=$4
 mkdir -p "$out"
 
 # place and route
+# Timing-driven placement is off, because with it the strict legaliser often
+# does not finish on the whole design (over 28 minutes on two seeds), where
+# without it it takes about two minutes.
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --no-tmdriv --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placement.svg" \
   --textcfg "$out/sar_top.config" \

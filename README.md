@@ -54,15 +54,15 @@ Figures below name the commit or run record they come from.
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
 | Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; the egress testbench lists three known failures (P6, P10, P11), the others none | `make unit-test` |
 | Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
-| Unit sizes and out-of-context timing | every unit measured again and cut, four of them twice; DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4 | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157 |
-| Whole design synthesized and packed | CI run of commit 846a9c9 from a clean clone (878 s): 70,631 LUT4s before packing (84 %), 74,321 logic cells after (88 %), 57,130 flops, 149 DP16KD, 26 MULT18X18D, 746 LUT RAM cells, with every synchronous clear in logic; the same flow on commit 1ab202d gives 72,185 LUT4s, and 61,670 with the clears left in the flip-flops | CI, `runs/2026-12-21-pnr-third/README.md` |
-| Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 %; third run found the cause (synchronous clears) and, with them built in logic, places the whole design in about 30 min, but router2 does not converge at 88 to 90 % of the logic cells | `runs/2026-12-21-pnr-first/README.md`, `runs/2026-12-21-pnr-second/README.md`, `runs/2026-12-21-pnr-third/README.md` |
+| Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, one link's framer 174.3 to 184.1 MHz and PCS 170.3 to 174.1 MHz on three seeds; the fourth round's sizes by unit in the whole design are in the fourth run record | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5 |
+| Whole design synthesized and packed | commit e60c18f (run K): 63,135 LUT4s before packing (75 %), 66,197 logic cells after (79 %), 56,020 flops, 173 DP16KD, 549 LUT RAM cells, with every synchronous clear in logic except the NCO channels'; by unit, egress 18,358, each link 2,997 to 3,223 (PCS, queue, framer and time stamper), ingress 3,808, time unit 3,768, DPLL 2,404 and its crossing 992, host 1,715, spray 820 LUT4s; commit 846a9c9 came to 70,631 LUT4s (88 % of the logic cells) | `runs/2026-12-22-pnr-fourth/README.md` |
+| Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 %; third run found the cause (synchronous clears) and placed the whole design in about 30 min, but router2 did not converge at 88 to 90 % of the logic cells; fourth run cut the design to 79 %, kept the NCOs' clears in the flip-flops and, without timing-driven placement, legalised in under two minutes, but router2 still stalls at 23,000 to 30,000 overused wires | `runs/2026-12-21-pnr-first/README.md` to `runs/2026-12-22-pnr-fourth/README.md` |
 
 ### Known issues
 
-- The design does not route. Built with the committed flow, commit 846a9c9 comes to 70,631 LUT4s before packing (84 %) and 74,321 logic cells after (88 %) in CI, against the requirement's estimate of about 49,000 LUTs. With every synchronous clear in logic the whole design places in about 30 min, but router2 stalls at 17,000 to 21,000 overused wires at 88 to 90 % of the logic cells (third run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. The link queue and framer (1,506 LUT4 a link out of context against 600, 417 of them in the three clock-crossing FIFOs), the egress unit (17,368 against 12,160) and the time unit (7,937 against 5,000) are the largest misses, and the link PCS is 1,071 a link against 900. Reaching the estimates needs time-shared per-channel and per-link engines in those units.
-- Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about 10,500 LUT4 (61,670 with the clears in the flip-flops and 72,185 without, both on the RTL of commit 1ab202d). Most of it is in the NCOs' read-out copies and accumulator clears, the link counters, the clock-crossing FIFOs' pointer clears and the PCS and framer counters (third run record). Those clears still have to be rebuilt so that they cost no LUT.
-- Out of context the egress unit reaches only 80.6 and 82.0 MHz on core_clk on seeds 1 and 2 (commit aee1267), below the 100 MHz clock itself and far from the 133 MHz aim. The worst path is the scheduler's arbiter loop or a register read from the phase-sample block RAM, mostly routing and block clock-to-output (`runs/2026-12-21-unit-cuts/README.md`).
+- The design does not route. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,765 logic cells a link out of context against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 7,800 against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
+- Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about one LUT4 a flip-flop. The flow keeps only the NCO channels' clears in the flip-flops (64 groups, 4,608 flip-flops). Keeping every clear of 64 or more flip-flops stalled the legaliser for over an hour. How long it takes also depends on timing-driven placement, which made it run for over 28 min on two seeds of commit e60c18f, against under two minutes without, so `flow/pnr.sh` places without timing weights for now; whether the link framers' and PCS counters' clears could then be kept too was not tried (fourth run record).
+- Out of context the egress unit reaches 98.3 and 98.8 MHz on core_clk on seeds 1 and 2 (commit b1783f5), below the 100 MHz clock itself and far from the 133 MHz aim. The worst paths are long routes in the playout's early read of the grant tables, its grant-cycle logic and the block RAM view into the merge's first stage. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the reorder depth (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming. The unit tests `shrink_second_wrap`, `run_cuts_cell` and `rearm_read_point` check these rules and fail; they are listed as known failures in `tb/unit/egress/Makefile`, where a known failure that starts passing also fails the run. The tests `read_point_race` (P2 to P5), `window_race` (P2, P8) and `shrink_race` (P7) pass. They send the critical cell over a range of times, because the RTL's stages do not fall on the model's cycles, and `make -C tb/unit/egress mutants` shows four planted slot faults caught by them. Where the window ends is not pinned: the RTL ends it up to about 40 cycles after its timer, and no test checks that against P8.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
