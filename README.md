@@ -49,7 +49,7 @@ Figures below name the commit or run record they come from.
 | Murphi models | four runs end with no error inside five minutes each, ten mutants fail as listed | `runs/model/README.md` |
 | FIFO flush | 204 randomized cases pass; SymbiYosys proof complete in nine tasks (data with levels, ports, reopen, each also with release on take) | `tb/unit/cdc_fifo`, `formal/cdc_fifo`, commit bd2b6de |
 | Reference model | 77 unit tests pass | `make model-test` |
-| Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commit 846a9c9 |
+| Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commits 846a9c9 and e60c18f |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
 | Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; the egress testbench lists three known failures (P6, P10, P11), the others none | `make unit-test` |
@@ -74,6 +74,6 @@ Figures below name the commit or run record they come from.
 - The PCS decoder rework (commit 1ab202d) decodes only valid code words exactly, so the data of a pair flagged with an error differs from before, and the unit testbench's error burst now counts 9 code errors where it counted 15. The specification does not fix which invalid words count, and the bench checks only that at least 8 are counted.
 - In a trial, yosys-slang evaluated a `case` statement inside an `initial` block wrongly (it took the last item or the default), so a table filled that way would synthesize with wrong contents. No committed RTL fills a table that way.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
-- CI of commit 846a9c9 took 878 s from a clean clone, within the aim of twenty minutes; earlier CI runs on a loaded machine took up to 1,388 s, so the margin depends on the machine's load.
+- CI of commit e60c18f took 686 s from a clean clone (846a9c9: 878 s), within the aim of twenty minutes; earlier CI runs on a loaded machine took up to 1,388 s, so the margin depends on the machine's load.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
 - Release items not run: four seeds of place and route (routing does not converge), the netlist smoke test, the bitstream. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commit 846a9c9 (`make icarus`).
