@@ -54,7 +54,7 @@ Figures below name the commit or run record they come from.
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.281 ns through retrains and two losses of the measurement link | `runs/model_time/README.md` |
 | Unit testbenches | cdc_fifo, dpll, egress, host, ingress, link_pcs, link_queue, time; the egress testbench lists three known failures (P6, P10, P11), the others none | `make unit-test` |
 | Top-level testbench | 17 CI cases pass with the time unit in the top, none listed as known failures (464 s of wall time at six cases in parallel); the five release cases pass, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`); line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
-| Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, one link's PCS 170.3 to 174.1 MHz on three seeds, and its framer 165.6, 163.1 and 177.7 MHz on seeds 1 to 3 (1,009 logic cells, commit e60c18f with the committed flow, against the 167 MHz aim); the fourth round's sizes by unit in the whole design are in the fourth run record | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5 |
+| Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, and, on commit e60c18f with the committed flow, one link's PCS 171.8 to 174.1 MHz on three seeds (879 logic cells, its registers 268 at 205 to 211 MHz) and its framer 165.6, 163.1 and 177.7 MHz on seeds 1 to 3 (1,009 logic cells), against the 167 MHz aim; the fourth round's sizes by unit in the whole design are in the fourth run record | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5 |
 | Whole design synthesized and packed | commit e60c18f (run K): 63,135 LUT4s before packing (75 %), 66,197 logic cells after (79 %), 56,020 flops, 173 DP16KD, 549 LUT RAM cells, with every synchronous clear in logic except the NCO channels'; by unit, egress 18,358, each link 2,997 to 3,223 (PCS, queue, framer and time stamper), ingress 3,808, time unit 3,768, DPLL 2,404 and its crossing 992, host 1,715, spray 820 LUT4s; commit 846a9c9 came to 70,631 LUT4s (88 % of the logic cells) | `runs/2026-12-22-pnr-fourth/README.md` |
 | Full place and route | first run placed but did not route at 99 %; second run did not finish placing at 84 %; third run found the cause (synchronous clears) and placed the whole design in about 30 min, but router2 did not converge at 88 to 90 % of the logic cells; fourth run cut the design to 79 %, kept the NCOs' clears in the flip-flops and, without timing-driven placement, legalised in under two minutes, but router2 still stalls at 23,000 to 30,000 overused wires | `runs/2026-12-21-pnr-first/README.md` to `runs/2026-12-22-pnr-fourth/README.md` |
 
