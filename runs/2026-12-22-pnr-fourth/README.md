@@ -32,8 +32,9 @@ Commit e8c20c2 gave the link queue and spray counters the asynchronous core rese
 | K | 1 and 2 | yes | over 28 min on both, not finished |
 | K, widelut synthesis | 1 | yes | over 28 min, not finished |
 | K | 1 and 2 | no (`--no-tmdriv`) | 1.2 and 1.9 min |
+| H | 1 | no | over 20 min, not finished |
 
-The clears decide part of it: with every clear of 64 or more kept (D) the legaliser ran for over an hour. But timing-driven placement decides more than we thought. I and K differ only in two clears of the link framer, which I has (built in logic) and K does not, and I legalised in 4.3 min while K did not finish in 28 on two seeds. So H's stall does not show that the framer and PCS clears are to blame, and we did not test them again without timing-driven placement. `flow/synth.ys` keeps the NCO channels' clears only, and `flow/pnr.sh` now places without timing weights, with which K legalised in under two minutes on both seeds.
+The clears decide part of it: with every clear of 64 or more kept (D) the legaliser ran for over an hour. But timing-driven placement decides more than we thought. I and K differ only in two clears of the link framer, which I has (built in logic) and K does not, and I legalised in 4.3 min while K did not finish in 28 on two seeds. Without timing weights K legalised in under two minutes on both seeds, but H, which also keeps the link framers' and PCS counters' clears, still ran for over 20 minutes. So those clears do stall the legaliser, although each stays inside one link, and we have no checked explanation of why the NCO channels' do not. `flow/synth.ys` keeps the NCO channels' clears only, and `flow/pnr.sh` now places without timing weights.
 
 The stamper crossings and host request FIFOs went back to distributed RAM because, with 201 of 208 block RAMs in use (E), the wirelength after annealing was 666k against 620k for F, and router2's overuse at its seventh iteration was 28,450 against 26,692.
 
@@ -45,7 +46,8 @@ The stamper crossings and host request FIFOs went back to distributed RAM becaus
 | E | 85 % | 108,560 | 27,561 at the 9th |
 | F | 86 % | 105,024 | 26,692 at the 7th |
 | B | 79 % | 103,958 | 23,166 at the 8th |
-| K, no timing weights | 79 % | 103,946 | 29,830 at the 7th |
+| K, no timing weights, seed 1 | 79 % | 103,946 | 29,830 at the 7th, then rising to 38,643 at the 12th |
+| K, no timing weights, seed 2 | 79 % | 103,409 | 26,330 at the 8th, then rising to 30,478 at the 11th |
 
 Router1 on run E's placement (the same placement as router2's, since both had the same seed and netlist) started with 309,004 arcs and still had 232,540 to route after 873 s and 229,448 after 1,711 s. The heap placer with `--placer-heap-beta 0.75` and no cell placement time-out, on H's netlist, did not finish one iteration of its main analytical placer in 19 min.
 
@@ -57,4 +59,4 @@ The picture is K's placement without timing weights, seed 1.
 
 ## What did not run
 
-No routed timing, hold, crossing report (`scripts/cdc_report.py`) or bitstream exists, and the four-seed release was not run. nextpnr's estimates after placement were far from every clock (E: core_clk 51.6 MHz, link_clk 49 and 59 MHz, arith_clk 52.6 MHz). Whether the framer and PCS clears can be kept in the flip-flops once placement is not timing driven was not tried.
+No routed timing, hold, crossing report (`scripts/cdc_report.py`) or bitstream exists, and the four-seed release was not run. nextpnr's estimates after placement were far from every clock (E: core_clk 51.6 MHz, link_clk 49 and 59 MHz, arith_clk 52.6 MHz). Timing-driven placement is off in the committed flow, which timing closure will need back.
