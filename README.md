@@ -60,7 +60,7 @@ Figures below name the commit or run record they come from.
 
 ### Known issues
 
-- The design does not route. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,765 logic cells a link out of context against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 7,800 against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
+- The design does not route. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,800 logic cells a link out of context, the framer 1,009 of them, against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 8,400 in the whole design, 425 to 479 a link, against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about one LUT4 a flip-flop. The flow keeps only the NCO channels' clears in the flip-flops (64 groups, 4,608 flip-flops). Keeping every clear of 64 or more flip-flops stalled the legaliser for over an hour. How long it takes also depends on timing-driven placement, which made it run for over 28 min on two seeds of commit e60c18f, against under two minutes without, so `flow/pnr.sh` places without timing weights for now; keeping the link framers' and PCS counters' clears as well still stalled it for over 20 min without timing weights (fourth run record). Timing closure will need timing-driven placement back.
 - Out of context the egress unit reaches 98.3 and 98.8 MHz on core_clk on seeds 1 and 2 (commit b1783f5), below the 100 MHz clock itself and far from the 133 MHz aim. The worst paths are long routes in the playout's early read of the grant tables, its grant-cycle logic and the block RAM view into the merge's first stage. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
 - The egress slot logic differs from three of the pipeline model's rules: a ring size change takes effect at the first wrap (P6), cells of a clearing channel are counted late and a merge re-arm waits for the cell in play (P10), and arming sets the read point from the first cell less the reorder depth (P11). The RTL follows earlier text of the specification, which the model's counterexamples showed to be faulty for a shrink and for arming. The unit tests `shrink_second_wrap`, `run_cuts_cell` and `rearm_read_point` check these rules and fail; they are listed as known failures in `tb/unit/egress/Makefile`, where a known failure that starts passing also fails the run. The tests `read_point_race` (P2 to P5), `window_race` (P2, P8) and `shrink_race` (P7) pass. They send the critical cell over a range of times, because the RTL's stages do not fall on the model's cycles, and `make -C tb/unit/egress mutants` shows four planted slot faults caught by them. Where the window ends is not pinned: the RTL ends it up to about 40 cycles after its timer, and no test checks that against P8.
@@ -76,4 +76,4 @@ Figures below name the commit or run record they come from.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
 - CI of commit e60c18f took 686 s from a clean clone (846a9c9: 878 s), within the aim of twenty minutes; earlier CI runs on a loaded machine took up to 1,388 s, so the margin depends on the machine's load.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
-- Release items not run: four seeds of place and route (routing does not converge), the netlist smoke test, the bitstream. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commit 846a9c9 (`make icarus`).
+- Release items not run: four seeds of place and route (routing does not converge), the netlist smoke test, the bitstream. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commits 846a9c9 and 2266bb9 (`make icarus`).
