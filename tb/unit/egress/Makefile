@@ -7,7 +7,7 @@ RTL := $(ROOT)/rtl/common/sync_level.sv \
        $(sort $(wildcard $(ROOT)/rtl/egress/*.sv))
 TB  := tb_egress.sv
 
-.PHONY: test faults mutants lint clean
+.PHONY: test faults mutants lint timing clean
 
 # The C++ is built without optimisation, because the build takes most of
 # the wall time and the whole run only a few seconds.
@@ -100,6 +100,34 @@ mutants:
 
 lint:
 	verilator --lint-only -Wall -Wno-PROCASSINIT --top-module egress $(sort $(wildcard $(ROOT)/rtl/egress/*.sv))
+
+# OUT-OF-CONTEXT TIMING
+# The unit goes through the project's synthesis script with its own top and
+# is placed and routed alone on each seed of SEEDS, side by side, since
+# nextpnr uses one core. The flow fails below the 100 MHz core clock.
+DEVICE := --85k --package CABGA554 --speed 7
+SEEDS  ?= 1 2
+
+timing:
+	mkdir -p $(OUT)/timing
+	sed "s/sar_top/egress/g" $(ROOT)/flow/synth.ys > $(OUT)/timing/egress.ys
+	yosys -q -l $(OUT)/timing/egress.yosys.log -p "read_slang $(RTL) --top egress; \
+	  script $(OUT)/timing/egress.ys; tee -o $(OUT)/timing/egress.stat.txt stat; \
+	  write_json $(OUT)/timing/egress.json"
+	for seed in $(SEEDS); do \
+	  nextpnr-ecp5 $(DEVICE) --json $(OUT)/timing/egress.json --out-of-context --placer static --freq 100 \
+	    --seed $$seed --report $(OUT)/timing/egress_$$seed.report.json \
+	    --log $(OUT)/timing/egress_$$seed.nextpnr.log > /dev/null 2>&1 & \
+	done; wait
+	@for seed in $(SEEDS); do \
+	  echo "seed $$seed:"; grep -E 'Total LUT4s:|TRELLIS_COMB:|Max frequency for clock' \
+	    $(OUT)/timing/egress_$$seed.nextpnr.log | tail -n 3; \
+	done
+	@for seed in $(SEEDS); do \
+	  grep -E "Max frequency for clock 'core_clk'" $(OUT)/timing/egress_$$seed.nextpnr.log | tail -n 1 | \
+	    awk -v seed=$$seed '/MHz/ { found = 1; if ($$7 + 0 < 100.0) { print "seed " seed " below 100 MHz"; bad = 1 } } \
+	      END { if (!found) { print "seed " seed ": no core_clk figure"; exit 1 } exit bad }' || exit 1; \
+	done
 
 clean:
 	rm -rf $(OUT)
