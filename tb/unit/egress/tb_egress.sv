@@ -139,11 +139,13 @@ module tb_egress;
   int          alarm_counts [3];
   int          rearm_counts [32];
   int          rearm_tick [32];      // tick of the last re-arm event
+  int          rearm_first [32];     // and of the first
 
   initial for (int c = 0; c < 32; c++) begin
     played_count[c] = 0;
     rearm_counts[c] = 0;
     rearm_tick[c]   = -1;
+    rearm_first[c]  = -1;
   end
 
   always @(posedge core_clk) begin
@@ -158,6 +160,7 @@ module tb_egress;
     if (rearm) begin
       rearm_counts[rearm_channel]++;
       rearm_tick[rearm_channel] = int'(tick);
+      if (rearm_first[rearm_channel] < 0) rearm_first[rearm_channel] = int'(tick);
     end
   end
 
@@ -180,12 +183,16 @@ module tb_egress;
   int window_entered [32];
   int play_entered [32];
   int play_starts [32];
+  int clear_entered [32];
+  int clear_left [32];
   logic [2:0] state_before [32];
 
   initial for (int c = 0; c < 32; c++) begin
     window_entered[c] = -1;
     play_entered[c]   = -1;
     play_starts[c]    = 0;
+    clear_entered[c]  = -1;
+    clear_left[c]     = -1;
     state_before[c]   = 3'd0;
   end
 
@@ -198,8 +205,35 @@ module tb_egress;
         play_entered[c] = int'(tick);
         play_starts[c]++;
       end
+      if (state_now == 3'd4 && state_before[c] != 3'd4) clear_entered[c] = int'(tick);
+      if (state_now != 3'd4 && state_before[c] == 3'd4) clear_left[c] = int'(tick);
       state_before[c] = state_now;
     end
+
+  // SLOT TABLE CLEAR PROBE
+  // Clears on the playout's port of the slot table, kept while sweep_watch
+  // is set.
+  bit sweep_watch = 1'b0;
+  int cleared_slot [$];
+  int cleared_tick [$];
+
+  always @(posedge core_clk)
+    if (sweep_watch && dut.slot_table.playout_write && !dut.slot_table.playout_data) begin
+      cleared_slot.push_back(int'(dut.slot_table.playout_slot));
+      cleared_tick.push_back(int'(tick));
+    end
+
+  // MERGE HEADER PROBE
+  // Tick at which the header of one chosen cell leaves its RX FIFO.
+  int watch_channel = -1;
+  int watch_number  = -1;
+  int watch_tick    = -1;
+
+  always @(posedge core_clk)
+    if (dut.merge_input.word_valid && dut.merge_input.word_index == 3'd0
+        && int'(dut.merge_input.word_data[63:59]) == watch_channel
+        && int'(dut.merge_input.word_data[58:43]) == watch_number)
+      watch_tick = int'(tick);
 
   // MERGE OCCUPANCY PROBE
   int merge_words = 0;
@@ -428,11 +462,20 @@ module tb_egress;
       played_count[c]   = 0;
       rearm_counts[c]   = 0;
       rearm_tick[c]     = -1;
+      rearm_first[c]    = -1;
       window_entered[c] = -1;
       play_entered[c]   = -1;
       play_starts[c]    = 0;
+      clear_entered[c]  = -1;
+      clear_left[c]     = -1;
     end
     samples.delete();
+    sweep_watch = 1'b0;
+    cleared_slot.delete();
+    cleared_tick.delete();
+    watch_channel = -1;
+    watch_number  = -1;
+    watch_tick    = -1;
     alarm_counts = '{0, 0, 0};
     core_reset <= 1'b0;
     cycles(2200);     // slot table clear after reset

@@ -1288,6 +1288,145 @@ task automatic test_run_stops_fast();
   check(stops, "no word is played after the block that reaches the run");
 endtask
 
+// FULL RATE WITH A RUN OF ONE
+// A channel of seven words a cell plays alone at 4.9 and then at 5 Gb/s,
+// with REARM_RUN at 1 and a ring of 53 pages. Its cells come in order 3 us
+// after their stamps, so none is late, early or missing while the stream
+// lasts. With no other channel to wait for, every word must leave a fixed
+// time after the credit that earned it, and the channel must not re-arm
+// before its last cell has played.
+task automatic test_full_rate_run_one();
+  localparam int CHANNEL = 20;
+  localparam int CELLS   = 1000;
+  localparam int LATENCY = 3800;
+  localparam int SPACING_TOP [2]    = '{64, 224};    // cell spacing in ticks, 64/7 and 224/25
+  localparam int SPACING_BOTTOM [2] = '{7, 25};
+  localparam logic [47:0] INCREMENTS [2] = '{48'hC400_0000_0000, 48'hC800_0000_0000};    // 4.9 and 5 Gb/s
+  int none [$] = '{};
+  logic [31:0] base, stamp, last_due;
+  int words, off, worst, late_count, early_count, rearms_in_stream;
+  bit on_credit, whole, kept;
+  on_credit = 1'b1;
+  whole     = 1'b1;
+  kept      = 1'b1;
+  for (int i = 0; i < 2; i++) begin
+    restart();
+    set_timing(LATENCY, 800, 4, 1);
+    set_channel(CHANNEL, 1'b1, 7, 53, 0, INCREMENTS[i]);
+    base = tick + 32'd20;
+    for (int n = 0; n < CELLS; n++) begin
+      stamp = base + 32'(SPACING_TOP[i] * n / SPACING_BOTTOM[i]);
+      send_at(n % 10, CHANNEL, n, 7, stamp, stamp + 32'd300);
+    end
+    last_due = base + 32'(SPACING_TOP[i] * (CELLS - 1) / SPACING_BOTTOM[i] + LATENCY);
+
+    // The stream ends with the last cell's words, and the missing cell
+    // after it re-arms the channel.
+    while (played_count[CHANNEL] < 7 * CELLS && $signed(tick - last_due) < 2000) @(posedge core_clk);
+    rearms_in_stream = rearm_counts[CHANNEL];
+    cycles(200);
+    take_snapshot();
+    get_counter(CHANNEL, 10, late_count);
+    get_counter(CHANNEL, 11, early_count);
+    words = 0;
+    while (words < played_count[CHANNEL] && words < 7 * CELLS
+           && (rearm_first[CHANNEL] < 0 || played_tick[CHANNEL][words] < rearm_first[CHANNEL]))
+      words++;
+    off = words_off_credit(CHANNEL, 0, words, INCREMENTS[i], worst);
+    $display("  %s Gb/s: %0d of the %0d words before any re-arm off their credit's cycle, by up to %0d cycles; %0d late, %0d early, %0d re-arms in the stream",
+             i == 0 ? "4.9" : "5", off, words, worst, late_count, early_count, rearms_in_stream);
+    if (words != 7 * CELLS || off != 0) on_credit = 1'b0;
+    if (!played_matches(CHANNEL, 0, CELLS - 1, 7, none) || late_count != 0 || early_count != 0) whole = 1'b0;
+    if (rearms_in_stream != 0) kept = 1'b0;
+  end
+  check(whole, "every cell plays and none is late or early");
+  check(on_credit, "every word at 4.9 and 5 Gb/s leaves on its credit's cycle");
+  check(kept, "a run of one does not re-arm the channel while its stream lasts");
+endtask
+
+// CLEARING AT ONE SLOT A CYCLE
+// A channel of seven words a cell, with a cell every 700 ticks 526 ticks
+// after its stamp, plays from a ring of 40 pages. While cell 20 plays, late
+// copies of cells 4 to 19 reach the run of 16, and the channel enters
+// Clearing with cells 21 and 22 stored. Cell 23 leaves its FIFO about 426
+// cycles later, so it arms the channel and starts it only if the 320 slots
+// were cleared at one a cycle. No other channel plays, so the playout never
+// takes the slot table port from the sweep. The sweep may begin up to 16
+// cycles after the channel enters Clearing, which is this bench's own bound
+// and not a figure of the design.
+task automatic test_clearing_one_slot_a_cycle();
+  localparam int CHANNEL     = 26;
+  localparam int FIRST_PAGE  = 100;
+  localparam int PAGES       = 40;
+  localparam int LATENCY     = 2000;
+  localparam int SPACING     = 700;
+  localparam int DELAY       = 526;
+  localparam int CUT         = 20;     // cell in play when the run is reached
+  localparam int LAST        = 28;
+  localparam int COPY_LEAD   = 67;     // copies leave their FIFOs this long after cell 20 is due
+  localparam int START_BOUND = 16;
+  localparam logic [47:0] WORD_EVERY_100 = 48'h028F_5C28_F5C3;
+  int none [$] = '{};
+  int hits [int];
+  logic [31:0] base, cut_due;
+  int entered, left, first_clear, last_clear, swept, ahead, next_block, late_count;
+  bit reached, once, steady, armed;
+  restart();
+  set_timing(LATENCY, 300, 4, 16);
+  set_channel(CHANNEL, 1'b1, 7, PAGES, FIRST_PAGE, WORD_EVERY_100);
+  base    = tick + 32'd20;
+  cut_due = base + 32'(SPACING * CUT + LATENCY);
+  for (int n = 0; n <= LAST; n++) send_at(0, CHANNEL, n, 7, base + 32'(SPACING * n), base + 32'(SPACING * n + DELAY));
+  for (int n = CUT - 16; n < CUT; n++)
+    send_at(1 + n % 9, CHANNEL, n, 7, base + 32'(SPACING * n), cut_due + 32'(COPY_LEAD));
+  watch_channel = CHANNEL;
+  watch_number  = CUT + 3;
+
+  // Clears before cell 20 plays are the playout's own, after each cell.
+  wait_tick(cut_due);
+  sweep_watch = 1'b1;
+  wait_tick(base + 32'(SPACING * (CUT + 6) + LATENCY + 7 * 100));
+  sweep_watch = 1'b0;
+
+  entered = clear_entered[CHANNEL];
+  left    = clear_left[CHANNEL];
+  ahead   = watch_tick - entered;
+  foreach (cleared_tick[i])
+    if (entered >= 0 && cleared_tick[i] >= entered && (left < 0 || cleared_tick[i] <= left)) begin
+      if (!hits.exists(cleared_slot[i])) begin
+        hits[cleared_slot[i]] = 0;
+        if (hits.size() == 1) first_clear = cleared_tick[i];
+      end
+      hits[cleared_slot[i]]++;
+      last_clear = cleared_tick[i];
+    end
+  swept = 0;
+  foreach (hits[slot]) swept += hits[slot];
+  $display("  Clearing entered at tick %0d and left at %0d; %0d clears from %0d to %0d; cell %0d left its FIFO at %0d",
+           entered, left, swept, hits.size() > 0 ? first_clear : -1, hits.size() > 0 ? last_clear : -1,
+           CUT + 3, watch_tick);
+
+  once = hits.size() == 8 * PAGES && swept == 8 * PAGES;
+  for (int slot = 8 * FIRST_PAGE; slot < 8 * (FIRST_PAGE + PAGES); slot++)
+    if (!hits.exists(slot) || hits[slot] != 1) once = 1'b0;
+  steady = once && first_clear - entered <= START_BOUND && last_clear - first_clear == 8 * PAGES - 1;
+
+  take_snapshot();
+  get_counter(CHANNEL, 10, late_count);
+  next_block = played_after(CHANNEL, entered + 100);
+  reached = entered > int'(cut_due) && entered < int'(cut_due) + 600 && ahead >= 400 && ahead <= 450
+         && late_count == 16;
+  armed   = left >= 0 && left <= watch_tick && window_entered[CHANNEL] > entered
+         && next_block >= 0 && played_matches(CHANNEL, CUT + 3, CUT + 5, 7, none, next_block);
+  $display("  first block after the run: %s",
+           next_block < 0 ? "none" : played[CHANNEL][next_block] == 64'd0 ? "filler"
+                                   : $sformatf("cell %0d", played_number(CHANNEL, next_block)));
+  check(reached, "sixteen late copies reach the run while cell 20 plays, 400 to 450 cycles before cell 23");
+  check(once, "every slot of the ring is cleared exactly once");
+  check(steady, $sformatf("the sweep starts within %0d cycles and clears a slot every cycle", START_BOUND));
+  check(armed, "cell 23 finds the sweep over, arms the channel and is the first cell played");
+endtask
+
 task automatic run_tests();
   string only;
   int    ran;
@@ -1317,6 +1456,8 @@ task automatic run_tests();
   if (only == "" || only == "fast_window") begin test_name = "fast_window"; test_fast_window(); ran++; end
   if (only == "" || only == "crossing_grants") begin test_name = "crossing_grants"; test_crossing_grants(); ran++; end
   if (only == "" || only == "run_stops_fast") begin test_name = "run_stops_fast"; test_run_stops_fast(); ran++; end
+  if (only == "" || only == "full_rate_run_one") begin test_name = "full_rate_run_one"; test_full_rate_run_one(); ran++; end
+  if (only == "" || only == "clearing_one_slot_a_cycle") begin test_name = "clearing_one_slot_a_cycle"; test_clearing_one_slot_a_cycle(); ran++; end
   test_name = "bench";
   check(ran > 0, "a test was run");
 endtask
