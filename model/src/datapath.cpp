@@ -29,6 +29,12 @@ constexpr size_t xoff_off = 40;
 constexpr size_t ingress_fifo_words = 32;
 constexpr unsigned pool_cells = 128;
 constexpr int cell_ticks = 8;
+constexpr uint64_t classify_ticks = 1;  // merge stages, from the header leaving the RX FIFO
+constexpr uint64_t test_ticks = 3;
+constexpr uint64_t commit_ticks = 10;
+constexpr uint64_t slot_check_ticks = 8;  // a first word's slot check reaches the run
+constexpr uint16_t late_half = 32768;
+constexpr uint16_t kept_band = 2048;
 constexpr unsigned page_slots = 8;
 constexpr unsigned page_count = buffer_slots / page_slots;
 constexpr int frames_between_idles = 8;
@@ -194,6 +200,11 @@ struct Slot {
     std::array<StoredWord, 8> words{};
 };
 
+struct SlotCheck {
+    uint64_t tick = 0;           // when it reaches the run
+    bool missing = false;
+};
+
 struct Channel {
     bool configured = false;
     unsigned words = 7;
@@ -207,12 +218,15 @@ struct Channel {
     // Ring
     std::vector<uint8_t> page_table;
     unsigned pages = 1;
-    unsigned staged_pages = 0;
+    unsigned staged_pages = 0;   // 0 when none is staged
+    bool wrapped = false;        // q has wrapped once since the size was staged
 
     // Egress side
     ChannelState state = ChannelState::disabled;
     uint16_t head = 0;           // h
     unsigned position = 0;       // q
+    bool kept = false;           // h was kept through Clearing
+    uint64_t arms = 0;           // times armed
     uint64_t window_end = 0;
     bool lowest_valid = false;
     uint16_t lowest_offset = 0;
@@ -221,6 +235,7 @@ struct Channel {
     uint32_t lowest_stamp = 0;
     uint64_t start_tick = 0;
     unsigned run = 0;
+    std::deque<SlotCheck> checks;
     unsigned clear_position = 0;
 
     ChannelNco nco;
@@ -235,6 +250,20 @@ struct Channel {
     ChannelCounters counters;
     std::vector<PhaseSample> samples;
 };
+
+struct Flow {
+    Cell words{};
+    uint64_t header_tick = 0;    // the header left the RX FIFO
+    uint64_t serial = 0;
+    bool live = false;
+    int channel = 0;
+    uint16_t sequence = 0;
+    uint32_t stamp = 0;
+    unsigned position = 0;
+    uint64_t arms = 0;
+};
+
+enum class Place { fits, late, early };
 
 struct Delayed {
     int64_t release;
@@ -291,6 +320,10 @@ struct Model::Impl {
     int merge_link = 0;
     int merge_next = 0;
     std::vector<Slot> buffer = std::vector<Slot>(buffer_slots);
+    std::deque<Flow> flows;
+    bool commit_due = false;
+    Flow commit;
+    int cleared_slot = -1;       // by the playout in this tick
     int schedule_next = 0;
 
     CoreCounters core;
@@ -738,93 +771,79 @@ struct Model::Impl {
         return channel.page_table[position / page_slots] * page_slots + position % page_slots;
     }
 
-    void start_clearing(Channel& channel) {
+    void start_clearing(int index) {
+        Channel& channel = channels[static_cast<size_t>(index)];
+        if (channel.in_play)
+            scoreboard.cut(index);
         channel.state = ChannelState::clearing;
+        channel.kept = true;
         channel.clear_position = 0;
         channel.nco.stop();
         channel.credits = 0;
         channel.in_play = false;
         channel.word = 0;
         channel.run = 0;
+        channel.checks.clear();
         ++channel.counters.rearms;
     }
 
-    void miss_run(Channel& channel) {
-        if (channel.state == ChannelState::playing && ++channel.run >= config.rearm_run && !channel.in_play)
-            start_clearing(channel);
+    void count_run(int index) {
+        Channel& channel = channels[static_cast<size_t>(index)];
+        if (channel.state != ChannelState::playing)
+            return;
+        ++channel.run;
+        if (config.rearm_run && channel.run >= config.rearm_run)
+            start_clearing(index);
     }
 
-    bool overdue(const CellHeader& header) const {
-        const uint32_t due_tick = header.stamp + config.latency;
+    bool overdue(uint32_t stamp) const {
+        const uint32_t due_tick = stamp + config.latency;
         return static_cast<int32_t>(due_tick - static_cast<uint32_t>(tick)) <= 0;
     }
 
-    void store(Channel& channel, const CellHeader& header, const Cell& words) {
-        // A cell that is due already cannot set the read point, for example one
-        // that was left open across a source pause and carries a stale stamp.
-        if ((channel.state == ChannelState::armed || channel.state == ChannelState::window) && overdue(header)) {
-            ++channel.counters.late;
-            return;
-        }
-        if (channel.state == ChannelState::armed) {
-            channel.head = static_cast<uint16_t>(header.sequence - config.reorder_depth);
-            channel.position = 0;
-            channel.window_end = tick + config.reorder_window;
-            channel.lowest_valid = false;
-            channel.state = ChannelState::window;
-        }
-
+    Place place(const Channel& channel, uint16_t sequence, unsigned& position) const {
         const unsigned ring = channel.pages * page_slots;
-        const uint16_t offset = static_cast<uint16_t>(header.sequence - channel.head);
-        if (offset >= 32768) {
-            ++channel.counters.late;
-            miss_run(channel);
-            return;
-        }
-        if (offset >= ring) {
-            ++channel.counters.early;
-            miss_run(channel);
-            return;
-        }
-        unsigned position = channel.position + offset;
-        if (position >= ring)
+        const uint16_t offset = static_cast<uint16_t>(sequence - channel.head);
+        if (offset >= late_half)
+            return Place::late;
+        if (offset >= ring)
+            return Place::early;
+        position = channel.position + offset;
+        if (position >= ring) {
             position -= ring;
-        Slot& slot = buffer[slot_of(channel, position)];
-        if (offset == 0 && channel.in_play) {
-            // Its first word has been granted already
-            if (slot.valid)
-                ++channel.counters.duplicate;
-            else
-                ++channel.counters.late;
-            return;
+            if (channel.wrapped && position >= channel.staged_pages * page_slots)
+                return Place::early;
         }
-        if (slot.valid) {
-            ++channel.counters.duplicate;
-            return;
-        }
-        slot.valid = true;
-        for (int i = 0; i < 8; ++i)
-            slot.words[static_cast<size_t>(i)] = {words[static_cast<size_t>(i)], secded_check(words[static_cast<size_t>(i)])};
-        if (channel.state == ChannelState::playing)
-            channel.run = 0;
-        if (channel.state == ChannelState::window && (!channel.lowest_valid || offset < channel.lowest_offset)) {
-            channel.lowest_valid = true;
-            channel.lowest_offset = offset;
-            channel.lowest_sequence = header.sequence;
-            channel.lowest_position = position;
-            channel.lowest_stamp = header.stamp;
-        }
+        return Place::fits;
     }
 
-    void merge_cell(const ModelCell& cell) {
+    void arm(Channel& channel, uint16_t sequence) {
+        // the kept read point stands if later than s less R
+        const uint16_t ahead = static_cast<uint16_t>(sequence - channel.head);
+        if (!channel.kept || ahead >= config.reorder_depth)
+            channel.head = static_cast<uint16_t>(sequence - config.reorder_depth);
+        channel.position = 0;
+        if (channel.staged_pages) {
+            channel.pages = channel.staged_pages;
+            channel.staged_pages = 0;
+        }
+        channel.wrapped = false;
+        channel.window_end = tick + config.reorder_window;
+        channel.lowest_valid = false;
+        channel.state = ChannelState::window;
+        ++channel.arms;
+    }
+
+    void classify(Flow& flow) {
         ++core.cells_merged;
-        const uint64_t header_word = cell.words[0];
+        const uint64_t header_word = flow.words[0];
         if (!header_ok(header_word)) {
             ++core.header_errors;
             return;
         }
-        merged[cell.serial] = static_cast<uint8_t>(std::min(255, merged[cell.serial] + 1));
+        merged[flow.serial] = static_cast<uint8_t>(std::min(255, merged[flow.serial] + 1));
         const CellHeader header = unpack_header(header_word);
+        const int index = header.channel;
         Channel& channel = channels[header.channel];
         if (channel.state == ChannelState::disabled) {
             ++core.disabled_drops;
@@ -835,48 +854,155 @@ struct Model::Impl {
             return;
         }
         ++channel.counters.cells_in;
-        if (channel.state == ChannelState::clearing) {
+        if (channel.state == ChannelState::clearing)
+            return;
+
+        // A cell left open across a source pause carries a stale stamp, so a
+        // due cell never arms a channel or joins its window.
+        const bool starting = channel.state == ChannelState::armed || channel.state == ChannelState::window;
+        if (starting && overdue(header.stamp)) {
             ++channel.counters.late;
             return;
         }
-        store(channel, header, cell.words);
+        // arming, unless behind the kept read point
+        if (channel.state == ChannelState::armed) {
+            const uint16_t behind = static_cast<uint16_t>(channel.head - header.sequence);
+            if (channel.kept && behind >= 1 && behind <= kept_band) {
+                ++channel.counters.late;
+                return;
+            }
+            arm(channel, header.sequence);
+        }
+
+        unsigned position = 0;
+        const Place verdict = place(channel, header.sequence, position);
+        if (verdict == Place::late)
+            ++channel.counters.late;
+        else if (verdict == Place::early)
+            ++channel.counters.early;
+        if (verdict != Place::fits) {
+            count_run(index);
+            return;
+        }
+        flow.live = true;
+        flow.channel = index;
+        flow.sequence = header.sequence;
+        flow.stamp = header.stamp;
+        flow.position = position;
+        flow.arms = channel.arms;
+    }
+
+    // Test and commit place the cell again against the read point, ring and
+    // state of their own tick.
+    bool still_placed(const Flow& flow) const {
+        const Channel& channel = channels[static_cast<size_t>(flow.channel)];
+        if (channel.state != ChannelState::window && channel.state != ChannelState::playing)
+            return false;
+        if (channel.arms != flow.arms)
+            return false;
+        unsigned position = 0;
+        return place(channel, flow.sequence, position) == Place::fits && position == flow.position;
+    }
+
+    void drop_late(Flow& flow) {
+        flow.live = false;
+        ++channels[static_cast<size_t>(flow.channel)].counters.late;
+        count_run(flow.channel);
+    }
+
+    void test(Flow& flow) {
+        if (!still_placed(flow)) {
+            drop_late(flow);
+            return;
+        }
+        Channel& channel = channels[static_cast<size_t>(flow.channel)];
+        if (buffer[slot_of(channel, flow.position)].valid) {
+            flow.live = false;
+            ++channel.counters.duplicate;
+            return;
+        }
+        if (channel.in_play && flow.sequence == channel.head)
+            drop_late(flow);
+    }
+
+    void check_commit(Flow& flow) {
+        if (!still_placed(flow)) {
+            drop_late(flow);
+            return;
+        }
+        commit = flow;
+        commit_due = true;
+    }
+
+    // The set lands at the end of the tick, after the playout has read the
+    // slot table, and a clear of the same slot in that tick wins.
+    void apply_commit() {
+        if (!commit_due)
+            return;
+        commit_due = false;
+        Channel& channel = channels[static_cast<size_t>(commit.channel)];
+        const unsigned index = slot_of(channel, commit.position);
+        if (static_cast<int>(index) != cleared_slot) {
+            Slot& slot = buffer[index];
+            slot.valid = true;
+            for (size_t i = 0; i < 8; ++i)
+                slot.words[i] = {commit.words[i], secded_check(commit.words[i])};
+        }
+        if (channel.state == ChannelState::playing)
+            channel.run = 0;
+        const uint16_t offset = static_cast<uint16_t>(commit.sequence - channel.head);
+        if (channel.state == ChannelState::window && (!channel.lowest_valid || offset < channel.lowest_offset)) {
+            channel.lowest_valid = true;
+            channel.lowest_offset = offset;
+            channel.lowest_sequence = commit.sequence;
+            channel.lowest_position = commit.position;
+            channel.lowest_stamp = commit.stamp;
+        }
     }
 
     void merge() {
-        if (merge_busy > 0 && --merge_busy == 0) {
-            Endpoint& end = links[static_cast<size_t>(merge_link)].card;
-            const ModelCell cell = end.fifo.front().cell;
-            end.pop_fifo();
-            merge_cell(cell);
-        }
-        if (merge_busy > 0)
-            return;
-        for (int i = 0; i < link_count; ++i) {
+        if (merge_busy > 0 && --merge_busy == 0)
+            links[static_cast<size_t>(merge_link)].card.pop_fifo();
+        for (int i = 0; i < link_count && merge_busy == 0; ++i) {
             const int l = (merge_next + i) % link_count;
             Endpoint& end = links[static_cast<size_t>(l)].card;
-            if (!end.fifo.empty() && end.fifo.front().cell.ready <= now()) {
-                end.reading = true;
-                merge_link = l;
-                merge_next = (l + 1) % link_count;
-                merge_busy = cell_ticks;
-                return;
-            }
+            if (end.fifo.empty() || end.fifo.front().cell.ready > now())
+                continue;
+            end.reading = true;
+            merge_link = l;
+            merge_next = (l + 1) % link_count;
+            merge_busy = cell_ticks;
+            Flow flow;
+            flow.words = end.fifo.front().cell.words;
+            flow.serial = end.fifo.front().cell.serial;
+            flow.header_tick = tick;
+            flows.push_back(flow);
         }
+
+        // Pipeline stages
+        for (Flow& flow : flows) {
+            const uint64_t age = tick - flow.header_tick;
+            if (age == classify_ticks)
+                classify(flow);
+            else if (flow.live && age == test_ticks)
+                test(flow);
+            else if (flow.live && age == commit_ticks)
+                check_commit(flow);
+        }
+        while (!flows.empty() && tick - flows.front().header_tick >= commit_ticks)
+            flows.pop_front();
     }
 
     // PLAYOUT
 
     void channel_states() {
-        for (Channel& channel : channels) {
-            if (channel.state == ChannelState::window && tick >= channel.window_end) {
-                if (!channel.lowest_valid) {
-                    channel.state = ChannelState::armed;
-                    continue;
-                }
+        for (int c = 0; c < channel_count; ++c) {
+            Channel& channel = channels[static_cast<size_t>(c)];
+            if (channel.state == ChannelState::window && channel.lowest_valid && tick >= channel.window_end) {
                 const uint32_t due_tick = channel.lowest_stamp + config.latency;
                 const int32_t ahead = static_cast<int32_t>(due_tick - static_cast<uint32_t>(tick));
                 if (ahead <= 0) {
-                    start_clearing(channel);
+                    start_clearing(c);
                     continue;
                 }
                 channel.state = ChannelState::playing;
@@ -893,6 +1019,44 @@ struct Model::Impl {
                     channel.state = ChannelState::armed;
             }
         }
+    }
+
+    void slot_checks(int index) {
+        Channel& channel = channels[static_cast<size_t>(index)];
+        while (!channel.checks.empty() && channel.checks.front().tick <= tick) {
+            const bool missing = channel.checks.front().missing;
+            channel.checks.pop_front();
+            if (missing)
+                count_run(index);
+            else
+                channel.run = 0;
+        }
+    }
+
+    // A first word waits while the checks in flight would reach the run, so
+    // that no cell starts after the one that re-arms the channel.
+    bool withheld(const Channel& channel) const {
+        if (channel.word != 0 || config.rearm_run == 0)
+            return false;
+        unsigned run = channel.run;
+        for (const SlotCheck& check : channel.checks) {
+            run = check.missing ? run + 1 : 0;
+            if (run >= config.rearm_run)
+                return true;
+        }
+        return false;
+    }
+
+    void wrap(Channel& channel) {
+        if (!channel.staged_pages)
+            return;
+        if (!channel.wrapped) {
+            channel.wrapped = true;
+            return;
+        }
+        channel.pages = channel.staged_pages;
+        channel.staged_pages = 0;
+        channel.wrapped = false;
     }
 
     Cell read_cell(const Slot& slot, unsigned words) {
@@ -934,6 +1098,7 @@ struct Model::Impl {
                 ++channel.counters.missing;
                 channel.nco.miss(channel.head);
             }
+            channel.checks.push_back({tick + slot_check_ticks, !channel.present});
         }
 
         const uint64_t data = channel.present ? channel.play[1 + channel.word] : 0;
@@ -945,23 +1110,15 @@ struct Model::Impl {
             return;
         channel.word = 0;
         channel.in_play = false;
-        if (channel.present) {
-            buffer[channel.slot_in_play].valid = false;
+        buffer[channel.slot_in_play].valid = false;
+        cleared_slot = static_cast<int>(channel.slot_in_play);
+        if (channel.present)
             ++channel.counters.cells_played;
-            channel.run = 0;
-        } else {
-            ++channel.run;
-        }
         ++channel.head;
         if (++channel.position >= channel.pages * page_slots) {
             channel.position = 0;
-            if (channel.staged_pages) {
-                channel.pages = channel.staged_pages;
-                channel.staged_pages = 0;
-            }
+            wrap(channel);
         }
-        if (channel.run >= config.rearm_run)
-            start_clearing(channel);
     }
 
     // The DPLL schedule of a tick comes before the NCO steps, so a new
@@ -981,10 +1138,11 @@ struct Model::Impl {
     }
 
     void playout() {
-        channel_states();
+        cleared_slot = -1;
         if (config.dpll)
             dpll_schedule();
         for (int c = 0; c < channel_count; ++c) {
+            slot_checks(c);
             Channel& channel = channels[static_cast<size_t>(c)];
             if (channel.state != ChannelState::playing)
                 continue;
@@ -996,11 +1154,14 @@ struct Model::Impl {
             if (channel.nco.step().credit)
                 ++channel.credits;
         }
+
+        // A withheld first word keeps its credit and leaves the bus idle
         for (int i = 0; i < channel_count; ++i) {
             const int c = (schedule_next + i) % channel_count;
             if (channels[static_cast<size_t>(c)].credits > 0) {
-                grant(c);
                 schedule_next = (c + 1) % channel_count;
+                if (!withheld(channels[static_cast<size_t>(c)]))
+                    grant(c);
                 break;
             }
         }
@@ -1013,8 +1174,10 @@ struct Model::Impl {
         ingress_bus();
         segment();
         spray();
+        channel_states();
         merge();
         playout();
+        apply_commit();
         fabric_step();
         ++tick;
     }
@@ -1130,7 +1293,13 @@ void Model::stage_pages(int c, unsigned pages) {
         if (channel.page_table.size() < pages)
             throw std::invalid_argument("no free pages");
     }
-    channel.staged_pages = pages;
+
+    // A write restarts the count of wraps, and an idle channel takes it at once
+    channel.wrapped = false;
+    const bool idle = channel.state == ChannelState::disabled || channel.state == ChannelState::armed;
+    if (idle)
+        channel.pages = pages;
+    channel.staged_pages = idle || pages == channel.pages ? 0 : pages;
 }
 
 bool Model::inject_buffer_error(int c, uint16_t sequence, int word, uint64_t flip) {

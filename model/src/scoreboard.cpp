@@ -118,6 +118,12 @@ void Scoreboard::egress(int channel, uint64_t data, int64_t time) {
     }
 }
 
+void Scoreboard::cut(int channel) {
+    Channel& state = channels_.at(static_cast<size_t>(channel));
+    state.mode = Channel::Mode::boundary;
+    state.position = 0;
+}
+
 std::string Scoreboard::summary() const {
     std::string text;
     char line[256];

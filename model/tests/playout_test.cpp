@@ -92,8 +92,11 @@ TEST(playout_slow_channel_at_least_latency) {
 }
 
 // A pause of 100 us against a ring of 61 us: the channel plays filler, re-arms
-// after 16 missing cells and comes back at the same latency. The cell left
-// open across the pause carries a stale stamp and is dropped as late.
+// after 16 missing cells and comes back at the same latency. After the pause
+// the source sends the sequence numbers that were played as filler. The cell
+// left open across the pause carries a stale stamp, and it and the 14 after it
+// lie behind the read point kept through the re-arm, so all 15 are dropped as
+// late and the channel starts again at the cell where the run was reached.
 TEST(playout_source_pause_rearms) {
     ModelConfig config;
     config.latency = 6000;
@@ -118,8 +121,8 @@ TEST(playout_source_pause_rearms) {
     CHECK_EQ(model.channel(3).rearms, 1u);
     CHECK_EQ(model.channel(3).missing, 16u);
     CHECK_EQ(report.filler_cells, 16u);
+    CHECK_EQ(model.channel(3).late, 15u);
     CHECK_EQ(report.cells_lost, model.channel(3).late);
-    CHECK(model.channel(3).late <= 1);
     CHECK_EQ(report.mismatches, 0u);
     CHECK(model.channel_state(3) == ChannelState::playing);
     CHECK(report.cell_latency.span() <= latency_spread);

@@ -33,8 +33,9 @@ struct ScoreboardChannel {
 
 // Checks the egress bus against the ingress bus, channel by channel. A channel
 // plays whole cells of W ingress words in order, each cell either exactly or
-// as W zero words of filler. Ingress data of zero cannot be told from filler
-// at a cell start, so a testbench must never drive it there.
+// as W zero words of filler, unless cut() reports that the card cut it short.
+// Ingress data of zero cannot be told from filler at a cell start, so a
+// testbench must never drive it there.
 class Scoreboard {
 public:
     explicit Scoreboard(unsigned channels = 32);
@@ -42,6 +43,7 @@ public:
     void set_words(int channel, unsigned words);
     void ingress(int channel, uint64_t data, int64_t time);
     void egress(int channel, uint64_t data, int64_t time);
+    void cut(int channel);      // a data cell cut short counts as lost
     void clear_latency();
 
     const ScoreboardChannel& channel(int channel) const { return channels_.at(static_cast<size_t>(channel)).report; }

@@ -51,7 +51,7 @@ Figures below name the commit or run record they come from.
 | Constraints check | 22 cases pass, each planted bad LPF or flow file fails for its own reason | `scripts/test_check_constraints.sh` |
 | Murphi models | four runs end with no error inside five minutes each, ten mutants fail as listed | `runs/model/README.md` |
 | FIFO flush | 204 randomized cases pass; SymbiYosys proof complete in nine tasks (data with levels, ports, reopen, each also with release on take) | `tb/unit/cdc_fifo`, `formal/cdc_fifo`, commit bd2b6de |
-| Reference model | 80 unit tests pass | `make model-test` |
+| Reference model | 90 unit tests pass, ten of them on the cell path's merge and playout rules, written from the specification apart from the model | `make model-test`, commit of this line |
 | Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commits 846a9c9 and e60c18f |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.661 ns (3.275 ns with the budget read as effects) through retrains, two losses of the measurement link and a loss 60 ms after the lock, with the PLL phase term at 0.9 ns, twice the specification's bound of 0.45 ns | `runs/model_time/README.md`, commit f91ab4f |
@@ -90,6 +90,6 @@ Figures below name the commit or run record they come from.
 - The playout's run cap, which keeps a channel granted a word a cycle from playing a block past the run, withholds a first word near the run and leaves that bus cycle idle, so another channel's word can wait a cycle; no test looks for that. With REARM_RUN 1 it holds a seven-word channel to 4.5 Gb/s (specification, Channel start and re-arm). It costs about 1,300 LUT4s out of context (commit e8ab5ef), a cheaper shared form having run at 66 to 72 MHz. The egress unit test `full_rate_run_one` fails on it: at 4.9 and 5 Gb/s with REARM_RUN 1, 3,079 of 3,094 and 2,020 of 2,030 words leave off their credit's cycle, by up to 379 cycles, and the channel re-arms twice while its stream lasts.
 - The Clearing sweep clears about one page every ten to eleven cycles (an eight-cycle wait, then per page a page-table look-up, two cycles of wait and eight slots), not one slot a cycle. The egress unit test `clearing_one_slot_a_cycle` fails on it: with a ring of 320 slots the sweep ends 452 cycles after the channel enters Clearing, so the stream's next cell, which reaches the merge 426 cycles after, is dropped and the channel starts one cell later.
 - The RTL takes a phase sample as complete about ten cycles after the header read at which the model completes it, so a sample completing in those cycles before its channel's update tick is used one update later than the model uses it. The phase detector records again at every apply tick, where the model does so only after an update that took a sample. Neither case has been seen in `ci_dpll_update`, which logs a sample completing within 16 ticks of its update tick.
-- The C++ reference model's cell-level data path still follows the earlier merge rules (cells of a clearing channel counted late, arming at the sequence less R without the band of P11, an empty window re-armed at its timer). The top-level scoreboard does not use that part of the model.
+- The merge RTL drops as late every cell classified before a wrap that changes the channel's ring size and decided after it, where rule P2 and the pipeline model store such a cell if its ring position is unchanged (found while bringing the C++ model's cell path to the rules, which follows P2). No test covers it, and it was not changed. The model also counts `CELLS_IN` at the merge, where the interface and the RTL count it at segmentation.
 - `release_servo_switch_valid` passes on the RTL before the servo repair too, because once the differences are valid the old choice moved within 1 ms. The fabric model gives every link the same offset, so the card-time check across a switch cannot tell the kept difference from the new link's own offset.
 - Release items not run: four seeds of place and route (routing does not converge), so no routed crossing check and no bitstream of the whole design, and the netlist smoke test. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commits 846a9c9 and 2266bb9 (`make icarus`).

@@ -26,7 +26,7 @@ An 8b/10b code is held with bit `a` in bit 9, so it is sent from the top bit dow
 
 `ChannelNco` is what the RTL testbench steps beside the NCO. The testbench calls `start(tick, sequence)` on the tick at which the first cell is due and `step()` on that tick and every later one, `complete(sequence, stamp)` when the header of a cell is read for play or `miss(sequence)` when its slot is empty, and `read_sample()` where the DPLL engine reads. `step()` reports each credit, whether it starts a cell and whether the detector recorded on it.
 
-The scoreboard takes every ingress word with its channel and time, and every egress word likewise, in any time unit. It expects each channel to play whole cells of W ingress words in order, each either exact or as W zero words of filler. Cells skipped before the first one played and after it are counted apart, and the latency of every played word is egress time less ingress time. A testbench must not drive a zero word as the first word of a cell, because it would read as filler.
+The scoreboard takes every ingress word with its channel and time, and every egress word likewise, in any time unit. It expects each channel to play whole cells of W ingress words in order, each either exact or as W zero words of filler. A cell that the card cuts short is reported with `cut(channel)`, and a data cell so cut counts as lost. Cells skipped before the first one played and after it are counted apart, and the latency of every played word is egress time less ingress time. A testbench must not drive a zero word as the first word of a cell, because it would read as filler.
 
 ## Data path model
 
@@ -41,12 +41,18 @@ The model steps the 10 ns core tick. Link events fall on the same grid, because 
 | Links | TX ring, 7-bit go-back-N, replay after 4 us without progress, XOFF at 48 and 40 cells, RX FIFO of 64 cells, acknowledgement after the merge has read the cell, an idle set at least every eight frames |
 | Fabric | the far end of all ten links with the same link layer, a switch delay per input link, hold and release for bursts, re-spray of its own rings on link loss |
 | Link events | frame errors by count or rate, cut with loss detected after 2.56 us, retrain, reset with RX FIFO flush, error bursts, training time as a setting |
-| Merge | round robin over the RX FIFOs, eight ticks a cell, header check, page table, slot table with SECDED words, late, early and duplicate drops |
-| Playout | start with the reorder window, re-arm after a run of late, early or missing cells, NCO per channel, round-robin scheduler, filler for missing cells |
+| Merge | round robin over the RX FIFOs, eight ticks a cell, header check, classify, test and commit stages, page table, slot table with SECDED words, late, early and duplicate drops, staged ring sizes |
+| Playout | arming with the kept read point, reorder window and start, Clearing after a run of late, early or missing cells, NCO per channel, round-robin scheduler with first words withheld at the run, filler for missing cells |
+
+The merge and the playout follow the specification's Merge, Pages and slots, Channel start and re-arm, and Scheduler and NCO sections, with rules P1 to P11 of its pipeline model. A cell is classified one tick after its header leaves the RX FIFO, tested at three ticks and committed at ten, and the slot check of a first word reaches the run eight ticks after its grant, so a filler block plays on until then. Besides the rules, a cell whose channel is armed again between its classification and its commit is dropped as late. A window ends on the first tick at or after its timer by which a cell has been stored, and a channel whose lowest cell is due by then re-arms. A run length of 0 turns the re-arm off, as in the RTL. The RTL differs in three cases, so the model and the RTL can disagree near them:
+
+- it ends a window up to 39 ticks later,
+- it re-arms a channel whose lowest cell is due within 16 ticks of the window's check,
+- it drops as late a cell classified before a wrap that changes the ring size and decided after it, where the model stores a cell whose ring position is unchanged.
 
 Every counter of the register map that these parts feed is kept, under its register name in lower case. The egress words go to the model's own `Scoreboard`, and can be recorded.
 
-The DPLL is off in `ModelConfig` by default, so that the data-path tests keep host-set increments; the DPLL tests and the release run turn it on. The model does not contain the PCS (DELAYF search, bit slip, deskew, the training handshake), time messages, the time unit and servo, the host port, or resets of whole clock domains. Training is a fixed time from link down to link up. Increments are set per channel and never change, and the detector's sample is read as soon as it completes. Pipeline latencies inside the card are approximate (40 ns through each cell FIFO, none in the scheduler), so the model's absolute latency is not the RTL's. `ack_on_accept` acknowledges on accept instead of after the merge read, which the specification rules out; it exists for one test that shows the loss.
+The DPLL is off in `ModelConfig` by default, so that the data-path tests keep host-set increments; the DPLL tests and the release run turn it on. The model does not contain the PCS (DELAYF search, bit slip, deskew, the training handshake), time messages, the time unit and servo, the host port, changes of a channel's enables while it runs, or resets of whole clock domains. Training is a fixed time from link down to link up. Increments are set per channel and never change, and the detector's sample is read as soon as it completes. Pipeline latencies inside the card are approximate (40 ns through each cell FIFO, none in the scheduler), so the model's absolute latency is not the RTL's. `ack_on_accept` acknowledges on accept instead of after the merge read, which the specification rules out; it exists for one test that shows the loss.
 
 The model runs 2 ms of a 5 Gb/s load in about 0.3 s, so one second takes about two and a half minutes.
 
@@ -71,8 +77,8 @@ The unit tests are in `tests/` and take about 7 s in all. The 5 Gb/s cases use f
 | `playout_source_pause_rearms` | a pause longer than the ring re-arms the channel at the same latency |
 | `playout_out_of_order_start*` | the first cell arrives after the second, with and without reorder depth |
 | `playout_*` others | SECDED in the buffer, ring resize, 32 colliding channels, early drops from a small ring |
+| `cell_path_*` | one channel through the merge and playout rules: cells of a clearing channel dropped uncounted, the block in play cut by the run, a missing cell counted eight ticks after its first word and a late cell at classification, resets of the run, duplicates not counted, the read point kept through a re-arm, an empty window held open and no start on a cell already due |
 
 ## Known issues
 
-- `playout_slow_channel_at_least_latency` fails. The NCO starts with its accumulator at 0 on the due tick, so a channel's first credit, and every word after it, comes one word period after `stamp + L`. That is 25.6 ns at 2.5 Gb/s and 31.25 us at 2.048 Mb/s, so latency is not equal across channels. In the 5 Gb/s cases the same offset spreads the mean latencies by 53 ns of the 81 ns seen.
 - The frame that finds a full RX FIFO is never seen in these tests, because XOFF holds every FIFO at 48 cells or fewer.
