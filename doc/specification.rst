@@ -384,7 +384,7 @@ Channel start and re-arm
    * - Disabled
      - cells for the channel are dropped and counted
    * - Armed
-     - the first cell sets ``h`` as rule P11 gives (its sequence less the reorder depth ``R``, or the kept ``h`` if that is later) and ``q`` to 0, and starts the reorder window
+     - the first cell sets ``h`` as rule P11 gives (its sequence less the reorder depth ``R``, or the kept ``h`` for a cell 0 to ``R - 1`` ahead of it) and ``q`` to 0, and starts the reorder window
    * - Window
      - cells are stored, and the lowest sequence stored is tracked with its position and stamp
    * - Playing
@@ -519,7 +519,7 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
 - P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
 - P9. The run that re-arms a channel counts late and early cells at classification, cells dropped by P2, and missing cells at the first word's grant, only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.
-- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to the later of its sequence less ``R`` and the kept ``h``. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
+- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
 
 Time
 ----

@@ -818,7 +818,7 @@ struct Model::Impl {
     }
 
     void arm(Channel& channel, uint16_t sequence) {
-        // the kept read point stands if later than s less R
+        // the kept read point stands for a cell 0 to R - 1 ahead of it
         const uint16_t ahead = static_cast<uint16_t>(sequence - channel.head);
         if (!channel.kept || ahead >= config.reorder_depth)
             channel.head = static_cast<uint16_t>(sequence - config.reorder_depth);
