@@ -18,7 +18,7 @@ The last column names the test or run that shows the fix. Where that test does n
      - 32 channels at 156.25 Mb/s whose credits collide. A phase sample taken at the grant moves by up to 31 cycles, and neighbours drifting 0.01 ppm apart move it by 10 ns in about a second, the whole budget. The model cannot reproduce grant order.
      - serious
      - The phase detector samples on the NCO credit that starts a cell, refined by the accumulator residue (specification, Phase detector).
-     - Egress unit test of the NCO credits and phase samples; DPLL unit test, bit for bit against the model over 3,984 random updates and a 300-update closed loop; model release run of 32 colliding channels. RTL against model on DPLL updates through the whole top: top-level case ``ci_dpll_update``, bit for bit.
+     - Egress unit test of the NCO credits and phase samples; DPLL unit test, bit for bit against the model over 3,290 random updates and a 300-update closed loop; model release run of 32 colliding channels. RTL against model on DPLL updates through the whole top: top-level cases ``ci_dpll_update`` and ``ci_dpll_rearm``, bit for bit, the second with the model's own recorder deciding when the detector may record.
    * - R2
      - The host resets link 6 at 5 Gb/s while its ring holds a round trip of cells. Ring, pointers and read port were on the link side and were cleared.
      - serious

@@ -412,12 +412,49 @@ On the tick at which the channel's first cell is due, the accumulator is loaded 
 Phase detector
 ~~~~~~~~~~~~~~
 
-The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start or its last apply tick (see DPLL engines), the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one, and the detector records again on the next credit that starts a cell. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
+The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start, the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one, and the detector records again on the next credit that starts a cell. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
+
+A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above, and the apply tick of an earlier update then leaves a pending record alone.
 
 DPLL engines
 ~~~~~~~~~~~~
 
-Four engines in the arith domain serve eight channels each (engine ``k`` serves channels ``8k`` to ``8k+7``). The schedule is kept in core ticks so that the RTL and the model agree to the bit. Channel ``c`` is updated once every ``U = 2^17`` ticks (1.31072 ms), on its update tick, where ``tick mod 2^17 = 4096c``. On that tick the core takes the channel's completed phase sample, if there is one, and hands it to the engine. The engine returns the new increment, which is loaded on the apply tick 2,048 ticks later, and from the apply tick on the phase detector may record again. A channel with no completed sample on its update tick is left alone, which is the holdover, and so is a channel whose engine has not answered by the apply tick (its domain is in reset).
+Four engines in the arith domain serve eight channels each (engine ``k`` serves channels ``8k`` to ``8k+7``). The schedule is kept in core ticks so that the RTL and the model agree to the bit. Channel ``c`` is updated once every ``U = 2^17`` ticks (1.31072 ms), on its update tick, where ``tick mod 2^17 = 4096c``. On that tick the core takes the channel's completed phase sample, if there is one that was recorded at least 128 ticks before (the update tick less ``t``, taken modulo 2^32 as a signed number, is 128 or more), and hands it to the engine. A sample recorded later stays held for the next update tick. The engine returns the new increment, which is loaded on the apply tick 2,048 ticks later. A channel with no sample to take on its update tick is left alone, which is the holdover, and so is a channel whose engine has not answered by the apply tick (its domain is in reset).
+
+The age rule makes the choice of update depend on ``t`` alone and not on the instant of completion, which follows the grant that the reference model does not reproduce. It needs every sample to complete less than 128 ticks after its record, so that a sample old enough for an update tick has completed by then in the RTL and in the model alike. The path from the cell-start credit to the completion is bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Ticks
+     - Source
+   * - NCO behind the card tick
+     - 3
+     - ``t`` is the tick of the add, which the NCO makes three cycles after the card tick
+   * - credit to the earliest grant
+     - 6
+     - credit count, report to the scheduler, its request and choice registers, grant register
+   * - round robin
+     - 31
+     - one grant of every other channel with credit
+   * - first-word withhold
+     - 10
+     - only near the re-arm run (see Channel start and re-arm)
+   * - grant to buffer read
+     - 3
+     - playout registers
+   * - buffer read and SECDED decode
+     - 8
+     - the header leaves its decoder eight cycles after the read
+   * - completion
+     - 2
+     - completion and hand-over registers
+   * - skip of card time
+     - 1
+     - a slew of at most 100 ppm skips a tick at most once in 10,000 cycles
+
+The sum is 64 ticks while no earlier credit of the channel waits for its grant. Each credit of its own still waiting adds at most one round of 32 cycles, so the 128 ticks cover two of them. Pages add no wait, because the next page is looked up while the current one plays. A channel that the run cap holds back below its rate (see Channel start and re-arm) falls behind its credits and is not covered. The RTL simulation stops on a sample that completes 128 ticks or more after its record.
 
 All values are two's complement, shifts are arithmetic (rounding towards minus infinity) and products are exact.
 
@@ -476,7 +513,7 @@ Stage 0 acquires a source up to 50 ppm off ``B``. A critically damped loop peaks
 
 A channel whose ``|e|`` exceeds the host-set limit (``RECENTRE_LIMIT``, 100 ticks by default) goes back to stage 0 with its integral kept. The recentring update itself runs at stage 0 and counts as the first update of that stage. The C++ model implements these operations bit for bit.
 
-The card tick repeats or skips a value while card time slews, so an update or apply tick fires when the low 12 bits of the tick reach or pass 0 or 2,048 in a step of one or two. A sample that completes on the update tick itself waits for the next update. A host write of ``INCREMENT_HIGH`` makes the sample held at that moment, and the next one to complete, stale, so neither is used, and an apply tick that meets a host write of any channel is dropped. An update tick that finds a stale sample discards it, and the detector records again from that update's apply tick. A re-arm keeps the channel's increment, integral and stage. ``DPLL_STATE`` shows the cleared integral and stage a few cycles after the write.
+The card tick repeats or skips a value while card time slews, so an update or apply tick fires when the low 12 bits of the tick reach or pass 0 or 2,048 in a step of one or two. A host write of ``INCREMENT_HIGH`` makes the sample held at that moment, and the next one to complete, stale, so neither is used, and an apply tick that meets a host write of any channel is dropped. An update tick that takes a stale sample discards it. A re-arm keeps the channel's increment, integral and stage. ``DPLL_STATE`` shows the cleared integral and stage a few cycles after the write.
 
 An arith reset restarts every channel at stage 0 and loses the update in flight. A core reset loses the held samples and the update in flight but keeps the engines' state, and a clear still waiting in the crossing is lost with it, so that channel's integral is not cleared.
 

@@ -108,17 +108,22 @@ DpllTick DpllChannel::tick(uint32_t tick, const DpllGains& gains, bool host_writ
         slot_ = false;
     }
 
+    // A sample recorded less than D ticks before the update tick stays held
+    // for the next one, so that the update it joins does not depend on when
+    // its header was read.
     if (update_tick(channel_, tick)) {
+        const bool taken = held_ && static_cast<int32_t>(tick - held_tick_) >= static_cast<int32_t>(dpll_sample_age);
         slot_ = true;
-        slot_taken_ = held_;
+        slot_taken_ = taken;
         slot_answered_ = false;
         slot_discard_ = false;
-        if (held_ && !held_stale_) {
+        if (taken && !held_stale_) {
             slot_value_ = update(held_error_, held_residue_, increment_, base_, gains).increment;
             slot_answered_ = true;
             result.sent = true;
         }
-        held_ = false;
+        if (taken)
+            held_ = false;
     }
     return result;
 }
@@ -129,6 +134,7 @@ void DpllChannel::sample_completed(const PhaseSample& sample) {
     stale_next_ = false;
     held_error_ = sample.error;
     held_residue_ = sample.residue & nco_mask;
+    held_tick_ = sample.tick;
 }
 
 // A sample recorded before the write was taken with the old increment, so it

@@ -24,6 +24,12 @@ PhaseSample sample_of(int16_t error, uint64_t residue) {
     return sample;
 }
 
+PhaseSample sample_at(uint32_t tick, int16_t error, uint64_t residue) {
+    PhaseSample sample = sample_of(error, residue);
+    sample.tick = tick;
+    return sample;
+}
+
 std::string text(const char* format, double a, double b = 0, double c = 0, double d = 0) {
     char buffer[200];
     std::snprintf(buffer, sizeof buffer, format, a, b, c, d);
@@ -258,6 +264,44 @@ TEST(dpll_schedule_holdover) {
         CHECK(!dpll.tick(t, gains).load);
     CHECK(dpll.holding_sample());
     CHECK(dpll.tick(update + dpll_period, gains).sent);
+}
+
+// A sample recorded 127 ticks before the update tick is held for the next
+// update, and the detector is not re-armed. One recorded 128 ticks before is
+// taken. The age is taken modulo 2^32, here across the wrap of the tick.
+TEST(dpll_schedule_sample_age) {
+    const DpllGains gains;
+    const uint32_t update = 3 * dpll_period + 6 * dpll_spacing;
+
+    DpllChannel late(6, two40);
+    late.sample_completed(sample_at(update - 127, 2, 0));
+    for (uint32_t t = update - 100; t <= update + 2048; ++t) {
+        const DpllTick event = late.tick(t, gains);
+        CHECK(!event.sent && !event.load && !event.rearm);
+    }
+    CHECK(late.holding_sample());
+    CHECK_EQ(late.updates(), 0u);
+    CHECK(late.tick(update + dpll_period, gains).sent);
+    const DpllTick late_apply = late.tick(update + dpll_period + 2048, gains);
+    CHECK(late_apply.load && late_apply.rearm);
+
+    DpllChannel early(6, two40);
+    early.sample_completed(sample_at(update - 128, 2, 0));
+    CHECK(early.tick(update, gains).sent);
+    CHECK(!early.holding_sample());
+    const DpllTick early_apply = early.tick(update + 2048, gains);
+    CHECK(early_apply.load && early_apply.rearm);
+    CHECK_EQ(early_apply.increment, late_apply.increment);
+
+    DpllChannel wrapped(0, two40);
+    wrapped.sample_completed(sample_at(0u - 127u, 2, 0));
+    CHECK(!wrapped.tick(0, gains).sent);
+    CHECK(wrapped.holding_sample());
+    wrapped.sample_completed(sample_at(0u - 128u, 2, 0));
+    CHECK(wrapped.tick(dpll_period, gains).sent);
+    DpllChannel wrapped_early(0, two40);
+    wrapped_early.sample_completed(sample_at(0u - 128u, 2, 0));
+    CHECK(wrapped_early.tick(0, gains).sent);
 }
 
 // A host write between the update and the apply tick discards the update,

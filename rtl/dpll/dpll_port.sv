@@ -1,5 +1,7 @@
 // Core side of the DPLL: phase samples out on update ticks, new increments in on apply ticks.
-module dpll_port (
+module dpll_port #(
+  parameter int SAMPLE_AGE = 128             // D, least ticks from a sample's record tick to the update tick that takes it
+) (
   input  logic         core_clk,
   /* verilator lint_off SYNCASYNCNET */
   input  logic         core_reset,           // the crossings see it through their own synchronizers
@@ -12,6 +14,7 @@ module dpll_port (
   input  logic [4:0]   phase_channel,
   input  logic [15:0]  phase_error,
   input  logic [47:0]  phase_residue,
+  input  logic [31:0]  phase_tick,           // its record tick
 
   input  logic         base_valid,           // a host write of INCREMENT_HIGH
   input  logic [4:0]   base_channel,
@@ -57,6 +60,30 @@ module dpll_port (
   assign apply_now  = tick[11:0] == 12'd2048 && (before_apply_one || before_apply_two)
                    || tick[11:0] == 12'd2049 && before_apply_one;
 
+  // SAMPLE AGE
+  // An update tick takes a sample only if it was recorded SAMPLE_AGE ticks or
+  // more before, so that the choice does not depend on the grant. Every
+  // sample completes within SAMPLE_AGE - 1 ticks of its record, so the next
+  // update leaves it held only when the record and the completion both lie 1
+  // to SAMPLE_AGE - 1 ticks before that update tick.
+  function automatic logic short_of_update(input logic [16:0] at, input logic [4:0] channel);
+    logic [16:0] ahead;
+    ahead = {channel, 12'd0} - at;
+    return ahead != '0 && ahead < 17'(SAMPLE_AGE);
+  endfunction
+
+  logic phase_defer;
+
+  assign phase_defer = short_of_update(phase_tick[16:0], phase_channel) && short_of_update(tick[16:0], phase_channel);
+
+`ifndef SYNTHESIS
+  // The rule needs every completion within SAMPLE_AGE - 1 ticks of its
+  // record, so the simulation stops on one that comes later.
+  always_ff @(posedge core_clk)
+    if (!core_reset && phase_valid && tick - phase_tick >= 32'(SAMPLE_AGE))
+      $error("DPLL channel %0d: a sample recorded on tick %0d completes on tick %0d", phase_channel, phase_tick, tick);
+`endif
+
   // EVENTS AND INPUTS, ONE CYCLE LATER
   // Everything but the load itself runs a cycle behind the tick, so the
   // channel decodes start from flops.
@@ -65,6 +92,7 @@ module dpll_port (
   logic [4:0]  event_channel;
   logic        event_tag;
   logic        phase_seen;
+  logic        phase_seen_defer;
   logic [4:0]  phase_seen_channel;
   logic [15:0] phase_seen_error;
   logic [47:0] phase_seen_residue;
@@ -88,6 +116,7 @@ module dpll_port (
   always_ff @(posedge core_clk) begin
     event_channel      <= tick[16:12];
     event_tag          <= tick[17];
+    phase_seen_defer   <= phase_defer;
     phase_seen_channel <= phase_channel;
     phase_seen_error   <= phase_error;
     phase_seen_residue <= phase_residue;
@@ -97,6 +126,7 @@ module dpll_port (
 
   // CHANNEL FLAGS
   logic [31:0] held_valid;                   // a completed sample is held
+  logic [31:0] held_defer;                   // and the next update tick leaves it held
   logic [31:0] held_stale;
   logic [31:0] stale_next;
   logic [31:0] clear_pending;                // clears that found the clear register full
@@ -132,7 +162,7 @@ module dpll_port (
       slot_active   <= 1'b1;
       slot_channel  <= event_channel;
       slot_tag      <= event_tag;
-      slot_taken    <= held_valid[event_channel];
+      slot_taken    <= held_valid[event_channel] && !held_defer[event_channel];
       slot_answered <= 1'b0;
       slot_discard  <= base_seen && base_seen_channel == event_channel;
     end else begin
@@ -182,11 +212,13 @@ module dpll_port (
   logic [31:0] complete_hit;
   logic [31:0] write_hit;
   logic [31:0] update_hit;
+  logic [31:0] take_hit;
   logic        disarmed;                    // the written channel's detector is not recording
 
   assign complete_hit = phase_seen ? 32'd1 << phase_seen_channel : '0;
   assign write_hit    = base_seen ? 32'd1 << base_seen_channel : '0;
   assign update_hit   = update_event ? 32'd1 << event_channel : '0;
+  assign take_hit     = update_hit & ~held_defer;
   assign disarmed     = phase_seen && phase_seen_channel == base_seen_channel || held_valid[base_seen_channel]
                      || slot_active && slot_taken && !slot_closing && slot_channel == base_seen_channel
                         && !(update_event && event_channel == base_seen_channel);
@@ -194,11 +226,14 @@ module dpll_port (
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       held_valid    <= '0;
+      held_defer    <= '0;
       held_stale    <= '0;
       stale_next    <= '0;
       clear_pending <= '0;
     end else begin
-      held_valid    <= complete_hit | (held_valid & ~update_hit);
+      held_valid    <= complete_hit | (held_valid & ~take_hit);
+      held_defer    <= phase_seen_defer ? complete_hit | (held_defer & ~update_hit)
+                                        : held_defer & ~(complete_hit | update_hit);
       held_stale    <= complete_hit & (stale_next | write_hit) | ~complete_hit & (held_stale | write_hit);
       stale_next    <= ~complete_hit & (stale_next | (disarmed ? '0 : write_hit));
       clear_pending <= write_kept | (clear_pending & ~clear_sent);
@@ -283,8 +318,8 @@ module dpll_port (
   logic        word_valid;
   logic [48:0] word_data;
 
-  assign send = update_event && !sending && held_valid[event_channel] && !held_stale[event_channel]
-             && !clear_pending[event_channel];
+  assign send = update_event && !sending && held_valid[event_channel] && !held_defer[event_channel]
+             && !held_stale[event_channel] && !clear_pending[event_channel];
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin

@@ -42,6 +42,9 @@ module egress (
   output logic [4:0]         phase_channel,
   output logic [15:0]        phase_error,
   output logic [47:0]        phase_residue,
+  output logic [31:0]        phase_tick,           // its record tick
+  input  logic               phase_taken_valid,    // the DPLL took the channel's sample, record again
+  input  logic [4:0]         phase_taken_channel,
   input  logic               dpll_increment_valid, // loaded on the channel's apply tick
   input  logic [4:0]         dpll_increment_channel,
   input  logic [47:0]        dpll_increment_value,
@@ -230,6 +233,7 @@ module egress (
     .dpll_increment_valid, .dpll_increment_channel, .dpll_increment_value,
     .credit_left, .grant, .grant_marked,
     .sample_done_valid, .sample_done_missing, .sample_done_channel,
+    .phase_taken_valid, .phase_taken_channel,
     .readout_channel, .readout_tick, .readout_residue
   );
 
@@ -302,7 +306,7 @@ module egress (
     .sample_done_valid, .sample_done_missing, .sample_done_channel,
     .egress_valid, .egress_channel, .egress_data,
     .sample_valid, .sample_channel, .sample_error,
-    .phase_valid, .phase_channel, .phase_error, .phase_residue,
+    .phase_valid, .phase_channel, .phase_error, .phase_residue, .phase_tick,
     .ecc_corrected, .ecc_uncorrected
   );
 

@@ -24,6 +24,8 @@ module egress_nco (
   input  logic          sample_done_valid,    // sample completed or given up
   input  logic          sample_done_missing,
   input  logic [4:0]    sample_done_channel,
+  input  logic          phase_taken_valid,    // the DPLL took the channel's sample, record again
+  input  logic [4:0]    phase_taken_channel,
   input  logic [4:0]    readout_channel,      // the sample's channel, shown on the next cycle
   output logic [31:0]   readout_tick,
   output logic [47:0]   readout_residue
@@ -52,12 +54,8 @@ module egress_nco (
 
   // APPLY TICKS
   // Channel c takes its DPLL increment where tick mod 2^17 is 4096c + 2048.
-  // The increment must be in force for the add of that tick, and the
-  // detector may record from the credit of that tick on.
+  // The increment must be in force for the add of that tick.
   logic        apply_hit;
-  logic [4:0]  apply_channel;
-  logic        arm_hit;
-  logic [4:0]  arm_channel;
   logic        apply_hit_next;
 
   // The tick moves by 0, 1 or 2 a cycle, so 2049 after 2047 is a skip.
@@ -69,17 +67,8 @@ module egress_nco (
   end
 
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) begin
-      apply_hit     <= 1'b0;
-      apply_channel <= '0;
-      arm_hit       <= 1'b0;
-      arm_channel   <= '0;
-    end else begin
-      apply_hit     <= apply_hit_next;
-      apply_channel <= tick[16:12];
-      arm_hit       <= apply_hit;
-      arm_channel   <= apply_channel;
-    end
+    if (core_reset) apply_hit <= 1'b0;
+    else            apply_hit <= apply_hit_next;
 
   // INCREMENT LOADS
   // A DPLL answer waits for its channel's apply tick, and is dropped at any
@@ -226,13 +215,33 @@ module egress_nco (
   assign scan_write = scan_cancel ? '0 : {scan_select[1:0], scan_select[31:2]};   // the channel read two cycles ago
 
   // GRANTS AND SAMPLES
+  // The DPLL port re-arms a channel one cycle after apply_hit when the
+  // update took its sample. The channel then captures from the credit of
+  // the apply tick's own add, which already uses the new increment.
   logic [31:0] done_select;
   logic [31:0] arm_select;
   logic [31:0] show_select;
 
   assign done_select = sample_done_valid ? 32'd1 << sample_done_channel : '0;
-  assign arm_select  = arm_hit ? 32'd1 << arm_channel : '0;
+  assign arm_select  = phase_taken_valid ? 32'd1 << phase_taken_channel : '0;
   assign show_select = 32'd1 << readout_channel;
+
+`ifndef SYNTHESIS
+  // A re-arm a cycle early would capture the add before the apply tick, with
+  // the old increment, and one a cycle late would miss the apply tick's
+  // credit, so the simulation stops on either.
+  logic       apply_last;
+  logic [4:0] apply_channel;
+  logic [4:0] apply_last_channel;
+
+  always_ff @(posedge core_clk) begin
+    apply_channel      <= tick[16:12];
+    apply_last         <= apply_hit;
+    apply_last_channel <= apply_channel;
+    if (!core_reset && phase_taken_valid && !(apply_last && apply_last_channel == phase_taken_channel))
+      $error("NCO channel %0d: detector re-armed off its apply tick", phase_taken_channel);
+  end
+`endif
 
   // CHANNELS
   logic [31:0] tick_shown [32];

@@ -179,7 +179,9 @@ module egress_nco_channel (
         pending <= 1'b0;
         if (sample_missing) armed <= 1'b1;
       end
-      if (arm) armed <= 1'b1;
+      // A restart can arm the detector again before the apply tick of a
+      // taken sample, and the re-arm must then leave its record alone.
+      if (arm && !armed && !pending) armed <= 1'b1;
     end
 
   // SAMPLE

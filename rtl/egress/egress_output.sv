@@ -34,6 +34,7 @@ module egress_output (
   output logic [4:0]  phase_channel,
   output logic [15:0] phase_error,
   output logic [47:0] phase_residue,
+  output logic [31:0] phase_tick,         // its record tick
   output logic [1:0]  ecc_corrected,
   output logic [1:0]  ecc_uncorrected
 );
@@ -224,7 +225,10 @@ module egress_output (
   // HAND-OVER
   // The DPLL port keeps each channel's latest sample until the update tick,
   // so a sample goes over in the cycle that it completes.
-  always_ff @(posedge core_clk) phase_residue <= sample_residue_held;
+  always_ff @(posedge core_clk) begin
+    phase_residue <= sample_residue_held;
+    phase_tick    <= sample_tick_held;
+  end
 
   assign phase_valid   = sample_valid;
   assign phase_channel = sample_channel;

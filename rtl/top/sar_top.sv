@@ -593,6 +593,9 @@ module sar_top #(
   logic [4:0]  phase_channel, base_channel, dpll_increment_channel;
   logic [15:0] phase_error;
   logic [47:0] phase_residue, base_value, dpll_increment_value;
+  logic [31:0] phase_tick;
+  logic        phase_taken_valid;
+  logic [4:0]  phase_taken_channel;
 
   egress egress_unit (
     .core_clk               (core_clk),
@@ -624,6 +627,9 @@ module sar_top #(
     .phase_channel          (phase_channel),
     .phase_error            (phase_error),
     .phase_residue          (phase_residue),
+    .phase_tick             (phase_tick),
+    .phase_taken_valid      (phase_taken_valid),
+    .phase_taken_channel    (phase_taken_channel),
     .dpll_increment_valid   (dpll_increment_valid),
     .dpll_increment_channel (dpll_increment_channel),
     .dpll_increment_value   (dpll_increment_value),
@@ -657,14 +663,15 @@ module sar_top #(
     .phase_channel          (phase_channel),
     .phase_error            (phase_error),
     .phase_residue          (phase_residue),
+    .phase_tick             (phase_tick),
     .base_valid             (base_valid),
     .base_channel           (base_channel),
     .base_value             (base_value),
     .dpll_increment_valid   (dpll_increment_valid),
     .dpll_increment_channel (dpll_increment_channel),
     .dpll_increment_value   (dpll_increment_value),
-    .phase_taken_valid      (),
-    .phase_taken_channel    (),
+    .phase_taken_valid      (phase_taken_valid),
+    .phase_taken_channel    (phase_taken_channel),
     .arith_clk              (arith_clk),
     .arith_reset            (arith_reset),
     .request_valid          (request_valid),

@@ -22,11 +22,14 @@ module tb_top #(
   import "DPI-C" function longint tb_reference_skew();
   import "DPI-C" function void tb_training(input int eye_symbols, input int align_symbols,
                                            input int settle_symbols, input int set_count);
-  import "DPI-C" function void tb_dpll_cycle(input int tick, input int tick_before, input bit sample,
+  import "DPI-C" function void tb_dpll_cycle(input int tick, input int tick_before, input bit start,
+                                             input int start_channel, input int start_due, input int start_sequence,
+                                             input int stop, input bit header, input int header_channel,
+                                             input bit header_missing, input longint header_word, input bit sample,
                                              input int sample_channel, input shortint sample_error,
-                                             input longint sample_residue, input bit base, input int base_channel,
-                                             input longint base_value, input bit load, input int load_channel,
-                                             input longint load_value);
+                                             input int sample_tick, input longint sample_residue, input bit base,
+                                             input int base_channel, input longint base_value, input bit load,
+                                             input int load_channel, input longint load_value);
   import "DPI-C" function void tb_dpll_request(input bit [166:0] data);
   import "DPI-C" function void tb_card_time(input longint now, input longint nanoseconds, input int fraction);
 
@@ -91,20 +94,28 @@ module tb_top #(
 
   // TAPS INSIDE THE TOP
   // The DPLL check needs every sample as it completes and the request that each engine takes, and the
-  // servo check needs card time between snapshots, none of which a register shows.
+  // servo check needs card time between snapshots, none of which a register shows. The recorder model
+  // steps on every core cycle, so the DPLL tap is called on each one.
 `ifndef TB_STAND_IN
   logic [31:0] tap_tick_before = '0;
-  logic [47:0] tap_residue = '0;      // residue of the sample that sample_valid shows
+  logic [31:0] tap_record_tick = '0;  // record tick of the sample that sample_valid shows
+  logic [47:0] tap_residue = '0;      // and its residue
   logic [9:0]  tap_count = '0;
 
   always @(posedge dut.core_clk) begin
-    if (!dut.core_reset && (dut.tick[10:0] <= 11'd1 || dut.egress_unit.sample_valid || dut.base_valid
-                            || dut.dpll_increment_valid))
-      tb_dpll_cycle(dut.tick, tap_tick_before, dut.egress_unit.sample_valid, int'(dut.egress_unit.sample_channel),
-                    shortint'(dut.egress_unit.sample_error), longint'(tap_residue), dut.base_valid,
-                    int'(dut.base_channel), longint'(dut.base_value), dut.dpll_increment_valid,
-                    int'(dut.dpll_increment_channel), longint'(dut.dpll_increment_value));
+    if (!dut.core_reset)
+      tb_dpll_cycle(dut.tick, tap_tick_before, dut.egress_unit.start_valid, int'(dut.egress_unit.start_channel),
+                    int'(dut.egress_unit.start_due), int'(dut.egress_unit.set_sequence),
+                    int'(dut.egress_unit.stop),
+                    dut.egress_unit.output_stage.data_valid && dut.egress_unit.output_stage.out_first,
+                    int'(dut.egress_unit.output_stage.out_channel), dut.egress_unit.output_stage.out_missing,
+                    longint'(dut.egress_unit.output_stage.header_data), dut.egress_unit.sample_valid,
+                    int'(dut.egress_unit.sample_channel), shortint'(dut.egress_unit.sample_error),
+                    int'(tap_record_tick), longint'(tap_residue), dut.base_valid, int'(dut.base_channel),
+                    longint'(dut.base_value), dut.dpll_increment_valid, int'(dut.dpll_increment_channel),
+                    longint'(dut.dpll_increment_value));
     tap_tick_before <= dut.tick;
+    tap_record_tick <= dut.egress_unit.output_stage.sample_tick_held;
     tap_residue <= dut.egress_unit.output_stage.sample_residue_held;
     tap_count <= tap_count + 10'd1;
     if (tap_count == '0)

@@ -12,6 +12,7 @@ __extension__ typedef __int128 int128;
 constexpr uint32_t dpll_period = uint32_t{1} << 17;   // U, ticks between two updates of a channel
 constexpr uint32_t dpll_spacing = 4096;                // update ticks of channels c and c+1
 constexpr uint32_t dpll_apply_delay = 2048;            // update tick to apply tick
+constexpr uint32_t dpll_sample_age = 128;              // D, least ticks from a sample's record to its update tick
 constexpr int64_t dpll_limit48 = (int64_t{1} << 47) - 1;
 
 struct DpllGains {
@@ -99,6 +100,7 @@ private:
     bool stale_next_ = false;
     int16_t held_error_ = 0;
     uint64_t held_residue_ = 0;
+    uint32_t held_tick_ = 0;      // t of the held sample
 
     bool slot_ = false;           // between the update tick and the apply tick
     bool slot_taken_ = false;

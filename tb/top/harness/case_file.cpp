@@ -223,6 +223,14 @@ CaseFile read_case(const std::string& path) {
                 result.load_channel = parse_int(words.at(1));
             } else if (key == "ring") {
                 result.ring_pages[read_channel(words, number)] = read_pages(words, number);
+            } else if (key == "start") {
+                StartLine start;
+                start.line = number;
+                start.after = parse_int(words.value("after"));
+                start.shift = parse_int(words.value_or("shift", "0"));
+                if (start.after < 1 || start.after > 2047) bad(number, "after 1 to 2047 ticks, before the apply tick");
+                if (start.shift < -32768 || start.shift > 32767) bad(number, "shift within 16 bits");
+                result.starts[read_channel(words, number)] = start;
             } else if (key == "ingress_ppm") {
                 result.ingress_ppm = std::stod(words.at(1));
                 result.ingress_amplitude = std::stod(words.value_or("amplitude", "0"));
@@ -342,6 +350,8 @@ CaseFile read_case(const std::string& path) {
     for (const Fault& fault : result.faults)
         if (is_cell_fault(fault.kind) && !result.channels[fault.channel].used)
             bad(fault.line, "channel " + std::to_string(fault.channel) + " carries no traffic");
+    for (const auto& [channel, start] : result.starts)
+        if (!result.channels[channel].used) bad(start.line, "channel " + std::to_string(channel) + " carries no traffic");
     for (const auto& [channel, pages] : result.ring_pages)
         if (!result.channels[channel].used) throw std::runtime_error("ring of a channel that carries no traffic");
     return result;

@@ -32,6 +32,13 @@ struct CellFault {
     int pages = 0;
 };
 
+// A channel whose source waits for a given phase of its DPLL schedule
+struct StartLine {
+    int line = 0;
+    int after = 0;   // ticks from an update tick of the channel to the due tick of its first cell
+    int shift = 0;   // ticks added to the stamps of cells due from that update's apply tick on
+};
+
 struct CounterExpectation {
     int line = 0;
     std::string name;  // register name, with .all for every link or channel in use, or .N for one
@@ -74,6 +81,7 @@ struct CaseFile {
     ChannelPlans channels{};
     int load_channel = 31;
     std::map<int, int> ring_pages;  // channel to RING_PAGES in place of the size derived from L
+    std::map<int, StartLine> starts;
 
     double ingress_ppm = 0;
     double ingress_amplitude = 0;

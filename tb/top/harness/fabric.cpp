@@ -662,7 +662,22 @@ void Fabric::accept(FabricCell cell, int link, Time now) {
         --found->second.cells;
     }
     if (dropped_[channel]) return;
+
+    // The card's own header was checked above, so a moved stamp is packed with a new check.
+    const StampShift& moved = stamp_shift_[channel];
+    if (moved.on) {
+        sar::CellHeader header = sar::unpack_header(cell.cell[0]);
+        if (static_cast<int32_t>(header.stamp + moved.latency - moved.from_due) >= 0) {
+            header.stamp += static_cast<uint32_t>(moved.shift);
+            cell.cell[0] = sar::pack_header(header);
+            ++stamps_shifted;
+        }
+    }
     in_flight_.emplace(release, cell);
+}
+
+void Fabric::set_stamp_shift(int channel, uint32_t from_due, int shift, uint32_t latency) {
+    stamp_shift_[channel] = {true, from_due, shift, latency};
 }
 
 void Fabric::give_back(std::deque<FabricCell>& cells) {

@@ -210,6 +210,7 @@ public:
     void set_reorder(int channel, int cells, Time extra);
     void inject(FabricCell cell);
     void set_drop(int channel, bool on) { dropped_[channel] = on; }
+    void set_stamp_shift(int channel, uint32_t from_due, int shift, uint32_t latency);
     size_t unsent_copies() const;
 
     bool link_up(int link) const { return links_[link].up(); }
@@ -219,6 +220,7 @@ public:
     uint64_t cells_from_card = 0;
     uint64_t cells_to_card = 0;
     uint64_t cells_reswitched = 0;
+    uint64_t stamps_shifted = 0;
 
     std::function<void(const FabricCell&, Time)> on_card_cell;
 
@@ -270,6 +272,13 @@ private:
     };
     std::map<int, Reorder> reorder_;
     std::array<bool, channel_count> dropped_{};  // cells of the channel are discarded
+    struct StampShift {
+        bool on = false;
+        uint32_t from_due = 0;  // first due tick, stamp plus L, whose stamp moves
+        int shift = 0;
+        uint32_t latency = 0;
+    };
+    std::array<StampShift, channel_count> stamp_shift_{};
     void route(FabricCell cell);
 };
 

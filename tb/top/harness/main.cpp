@@ -70,15 +70,27 @@ extern "C" long long tb_link_rx(long long now, svBitVecVal* bits) {
 
 extern "C" long long tb_reference_skew() { return bench->reference_skew(); }
 
-extern "C" void tb_dpll_cycle(int tick, int tick_before, svBit sample, int sample_channel, short sample_error,
-                              long long sample_residue, svBit base, int base_channel, long long base_value, svBit load,
-                              int load_channel, long long load_value) {
+extern "C" void tb_dpll_cycle(int tick, int tick_before, svBit start, int start_channel, int start_due,
+                              int start_sequence, int stop, svBit header, int header_channel, svBit header_missing,
+                              long long header_word, svBit sample, int sample_channel, short sample_error,
+                              int sample_tick, long long sample_residue, svBit base, int base_channel,
+                              long long base_value, svBit load, int load_channel, long long load_value) {
     tb::DpllCycle seen;
     seen.tick = static_cast<uint32_t>(tick);
     seen.tick_before = static_cast<uint32_t>(tick_before);
+    seen.start = start;
+    seen.start_channel = start_channel;
+    seen.start_due = static_cast<uint32_t>(start_due) & 0x1FFFF;
+    seen.start_sequence = static_cast<uint16_t>(start_sequence);
+    seen.stop = static_cast<uint32_t>(stop);
+    seen.header = header;
+    seen.header_channel = header_channel;
+    seen.header_missing = header_missing;
+    seen.header_word = static_cast<uint64_t>(header_word);
     seen.sample = sample;
     seen.sample_channel = sample_channel;
     seen.sample_error = sample_error;
+    seen.sample_tick = static_cast<uint32_t>(sample_tick);
     seen.sample_residue = static_cast<uint64_t>(sample_residue);
     seen.base = base;
     seen.base_channel = base_channel;

@@ -57,6 +57,10 @@ Testbench::Testbench(const CaseFile& plan) : plan_(plan) {
 
     ChannelPlans plans = plan_.channels;
     source_.configure(plans);
+    for (const auto& [c, start] : plan_.starts) {
+        source_.set_pause(c, true);
+        start_plans_[c] = StartPlan{};
+    }
     checker_.configure(plans, static_cast<Time>(latency_ticks_) * tick, plan_.tolerance);
     source_.on_word = [this](int channel, uint64_t index, Time when) { checker_.ingress(channel, index, when); };
     spi_.configure(plan_.spi_clock, plan_.spi_gap);
@@ -98,6 +102,7 @@ Testbench::Testbench(const CaseFile& plan) : plan_(plan) {
                 time_limit_ += servo_lock_limit;
             time_limit_ += fault.duration;
         }
+        if (!plan_.starts.empty()) time_limit_ += 5 * ms;
     }
 }
 
@@ -294,7 +299,7 @@ Task Testbench::flow() {
     // the recovery are owed too. The framer keeps sending while the card drains, so that no channel runs
     // dry at the end, but only words sent before traffic ends are owed.
     co_await scheduler_.until(traffic_start_ + plan_.traffic);
-    while (active_faults_ > 0) co_await scheduler_.delay(10 * us);
+    while (active_faults_ > 0 || !starts_covered()) co_await scheduler_.delay(10 * us);
     Time latency = static_cast<Time>(latency_ticks_) * tick;
     if (last_fault_end_ >= 0) co_await scheduler_.until(last_fault_end_ + 2 * latency + 200 * us);
     traffic_end_ = scheduler_.now;
@@ -830,9 +835,13 @@ Task Testbench::final_checks() {
                     s.latency_mean / ns);
         if (s.words == 0) report().fail("channel " + std::to_string(c) + " played no word");
     }
-    std::printf("tb: fabric took %llu cells from the card, delivered %llu, switched %llu again\n",
+    std::printf("tb: fabric took %llu cells from the card, delivered %llu, switched %llu again, moved %llu stamps\n",
                 (unsigned long long)fabric_.cells_from_card, (unsigned long long)fabric_.cells_to_card,
-                (unsigned long long)fabric_.cells_reswitched);
+                (unsigned long long)fabric_.cells_reswitched, (unsigned long long)fabric_.stamps_shifted);
+    for (const auto& [c, start] : start_plans_)
+        if (!start.seen)
+            report().fail("channel " + std::to_string(c) + " never started after its source was let go (case line " +
+                          std::to_string(plan_.starts.at(c).line) + ")");
     std::fflush(stdout);
 
     // FAILURE DETAIL
@@ -878,6 +887,63 @@ std::vector<std::pair<std::string, uint16_t>> Testbench::counter_addresses(const
         addresses.push_back({base + "." + std::to_string(i), address});
     }
     return addresses;
+}
+
+// START LINES
+
+// The source of a channel with a start line stays silent from the start of traffic until its first cell
+// will fall due the given ticks after one of the channel's update ticks, judged from the first word's
+// stamp plus L. Its first word comes up to a word period later still.
+void Testbench::follow_starts(const DpllCycle& seen) {
+    if (traffic_start_ < 0) return;
+    uint32_t latency = static_cast<uint32_t>(latency_ticks_);
+    for (auto& [c, start] : start_plans_) {
+        const StartLine& line = plan_.starts.at(c);
+        std::string name = "channel " + std::to_string(c);
+        if (!start.planned) {
+            uint32_t phase = static_cast<uint32_t>(c) * sar::dpll_spacing + static_cast<uint32_t>(line.after) - latency;
+            uint32_t wait = (phase - seen.tick - 16) & (sar::dpll_period - 1);
+            start.release = seen.tick + 16 + wait;
+            start.update = start.release + latency - static_cast<uint32_t>(line.after);
+            start.end = start.update + 2 * sar::dpll_period + 2 * sar::dpll_apply_delay;
+            if (line.shift != 0)
+                fabric_.set_stamp_shift(c, start.update + sar::dpll_apply_delay, line.shift, latency);
+            start.planned = true;
+            report().note(name + ": source waits until tick " + std::to_string(start.release) +
+                          ", for a start after the update tick " + std::to_string(start.update) +
+                          (line.shift != 0 ? ", stamps due from tick " +
+                                                 std::to_string(start.update + sar::dpll_apply_delay) + " moved by " +
+                                                 std::to_string(line.shift)
+                                           : ""));
+        }
+        if (!start.released && static_cast<int32_t>(seen.tick - start.release) >= 0) {
+            source_.set_pause(c, false);
+            start.released = true;
+        }
+        if (start.released && !start.seen && seen.start && seen.start_channel == c) {
+            start.seen = true;
+            int32_t after = static_cast<int32_t>(((seen.start_due - start.update) & 0x1FFFF) << 15) >> 15;
+            report().note(name + " starts " + std::to_string(after) + " ticks after its update tick " +
+                          std::to_string(start.update));
+            if (after <= 0 || after >= static_cast<int32_t>(sar::dpll_apply_delay))
+                report().fail(name + " starts " + std::to_string(after) + " ticks after its update tick " +
+                              std::to_string(start.update) + ", not between it and its apply tick (case line " +
+                              std::to_string(line.line) + ")");
+        }
+    }
+}
+
+// Traffic lasts until 2,048 ticks past the apply tick of the second update after each such start.
+bool Testbench::starts_covered() {
+    if (start_plans_.empty()) return true;
+    if (!tick_seen_) {
+        report().fail("a start line needs the card tick, which the top does not show");
+        start_plans_.clear();
+        return true;
+    }
+    for (const auto& [c, start] : start_plans_)
+        if (!start.planned || static_cast<int32_t>(tick_ - start.end) < 0) return false;
+    return true;
 }
 
 void Testbench::time_limit_reached(Time now) {

@@ -143,6 +143,21 @@ private:
     std::vector<std::pair<std::string, uint16_t>> counter_addresses(const std::string& name);
     void check_card_cell(const FabricCell& cell, Time now);
 
+    // START LINES
+    struct StartPlan {
+        bool planned = false;
+        bool released = false;
+        bool seen = false;
+        uint32_t release = 0;  // tick at which the source starts
+        uint32_t update = 0;   // update tick ahead of the first cell's due tick
+        uint32_t end = 0;      // traffic runs until this tick at least
+    };
+    std::map<int, StartPlan> start_plans_;
+    uint32_t tick_ = 0;        // card tick of the latest core cycle
+    bool tick_seen_ = false;
+    void follow_starts(const DpllCycle& seen);
+    bool starts_covered();
+
     // CELL FAULTS
     struct Silence {
         int channel;

@@ -104,10 +104,16 @@ bool read_timing_line(const std::vector<std::string>& words, int line, CaseFile&
 
 // DPLL MONITOR
 
-void DpllMonitor::configure(uint32_t gains, uint16_t recentre_limit, uint32_t watched) {
+void DpllMonitor::configure(uint32_t gains, uint16_t recentre_limit, uint32_t latency, const ChannelPlans& channels) {
     gains_ = sar::dpll_gains_from_register(gains, recentre_limit);
-    watched_ = watched;
-    for (int c = 0; c < channel_count; ++c) model_[c] = sar::DpllChannel(c, 0);
+    latency_ = latency;
+    watched_ = 0;
+    for (int c = 0; c < channel_count; ++c) {
+        model_[c] = sar::DpllChannel(c, 0);
+        recorders_[c] = Recorder{};
+        recorders_[c].nco = sar::ChannelNco(0, static_cast<unsigned>(channels[c].words), latency);
+        if (channels[c].used) watched_ |= 1u << c;
+    }
 }
 
 void DpllMonitor::fail(const std::string& reason) {
@@ -119,7 +125,151 @@ uint32_t DpllMonitor::state_word(int channel) const {
     return static_cast<uint32_t>((static_cast<uint64_t>(model.integral()) >> 24) & 0xFFFFFF) << 8 | model.stage();
 }
 
+std::string DpllMonitor::detector_state(int channel) const {
+    const Recorder& recorder = recorders_[channel];
+    if (!recorder.started) return "the model has not started the channel";
+    if (recorder.nco.waiting())
+        return "the model's detector waits for cell " + std::to_string(recorder.nco.sample().sequence) +
+               ", recorded at tick " + std::to_string(recorder.record_tick);
+    if (recorder.armed)
+        return "the model's detector is armed since tick " + std::to_string(recorder.armed_since) +
+               " and has recorded nothing since";
+    return "the model's detector is idle since its sample recorded at tick " + std::to_string(recorder.record_tick) +
+           " completed at tick " + std::to_string(recorder.completed_at);
+}
+
+// Starts, stops and the add of one core cycle. The card's NCO runs three cycles behind the tick, so the
+// model steps under the tick of the cycle whose add it copies, which is the tick the card records.
+void DpllMonitor::step_recorder(int channel, const DpllCycle& seen) {
+    Recorder& recorder = recorders_[channel];
+    if ((seen.stop >> channel) & 1) {
+        recorder.nco.stop();
+        recorder.start_pending = false;
+        recorder.armed = false;
+    }
+    if (seen.start && seen.start_channel == channel) {
+        int32_t ahead = static_cast<int32_t>((seen.start_due - seen.tick) & 0x1FFFF);
+        if (ahead >= 0x10000) ahead -= 0x20000;
+        recorder.nco.stop();
+        recorder.start_pending = true;
+        recorder.start_due = seen.tick + static_cast<uint32_t>(ahead);
+        recorder.start_sequence = seen.start_sequence;
+        recorder.armed = false;
+    }
+    if (recorder.start_pending && static_cast<int32_t>(seen.tick - recorder.start_due) >= 0) {
+        recorder.start_pending = false;
+        recorder.started = true;
+        recorder.nco.set_increment(model_[channel].increment());
+        recorder.nco.start(recorder.start_due, recorder.start_sequence);
+        recorder.armed = true;
+        recorder.armed_since = seen.tick;
+        recorder.next_header = recorder.start_sequence;
+    }
+    if (!recorder.nco.running()) return;
+    sar::NcoStep step = recorder.nco.step();
+    if (step.recorded) {
+        recorder.record_tick = seen.tick;
+        recorder.armed = false;
+        ++recorded;
+    }
+}
+
+// A header read for play completes the model's sample, or gives it up when the slot is empty.
+void DpllMonitor::read_header(const DpllCycle& seen) {
+    int c = seen.header_channel;
+    Recorder& recorder = recorders_[c];
+    if (!((watched_ >> c) & 1) || !recorder.nco.running()) return;
+    sar::CellHeader header = sar::unpack_header(seen.header_word);
+    uint16_t sequence = seen.header_missing ? recorder.next_header : header.sequence;
+    if (sequence != recorder.next_header)
+        fail("channel " + std::to_string(c) + ": at tick " + std::to_string(seen.tick) + " cell " +
+             std::to_string(header.sequence) + " is read for play where the model reads cell " +
+             std::to_string(recorder.next_header));
+    recorder.next_header = static_cast<uint16_t>(sequence + 1);
+    if (!recorder.nco.waiting() || recorder.nco.sample().sequence != sequence) return;
+
+    if (seen.header_missing) {
+        recorder.nco.miss(sequence);
+        recorder.armed = true;
+        recorder.armed_since = seen.tick;
+        return;
+    }
+    recorder.nco.complete(sequence, header.stamp);
+    sar::PhaseSample sample = recorder.nco.sample();
+    sample.tick = recorder.record_tick;
+    sample.error = sar::phase_error(recorder.record_tick, header.stamp, latency_);
+    recorder.model_done.push_back({cycle_, seen.tick, sample, ""});
+    recorder.completed_at = seen.tick;
+}
+
+void DpllMonitor::take_card_sample(const DpllCycle& seen) {
+    int c = seen.sample_channel;
+    if (!((watched_ >> c) & 1)) return;
+    ++samples;
+    sar::PhaseSample sample;
+    sample.tick = seen.sample_tick;
+    sample.residue = seen.sample_residue & sar::nco_mask;
+    sample.error = seen.sample_error;
+    sample.complete = true;
+    recorders_[c].card_done.push_back({cycle_, seen.tick, sample, detector_state(c)});
+
+    int32_t distance = static_cast<int32_t>((seen.tick - static_cast<uint32_t>(c) * sar::dpll_spacing) &
+                                            (sar::dpll_period - 1));
+    if (distance <= 16 || distance >= static_cast<int32_t>(sar::dpll_period) - 16) {
+        ++near_update;
+        report().note("DPLL channel " + std::to_string(c) + ": a sample completes at tick " +
+                      std::to_string(seen.tick) + ", within 16 ticks of its update tick");
+    }
+}
+
+// The card completes a sample two cycles after the header leaves the decoders, and the pairing allows
+// either side to lead by up to 16 cycles, so that a move of the card's completion point within the
+// output pipeline does not fail every sample. The model's sample feeds its channel once it is paired
+// or its wait is over.
+void DpllMonitor::pair_samples(int channel) {
+    constexpr uint64_t wait = 16;
+    Recorder& recorder = recorders_[channel];
+    auto describe = [](const sar::PhaseSample& sample) {
+        return "sample recorded at tick " + std::to_string(sample.tick) + " (e " + std::to_string(sample.error) +
+               ", residue " + hex(sample.residue, 12) + ")";
+    };
+    auto feed = [&](const sar::PhaseSample& sample) {
+        model_[channel].sample_completed(sample);
+        held_[channel] = sample;
+    };
+    std::string name = "channel " + std::to_string(channel);
+
+    while (!recorder.model_done.empty() && !recorder.card_done.empty()) {
+        const Completion& model = recorder.model_done.front();
+        const Completion& card = recorder.card_done.front();
+        if (card.sample.tick != model.sample.tick || card.sample.residue != model.sample.residue ||
+            card.sample.error != model.sample.error)
+            fail(name + ": at tick " + std::to_string(card.tick) + " the card completes a " + describe(card.sample) +
+                 ", where the model completes its " + describe(model.sample));
+        else
+            ++matched;
+        feed(model.sample);
+        recorder.model_done.pop_front();
+        recorder.card_done.pop_front();
+    }
+    if (!recorder.card_done.empty() && recorder.card_done.front().cycle + wait < cycle_) {
+        const Completion& card = recorder.card_done.front();
+        fail(name + ": at tick " + std::to_string(card.tick) + " the card completes a " + describe(card.sample) +
+             ", while " + card.detector);
+        recorder.card_done.pop_front();
+    }
+    if (!recorder.model_done.empty() && recorder.model_done.front().cycle + wait < cycle_) {
+        const Completion& model = recorder.model_done.front();
+        fail(name + ": at tick " + std::to_string(model.tick) + " the model completes its " + describe(model.sample) +
+             " and the card completes none");
+        feed(model.sample);
+        recorder.model_done.pop_front();
+    }
+}
+
 void DpllMonitor::cycle(const DpllCycle& seen) {
+    ++cycle_;
+
     // The port fires an update or apply tick when the low twelve bits reach or pass it in a step of one or two.
     uint32_t stride = (seen.tick - seen.tick_before) & 0xFFF;
     uint32_t values[2];
@@ -127,6 +277,7 @@ void DpllMonitor::cycle(const DpllCycle& seen) {
     if (stride == 2) values[count++] = seen.tick - 1;
     if (stride == 1 || stride == 2) values[count++] = seen.tick;
 
+    // DPLL SCHEDULE
     bool expect_load = false;
     int load_channel = -1;
     uint64_t load_value = 0;
@@ -147,6 +298,14 @@ void DpllMonitor::cycle(const DpllCycle& seen) {
                 expect_load = true;
                 load_channel = c;
                 load_value = event.increment;
+                recorders_[c].nco.set_increment(event.increment);
+            }
+            if (event.rearm) {
+                sar::PhaseSample taken;
+                if (recorders_[c].nco.read_sample(taken)) {
+                    recorders_[c].armed = true;
+                    recorders_[c].armed_since = tick;
+                }
             }
             if (!sar::DpllChannel::apply_tick(c, tick)) continue;
 
@@ -166,28 +325,22 @@ void DpllMonitor::cycle(const DpllCycle& seen) {
         }
     }
 
-    if (seen.sample) {
-        int c = seen.sample_channel;
-        sar::PhaseSample sample;
-        sample.error = seen.sample_error;
-        sample.residue = seen.sample_residue & sar::nco_mask;
-        sample.complete = true;
-        model_[c].sample_completed(sample);
-        held_[c] = sample;
-        ++samples;
-        int32_t distance = static_cast<int32_t>((seen.tick - static_cast<uint32_t>(c) * sar::dpll_spacing) &
-                                                (sar::dpll_period - 1));
-        if (distance <= 16 || distance >= static_cast<int32_t>(sar::dpll_period) - 16) {
-            ++near_update;
-            report().note("DPLL channel " + std::to_string(c) + ": a sample completes at tick " +
-                          std::to_string(seen.tick) + ", within 16 ticks of its update tick");
-        }
-    }
+    // RECORDERS
+    for (int c = 0; c < channel_count; ++c)
+        if ((watched_ >> c) & 1) step_recorder(c, seen);
+    if (seen.header) read_header(seen);
+
+    // SAMPLES AND HOST WRITES
+    if (seen.sample) take_card_sample(seen);
+    for (int c = 0; c < channel_count; ++c)
+        if ((watched_ >> c) & 1) pair_samples(c);
     if (seen.base) {
         model_[seen.base_channel].host_write(seen.base_value);
+        recorders_[seen.base_channel].nco.set_increment(model_[seen.base_channel].increment());
         ++version_[seen.base_channel];
     }
 
+    // LOADS
     if (seen.load != expect_load) {
         if (seen.load)
             fail("tick " + std::to_string(seen.tick) + ": channel " + std::to_string(seen.load_channel) + " loads " +
@@ -202,6 +355,13 @@ void DpllMonitor::cycle(const DpllCycle& seen) {
                  hex(seen.load_value, 12) + " where the model loads " + hex(load_value, 12) + " into channel " +
                  std::to_string(load_channel));
     }
+}
+
+void DpllMonitor::finish() {
+    for (int c = 0; c < channel_count; ++c)
+        if (((watched_ >> c) & 1) && !recorders_[c].started)
+            fail("channel " + std::to_string(c) + ": the card never started the channel, so its recorder was not run");
+    if (matched == 0) fail("no sample of the card was compared with the model's");
 }
 
 void DpllMonitor::request(const DpllRequest& seen) {
@@ -224,6 +384,9 @@ void DpllMonitor::request(const DpllRequest& seen) {
 // TAPS
 
 void Testbench::dpll_cycle(const DpllCycle& seen) {
+    tick_ = seen.tick;
+    tick_seen_ = true;
+    if (!start_plans_.empty()) follow_starts(seen);
     if (plan_.timing.dpll_check && dpll_.armed()) dpll_.cycle(seen);
 }
 
@@ -249,10 +412,7 @@ Task Testbench::configure_dpll() {
             fault.kind == "reference_loss")
             report().fail("expect dpll cannot follow a reset of the core, the arith domain or the card (case line " +
                           std::to_string(fault.line) + ")");
-    uint32_t watched = 0;
-    for (int c = 0; c < channel_count; ++c)
-        if (plan_.channels[c].used) watched |= 1u << c;
-    dpll_.configure(timing.dpll_gains, timing.recentre_limit, watched);
+    dpll_.configure(timing.dpll_gains, timing.recentre_limit, static_cast<uint32_t>(latency_ticks_), plan_.channels);
     dpll_.arm();
 }
 
@@ -292,7 +452,9 @@ Task Testbench::read_dpll_states() {
                           " after the apply tick " + std::to_string(next.tick) + ", the model has " +
                           hex(next.expected, 8));
     }
-    report().note("DPLL: " + std::to_string(dpll_.samples) + " samples, " + std::to_string(dpll_.updates) +
+    report().note("DPLL: " + std::to_string(dpll_.recorded) + " samples recorded by the model, " +
+                  std::to_string(dpll_.samples) + " completed by the card, " + std::to_string(dpll_.matched) +
+                  " of them equal to the model's, " + std::to_string(dpll_.updates) +
                   " updates and " + std::to_string(dpll_.loads) + " loads compared, " +
                   std::to_string(dpll_.holdovers) + " update ticks without a sample, " + std::to_string(compared) +
                   " DPLL_STATE reads compared and " + std::to_string(skipped) + " passed over");
@@ -369,7 +531,10 @@ Task Testbench::finish_timing() {
         if (check.what == "card_time") check_card_time(check);
         if (check.what == "event") check_events(check);
     }
-    if (plan_.timing.dpll_check && dpll_.updates == 0) report().fail("expect dpll: no DPLL update was compared");
+    if (plan_.timing.dpll_check) {
+        dpll_.finish();
+        if (dpll_.updates == 0) report().fail("expect dpll: no DPLL update was compared");
+    }
 }
 
 void Testbench::check_card_time(const TimeCheck& check) {

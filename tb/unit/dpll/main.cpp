@@ -47,6 +47,7 @@ struct Inputs {
     int phase_channel = 0;
     int16_t error = 0;
     uint64_t residue = 0;
+    uint32_t record = 0;         // the sample's record tick
     bool base = false;           // a host write of INCREMENT_HIGH
     int base_channel = 0;
     uint64_t base_value = 0;
@@ -116,6 +117,7 @@ public:
         top_->phase_channel = static_cast<uint8_t>(in.phase_channel);
         top_->phase_error = static_cast<uint16_t>(in.error);
         top_->phase_residue = in.residue & nco_mask;
+        top_->phase_tick = in.record;
         top_->base_valid = in.base;
         top_->base_channel = static_cast<uint8_t>(in.base_channel);
         top_->base_value = in.base_value & nco_mask;
@@ -150,6 +152,7 @@ public:
                 PhaseSample sample;
                 sample.error = in.error;
                 sample.residue = in.residue & nco_mask;
+                sample.tick = in.record;
                 model_[static_cast<size_t>(in.phase_channel)].sample_completed(sample);
             }
             if (in.base)
@@ -185,6 +188,7 @@ public:
             fail(format("tick %u: detector re-arm %d channel %u where the model has %d channel %d", in.tick, taken,
                         top_->phase_taken_channel, expect_taken, taken_channel));
         last_taken_ = taken ? static_cast<int>(top_->phase_taken_channel) : -1;
+        rearms_ += taken;
 
         ++cycle_;
         clock();
@@ -276,6 +280,7 @@ public:
     uint64_t updates() const { return updates_; }
     uint64_t state_reads() const { return state_reads_; }
     uint64_t last_load() const { return last_load_; }
+    uint64_t rearms() const { return rearms_; }
     int last_taken() const { return last_taken_; }
     int failures() const { return static_cast<int>(failures_.size()); }
     const std::vector<std::string>& messages() const { return failures_; }
@@ -378,6 +383,7 @@ private:
     uint64_t updates_ = 0;
     uint64_t state_reads_ = 0;
     uint64_t last_load_ = 0;
+    uint64_t rearms_ = 0;
     int last_taken_ = -1;
     std::vector<std::string> failures_;
 };
@@ -421,6 +427,7 @@ uint64_t random_base(Random& random) {
     return nco_increment_for_bits(1e6 * static_cast<double>(1 + random.below(5000)));
 }
 
+// The record tick lies up to 127 ticks back, unless given
 Inputs completion(uint32_t tick, int c, Random& random, uint16_t limit) {
     Inputs in;
     in.tick = tick;
@@ -428,6 +435,13 @@ Inputs completion(uint32_t tick, int c, Random& random, uint16_t limit) {
     in.phase_channel = c;
     in.error = random_error(random, limit);
     in.residue = random_residue(random);
+    in.record = tick - static_cast<uint32_t>(random.below(dpll_sample_age));
+    return in;
+}
+
+Inputs completion(uint32_t tick, uint32_t record, int c, Random& random) {
+    Inputs in = completion(tick, c, random, 100);
+    in.record = record;
     return in;
 }
 
@@ -456,9 +470,14 @@ void episode(Bench& bench, Random& random, uint32_t period, int c, double write_
     std::vector<Inputs> window(27);
     for (size_t i = 0; i < window.size(); ++i)
         window[i].tick = update - 24 + static_cast<uint32_t>(i);
+    // Most samples of c are old enough for this update tick, the rest may be held for the next
     auto complete_at = [&](size_t i, int channel) {
-        if (!window[i].phase)
-            window[i] = completion(window[i].tick, channel, random, limit);
+        if (window[i].phase)
+            return;
+        window[i] = completion(window[i].tick, channel, random, limit);
+        if (channel == c && window[i].tick < update && random.chance(0.75))
+            window[i].record = window[i].tick - (dpll_sample_age - 1) + static_cast<uint32_t>(random.below(
+                                   static_cast<int>(update - window[i].tick)));
     };
     if (random.chance(0.85))
         complete_at(static_cast<size_t>(random.below(25)), c);
@@ -516,6 +535,7 @@ void quiet_update(Bench& bench, uint32_t period, int c, int16_t error, uint64_t 
     in.phase_channel = c;
     in.error = error;
     in.residue = residue;
+    in.record = update - dpll_sample_age - 2;
     bench.step(in);
     bench.walk(update - 2, update + 2);
     bench.hold(answer_wait);
@@ -708,8 +728,7 @@ void tick_slew(Bench& bench) {
         const int c = static_cast<int>(period % channels);
         const uint32_t update = update_tick(period, c);
         const uint32_t apply = update + dpll_apply_delay;
-        Inputs in = completion(update - 5, c, random, 100);
-        bench.step(in);
+        bench.step(completion(update - 5, update - 5 - (dpll_sample_age - 1), c, random));
         const int pattern = static_cast<int>(period % 4);
         if (pattern == 0) {
             bench.walk(update - 3, update - 1);
@@ -738,6 +757,94 @@ void tick_slew(Bench& bench) {
         bench.fail(format("only %llu loads", static_cast<unsigned long long>(bench.loads())));
 }
 
+// Samples recorded 127 and 128 ticks before the update tick, one that
+// completes after the update tick, completions around a skip and a repeat of
+// the update tick, and a stale sample recorded too late for its update. Each
+// sample is taken by the update that the age rule gives, with its load and
+// re-arm, or discarded there.
+void sample_age(Bench& bench) {
+    Random random(17);
+    const int c = 7;
+    Inputs write;
+    write.tick = bench.tick();
+    write.base = true;
+    write.base_channel = c;
+    write.base_value = nco_increment_for_bits(155.52e6);
+    bench.step(write);
+    bench.hold(3);
+    uint32_t period = 1;
+    quiet_update(bench, period++, c, 5, 1000);
+
+    // the update of one period, with checks on its load and re-arm
+    auto update = [&](bool load, bool rearm, const char* what) {
+        const uint32_t at = update_tick(period, c);
+        const uint64_t loads = bench.loads();
+        const uint64_t rearms = bench.rearms();
+        bench.walk(at - 3, at + 2);
+        bench.hold(answer_wait);
+        bench.walk(at + dpll_apply_delay - 2, at + dpll_apply_delay + 3);
+        if ((bench.loads() != loads) != load || (bench.rearms() != rearms) != rearm)
+            bench.fail(format("%s: period %u gives %llu loads and %llu re-arms", what, period,
+                              static_cast<unsigned long long>(bench.loads() - loads),
+                              static_cast<unsigned long long>(bench.rearms() - rearms)));
+        ++period;
+    };
+    auto at = [&]() { return update_tick(period, c); };
+
+    bench.step(completion(at() - 5, at() - 127, c, random));
+    update(false, false, "recorded 127 ticks before");
+    update(true, true, "held from the period before");
+
+    bench.step(completion(at() - 5, at() - 128, c, random));
+    update(true, true, "recorded 128 ticks before");
+
+    bench.walk(at() - 3, at() + 2);
+    bench.step(completion(at() + 3, at() - 20, c, random));
+    bench.hold(answer_wait);
+    bench.walk(at() + dpll_apply_delay - 2, at() + dpll_apply_delay + 3);
+    ++period;
+    update(true, true, "completed after its update tick");
+
+    // a skip over the update tick, with the completion before it and on it
+    bench.walk(at() - 3, at() - 2);
+    bench.step(completion(at() - 1, at() - 40, c, random));
+    bench.walk(at() + 1, at() + 2);
+    bench.hold(answer_wait);
+    bench.walk(at() + dpll_apply_delay - 2, at() + dpll_apply_delay + 3);
+    ++period;
+    update(true, true, "completed before a skip over its update tick");
+
+    bench.walk(at() - 3, at() - 1);
+    bench.step(completion(at() + 1, at() - 30, c, random));
+    bench.walk(at() + 2, at() + 3);
+    bench.hold(answer_wait);
+    bench.walk(at() + dpll_apply_delay - 2, at() + dpll_apply_delay + 3);
+    ++period;
+    update(true, true, "completed on a skip over its update tick");
+
+    // a repeat of the update tick, with the completion on the repeat
+    bench.walk(at() - 3, at());
+    bench.step(completion(at(), at() - 50, c, random));
+    bench.walk(at() + 1, at() + 2);
+    bench.hold(answer_wait);
+    bench.walk(at() + dpll_apply_delay - 2, at() + dpll_apply_delay + 3);
+    ++period;
+    update(true, true, "completed on a repeat of its update tick");
+
+    // stale and recorded late: held at the first update, discarded at the next
+    Inputs stale_write = write;
+    stale_write.tick = bench.tick();
+    stale_write.base_value = nco_increment_for_bits(155.52e6, 20);
+    bench.step(stale_write);
+    bench.hold(3);
+    bench.step(completion(at() - 10, at() - 100, c, random));
+    update(false, false, "stale, recorded 100 ticks before");
+    update(false, true, "stale, held from the period before");
+    bench.step(completion(at() - 5, at() - 100, c, random));
+    update(false, false, "recorded 100 ticks before");
+    update(true, true, "held from the period before, after the stale one");
+}
+
 // Each domain reset alone in mid-traffic, with an update in flight and
 // without, an access on the first arith cycle after the reset, and a host
 // write and a completion on the first core cycle after the core reset
@@ -763,7 +870,7 @@ void resets(Bench& bench) {
     // arith reset with channel 3's request in flight: no load, re-arm kept
     {
         const uint32_t update = update_tick(period, 3);
-        bench.step(completion(update - 4, 3, random, 100));
+        bench.step(completion(update - 4, update - 4 - (dpll_sample_age - 1), 3, random));
         bench.walk(update - 3, update + 1);
         bench.reset_arith(10);
         const uint64_t loads = bench.loads();
@@ -788,7 +895,7 @@ void resets(Bench& bench) {
     // core reset between channel 5's update and apply: neither load nor re-arm
     {
         const uint32_t update = update_tick(period, 5);
-        bench.step(completion(update - 4, 5, random, 100));
+        bench.step(completion(update - 4, update - 4 - (dpll_sample_age - 1), 5, random));
         bench.walk(update - 3, update + 1);
         bench.hold(20);
         bench.reset_core(5);
@@ -892,6 +999,7 @@ void closed_loop(Bench& bench) {
                 in.phase_channel = setting.channel;
                 in.error = sample.error;
                 in.residue = sample.residue;
+                in.record = sample.tick;
                 bench.step(in);
                 last_phase = dpll_loop::sample_phase(sample, nco.increment()) * 10;
                 peak = std::max(peak, std::fabs(last_phase));
@@ -930,6 +1038,7 @@ int main(int argc, char** argv) {
         {"recentre", true, recentre},
         {"last_stage", true, last_stage},
         {"tick_slew", false, tick_slew},
+        {"sample_age", false, sample_age},
         {"resets", false, resets},
         {"stages_to_four", false, [](Bench& bench) { stages(bench, 4, 5440); }},
         {"stages_of_four_to_seven", true, slowest},

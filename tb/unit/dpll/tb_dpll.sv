@@ -11,6 +11,7 @@ module tb_dpll (
   input  logic [4:0]  phase_channel,
   input  logic [15:0] phase_error,
   input  logic [47:0] phase_residue,
+  input  logic [31:0] phase_tick,
   input  logic        base_valid,
   input  logic [4:0]  base_channel,
   input  logic [47:0] base_value,

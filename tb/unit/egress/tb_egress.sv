@@ -109,6 +109,9 @@ module tb_egress;
   logic [4:0]  phase_channel;
   logic [15:0] phase_error;
   logic [47:0] phase_residue;
+  logic [31:0] phase_tick;
+  logic        phase_taken_valid = 1'b0;
+  logic [4:0]  phase_taken_channel = '0;
   logic        dpll_increment_valid = 1'b0;
   logic [4:0]  dpll_increment_channel = '0;
   logic [47:0] dpll_increment_value = '0;
@@ -125,10 +128,24 @@ module tb_egress;
     .egress_valid, .egress_channel, .egress_data,
     .alarm_cell_dropped, .alarm_ecc_error, .alarm_channel_rearmed,
     .rearm, .rearm_channel,
-    .phase_valid, .phase_channel, .phase_error, .phase_residue,
+    .phase_valid, .phase_channel, .phase_error, .phase_residue, .phase_tick,
+    .phase_taken_valid, .phase_taken_channel,
     .dpll_increment_valid, .dpll_increment_channel, .dpll_increment_value,
     .base_valid, .base_channel, .base_value
   );
+
+  // DETECTOR RE-ARM
+  // In place of the DPLL port, a test names the channel whose update took its
+  // sample, and the re-arm comes two cycles after that channel's apply tick.
+  logic        taken_wanted = 1'b0;
+  logic [4:0]  taken_channel = '0;
+  logic        taken_apply = 1'b0;
+
+  always @(posedge core_clk) begin
+    taken_apply         <= taken_wanted && tick[16:0] == {taken_channel, 12'd2048};
+    phase_taken_valid   <= taken_apply;
+    phase_taken_channel <= taken_channel;
+  end
 
   // EGRESS MONITOR
   localparam int PLAYED = 32768;
@@ -476,6 +493,7 @@ module tb_egress;
     watch_channel = -1;
     watch_number  = -1;
     watch_tick    = -1;
+    taken_wanted = 1'b0;
     alarm_counts = '{0, 0, 0};
     core_reset <= 1'b0;
     cycles(2200);     // slot table clear after reset

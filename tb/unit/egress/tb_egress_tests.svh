@@ -312,7 +312,10 @@ task automatic test_phase();
       dpll_increment_value   <= 48'(ANSWER);
       @(posedge core_clk);
       dpll_increment_valid   <= 1'b0;
+      taken_channel = 5'(channel);
+      taken_wanted  = 1'b1;
       while (longint'(tick) <= next_update + 4) @(posedge core_clk);
+      taken_wanted = 1'b0;
       // the first cell_index-start credit at or after the apply tick
       at = apply;
       while (1) begin

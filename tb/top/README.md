@@ -51,7 +51,7 @@ Once locked, the PLL model counts the VCO half cycles in which no enabled output
 | `ci_lane_skew` | 5.99 M | 4.51 M | 81 s | 64 s |
 | `ci_reset_core` | 8.74 M | 6.07 M | 107 s | 104 s |
 
-Run side by side in Verilator on the exact 25 MHz reference that the testbench drives, both versions gave the same output edges over 0.8 ms, also across a stop of the reference and a pulse on `RST`. On a drifting reference, as the framer clock is, an edge moved by 1 fs now and then, because the longer wait rounds differently. The Makefile starts the six longest cases first (`CI_FIRST`).
+Run side by side in Verilator on the exact 25 MHz reference that the testbench drives, both versions gave the same output edges over 0.8 ms, also across a stop of the reference and a pulse on `RST`. On a drifting reference, as the framer clock is, an edge moved by 1 fs now and then, because the longer wait rounds differently. The Makefile starts the seven longest cases first (`CI_FIRST`).
 
 With `PARALLEL` at 6, `make test` on a fresh build folder took 464 s of wall time and 1,940 s of CPU time on a machine shared with other jobs, the Verilator build included (102 s of wall time). The 17 cases took 65 to 132 s each.
 
@@ -72,19 +72,26 @@ Every case checks the following, besides what it asks for itself:
 
 ## DPLL and servo checks
 
-These checks look at signals inside `sar_top` through hierarchical references in `tb_top.sv`, because the registers cannot show what they need. `PHASE_SAMPLE` holds only the error of the last sample, not its residue or the cycle in which it completed, and a host read can neither tell which sample an update used nor catch the increment that the NCO loads on the apply tick. `CARD_TIME` holds card time at a snapshot, whose instant the harness knows only to within the cycles that a register access takes to cross, far coarser than a step of a nanosecond. A stand-in top is built without the taps, so `expect dpll` and `expect card_time` fail on it.
+These checks look at signals inside `sar_top` through hierarchical references in `tb_top.sv`, because the registers cannot show what they need. `PHASE_SAMPLE` holds only the error of the last sample, not its residue or the cycle in which it completed, and a host read can neither tell which sample an update used nor catch the increment that the NCO loads on the apply tick. `CARD_TIME` holds card time at a snapshot, whose instant the harness knows only to within the cycles that a register access takes to cross, far coarser than a step of a nanosecond. A stand-in top is built without the taps, so `expect dpll`, `expect card_time` and a `start` line fail on it.
 
 | Signal of `sar_top` | Clock | Used for |
 |---|---|---|
-| `tick` | core | update and apply ticks, a tick that repeats or skips included |
+| `tick` | core | update and apply ticks, a tick that repeats or skips included, and the tick of each add of the model's NCOs |
+| `egress_unit.start_valid`, `start_channel`, `start_due`, `set_sequence` | core | a channel's start, with the due tick of its first cell and its read point |
+| `egress_unit.stop` | core | an NCO that stops because its channel leaves Playing |
+| `egress_unit.output_stage.data_valid`, `out_first`, `out_channel`, `out_missing`, `header_data` | core | the first word of a cell leaving the decoders, with its header, or from an empty slot |
 | `egress_unit.sample_valid`, `sample_channel`, `sample_error` | core | a phase sample completing, in the cycle that `PHASE_SAMPLE` takes it |
-| `egress_unit.output_stage.sample_residue_held` | core | the residue of that sample, one cycle earlier |
+| `egress_unit.output_stage.sample_tick_held`, `sample_residue_held` | core | the record tick and residue of that sample, one cycle earlier |
 | `base_valid`, `base_channel`, `base_value` | core | a write of `INCREMENT_HIGH`, which makes samples stale |
 | `dpll_increment_valid`, `dpll_increment_channel`, `dpll_increment_value` | core | the increment loaded on an apply tick |
 | `request_valid`, `request_ready`, `request_data` | arith | the sample, increment and base that an engine takes |
 | `time_keeper.card_time` | core | card time every 1,024 cycles |
 
-For `expect dpll` the harness keeps one `DpllChannel` of the reference model for each channel and feeds it, cycle by cycle, the ticks, completed samples and host writes that the RTL saw, in the order that the model's interface gives (tick, then sample, then host write). Each request that an engine takes must be the model's next update with the same channel, error, residue, increment and base, an update of the model that no engine took by its apply tick fails, and each load must match the model's in its cycle, channel and value. After every apply tick of a channel in use, `DPLL_STATE` is read and must match the model's integral and stage. A read that an update or host write of the channel overtakes is passed over and counted in the log. A sample counts as complete on the tick that `PHASE_SAMPLE` takes it, which is some ten cycles after the header read at which the model completes it. The two can disagree only for a sample that completes within those cycles of its own update tick, and the log notes any sample that completes within 16 ticks of it. The check needs one bring-up, so a case with `expect dpll` and a reset of the core, the arith domain or the card fails.
+For `expect dpll` the harness runs the reference model's phase detector beside the card, so that the model decides when a sample may be recorded. For each channel in use it keeps a `ChannelNco` and a `DpllChannel` and steps them on every core cycle in the model's order: the DPLL schedule of the tick (a load sets the NCO's increment, and a re-arm lets the detector record again), the NCO's add, the header read, and then the completed sample and the host write. The NCO starts on the due tick of the channel's first cell with the card's read point and the model's increment, and stops when the card's does. It steps under the card tick of each cycle, which is the tick that the card's NCO records for the same add three cycles later.
+
+The first word of a cell read for play completes the model's sample of that cell, or gives it up when the slot was empty. The card takes its sample two cycles later. The two completions are paired in order within 16 cycles of each other, either side first, and the card's must be exactly the model's, with the same record tick, residue and error. A sample that the card completes while the model's detector is idle, armed or waiting for another cell fails, and so does a model sample that the card does not complete. The check also fails if a channel in use never starts or no sample is compared.
+
+The model's own samples feed its `DpllChannel` once they are paired, which is the cycle that `PHASE_SAMPLE` takes the card's, or 16 cycles after the header read if the card completes none. An update tick takes only a sample recorded at least 128 ticks before it (specification, DPLL engines), so the instant of completion does not change which update uses a sample. Each request that an engine takes must be the model's next update with the same channel, error, residue, increment and base, an update of the model that no engine took by its apply tick fails, and each load must match the model's in its cycle, channel and value. After every apply tick of a channel in use, `DPLL_STATE` is read and must match the model's integral and stage. A read that an update or host write of the channel overtakes is passed over and counted in the log. The check needs one bring-up, so a case with `expect dpll` and a reset of the core, the arith domain or the card fails.
 
 The card time samples are compared with the simulation time, which is the fabric master's time. With the reference shared by both ends, card time less master time stays constant while the slew is zero and moves only at the rate of the slew, so a step of card time shows at once. In a case with an event check, the events held in the log when traffic starts are removed with a read of `EVENT_CODE` alone, and the rest are read in full once traffic ends. The subject of an event is bits 23:16 of its code, the new measurement link for a change of link.
 
@@ -107,6 +114,7 @@ A case is a plain text file in `tests/cases/top/`, one setting a line, with `#` 
 | `lanes [left T] [right T] [spread T] [jitter T]`, `lane_skew L N` | phase of the lanes towards the card, and lane 1 of link `L` late by `N` symbols (lane 0 for a negative `N`) |
 | `spi [clock F] [gap T]` | SCK rate, and a pause of SCK before the data of a read and the status of a write (none unless given) |
 | `traffic T`, `tolerance T`, `link_timeout T`, `time_limit T` | run length and limits |
+| `start channel C after D [shift N]` | the channel's source waits from the start of traffic until its first cell will fall due about `D` ticks (1 to 2,047) after an update tick of the channel, and traffic runs until 2,048 ticks past the apply tick of its second update after the start. The start must come between that update tick and its apply tick. With `shift`, the fabric adds `N` ticks to the stamp of every cell of the channel due from that apply tick on |
 | `at T FAULT ...` | a fault `T` after traffic starts, listed below |
 | `expect xoff`, `expect time`, `expect rearm channel C`, `expect counter NAME OP VALUE` | extra checks: XOFF seen from the card, a delay request for every sync and readable time registers, a re-arm, or a counter of the interface (`.all` or `.N` for those of channels and links) |
 | `allow loss [channel C] from T to T` | a further window, after traffic starts, in which loss and filler are allowed |
