@@ -61,6 +61,19 @@ Near zero offset the specification's run shows about +0.004 ppm on every channel
 | 30 | +0.1 ppm | +0.00375 ppm | -0.00159 ppm | 250.0 ns | 250.0 ns |
 | 31 | +0.0 ppm | +0.00410 ppm | +0.00019 ppm | 250.8 ns | 250.8 ns |
 
+## Run again on commit a28abdb
+
+The phase detector's rules changed (an update takes only a sample recorded at least 128 ticks before it, and the detector records again only after an update that took a sample), and the model's cell path was brought to the merge and playout rules P1 to P11. We ran `make -C model release FILTER=stages_of_64` again on the model of commit a28abdb. It passed in 892.6 s on this machine, shared with other jobs, with every channel's figures the same as in the table above to the digits printed:
+
+```
+    channel  0 +50.0 ppm: rate error -0.00120 ppm, peak phase error 427.3 ns, 282.9 ns in the window, 6203 updates
+    channel 30  +0.1 ppm: rate error -0.00159 ppm, peak phase error 250.0 ns, 216.7 ns in the window, 6203 updates
+    all channels in the last stage at 7.131 s; judged from 7.131 s to 8.131 s
+    worst rate error 0.00159 ppm against 0.01 ppm, worst peak 427.3 ns against a margin of 11469 ns
+```
+
+No sample of this load completes near enough to its update tick for the 128-tick rule to move it, and the load has no late, early or missing cell, so neither change shows here. The run of 50 x 4^s updates was not repeated.
+
 ## Lone channel in CI
 
 The model's unit tests run the same judgement on one 155.52 Mb/s channel, with the NCO, the phase detector and the DPLL fed with the stamps that the data path makes for a lone channel. A 70 ms run of the data path with the DPLL on loads exactly the same increments as this loop, so the loop stands for the data path without the other channels' queueing.
