@@ -72,7 +72,7 @@ The phase detector's rules changed (an update takes only a sample recorded at le
     worst rate error 0.00159 ppm against 0.01 ppm, worst peak 427.3 ns against a margin of 11469 ns
 ```
 
-No sample of this load completes near enough to its update tick for the 128-tick rule to move it, and the load has no late, early or missing cell, so neither change shows here. The run of 50 x 4^s updates was not repeated.
+The load has no late, early or missing cell, so the cell-path rules do not come into play. We did not count how many samples of this load were recorded within 128 ticks of their update tick. The run of 50 x 4^s updates was not repeated.
 
 ## Lone channel in CI
 
