@@ -255,9 +255,9 @@ Merge and playout:
 - P6. A change of ``P`` takes effect when ``q`` wraps to 0 for the second time after it is staged, or at once when the channel is armed. After the first of those wraps, a cell whose position lies past the next wrap is early if that position is at or beyond ``8P`` of the staged size. The host stages one change at a time.
 - P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after it has read the channel's new size back.
 - P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
-- P9. The run that re-arms a channel counts late and early cells at classification, cells dropped by P2, and missing cells at the first word's grant, only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
+- P9. The run that re-arms a channel counts late and early cells at classification, cells dropped by P2, and missing cells, only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it. The pipeline model counts a missing cell at its first word's grant. The RTL counts it when the slot check returns, eight cycles later, and withholds the channel's next first word until then near the run (specification, Channel start and re-arm), so no block starts in between. The model leaves that latency out and was not run again for it.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.
-- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to the later of its sequence less ``R`` and the kept ``h``. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
+- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
 
 Counterexamples
 ---------------

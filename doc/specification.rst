@@ -390,13 +390,15 @@ Channel start and re-arm
    * - Playing
      - the read point is the lowest sequence stored at the end of the window, due at its stamp plus ``L``
    * - Clearing
-     - the ring's valid bits are cleared one slot a cycle, then the channel is armed again, or disabled if its egress enable was cleared
+     - the ring's valid bits are cleared one slot a cycle, then the channel is armed again, or disabled if its egress enable was cleared. One channel is swept at a time. A channel that enters Clearing in cycle ``n`` with no other sweep in progress has its first slot cleared in cycle ``n + 6`` and is armed from cycle ``n + 6 + 8P``. The sweep gives way to the playout's slot checks and clears and to its reads ahead, each of which delays it by a cycle, and its page look-ups take the cycles that the playout's look-ups leave
 
 Clearing the egress enable sends a channel in Window or Playing through Clearing to Disabled, and an armed channel straight to Disabled.
 
-A channel goes from Playing to Clearing after a run of consecutive late, early or missing cells whose length the host sets (16 by default), for example when a source has paused for longer than its ring spans. The run counts late and early cells at the merge and missing cells at play, in Playing only, and a cell stored or played sets it back to zero. When the run is reached the channel enters Clearing at once, and a cell in play is cut short (rule P10).
+A channel goes from Playing to Clearing after a run of consecutive late, early or missing cells whose length the host sets (16 by default), for example when a source has paused for longer than its ring spans. Rule P9 gives what the run counts and when. When the run is reached the channel enters Clearing at once, and a cell in play is cut short (rule P10).
 
-A missing cell counts at its first word's grant, but the slot check of that word is counted in the run eight cycles after the grant. So that no first word follows the one that reaches the run, the scheduler withholds the grant of a channel's first word while the run, the channel's first words granted in the nine cycles before and the late or early cells still on their way to the run add up to the run length. The channel keeps its credit and the bus carries no word in that cycle. Near the run this delays a first word until the checks in flight are back, about ten cycles at most, and the rest of its cell follows at a word a cycle. Away from the run it limits a channel to as many cells in any ten consecutive cycles as the run length. A channel of seven words is therefore held back only with a run length of 1, at one cell every 10 cycles (4.5 Gb/s), and a 5 Gb/s channel then falls behind its credits.
+So that no block starts after the one that reaches the run, the scheduler withholds a channel's first word while the run, the late or early cells on their way to it and the channel's first words of the nine cycles before that may still prove missing add up to the run length. The channel keeps its credit and the bus carries no word in that cycle.
+
+A first word whose slot was read valid before its grant cannot prove missing, because only the playout's clear after the cell plays and the Clearing sweep clear a valid bit. When a cell's first word is granted, the playout reads the slot of the channel's next cell in a cycle that its slot checks and clears leave free, and it takes a start cell as known valid. A stream with no late, early or missing cell is then not held back at any run length. The read is skipped when the next cell's page has not arrived, and a third read waiting for the port is dropped. Near the run, a first word that is not known valid then holds the channel's next first word back until ten cycles after its own grant.
 
 At a start the first cell to arrive sets ``h`` at most ``R`` cells behind it, so cells more than ``R`` behind it are late. Because the fabric may skew links by up to 18 us (2 to 20 us of delay), a channel whose cells in 18 us outnumber ``R`` may lose its first cells at every start, and ``R`` (at most 15) bounds the skew that a start tolerates to ``R`` of the channel's cells.
 
@@ -554,7 +556,7 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
 - P6. A change of ``P`` takes effect when ``q`` wraps to 0 for the second time after it is staged, or at once when the channel is armed. After the first of those wraps, a cell whose position lies past the next wrap is early if that position is at or beyond ``8P`` of the staged size. The host stages one change at a time.
 - P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after two laps of the old ring have been played since the write.
 - P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
-- P9. The run that re-arms a channel counts late and early cells at classification, cells dropped by P2, and missing cells at the first word's grant, only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
+- P9. The run that re-arms a channel counts late and early cells at classification and cells dropped by P2. It counts a missing cell when the slot check of its first word returns, eight cycles after the grant, while the filler block in play plays on. It counts only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.
 - P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
 

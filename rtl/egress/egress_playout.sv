@@ -173,12 +173,15 @@ module egress_playout (
   logic [63:0] point_source;         // per channel: 0 reset, 1 grant bank, 2 merge bank
   logic [31:0] first_now_bits;
   logic [31:0] last_now_bits;
+  logic [31:0] counted_bits;         // a first word now would count in the run if missing
+  logic [31:0] next_ready_bits;
 
   logic [31:0] rearm_seen;
 
   // PLAY RESULTS
   logic        result_valid;
   logic        result_missing;
+  logic        result_counted;
   logic [4:0]  result_channel;
 
   logic [31:0] window_rearm_hits;
@@ -189,6 +192,7 @@ module egress_playout (
   logic [31:0] result_hits;
   logic [31:0] lookup_hits;
   logic [31:0] clear_hits;
+  logic [31:0] ahead_hits;
 
   assign window_rearm_hits = window_rearm_select;
   assign arm_hits          = arm_select;
@@ -205,6 +209,14 @@ module egress_playout (
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) run_length <= 8'd16;
     else            run_length <= rearm_run;
+
+`ifndef SYNTHESIS
+  int cycle;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) cycle <= 0;
+    else            cycle <= cycle + 1;
+`endif
 
   for (genvar c = 0; c < 32; c++) begin : channel
     logic [2:0]  state;
@@ -226,7 +238,7 @@ module egress_playout (
     logic        run_reset;
     logic [1:0]  run_step;
     logic        dropped_now;
-    logic        hit_stored, hit_dropped, hit_played, hit_missing;
+    logic        hit_stored, hit_dropped, hit_played, hit_missing, hit_counted;
     logic        page_arrives;
     logic        next_arrives;
     logic        next_taken;
@@ -256,6 +268,7 @@ module egress_playout (
     assign start_take[c] = state == WINDOW && !window_end && start_hits[c];
     assign point_source[2*c +: 2] = source;
     assign page_waiting[c] = !have_page || (words_left == 6'd0 && !next_ready);
+    assign next_ready_bits[c] = next_ready;
 
     // run of late, early and missing cells
     // The events are decoded into registers first, so the run adds from
@@ -266,11 +279,13 @@ module egress_playout (
         hit_dropped <= 1'b0;
         hit_played  <= 1'b0;
         hit_missing <= 1'b0;
+        hit_counted <= 1'b0;
       end else begin
         hit_stored  <= stored_hits[c];
         hit_dropped <= dropped_hits[c];
         hit_played  <= result_hits[c] && !result_missing;
         hit_missing <= result_hits[c] && result_missing;
+        hit_counted <= result_hits[c] && result_counted;
       end
 
     assign dropped_now = state == PLAYING && hit_dropped;
@@ -287,27 +302,51 @@ module egress_playout (
         run_reached <= run_length != 8'd0 && at_least(run, run_length);
       end
 
+    // next cell known valid
+    // A slot read valid before its cell's first word is granted is found
+    // valid by the grant's own check too, because only the playout's clear
+    // after the cell plays and the Clearing sweep clear a valid bit. The
+    // start cell was stored before the start.
+    logic known;                       // the next cell to start is known valid
+    logic first_before;                // a first word was granted a cycle before
+
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) begin
+        known        <= 1'b0;
+        first_before <= 1'b0;
+      end else begin
+        first_before <= granted && first;
+        if (start_take[c])                               known <= 1'b1;
+        else if (state != PLAYING || (granted && first)) known <= 1'b0;
+        else if (ahead_hits[c] && !first_before)         known <= 1'b1;
+      end
+
+    assign counted_bits[c] = first && !known;
+
     // first words at the run
-    // A first word is withheld while the run, with the first words and merge
-    // events it has not yet counted, could reach REARM_RUN. Both outcomes of
-    // this cycle's grant are registered a cycle ahead, so the scheduler only
+    // A first word is withheld while the run, with the missing cells and
+    // merge events it has not yet counted, could reach REARM_RUN. Only a
+    // first word not known valid can turn out missing. Both outcomes of this
+    // cycle's grant are registered a cycle ahead, so the scheduler only
     // selects. Cells stored or played in flight are not taken off, which at
     // worst withholds a safe grant.
-    logic [3:0] pending;               // first words and merge events the run has not counted
-    logic       checked_last;          // a slot check reached the run a cycle before
+    logic [3:0] pending;               // unknown first words and merge events the run has not counted
+    logic       checked_last;          // the slot check of one reached the run a cycle before
     logic       dropped_last;          // and a late or early cell
     logic       block_granted;         // withhold if granted in this cycle
     logic       block_idle;            // and if not
     logic [3:0] pending_next;
     logic [2:0] word_next;
     logic       first_next, last_next;
+    logic       known_kept;            // known in the next cycle, leaving out new reads
     logic [9:0] run_gap;
     logic       gap_small;
     logic [3:0] gap_low;
     logic       near;
 
-    assign pending_next = pending + 4'(granted && first) + 4'(hit_dropped)
+    assign pending_next = pending + 4'(granted && first && !known) + 4'(hit_dropped)
                         - 4'(checked_last) - 4'(dropped_last);
+    assign known_kept   = known && !(granted && first);
     assign word_next    = leave ? 3'd1 : granted ? (last ? 3'd1 : word + 3'd1) : word;
     assign first_next   = word_next == 3'd1;
     assign last_next    = word_next >= words_here;
@@ -325,13 +364,32 @@ module egress_playout (
         block_idle    <= 1'b0;
       end else begin
         pending       <= pending_next;
-        checked_last  <= hit_played || hit_missing;
+        checked_last  <= hit_counted;
         dropped_last  <= hit_dropped;
-        block_granted <= near && last_next && gap_low <= pending_next + 4'(first_next) + 4'(dropped_hits[c]);
+        block_granted <= near && last_next
+                      && gap_low <= pending_next + 4'(first_next && !known_kept) + 4'(dropped_hits[c]);
         block_idle    <= near && first_next && gap_low <= pending_next + 4'(dropped_hits[c]);
       end
 
     assign withhold[c] = grant[c] ? block_granted : block_idle;
+
+`ifndef SYNTHESIS
+    // A missing cell reaches the run seven cycles after its first word's
+    // grant, and no first word may follow it.
+    int last_first;
+
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) last_first <= 0;
+      else begin
+        if (granted && first) last_first <= cycle;
+        if (state == PLAYING && hit_missing && run_length != 8'd0 && at_least(run_next, run_length)
+            && !at_least(run, run_length))
+          assert (last_first == cycle - 7 && !(granted && first))
+            else $error("channel %0d: a block started after the missing cell that reaches the run", c);
+        assert (!(granted && first && (run_reached || (run_length != 8'd0 && at_least(run, run_length)))))
+          else $error("channel %0d: a first word granted after its run was reached", c);
+      end
+`endif
 
     // grants left on the page
     // The next page is looked up while the current one plays, so a page
@@ -829,6 +887,12 @@ module egress_playout (
   logic        word_first;
   logic        word_last;
   logic        word_marked;
+  logic        word_counted;
+  logic        word_bank;            // bank of the granted cell's page
+  logic [7:0]  word_other_page;      // and the page in the other bank
+  logic        chosen_next_ready;    // the chosen channel had its next page a cycle before the grant
+  logic        word_next_ready;
+
   always_comb
     for (int c = 0; c < 32; c++) begin
       first_now_bits[c] = first_now[c];
@@ -844,6 +908,7 @@ module egress_playout (
       word_first   <= 1'b0;
       word_last    <= 1'b0;
       word_marked  <= 1'b0;
+      word_counted <= 1'b0;
     end else begin
       logic [2:0] index;
       index = '0;
@@ -855,7 +920,18 @@ module egress_playout (
       word_first   <= (taken & first_now_bits) != '0;
       word_last    <= grant_last;
       word_marked  <= (taken & grant_marked) != '0;
+      word_counted <= (taken & counted_bits) != '0;
     end
+
+  // The other bank is read with the page in play. A page written on the
+  // edge of that read is not in it, so its arrival is taken a cycle before
+  // the grant.
+  always_ff @(posedge core_clk) begin
+    word_bank         <= current_bank;
+    word_other_page   <= current_bank ? early_page_0 : early_page_1;
+    chosen_next_ready <= (chosen & next_ready_bits) != '0;
+    word_next_ready   <= chosen_next_ready;
+  end
 
   // READ REQUESTS
   // One more register before the tables, so that the slot check of a grant
@@ -868,8 +944,9 @@ module egress_playout (
   logic        held_first;
   logic        held_last;
   logic        held_marked;
+  logic        held_counted;
   logic        play_check;
-  logic        play_clear;
+  logic        play_counted;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -880,6 +957,7 @@ module egress_playout (
       held_first   <= 1'b0;
       held_last    <= 1'b0;
       held_marked  <= 1'b0;
+      held_counted <= 1'b0;
       read_valid   <= 1'b0;
       read_header  <= 1'b0;
       read_slot    <= '0;
@@ -887,7 +965,7 @@ module egress_playout (
       read_channel <= '0;
       read_marked  <= 1'b0;
       play_check   <= 1'b0;
-      play_clear   <= 1'b0;
+      play_counted <= 1'b0;
     end else begin
       held_valid   <= word_valid;
       held_channel <= word_channel;
@@ -896,6 +974,7 @@ module egress_playout (
       held_first   <= word_valid && word_first;
       held_last    <= word_valid && word_last;
       held_marked  <= word_valid && word_first && word_marked;
+      held_counted <= word_valid && word_counted;
       read_valid   <= held_valid;
       read_header  <= held_first;
       read_slot    <= held_slot;
@@ -903,42 +982,152 @@ module egress_playout (
       read_channel <= held_channel;
       read_marked  <= held_marked;
       play_check   <= held_first;
-      play_clear   <= held_last;
+      play_counted <= held_counted;
     end
+
+  // READ AHEAD
+  // A cell's first word asks for a read of the channel's next slot, with
+  // the page and position that the next cell's grant will use, unless that
+  // page has not arrived. Requests wait oldest first, and a third is
+  // dropped. A request dies when its target cell's first word is granted
+  // or its channel leaves Playing, so a result always belongs to a cell
+  // that has not started.
+  logic        ahead_crossing;
+  logic        ahead_new;
+  logic [10:0] ahead_new_slot;
+  logic        ahead_queued [2];
+  logic [4:0]  ahead_queued_channel [2];
+  logic [10:0] ahead_queued_slot [2];
+  logic        ahead_free;           // no check or clear on the port in the next cycle
+  logic        ahead_issue;          // a read ahead on the port in the next cycle
+  logic        ahead_issue_queued;
+  logic [4:0]  ahead_issue_channel;
+  logic [10:0] ahead_slot;
+  logic        ahead_port;
+  logic [4:0]  ahead_port_channel;
+  logic        ahead_wait;
+  logic [4:0]  ahead_wait_channel;
+  logic [31:0] ahead_wait_hits;
+
+  // The first word was granted, or the channel left Playing, a cycle before.
+  function automatic logic ahead_stale(input logic [4:0] channel_number);
+    return stop[channel_number] || (word_valid && word_first && word_channel == channel_number);
+  endfunction
+
+  assign ahead_crossing = written_moves[0] != word_bank;
+  assign ahead_new      = word_valid && word_first && (!ahead_crossing || word_next_ready);
+  assign ahead_new_slot = {ahead_crossing ? word_other_page : word_slot[10:3], written_position[2:0]};
+  assign ahead_free     = !held_first && !held_last;
+
+  // The port is given without this cycle's kill, which keeps the compare
+  // off the address. A request killed here only wastes its read.
+  always_comb begin
+    ahead_issue_queued  = ahead_queued[0] || ahead_queued[1];
+    ahead_issue         = ahead_free && (ahead_issue_queued || ahead_new);
+    ahead_issue_channel = ahead_queued[0] ? ahead_queued_channel[0]
+                        : ahead_queued[1] ? ahead_queued_channel[1] : word_channel;
+    ahead_slot          = ahead_queued[0] ? ahead_queued_slot[0]
+                        : ahead_queued[1] ? ahead_queued_slot[1] : ahead_new_slot;
+  end
+
+  // oldest first, less the one given the port and the dead
+  logic ahead_keep [3];
+
+  always_comb begin
+    ahead_keep[0] = ahead_queued[0] && !ahead_stale(ahead_queued_channel[0]) && !ahead_issue;
+    ahead_keep[1] = ahead_queued[1] && !ahead_stale(ahead_queued_channel[1]) && !(ahead_issue && !ahead_queued[0]);
+    ahead_keep[2] = ahead_new && !stop[word_channel] && !(ahead_issue && !ahead_issue_queued);
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      ahead_queued[0] <= 1'b0;
+      ahead_queued[1] <= 1'b0;
+    end else begin
+      ahead_queued[0] <= ahead_keep[0] || ahead_keep[1] || ahead_keep[2];
+      ahead_queued[1] <= (ahead_keep[0] && ahead_keep[1]) || ((ahead_keep[0] || ahead_keep[1]) && ahead_keep[2]);
+    end
+
+  always_ff @(posedge core_clk) begin
+    ahead_queued_channel[0] <= ahead_keep[0] ? ahead_queued_channel[0]
+                             : ahead_keep[1] ? ahead_queued_channel[1] : word_channel;
+    ahead_queued_slot[0]    <= ahead_keep[0] ? ahead_queued_slot[0]
+                             : ahead_keep[1] ? ahead_queued_slot[1] : ahead_new_slot;
+    ahead_queued_channel[1] <= (ahead_keep[0] && ahead_keep[1]) ? ahead_queued_channel[1] : word_channel;
+    ahead_queued_slot[1]    <= (ahead_keep[0] && ahead_keep[1]) ? ahead_queued_slot[1] : ahead_new_slot;
+  end
+
+  // The result is read two cycles after the address, beside the checks,
+  // and its channel is decoded a cycle before. The last kill is left to the
+  // channel, which drops a result in the cycle after a first word.
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      ahead_port      <= 1'b0;
+      ahead_wait      <= 1'b0;
+      ahead_wait_hits <= '0;
+    end else begin
+      ahead_port      <= ahead_issue && (ahead_issue_queued ? !ahead_stale(ahead_issue_channel) : !stop[word_channel]);
+      ahead_wait      <= ahead_port && !ahead_stale(ahead_port_channel);
+      ahead_wait_hits <= decode(ahead_wait && !ahead_stale(ahead_wait_channel), ahead_wait_channel);
+    end
+
+  always_ff @(posedge core_clk) begin
+    ahead_port_channel <= ahead_issue_channel;
+    ahead_wait_channel <= ahead_port_channel;
+  end
+
+  // A read that meets the merge's set of the same slot may return either
+  // value. Both are safe: the read comes before the cell's first word, so
+  // a set seen here has landed before the grant's own check.
+  assign ahead_hits = slot_valid ? ahead_wait_hits : '0;
 
   // SLOT TABLE PORT B
   // A first word reads its slot, a last word clears it; a cell of one word
-  // does both in one access, which returns the bit before the write. The
-  // clearing engine takes the cycles that playout leaves free.
+  // does both in one access, which returns the bit before the write. These
+  // keep their cycles. Reads ahead take the cycles left, and the clearing
+  // engine the rest. Each cycle's user is chosen a cycle ahead and the port
+  // is driven from registers.
   logic        clear_slot_valid;
   logic [10:0] clear_slot;
-  logic        clear_slot_taken;
+  logic        clear_slot_taken;     // a slot cleared in the next cycle
   logic        check_wait [2];
+  logic        check_counted [2];
   logic [4:0]  check_channel [2];
 
-  assign clear_slot_taken = clear_slot_valid && !play_check && !play_clear;
-  assign slot_write       = play_clear || clear_slot_taken;
-  assign slot_address     = (play_check || play_clear) ? read_slot : clear_slot;
+  assign clear_slot_taken = clear_slot_valid && ahead_free && !ahead_issue;
   assign slot_data        = 1'b0;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) slot_write <= 1'b0;
+    else            slot_write <= held_last || clear_slot_taken;
+
+  always_ff @(posedge core_clk)
+    slot_address <= (held_first || held_last) ? held_slot : ahead_issue ? ahead_slot : clear_slot;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       check_wait[0]    <= 1'b0;
       check_wait[1]    <= 1'b0;
+      check_counted[0] <= 1'b0;
+      check_counted[1] <= 1'b0;
       check_channel[0] <= '0;
       check_channel[1] <= '0;
       result_valid     <= 1'b0;
       result_missing   <= 1'b0;
+      result_counted   <= 1'b0;
       result_channel   <= '0;
     end else begin
       check_wait[0]    <= play_check;
+      check_counted[0] <= play_counted;
       check_channel[0] <= read_channel;
       check_wait[1]    <= check_wait[0];
+      check_counted[1] <= check_counted[0];
       check_channel[1] <= check_channel[0];
       result_valid     <= 1'b0;
       if (check_wait[1]) begin
         result_valid   <= 1'b1;
         result_missing <= !slot_valid;
+        result_counted <= check_counted[1];
         result_channel <= check_channel[1];
       end
     end
@@ -1099,30 +1288,39 @@ module egress_playout (
   assign lookup_done_bank    = lookup_wait_bank[1];
 
   // CLEARING ENGINE
-  // One channel at a time: after a wait that lets the merge's last decision
-  // for it land, each ring page is looked up and its eight slots cleared.
-  typedef enum logic [2:0] {CLEAR_IDLE, CLEAR_DRAIN, CLEAR_LOOKUP, CLEAR_WAIT, CLEAR_SLOTS, CLEAR_DONE} clear_t;
-
-  clear_t      clear_step;
+  // One channel at a time. Its ring size is read in the cycle after the
+  // pick, its pages are looked up ahead into a queue of four, and its slots
+  // are cleared one a cycle across page ends. A channel that enters
+  // Clearing in cycle n, with the engine free, has its first slot cleared
+  // in cycle n + 6. The merge's last set for it comes at the end of cycle
+  // n + 1, from a decision made in cycle n against Playing or Window.
   logic [31:0] clear_wanted;
   logic [31:0] clear_requests;
-  logic [31:0] clear_pick;
-  logic [8:0]  clear_ring;
+  logic        clear_active;
+  logic        clear_sized;          // the ring size has been read
   logic [4:0]  clear_channel;
+  logic [8:0]  clear_ring;
   logic [8:0]  clear_pages;
-  logic [7:0]  clear_page_index;
-  logic [7:0]  clear_page;
-  logic [2:0]  clear_count;
+  logic [8:0]  clear_looked;         // pages looked up
+  logic [8:0]  clear_swept;          // pages cleared
+  logic [2:0]  clear_reserved;       // pages queued or on their way, up to 4
+  logic        clear_arriving [2];
+  logic [7:0]  clear_queue [4];
+  logic [2:0]  clear_write_point;
+  logic [2:0]  clear_read_point;
   logic [2:0]  clear_slot_index;
-
-  assign clear_table_valid = clear_step == CLEAR_LOOKUP;
-  assign clear_table_index = {clear_channel, clear_page_index};
-  assign clear_slot_valid  = clear_step == CLEAR_SLOTS;
-  assign clear_slot        = {clear_page, clear_slot_index};
+  logic        clear_page_done;
 
   assign clear_ring = (pending && pending_channel == clear_channel) ? written_pages[16:8]
                     : pick_ring(point_source[2*clear_channel +: 2], grant_pages[clear_channel],
                                 merge_ring_at(clear_channel));
+
+  assign clear_table_valid = clear_active && !clear_reserved[2]
+                          && (clear_looked == 9'd0 || (clear_sized && clear_looked < clear_pages));
+  assign clear_table_index = {clear_channel, clear_looked[7:0]};
+  assign clear_slot_valid  = clear_active && clear_write_point != clear_read_point;
+  assign clear_slot        = {clear_queue[clear_read_point[1:0]], clear_slot_index};
+  assign clear_page_done   = clear_slot_taken && clear_slot_index == 3'd7;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) clear_wanted <= '0;
@@ -1137,66 +1335,77 @@ module egress_playout (
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      clear_step         <= CLEAR_IDLE;
-      clear_pick         <= '0;
+      clear_active       <= 1'b0;
+      clear_sized        <= 1'b0;
       clear_channel      <= '0;
       clear_pages        <= '0;
-      clear_page_index   <= '0;
-      clear_page         <= '0;
-      clear_count        <= '0;
+      clear_looked       <= '0;
+      clear_swept        <= '0;
+      clear_reserved     <= '0;
+      clear_arriving[0]  <= 1'b0;
+      clear_arriving[1]  <= 1'b0;
+      clear_write_point  <= '0;
+      clear_read_point   <= '0;
       clear_slot_index   <= '0;
       clear_done         <= 1'b0;
       clear_done_channel <= '0;
     end else begin
-      clear_done <= 1'b0;
-      case (clear_step)
-        CLEAR_IDLE:
-          if (clear_requests != '0) begin
-            clear_step  <= CLEAR_DRAIN;
-            clear_pick  <= clear_requests & (~clear_requests + 32'd1);
-            clear_count <= '0;
-          end
-        CLEAR_DRAIN: begin
-          // the channel first, then its ring size from the tables
-          if (clear_count == 3'd0) clear_channel <= one_hot_index(clear_pick);
-          if (clear_count == 3'd1) clear_pages <= clear_ring;
-          clear_count <= clear_count + 3'd1;
-          if (clear_count == 3'd7) begin
-            clear_step       <= CLEAR_LOOKUP;
-            clear_page_index <= '0;
+      clear_done        <= 1'b0;
+      clear_arriving[0] <= clear_table_taken;
+      clear_arriving[1] <= clear_arriving[0];
+      if (clear_arriving[1]) clear_write_point <= clear_write_point + 3'd1;
+
+      if (!clear_active) begin
+        if (clear_requests != '0) begin
+          clear_active     <= 1'b1;
+          clear_sized      <= 1'b0;
+          clear_channel    <= one_hot_index(clear_requests & (~clear_requests + 32'd1));
+          clear_looked     <= '0;
+          clear_swept      <= '0;
+          clear_reserved   <= '0;
+          clear_slot_index <= '0;
+        end
+      end else begin
+        if (!clear_sized) begin
+          clear_pages <= clear_ring;
+          clear_sized <= 1'b1;
+        end
+        if (clear_table_taken) clear_looked <= clear_looked + 9'd1;
+        clear_reserved <= clear_reserved + 3'(clear_table_taken) - 3'(clear_page_done);
+        if (clear_slot_taken) clear_slot_index <= clear_slot_index + 3'd1;
+        if (clear_page_done) begin
+          clear_read_point <= clear_read_point + 3'd1;
+          clear_swept      <= clear_swept + 9'd1;
+          if (clear_swept + 9'd1 == clear_pages) begin
+            clear_active       <= 1'b0;
+            clear_done         <= 1'b1;
+            clear_done_channel <= clear_channel;
           end
         end
-        CLEAR_LOOKUP:
-          if (clear_table_taken) begin
-            clear_step  <= CLEAR_WAIT;
-            clear_count <= '0;
-          end
-        CLEAR_WAIT: begin
-          clear_count <= clear_count + 3'd1;
-          if (clear_count == 3'd1) begin
-            clear_step       <= CLEAR_SLOTS;
-            clear_slot_index <= '0;
-          end
-          clear_page <= table_page;
-        end
-        CLEAR_SLOTS:
-          if (clear_slot_taken) begin
-            clear_slot_index <= clear_slot_index + 3'd1;
-            if (clear_slot_index == 3'd7) begin
-              if (9'(clear_page_index) + 9'd1 >= clear_pages) clear_step <= CLEAR_DONE;
-              else begin
-                clear_step       <= CLEAR_LOOKUP;
-                clear_page_index <= clear_page_index + 8'd1;
-              end
-            end
-          end
-        default: begin
-          clear_step         <= CLEAR_IDLE;
-          clear_done         <= 1'b1;
-          clear_done_channel <= clear_channel;
-        end
-      endcase
+      end
     end
+
+  always_ff @(posedge core_clk)
+    if (clear_arriving[1]) clear_queue[clear_write_point[1:0]] <= table_page;
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  int clear_writes;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) clear_writes <= 0;
+    else begin
+      assert (!(result_valid && result_missing && !result_counted))
+        else $error("channel %0d: a slot read valid ahead was empty at its first word", result_channel);
+      assert (clear_write_point - clear_read_point <= 3'd4)
+        else $error("the clearing queue holds more than four pages");
+      clear_writes <= clear_active ? clear_writes + int'(clear_slot_taken) : 0;
+      if (clear_done)
+        assert (clear_writes == 8 * int'(clear_pages))
+          else $error("channel %0d: the sweep cleared %0d slots of a ring of %0d pages", clear_done_channel,
+                      clear_writes, clear_pages);
+    end
+`endif
 
   // RE-ARM EVENTS
   // Re-arms wait in a mask and leave one a cycle, lowest channel first.

@@ -15,8 +15,8 @@ module egress_slot_table (
   output logic        playout_valid    // bit read at playout_slot two cycles before
 );
 
-  // A write and a read of one slot on the two ports in the same cycle do not
-  // happen, by the pipeline rules of the merge and playout.
+  // The two ports meet on one slot only when a playout read ahead meets the
+  // merge's set, and playout takes either value of that read as safe.
   (* no_rw_check *) logic bits [2048];
 
   // CLEAR AFTER RESET

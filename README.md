@@ -87,8 +87,7 @@ Figures below name the commit or run record they come from.
 - On the stand-in, the IDDRX2F and ODDRX2F cells' reset `ddr_reset`, which `ddr_start` drives from the host domain, failed the crossing check on every seed as a crossing that ends on no synchronizer (`...$tr_io$IOL.LSR`). The stand-in now resets its cells from the side's own reset; the card does not, so the whole design's release crossing check will report them too. Not changed.
 - The model's time run keeps the PLL term at 0.9 ns, twice the specification's 0.45 ns, because at 0.45 ns the run without the bit slip term stays within the bound (3.755 ns) and the test that needs it to break fails (design review E10).
 - The I/O timing budgets of the ingress framer bus, the egress framer bus and the link lanes are not complete (*I/O timing budget*). nextpnr and the Trellis database give neither the capture clock's offset at the I/O cells, PLL phase error and jitter, clock skew between global nets at the pins, pin-level DDR setup and hold, pin-to-pin output skew, LVDS jitter nor the DELAYF step. With a centre-aligned framer (assumed, since the requirements give no alignment) the ingress capture at 0 degrees leaves 1.32 ns of setup and 1.46 ns of hold for those terms, and with an edge-aligned framer it does not close and would need a 90-degree second output of PLL UR. The egress bus leaves 1.39 and 1.89 ns for the unbounded skew of `core_clk` and `egress_fwd_clk` at the pins, and the lanes 0.435 ns of the 2 ns eye for jitter.
-- The playout's run cap, which keeps a channel granted a word a cycle from playing a block past the run, withholds a first word near the run and leaves that bus cycle idle, so another channel's word can wait a cycle; no test looks for that. With REARM_RUN 1 it holds a seven-word channel to 4.5 Gb/s (specification, Channel start and re-arm). It costs about 1,300 LUT4s out of context (commit e8ab5ef), a cheaper shared form having run at 66 to 72 MHz. The egress unit test `full_rate_run_one` fails on it: at 4.9 and 5 Gb/s with REARM_RUN 1, 3,079 of 3,094 and 2,020 of 2,030 words leave off their credit's cycle, by up to 379 cycles, and the channel re-arms twice while its stream lasts.
-- The Clearing sweep clears about one page every ten to eleven cycles (an eight-cycle wait, then per page a page-table look-up, two cycles of wait and eight slots), not one slot a cycle. The egress unit test `clearing_one_slot_a_cycle` fails on it: with a ring of 320 slots the sweep ends 452 cycles after the channel enters Clearing, so the stream's next cell, which reaches the merge 426 cycles after, is dropped and the channel starts one cell later.
+- Near the run, the playout withholds a first word whose slot has not been read valid ahead while the checks and merge events in flight could still reach REARM_RUN (specification, Channel start and re-arm). The withheld grant leaves its bus cycle idle, so another channel's word can wait a cycle. No test looks for that.
 - The merge RTL drops as late every cell classified before a wrap that changes the channel's ring size and decided after it, where rule P2 and the pipeline model store such a cell if its ring position is unchanged (found while bringing the C++ model's cell path to the rules, which follows P2). No test covers it, and it was not changed. The model also counts `CELLS_IN` at the merge, where the interface and the RTL count it at segmentation.
 - `release_servo_switch_valid` passes on the RTL before the servo repair too, because once the differences are valid the old choice moved within 1 ms. The fabric model gives every link the same offset, so the card-time check across a switch cannot tell the kept difference from the new link's own offset.
 - Release items not run: four seeds of place and route (routing does not converge), so no routed crossing check and no bitstream of the whole design, and the netlist smoke test. The floorplan of the hand-off is not written; every run so far was placed without region constraints. The five release cases of the top-level testbench passed on commit 679fbb7 (`runs/2026-12-21-release-tb/README.md`), and the Icarus four-state run of the whole top passed on commits 846a9c9 and 2266bb9 (`make icarus`).
