@@ -229,8 +229,11 @@ module egress_merge (
   assign cell_words    = header[42:40];
   assign cell_stamp    = header[39:8];
 
+  logic [31:0] select_at_two;        // channel_at[2], one-hot
+
   always_ff @(posedge core_clk) begin
     channel_at[2] <= cell_channel;
+    select_at_two <= 32'd1 << cell_channel;
     for (int k = 3; k <= 8; k++) channel_at[k] <= channel_at[k-1];
   end
 
@@ -252,6 +255,7 @@ module egress_merge (
   logic        was_disabled;
   logic [10:0] offset;
   logic [31:0] due;
+  logic        already_due;           // tick of this stage at or past due
   logic [31:0] due_margin;            // due less the start margin, from stage 3
   logic [31:0] tick_now;
   logic [31:0] tick_margin;           // tick_now plus the start margin
@@ -267,6 +271,7 @@ module egress_merge (
       header_bad     <= !check_ok || cell_words != view_words || cell_words == 3'd0;
       was_disabled   <= !view_enable || view_state == DISABLED;
       due            <= cell_stamp + 32'(latency);
+      already_due    <= $signed(tick - cell_stamp - 32'(latency)) >= 0;
       first_sequence <= view_sequence;
       arm_low        <= cell_sequence - 16'(reorder_depth);
       if (view_state == ARMED) begin
@@ -297,13 +302,11 @@ module egress_merge (
   logic        is_early;
   logic        is_clearing;
   logic        offset_small;         // under 16, so the read point may reach it within the stages
-  logic        already_due;
   logic [11:0] position_raw;
   logic [11:0] ring_size;
 
   assign offset_now  = cell_sequence - first_sequence;
   assign ring_size   = {first_pages, 3'b000};
-  assign already_due = $signed(tick_now - due) >= 0;
   assign arming      = first_state == ARMED;
   assign behind_kept = first_kept && offset_now[15:11] == 5'h1F;
   assign keep_point  = first_kept && offset_now[15:4] == 12'd0 && offset_now[3:0] < reorder_depth;
@@ -332,7 +335,12 @@ module egress_merge (
   logic [31:0] arm_end;
   logic        arm_next;
 
-  assign arm_next = at[2] && arming && !header_bad && !was_disabled && !already_due && !behind_kept;
+  // The kept read point's test comes last, after the subtraction, and the
+  // channel is decoded a stage early, to keep the arm's fan-out short.
+  logic arm_candidate;
+
+  assign arm_candidate = at[2] && arming && !header_bad && !was_disabled && !already_due;
+  assign arm_next      = arm_candidate && !behind_kept;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -344,7 +352,7 @@ module egress_merge (
       arm_valid    <= arm_next;
       arm_channel  <= channel_at[2];
       arm_sequence <= keep_point ? first_sequence : arm_low;
-      arm_select   <= arm_next ? 32'd1 << channel_at[2] : 32'd0;
+      arm_select   <= select_at_two & {32{arm_next}};
     end
 
   // the window's end, from the tick of the arm
@@ -373,26 +381,36 @@ module egress_merge (
   // one cycle, and read for each header at stage 0 and by the window sweep.
   // The record is in block RAM, so its address is chosen a cycle ahead and
   // registered. The read passes a write on the same edge through, as the
-  // distributed RAM did.
-  (* ram_style = "block" *)
+  // distributed RAM did. The write is registered beside the read and the
+  // addresses are compared after the edge, because the address arrives late
+  // from the FIFO mux.
+  (* ram_style = "block", no_rw_check *)
   logic [91:0] window_record [32];   // {end, found, offset, due, sequence}
   logic [4:0]  sweep_channel;
   logic        sweep_skip;
   logic [4:0]  record_address;
   logic [4:0]  record_address_held;
+  logic [91:0] record_stored;
   logic [91:0] record_read;
   logic        record_write;
   logic [4:0]  record_channel;
   logic [91:0] record_data;
+  logic        record_write_held;
+  logic [4:0]  record_channel_held;
+  logic [91:0] record_data_held;
 
   assign record_address = header_next ? channel_next : (sweep_skip || core_reset) ? sweep_channel : sweep_channel + 5'd1;
 
   always_ff @(posedge core_clk) begin
     if (record_write) window_record[record_channel] <= record_data;
+    record_stored       <= window_record[record_address];
     record_address_held <= record_address;
+    record_write_held   <= record_write;
+    record_channel_held <= record_channel;
+    record_data_held    <= record_data;
   end
 
-  assign record_read = window_record[record_address_held];
+  assign record_read = (record_write_held && record_channel_held == record_address_held) ? record_data_held : record_stored;
 
   // The cell takes its channel's record at stage 0 and every write of it up
   // to the decision. Reading it this early leaves the port to the sweep in
@@ -404,7 +422,10 @@ module egress_merge (
   logic [10:0] window_offset;
   logic [31:0] window_end;
 
-  assign note_channel = at[0] ? word_data[63:59] : cell_channel;
+  // The channel is registered a cycle ahead from the FIFO mux, as the record
+  // address is, so that the write compare starts from a register.
+  always_ff @(posedge core_clk) note_channel <= header_next ? channel_next : at[0] ? word_data[63:59] : cell_channel;
+
   assign note_write   = record_write && record_channel == note_channel;
   assign note_record  = note_write ? record_data[91:48] : record_read[91:48];
 

@@ -202,13 +202,6 @@ module egress_playout (
   assign result_hits       = decode(result_valid, result_channel);
   assign clear_hits        = decode(clear_done, clear_done_channel);
 
-  // Local copy of REARM_RUN, so that the register block's output does not
-  // start the channels' run compares.
-  logic [7:0] run_length;
-
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) run_length <= 8'd16;
-    else            run_length <= rearm_run;
 
 `ifndef SYNTHESIS
   int cycle;
@@ -267,8 +260,18 @@ module egress_playout (
     assign arm_take[c]   = state == ARMED && enabled && arm_hits[c];
     assign start_take[c] = state == WINDOW && !window_end && start_hits[c];
     assign point_source[2*c +: 2] = source;
-    assign page_waiting[c] = !have_page || (words_left == 6'd0 && !next_ready);
     assign next_ready_bits[c] = next_ready;
+
+    // local copy of REARM_RUN
+    // Every channel keeps its own copy, because one register driving all 32
+    // channels' run compares was a worst path out of context. The keep stops
+    // synthesis from merging the copies.
+    logic [7:0] run_length;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) run_length <= 8'd16;
+      else            run_length <= rearm_run;
 
     // run of late, early and missing cells
     // The events are decoded into registers first, so the run adds from
@@ -355,6 +358,23 @@ module egress_playout (
     assign gap_low      = run_gap[9] ? 4'd0 : run_gap[3:0];
     assign near         = state == PLAYING && !leave && run_length != 8'd0 && gap_small;
 
+    // The gap less one and less two are worked out from registers beside
+    // the pending count, so that each compare follows the count's adder
+    // alone and the late grant only selects. The count stays below 13
+    // (checked in simulation), so no sum wraps.
+    logic [3:0] gap_less_one, gap_less_two;
+    logic       reach_none, reach_one, reach_two;
+    logic       first_counts;          // this grant's next first word is not known valid
+    logic       dropped_now_hit;
+
+    assign gap_less_one    = (gap_low == 4'd0) ? 4'd0 : gap_low - 4'd1;
+    assign gap_less_two    = (gap_low <= 4'd1) ? 4'd0 : gap_low - 4'd2;
+    assign reach_none      = pending_next >= gap_low;
+    assign reach_one       = pending_next >= gap_less_one;
+    assign reach_two       = pending_next >= gap_less_two;
+    assign first_counts    = first_next && !known_kept;
+    assign dropped_now_hit = dropped_hits[c];
+
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
         pending       <= '0;
@@ -366,10 +386,21 @@ module egress_playout (
         pending       <= pending_next;
         checked_last  <= hit_counted;
         dropped_last  <= hit_dropped;
-        block_granted <= near && last_next
-                      && gap_low <= pending_next + 4'(first_next && !known_kept) + 4'(dropped_hits[c]);
-        block_idle    <= near && first_next && gap_low <= pending_next + 4'(dropped_hits[c]);
+        block_granted <= near && last_next && (first_counts && dropped_now_hit ? reach_two
+                                            : first_counts || dropped_now_hit ? reach_one : reach_none);
+        block_idle    <= near && first_next && (dropped_now_hit ? reach_one : reach_none);
       end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+      if (!core_reset) begin
+        assert (pending_next <= 4'd12) else $error("channel %0d: %0d checks pending", c, pending_next);
+        assert ((near && last_next && (first_counts && dropped_now_hit ? reach_two
+                                       : first_counts || dropped_now_hit ? reach_one : reach_none))
+                == (near && last_next && gap_low <= pending_next + 4'(first_counts) + 4'(dropped_now_hit)))
+          else $error("channel %0d: withhold compare differs from the sum", c);
+      end
+`endif
 
     assign withhold[c] = grant[c] ? block_granted : block_idle;
 
@@ -405,6 +436,24 @@ module egress_playout (
     assign page_words   = {words_here, 3'b000};
     assign words_now    = next_taken ? page_words : page_arrives ? lookup_words : words_left;
     assign words_next   = take_one(words_now, granted);
+
+    // no page to grant from
+    // Registered from the next values of the page state, so that the
+    // look-up's gather over the channels starts at a flip-flop.
+    logic waiting;
+
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) waiting <= 1'b1;
+      else            waiting <= start_take[c] || !(have_page || page_arrives) || (words_next == 6'd0 && !next_now);
+
+    assign page_waiting[c] = waiting;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+      if (!core_reset)
+        assert (waiting == (!have_page || (words_left == 6'd0 && !next_ready)))
+          else $error("channel %0d: registered page wait differs from the page state", c);
+`endif
 
     // Room is worked out from registers for both outcomes of this cycle's
     // grant, which then only selects.
@@ -531,6 +580,8 @@ module egress_playout (
   (* ram_style = "distributed" *) logic [7:0]  page_in_bank0 [32];
   (* ram_style = "distributed" *) logic [7:0]  page_in_bank1 [32];
   (* ram_style = "distributed" *) logic [16:0] staged [32];         // {P, P less one}
+  (* ram_style = "distributed" *) logic        grant_ring_end [32]; // position on the ring's last slot
+  (* ram_style = "distributed" *) logic        merge_ring_end [32];
   logic [31:0] staged_written;
 
   function automatic logic [15:0] pick_sequence(input logic [1:0] from, input logic [15:0] grant_value,
@@ -596,6 +647,7 @@ module egress_playout (
   logic [15:0] set_sequence_held;
   logic [10:0] set_position_held;
   logic [16:0] set_pages_held;
+  logic        set_ring_end;
 
   assign arm_write     = arm_take != '0;
   assign merge_write   = arm_write || start_take != '0;
@@ -619,12 +671,16 @@ module egress_playout (
     if (set_pending) begin
       merge_sequence[set_channel] <= set_sequence_held;
       merge_position[set_channel] <= set_position_held;
+      merge_ring_end[set_channel] <= set_ring_end;
     end
     if (arm_pending) begin
       merge_pages[set_channel]     <= set_pages_held[16:8];
       merge_last_page[set_channel] <= set_pages_held[7:0];
     end
   end
+
+  // A start keeps the ring size of its arm.
+  assign set_ring_end = set_position_held == {arm_pending ? set_pages_held[7:0] : merge_last_page[set_channel], 3'b111};
 
   function automatic logic [8:0] merge_ring_at(input logic [4:0] channel_number);
     return (arm_pending && set_channel == channel_number) ? set_pages_held[16:8] : merge_pages[channel_number];
@@ -648,18 +704,32 @@ module egress_playout (
   logic [10:0] written_position;
   logic [16:0] written_pages;
   logic [5:0]  written_moves;
+  logic        written_ring_end;
   logic        pending;              // the written record is not yet in its bank
   logic [4:0]  pending_channel;
   logic        early_pending;
 
-  // The one-hot choice selects the source, in parallel with the number that
-  // addresses the tables.
-  logic early_set;
-  logic early_arm;
+  // Both banks are read and registered, and the source picks between them
+  // after the register. The one-hot choice comes from the scheduler, and its
+  // gather of the source leaves no time for a select across the record in
+  // the same cycle. A pending write is always a grant bank record. The ring
+  // end of every record is kept beside it in its bank, because a compare
+  // after the read would not fit behind the table address.
+  logic [1:0]  chosen_source;
+  logic        early_set;
+  logic        early_arm;
+  logic [15:0] early_grant_sequence;
+  logic [10:0] early_grant_position;
+  logic [16:0] early_grant_pages;
+  logic [15:0] early_merge_sequence;
+  logic [10:0] early_merge_position;
+  logic [16:0] early_merge_pages;
+  logic        early_grant_ring_end;
+  logic        early_merge_ring_end;
 
   always_comb begin
-    early_source = '0;
-    for (int c = 0; c < 32; c++) early_source = early_source | ({2{chosen[c]}} & point_source[2*c +: 2]);
+    chosen_source = '0;
+    for (int c = 0; c < 32; c++) chosen_source = chosen_source | ({2{chosen[c]}} & point_source[2*c +: 2]);
   end
 
   assign early_pending = pending && pending_channel == chosen_channel;
@@ -667,19 +737,24 @@ module egress_playout (
   assign early_arm     = arm_pending && set_channel == chosen_channel;
 
   always_ff @(posedge core_clk) begin
-    early_sequence <= early_pending ? written_sequence
-                    : pick_sequence(early_source, grant_sequence[chosen_channel],
-                                    early_set ? set_sequence_held : merge_sequence[chosen_channel]);
-    early_position <= early_pending ? written_position
-                    : pick_position(early_source, grant_position[chosen_channel],
-                                    early_set ? set_position_held : merge_position[chosen_channel]);
-    early_pages    <= early_pending ? written_pages
-                    : pick_pages(early_source, {grant_pages[chosen_channel], grant_last_page[chosen_channel]},
-                                 early_arm ? set_pages_held
-                                           : {merge_pages[chosen_channel], merge_last_page[chosen_channel]});
-    early_page_0   <= page_in_bank0[chosen_channel];
-    early_page_1   <= page_in_bank1[chosen_channel];
+    early_source         <= early_pending ? 2'd1 : chosen_source;
+    early_grant_sequence <= early_pending ? written_sequence : grant_sequence[chosen_channel];
+    early_grant_position <= early_pending ? written_position : grant_position[chosen_channel];
+    early_grant_pages    <= early_pending ? written_pages
+                                          : {grant_pages[chosen_channel], grant_last_page[chosen_channel]};
+    early_merge_sequence <= early_set ? set_sequence_held : merge_sequence[chosen_channel];
+    early_merge_position <= early_set ? set_position_held : merge_position[chosen_channel];
+    early_merge_pages    <= early_arm ? set_pages_held
+                                      : {merge_pages[chosen_channel], merge_last_page[chosen_channel]};
+    early_grant_ring_end <= early_pending ? written_ring_end : grant_ring_end[chosen_channel];
+    early_merge_ring_end <= early_set ? set_ring_end : merge_ring_end[chosen_channel];
+    early_page_0         <= page_in_bank0[chosen_channel];
+    early_page_1         <= page_in_bank1[chosen_channel];
   end
+
+  assign early_sequence = pick_sequence(early_source, early_grant_sequence, early_merge_sequence);
+  assign early_position = pick_position(early_source, early_grant_position, early_merge_position);
+  assign early_pages    = pick_pages(early_source, early_grant_pages, early_merge_pages);
 
   // The moves and the staged size are read plainly and their bypass is
   // registered beside them, so that synthesis keeps the register on the
@@ -743,16 +818,17 @@ module egress_playout (
   assign current_wrapped   = (early_stale ? written_wrapped : early_wrapped) && !early_staged_pending;
   assign grant_staged      = early_staged_pending ? early_staged_new : pick_staged(early_staged_written, early_staged_read);
 
-  // The ring end and the size change are worked out for both records and
-  // picked after, to keep the late select off the comparisons.
+  // The ring end and the size change are worked out for every record and
+  // picked after, to keep the late selects off the comparisons.
   logic early_ring_end;
-  logic written_ring_end;
   logic early_change;
   logic written_change;
 
-  assign early_ring_end   = early_position == {early_pages[7:0], 3'b111};
+  assign early_ring_end   = (early_source == 2'd2) ? early_merge_ring_end : early_source == 2'd1 && early_grant_ring_end;
   assign written_ring_end = written_position == {written_pages[7:0], 3'b111};
-  assign early_change     = grant_staged[16:8] != early_pages[16:8];
+  assign early_change     = (early_source == 2'd2) ? grant_staged[16:8] != early_merge_pages[16:8]
+                          : (early_source == 2'd1) ? grant_staged[16:8] != early_grant_pages[16:8]
+                          : grant_staged[16:8] != 9'd1;
   assign written_change   = grant_staged[16:8] != written_pages[16:8];
 
   assign grant_last     = (taken & last_now_bits) != '0;
@@ -784,6 +860,7 @@ module egress_playout (
       grant_pages[pending_channel]     <= written_pages[16:8];
       grant_last_page[pending_channel] <= written_pages[7:0];
       grant_moves[pending_channel]     <= written_moves;
+      grant_ring_end[pending_channel]  <= written_ring_end;
     end
   end
 
@@ -818,6 +895,8 @@ module egress_playout (
   logic [35:0] view_merge;
   logic [4:0]  view_moves_read;
   logic [4:0]  view_moves_written;
+  logic [3:0]  point_select;         // written, grant bank, set, merge bank
+  logic [4:0]  ring_select;          // written, grant bank, arm, merge bank, none
   logic [5:0]  limit_select;         // staged, none staged, written, grant bank, arm, merge bank
 
   always_ff @(posedge core_clk) begin
@@ -841,36 +920,62 @@ module egress_playout (
     view_merge            <= {set_sequence_held, set_position_held, set_pages_held[16:8]};
   end
 
-  assign view_sequence = view_pending ? view_written[35:20]
-                       : pick_sequence(view_source, grant_view_read[35:20],
-                                       view_set ? view_merge[35:20] : merge_point_view_read[26:11]);
-  assign view_position = view_pending ? view_written[19:9]
-                       : pick_position(view_source, grant_view_read[19:9],
-                                       view_set ? view_merge[19:9] : merge_point_view_read[10:0]);
-  assign view_pages    = view_pending ? view_written[8:0]
-                       : pick_ring(view_source, grant_view_read[8:0],
-                                   view_arm ? view_merge[8:0] : merge_ring_view_read);
+  // The selects come from registers, so the block RAM outputs pass a single
+  // AND-OR.
+  assign point_select = {view_pending,
+                         !view_pending && view_source == 2'd1,
+                         !view_pending && view_source == 2'd2 && view_set,
+                         !view_pending && view_source == 2'd2 && !view_set};
+  assign ring_select  = {view_pending,
+                         !view_pending && view_source == 2'd1,
+                         !view_pending && view_source == 2'd2 && view_arm,
+                         !view_pending && view_source == 2'd2 && !view_arm,
+                         !view_pending && view_source == 2'd0};
+
+  assign view_sequence = ({16{point_select[3]}} & view_written[35:20])
+                       | ({16{point_select[2]}} & grant_view_read[35:20])
+                       | ({16{point_select[1]}} & view_merge[35:20])
+                       | ({16{point_select[0]}} & merge_point_view_read[26:11]);
+  assign view_position = ({11{point_select[3]}} & view_written[19:9])
+                       | ({11{point_select[2]}} & grant_view_read[19:9])
+                       | ({11{point_select[1]}} & view_merge[19:9])
+                       | ({11{point_select[0]}} & merge_point_view_read[10:0]);
+  assign view_pages    = ({9{ring_select[4]}} & view_written[8:0])
+                       | ({9{ring_select[3]}} & grant_view_read[8:0])
+                       | ({9{ring_select[2]}} & view_merge[8:0])
+                       | ({9{ring_select[1]}} & merge_ring_view_read)
+                       | {8'd0, ring_select[0]};
   assign {view_advances, view_resized} = view_pending ? view_moves_written : view_moves_read;
   assign view_staged   = view_staged_written ? staged_view_read : 9'd1;
 
   // The limit is the staged size once the read point has wrapped since the
   // write, else the ring size. Its source is chosen before the read, so the
   // block RAM outputs pass a single AND-OR.
-  always_ff @(posedge core_clk) begin
-    logic       pending_here;
-    logic [1:0] source_here;
-    logic       view_wrapped;
-    pending_here = pending && pending_channel == view_channel;
-    source_here  = point_source[2*view_channel +: 2];
-    view_wrapped = pending_here ? written_wrapped : wrapped[view_channel];
-    limit_select <= {view_wrapped && staged_written[view_channel],
-                     view_wrapped && !staged_written[view_channel]
-                       || !view_wrapped && !pending_here && source_here == 2'd0,
-                     !view_wrapped && pending_here,
-                     !view_wrapped && !pending_here && source_here == 2'd1,
-                     !view_wrapped && !pending_here && source_here == 2'd2 && arm_pending && set_channel == view_channel,
-                     !view_wrapped && !pending_here && source_here == 2'd2 && !(arm_pending && set_channel == view_channel)};
-  end
+  // Every channel's choice is worked out beside the view address, which
+  // comes from the merge, so that the address only selects.
+  logic [5:0] limit_choice [32];
+
+  always_comb
+    for (int c = 0; c < 32; c++) begin
+      logic       pending_here;
+      logic [1:0] source_here;
+      logic       wrapped_here;
+      logic       arm_here;
+      pending_here = pending && pending_channel == 5'(c);
+      source_here  = point_source[2*c +: 2];
+      wrapped_here = pending_here ? written_wrapped : wrapped[c];
+      arm_here     = arm_pending && set_channel == 5'(c);
+      limit_choice[c] = {wrapped_here && staged_written[c],
+                         wrapped_here && !staged_written[c]
+                           || !wrapped_here && !pending_here && source_here == 2'd0,
+                         !wrapped_here && pending_here,
+                         !wrapped_here && !pending_here && source_here == 2'd1,
+                         !wrapped_here && !pending_here && source_here == 2'd2 && arm_here,
+                         !wrapped_here && !pending_here && source_here == 2'd2 && !arm_here};
+    end
+
+  always_ff @(posedge core_clk)
+    limit_select <= limit_choice[view_channel];
 
   assign view_limit = ({9{limit_select[5]}} & staged_view_read)
                     | ({9{limit_select[4]}} & 9'd1)

@@ -99,18 +99,27 @@ module egress_scheduler (
       masked  <= request_next & above_kept;
     end
 
-  // Each bit of the next grant's number is registered beside the choice as
-  // one OR over the sixteen channels that have the bit set. Like the grant
-  // history it needs no reset.
+  // The next grant's number is encoded from the registered requests beside
+  // the carry chain, and the chain's borrow out only picks one of the two
+  // encodings. Taking it from the choice would put an OR tree behind the
+  // chain, and the number drives every table address in playout. Like the
+  // grant history it needs no reset.
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [7:0] any;
+    logic [1:0] low [8];
+    logic [4:0] index;
+    for (int k = 0; k < 8; k++) begin
+      any[k] = bits[4*k +: 4] != 4'd0;
+      low[k] = bits[4*k] ? 2'd0 : bits[4*k+1] ? 2'd1 : bits[4*k+2] ? 2'd2 : 2'd3;
+    end
+    index = '0;
+    for (int k = 7; k >= 0; k--) if (any[k]) index = {3'(k), low[k]};
+    return index;
+  endfunction
+
   logic [4:0] chosen_number = '0;
 
-  always_ff @(posedge core_clk)
-    for (int b = 0; b < 5; b++) begin
-      logic [15:0] members;
-      for (int k = 0; k < 16; k++)
-        members[k] = choice[((k >> b) << (b + 1)) | (1 << b) | (k & ((1 << b) - 1))];
-      chosen_number[b] <= |members;
-    end
+  always_ff @(posedge core_clk) chosen_number <= use_masked ? lowest_index(masked) : lowest_index(request);
 
   assign chosen         = chosen_last;
   assign chosen_channel = chosen_number;

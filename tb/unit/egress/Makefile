@@ -116,7 +116,7 @@ timing:
 	  write_json $(OUT)/timing/egress.json"
 	for seed in $(SEEDS); do \
 	  nextpnr-ecp5 $(DEVICE) --json $(OUT)/timing/egress.json --out-of-context --placer static --freq 100 \
-	    --seed $$seed --report $(OUT)/timing/egress_$$seed.report.json \
+	    --seed $$seed --report $(OUT)/timing/egress_$$seed.report.json --detailed-timing-report \
 	    --log $(OUT)/timing/egress_$$seed.nextpnr.log > /dev/null 2>&1 & \
 	done; wait
 	@for seed in $(SEEDS); do \
