@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run. A third set (T1 to T4) are faults of the plan that the top-level testbench found, each shown by a case that failed before the fix. A fourth set (E1 to E5) came from a review of the raw-time epoch hand-over, which changed the clock plan by timing two crossings between ``core_clk`` and ``link_clk_left``; the reviewer had no part in that change and worked its cases in scratch simulations and small routed designs. A fifth set (E6 to E11) came from a review of the core clock's phase, set 0.75 ns late to centre the window of E1, by a reviewer who had no part in that change and worked its cases the same way.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run. A third set (T1 to T4) are faults of the plan that the top-level testbench found, each shown by a case that failed before the fix. A fourth set (E1 to E5) came from a review of the raw-time epoch hand-over, which changed the clock plan by timing two crossings between ``core_clk`` and ``link_clk_left``; the reviewer had no part in that change and worked its cases in scratch simulations and small routed designs. A fifth set (E6 to E11) came from a review of the core clock's phase, set 0.75 ns late to centre the window of E1, by a reviewer who had no part in that change and worked its cases the same way. A sixth set (D1 to D7) came from a review of the phase detector's age rule and re-arming and of the playout's read-ahead, withhold and one-slot sweep, by a reviewer who had no part in those changes and worked its cases on the requirements and the specification alone, with no simulation.
 
 The last column names the test or run that shows the fix. Where that test does not exist yet, it says so.
 
@@ -169,3 +169,38 @@ The last column names the test or run that shows the fix. Where that test does n
      - minor
      - ``tb_pll_phase`` fails unless ``clock_reset`` puts ``core_clk`` 0.75 ns after the grid, the phase that the check assumes, and the crossing list shows both ends of each window. The documents were brought up to date.
      - ``tb_pll_phase``
+   * - D1
+     - After a missing cell the detector recorded again on the next cell-start credit after the discard, which comes with the slot check, eight cycles after a grant that the model does not reproduce. A 5 Gb/s channel at W 7 recorded cell k+3 behind an idle bus and cell k+6 behind 31 colliding credits, so the RTL and the model took different samples.
+     - serious
+     - After a discard the detector records again from the record tick plus 128 (specification, Phase detector), the bound that the age rule already relies on.
+     - Top-level ``ci_dpll_missing``, which failed before the change (the card recorded cell 1570 where the model recorded 1569, and the next load differed); model ``nco_miss_waits_for_sample_age``; egress unit ``missing_sample``
+   * - D2
+     - Near a run, the cycle in which a missing cell counts, the cycle of Clearing and the end of the sweep all follow the grants and the other channels' slot accesses, so the RTL and the model can re-arm at different cycles and start from different cells.
+     - minor
+     - No change. The reference model's cell path does not reproduce the grant (R1) and the model's own description says where the two part. The top-level DPLL check takes every start from the card, so the DPLL stays bit for bit after a re-arm. P1 and the Clearing row now say that the sweep gives way to the playout's accesses and ends one cycle later for each.
+     - ``ci_dpll_rearm`` (starts taken from the card)
+   * - D3
+     - The specification said a host write of ``INCREMENT_HIGH`` makes the held sample and the next one to complete stale, which read literally depends on whether the sample has completed at the write, an instant that follows the grant.
+     - minor
+     - The sentence now states the rule that the RTL and the model implement, under which the same sample is stale whether the write finds it held or pending.
+     - DPLL unit tests and ``ci_dpll_rearm`` run the rule; no test writes at the instant between the model's completion and the card's
+   * - D4
+     - A cell counted missing at play that arrives afterwards counts again as late, so a step in fabric delay that makes every cell late re-arms a channel after half its run length of cells.
+     - minor
+     - No change; P9 now states it.
+     - none
+   * - D5
+     - P11 keeps ``h`` through Armed but did not say what a core reset or a disable leaves, and an ``h`` of 0 kept after a reset would hold a source near sequence 65,535 for up to 2,048 cells.
+     - minor
+     - P11 states that a core reset and a disable clear the kept ``h``, which the merge already did.
+     - none
+   * - D6
+     - ``REARM_RUN`` 0 was not defined, and the claim that a stream is never held back at any run length fails at 1 when a read ahead is skipped or dropped.
+     - minor
+     - The interface states that 0 turns the re-arm and the withhold off, and the claim is limited to streams whose reads ahead are all made.
+     - ``full_rate_run_one`` (run length 1, every word on its credit)
+   * - D7
+     - The bound behind the age rule was stated loosely: two credits of the channel's own waiting reach exactly 128 ticks, which the rule does not allow, the grant's wait includes the withhold, and the update tick against which the age is taken was not given when the card tick skips it.
+     - minor
+     - The specification states the bound with one waiting credit (96 ticks), the withhold in the grant's wait, and the nominal update tick as the reference.
+     - DPLL unit test ``sample_age``; the simulation stop on a sample 128 ticks or older

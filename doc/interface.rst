@@ -139,7 +139,7 @@ Core domain
      - ``REARM_RUN``
      - RW
      - 16
-     - run of late, early or missing cells that re-arms a channel, 8 bits
+     - run of late, early or missing cells that re-arms a channel, 8 bits; 0 turns the re-arm and the first-word withhold off
    * - 0x0104
      - ``LINK_ENABLE``
      - RW

@@ -390,7 +390,7 @@ Channel start and re-arm
    * - Playing
      - the read point is the lowest sequence stored at the end of the window, due at its stamp plus ``L``
    * - Clearing
-     - the ring's valid bits are cleared one slot a cycle, then the channel is armed again, or disabled if its egress enable was cleared. One channel is swept at a time. A channel that enters Clearing in cycle ``n`` with no other sweep in progress has its first slot cleared in cycle ``n + 6`` and is armed from cycle ``n + 6 + 8P``. The sweep gives way to the playout's slot checks and clears and to its reads ahead, each of which delays it by a cycle, and its page look-ups take the cycles that the playout's look-ups leave
+     - the ring's valid bits are cleared one slot a cycle, then the channel is armed again, or disabled if its egress enable was cleared. One channel is swept at a time. A channel that enters Clearing in cycle ``n`` with no other sweep in progress has its first slot cleared in cycle ``n + 6`` and is armed from cycle ``n + 6 + 8P``, one cycle later for each cycle in which the sweep gives way. The sweep gives way to the playout's slot checks and clears and to its reads ahead, each of which delays it by a cycle, and its page look-ups take the cycles that the playout's look-ups leave
 
 Clearing the egress enable sends a channel in Window or Playing through Clearing to Disabled, and an armed channel straight to Disabled.
 
@@ -398,7 +398,7 @@ A channel goes from Playing to Clearing after a run of consecutive late, early o
 
 So that no block starts after the one that reaches the run, the scheduler withholds a channel's first word while the run, the late or early cells on their way to it and the channel's first words of the nine cycles before that may still prove missing add up to the run length. The channel keeps its credit and the bus carries no word in that cycle.
 
-A first word whose slot was read valid before its grant cannot prove missing, because only the playout's clear after the cell plays and the Clearing sweep clear a valid bit. When a cell's first word is granted, the playout reads the slot of the channel's next cell in a cycle that its slot checks and clears leave free, and it takes a start cell as known valid. A stream with no late, early or missing cell is then not held back at any run length. The read is skipped when the next cell's page has not arrived, and a third read waiting for the port is dropped. Near the run, a first word that is not known valid then holds the channel's next first word back until ten cycles after its own grant.
+A first word whose slot was read valid before its grant cannot prove missing, because only the playout's clear after the cell plays and the Clearing sweep clear a valid bit. When a cell's first word is granted, the playout reads the slot of the channel's next cell in a cycle that its slot checks and clears leave free, and it takes a start cell as known valid. A stream with no late, early or missing cell, whose reads ahead are all made, is then not held back at any run length. The read is skipped when the next cell's page has not arrived, and a third read waiting for the port is dropped. Near the run, a first word that is not known valid then holds the channel's next first word back until ten cycles after its own grant.
 
 At a start the first cell to arrive sets ``h`` at most ``R`` cells behind it, so cells more than ``R`` behind it are late. Because the fabric may skew links by up to 18 us (2 to 20 us of delay), a channel whose cells in 18 us outnumber ``R`` may lose its first cells at every start, and ``R`` (at most 15) bounds the skew that a start tolerates to ``R`` of the channel's cells.
 
@@ -414,14 +414,14 @@ On the tick at which the channel's first cell is due, the accumulator is loaded 
 Phase detector
 ~~~~~~~~~~~~~~
 
-The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start, the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one, and the detector records again on the next credit that starts a cell. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
+The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide, and up to 10 more near the re-arm run, where a first word may be withheld. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start, the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one. The detector then records again on the first credit that starts a cell at or after tick ``t + 128``, where ``t`` is the record tick of the discarded sample. The discard itself is known only when the slot check after the grant returns, so recording again from it would depend on the grant, which the reference model does not reproduce. The bound of the DPLL engines section keeps every discard less than 128 ticks after ``t``. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
 
-A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above, and the apply tick of an earlier update then leaves a pending record alone.
+A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above, and the apply tick of an earlier update then leaves a pending record, or a detector waiting after a missing cell, alone.
 
 DPLL engines
 ~~~~~~~~~~~~
 
-Four engines in the arith domain serve eight channels each (engine ``k`` serves channels ``8k`` to ``8k+7``). The schedule is kept in core ticks so that the RTL and the model agree to the bit. Channel ``c`` is updated once every ``U = 2^17`` ticks (1.31072 ms), on its update tick, where ``tick mod 2^17 = 4096c``. On that tick the core takes the channel's completed phase sample, if there is one that was recorded at least 128 ticks before (the update tick less ``t``, taken modulo 2^32 as a signed number, is 128 or more), and hands it to the engine. A sample recorded later stays held for the next update tick. The engine returns the new increment, which is loaded on the apply tick 2,048 ticks later. A channel with no sample to take on its update tick is left alone, which is the holdover, and so is a channel whose engine has not answered by the apply tick (its domain is in reset).
+Four engines in the arith domain serve eight channels each (engine ``k`` serves channels ``8k`` to ``8k+7``). The schedule is kept in core ticks so that the RTL and the model agree to the bit. Channel ``c`` is updated once every ``U = 2^17`` ticks (1.31072 ms), on its update tick, where ``tick mod 2^17 = 4096c``. On that tick the core takes the channel's completed phase sample, if there is one that was recorded at least 128 ticks before (the update tick less ``t``, taken modulo 2^32 as a signed number, is 128 or more), and hands it to the engine. The age is taken against the nominal update tick, where ``tick mod 2^17 = 4096c``, also when the card tick skips it and the update fires on the tick after. A sample recorded later stays held for the next update tick. The engine returns the new increment, which is loaded on the apply tick 2,048 ticks later. A channel with no sample to take on its update tick is left alone, which is the holdover, and so is a channel whose engine has not answered by the apply tick (its domain is in reset).
 
 The age rule makes the choice of update depend on ``t`` alone and not on the instant of completion, which follows the grant that the reference model does not reproduce. It needs every sample to complete less than 128 ticks after its record, so that a sample old enough for an update tick has completed by then in the RTL and in the model alike. The path from the cell-start credit to the completion is bounded as follows.
 
@@ -456,7 +456,7 @@ The age rule makes the choice of update depend on ``t`` alone and not on the ins
      - 1
      - a slew of at most 100 ppm skips a tick at most once in 10,000 cycles
 
-The sum is 64 ticks while no earlier credit of the channel waits for its grant. Each credit of its own still waiting adds at most one round of 32 cycles, so the 128 ticks cover two of them. Pages add no wait, because the next page is looked up while the current one plays. A channel that the run cap holds back below its rate (see Channel start and re-arm) falls behind its credits and is not covered. The RTL simulation stops on a sample that completes 128 ticks or more after its record.
+The sum is 64 ticks while no earlier credit of the channel waits for its grant, with the grant waiting for the first-word withhold as well as the round robin. Each credit of the channel's own still waiting adds at most one round of 32 cycles. The 128 ticks therefore cover one such credit with a margin (96 ticks), and two would reach exactly 128, which the rule does not allow. Pages add no wait, because the next page is looked up while the current one plays. A channel that the run cap holds back below its rate (see Channel start and re-arm) falls behind its credits and is not covered. The RTL simulation stops on a sample that completes, or is discarded by a missing cell, 128 ticks or more after its record.
 
 All values are two's complement, shifts are arithmetic (rounding towards minus infinity) and products are exact.
 
@@ -515,7 +515,7 @@ Stage 0 acquires a source up to 50 ppm off ``B``. A critically damped loop peaks
 
 A channel whose ``|e|`` exceeds the host-set limit (``RECENTRE_LIMIT``, 100 ticks by default) goes back to stage 0 with its integral kept. The recentring update itself runs at stage 0 and counts as the first update of that stage. The C++ model implements these operations bit for bit.
 
-The card tick repeats or skips a value while card time slews, so an update or apply tick fires when the low 12 bits of the tick reach or pass 0 or 2,048 in a step of one or two. A host write of ``INCREMENT_HIGH`` makes the sample held at that moment, and the next one to complete, stale, so neither is used, and an apply tick that meets a host write of any channel is dropped. An update tick that takes a stale sample discards it. A re-arm keeps the channel's increment, integral and stage. ``DPLL_STATE`` shows the cleared integral and stage a few cycles after the write.
+The card tick repeats or skips a value while card time slews, so an update or apply tick fires when the low 12 bits of the tick reach or pass 0 or 2,048 in a step of one or two. A host write of ``INCREMENT_HIGH`` makes the sample held at that moment stale. With none held, it makes the next sample to complete stale, unless the detector is idle waiting for the apply tick of an update that took a sample, because that detector records only after the write. A stale sample is never used, and an apply tick that meets a host write of any channel is dropped. An update tick that takes a stale sample discards it. A re-arm keeps the channel's increment, integral and stage. ``DPLL_STATE`` shows the cleared integral and stage a few cycles after the write.
 
 An arith reset restarts every channel at stage 0 and loses the update in flight. A core reset loses the held samples and the update in flight but keeps the engines' state, and a clear still waiting in the crossing is lost with it, so that channel's integral is not cleared.
 
@@ -548,7 +548,7 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
      - commit
      - classification again, valid bit set at the end of the cycle
 
-- P1. The merge has the stages of the table above and never stalls. The slot table is written at the end of a cycle, and a read in the same cycle sees the old value. The slot table has three writers in one cycle: the merge's set, the playout's clear and the Clearing sweep.
+- P1. The merge has the stages of the table above and never stalls. The slot table is written at the end of a cycle, and a read in the same cycle sees the old value. The slot table has three writers: the merge's set, the playout's clear and the Clearing sweep. The merge's set can meet either of the others in one cycle, while the sweep gives way to the playout's own accesses.
 - P2. The test stage and the commit stage classify the cell again against the current read point, ring size and channel state. The first word is written only if the cell is neither late nor early, lands on the same ring position as at classification, and its slot is not valid. The valid bit is set at commit only if the cell still lands on that position. A cell dropped by either check is counted late.
 - P3. The playout reads the valid bit of the read point's slot on the grant of the cell's first word and plays the slot or ``W`` words of filler. On the grant of the last word it clears that slot's valid bit, whether it played the cell or filler, and advances ``h`` and ``q`` in the same cycle. A cell made valid after the first word's grant is not played.
 - P4. When the playout clears a slot in the cycle that the merge sets it, the slot stays invalid.
@@ -556,9 +556,9 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
 - P6. A change of ``P`` takes effect when ``q`` wraps to 0 for the second time after it is staged, or at once when the channel is armed. After the first of those wraps, a cell whose position lies past the next wrap is early if that position is at or beyond ``8P`` of the staged size. The host stages one change at a time.
 - P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after two laps of the old ring have been played since the write.
 - P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
-- P9. The run that re-arms a channel counts late and early cells at classification and cells dropped by P2. It counts a missing cell when the slot check of its first word returns, eight cycles after the grant, while the filler block in play plays on. It counts only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it.
+- P9. The run that re-arms a channel counts late and early cells at classification and cells dropped by P2. It counts a missing cell when the slot check of its first word returns, eight cycles after the grant, while the filler block in play plays on. It counts only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it. A cell counted missing that arrives later counts again, as late.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.
-- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells.
+- P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells. A core reset and a disable clear the kept ``h``, so the next arming cell sets ``h`` to its sequence less ``R``.
 
 Time
 ----

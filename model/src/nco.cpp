@@ -40,6 +40,7 @@ void ChannelNco::start(uint32_t tick, uint16_t sequence) {
     next_sequence_ = sequence;
     armed_ = true;
     waiting_ = false;
+    aging_ = false;
     sample_ = PhaseSample{};
 }
 
@@ -67,9 +68,11 @@ NcoStep ChannelNco::step() {
         return result;
 
     const uint16_t sequence = next_sequence_++;
-    if (armed_) {
+    const bool aged = !aging_ || static_cast<int32_t>(tick_ - sample_.tick) >= static_cast<int32_t>(dpll_sample_age);
+    if (armed_ && aged) {
         sample_ = PhaseSample{tick_, accumulator_, sequence, 0, false};
         armed_ = false;
+        aging_ = false;
         waiting_ = true;
         result.recorded = true;
     }
@@ -85,11 +88,16 @@ bool ChannelNco::complete(uint16_t sequence, uint32_t stamp) {
     return true;
 }
 
+// The card learns of a missing cell only when the slot check after its grant
+// returns, and the model does not reproduce the grant's wait. Both record
+// again from D ticks after the lost record instead, which is later than any
+// check can return.
 void ChannelNco::miss(uint16_t sequence) {
     if (!waiting_ || sample_.sequence != sequence)
         return;
     waiting_ = false;
     armed_ = true;
+    aging_ = true;
 }
 
 bool ChannelNco::read_sample(PhaseSample& sample) {

@@ -72,16 +72,65 @@ TEST(nco_phase_samples_by_hand) {
     CHECK_EQ(nco.sample().sequence, 9);
     CHECK_EQ(nco.sample().residue, 8u);
 
-    // A missing cell completes nothing and the detector takes cell 10
+    // A missing cell completes nothing, and the detector waits until 1012 +
+    // 128, so the next record is cell 31 at 1144, residue 96
     nco.miss(9);
     CHECK(!nco.waiting());
-    list = credits(nco, 6);
-    CHECK(list.size() == 2 && list[1].recorded && list[1].tick == 1018u);
-    CHECK_EQ(nco.sample().sequence, 10);
-    CHECK_EQ(nco.sample().residue, 12u);
-    CHECK(nco.complete(10, 1030));         // e = 1018 - 1130
+    list = credits(nco, 132);
+    CHECK_EQ(list.size(), 44u);
+    for (size_t k = 0; k + 1 < list.size(); ++k)
+        CHECK(!list[k].recorded);
+    CHECK(list.back().recorded && list.back().tick == 1144u);
+    CHECK_EQ(nco.sample().sequence, 31);
+    CHECK_EQ(nco.sample().residue, 96u);
+    CHECK(nco.complete(31, 1100));         // e = 1144 - 1200
     CHECK(nco.read_sample(sample));
-    CHECK_EQ(sample.error, -112);
+    CHECK_EQ(sample.error, -56);
+}
+
+// After a missing cell the detector records on the first cell start at or
+// after t + 128, t being the lost record's tick.
+TEST(nco_miss_waits_for_sample_age) {
+    struct Case {
+        uint32_t start;
+        unsigned words;
+        uint32_t next;   // tick of the next record
+    };
+    // 2^46 earns a word every four ticks with no residue. With W = 1 a cell
+    // starts exactly on t + 128, with W = 3 the nearest starts are 120 and
+    // 132 ticks after t, and the third case wraps the 32-bit tick.
+    const Case cases[] = {{5000, 1, 5128}, {5000, 3, 5132}, {0xFFFFFFC0u, 1, 64}};
+    for (const Case& c : cases) {
+        ChannelNco nco(uint64_t{1} << 46, c.words, 0);
+        nco.start(c.start, 0);
+        std::vector<Credit> list = credits(nco, 1);
+        CHECK(list.size() == 1 && list[0].recorded);
+        nco.miss(1);                       // not the recorded cell
+        CHECK(nco.waiting());
+        nco.miss(0);
+        CHECK(!nco.waiting());
+
+        list = credits(nco, 300);
+        int records = 0;
+        uint32_t first = 0;
+        for (const Credit& credit : list)
+            if (credit.recorded && records++ == 0)
+                first = credit.tick;
+        CHECK_EQ(records, 1);
+        CHECK_EQ(first, c.next);
+        CHECK_EQ(nco.sample().sequence, static_cast<uint16_t>((c.next - c.start) / (4 * c.words)));
+    }
+
+    // A restart records on its due tick even while the detector waits
+    ChannelNco nco(uint64_t{1} << 46, 1, 0);
+    nco.start(0, 0);
+    credits(nco, 1);
+    nco.miss(0);
+    credits(nco, 40);
+    nco.start(100, 50);
+    const std::vector<Credit> list = credits(nco, 1);
+    CHECK(list.size() == 1 && list[0].recorded && list[0].tick == 100u);
+    CHECK_EQ(nco.sample().sequence, 50);
 }
 
 TEST(nco_edges_by_hand) {

@@ -249,7 +249,7 @@ module egress_nco (
 
   for (genvar c = 0; c < 32; c++) begin : channel
     egress_nco_channel nco (
-      .core_clk, .core_reset, .tick_now, .tick_early (tick_early[6:0]), .skip_early,
+      .core_clk, .core_reset, .tick_now, .tick_next (tick_ahead[7:0]), .tick_early (tick_early[6:0]), .skip_early,
       .words          (words[3*c +: 3]),
       .start          (start_select[c]),
       .start_due      (start_due_low[6:0]),

@@ -3,6 +3,7 @@ module egress_nco_channel (
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic [31:0] tick_now,
+  input  logic [7:0]  tick_next,          // low bits of tick_now in the next cycle
   input  logic [6:0]  tick_early,
   input  logic        skip_early,         // tick_early skipped a value
   input  logic [2:0]  words,
@@ -125,6 +126,8 @@ module egress_nco_channel (
   // difference is kept in the offset bit.
   logic       armed;
   logic       pending;
+  logic       aging;                  // a missing cell discarded the sample, wait for its age
+  logic       aged;
   logic       marked_used;
   logic [5:0] distance;
   logic       offset;
@@ -161,10 +164,12 @@ module egress_nco_channel (
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
       armed       <= 1'b0;
+      aging       <= 1'b0;
       pending     <= 1'b0;
       marked_used <= 1'b0;
     end else if (stop || start) begin
       armed       <= start;
+      aging       <= 1'b0;
       pending     <= 1'b0;
       marked_used <= 1'b0;
     end else begin
@@ -175,13 +180,23 @@ module egress_nco_channel (
       end else if (granted && marked) begin
         marked_used <= 1'b1;
       end
+      // After a missing cell the detector records again from 128 ticks
+      // after the lost record, not from the discard, because the discard
+      // follows the grant and the model does not reproduce the grant's wait.
       if (sample_done) begin
         pending <= 1'b0;
-        if (sample_missing) armed <= 1'b1;
+        if (sample_missing) begin
+          armed <= aged;
+          aging <= !aged;
+        end
+      end
+      if (aging && aged) begin
+        armed <= 1'b1;
+        aging <= 1'b0;
       end
       // A restart can arm the detector again before the apply tick of a
       // taken sample, and the re-arm must then leave its record alone.
-      if (arm && !armed && !pending) armed <= 1'b1;
+      if (arm && !armed && !pending && !aging) armed <= 1'b1;
     end
 
   // SAMPLE
@@ -203,5 +218,24 @@ module egress_nco_channel (
       tick_shown    <= '0;
       residue_shown <= '0;
     end
+
+  // SAMPLE AGE
+  // Only bit 7 of the age's low byte is looked at, taken a cycle ahead so
+  // that the detector is armed in the first cycle at or after t + 128. The
+  // tick moves at most two a cycle and cannot step over the 128 values with
+  // bit 7 set. A discard 128 ticks or more after t would be misjudged, so
+  // the simulation stops on one.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] age_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign age_next = tick_next - tick_at[7:0];
+  assign aged     = age_next[7];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (!core_reset && sample_done && sample_missing && tick_now - tick_at >= 32'd128)
+      $error("a sample recorded on tick %0d is discarded on tick %0d", tick_at, tick_now);
+`endif
 
 endmodule

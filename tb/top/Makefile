@@ -10,7 +10,7 @@ RELEASE_WALL ?= 14400
 COVERAGE_GOAL ?= 90
 CASES     := $(ROOT)/tests/cases/top
 # The longest cases start first, so that none of them is left running alone at the end.
-CI_FIRST      := ci_dpll_rearm ci_reset_link_full_fifo ci_burst_xoff ci_slow_beside_fast ci_reset_chip ci_reset_core ci_smoke
+CI_FIRST      := ci_dpll_rearm ci_dpll_missing ci_reset_link_full_fifo ci_burst_xoff ci_slow_beside_fast ci_reset_chip ci_reset_core ci_smoke
 CI_ALL        = $(sort $(shell grep -l '^suite *ci' $(CASES)/*.case))
 CI_CASES      = $(foreach name,$(CI_FIRST),$(filter %/$(name).case,$(CI_ALL))) \
                 $(filter-out $(foreach name,$(CI_FIRST),%/$(name).case),$(CI_ALL))

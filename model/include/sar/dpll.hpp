@@ -12,7 +12,6 @@ __extension__ typedef __int128 int128;
 constexpr uint32_t dpll_period = uint32_t{1} << 17;   // U, ticks between two updates of a channel
 constexpr uint32_t dpll_spacing = 4096;                // update ticks of channels c and c+1
 constexpr uint32_t dpll_apply_delay = 2048;            // update tick to apply tick
-constexpr uint32_t dpll_sample_age = 128;              // D, least ticks from a sample's record to its update tick
 constexpr int64_t dpll_limit48 = (int64_t{1} << 47) - 1;
 
 struct DpllGains {

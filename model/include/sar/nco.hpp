@@ -6,6 +6,7 @@ namespace sar {
 
 constexpr uint64_t nco_modulus = uint64_t{1} << 48;
 constexpr uint64_t nco_mask = nco_modulus - 1;
+constexpr uint32_t dpll_sample_age = 128;   // D, least ticks from a sample's record to its update tick
 
 // Increment for a word rate in words per second, on the 100 MHz core tick.
 uint64_t nco_increment(double words_per_second);
@@ -46,7 +47,7 @@ public:
 
     // The header of a cell was read for play, or its slot was empty.
     bool complete(uint16_t sequence, uint32_t stamp);
-    void miss(uint16_t sequence);
+    void miss(uint16_t sequence);   // records again from D ticks after the lost record
 
     // Read by the DPLL engine: returns the completed sample, if any, and lets
     // the detector record again on the next credit that starts a cell.
@@ -75,6 +76,7 @@ private:
 
     bool armed_ = true;          // record on the next cell start
     bool waiting_ = false;       // recorded, waiting for the header
+    bool aging_ = false;         // armed, but only from D ticks after the missing cell's record
     PhaseSample sample_;
 };
 

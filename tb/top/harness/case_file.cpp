@@ -150,7 +150,11 @@ void read_cell_fault(const Words& words, int line, CaseFile& result) {
     fault.kind = words.at(2);
     fault.channel = read_channel(words, line);
     CellFault options;
-    if (fault.kind == "drop") fault.duration = parse_time(words.value("for"));
+    if (fault.kind == "drop") {
+        options.recorded = words.has("recorded");
+        if (options.recorded == words.has("for")) bad(line, "drop for a time or drop the recorded cell");
+        if (!options.recorded) fault.duration = parse_time(words.value("for"));
+    }
     if (fault.kind == "copy") {
         fault.cells = parse_int(words.value("cells"));
         if (fault.cells < 1) bad(line, "cells 1 or more");

@@ -30,6 +30,7 @@ struct CellFault {
     std::string trigger;  // empty for at once, first_word or rearm
     bool expect_stop = false;
     int pages = 0;
+    bool recorded = false;  // drop only the cell whose credit records the first sample after an apply tick
 };
 
 // A channel whose source waits for a given phase of its DPLL schedule

@@ -93,6 +93,8 @@ Task Testbench::cell_fault(Fault fault) {
         for (int i = pages_[c]; i < pages; ++i)
             expect_done(co_await write(reg::page(c, i), static_cast<uint32_t>(first_page_[c] + i)), name + " page table");
         expect_done(co_await write(reg::channel(c, reg::ring_pages), static_cast<uint32_t>(pages)), name + " RING_PAGES");
+    } else if (fault.kind == "drop" && plan_.cell_faults.at(fault.line).recorded) {
+        co_await drop_recorded(fault);
     } else if (fault.kind == "drop") {
         // Once the cells missing at play reach the run, the channel re-arms, as after a pause of the source.
         Time latency = static_cast<Time>(latency_ticks_) * tick;
@@ -186,6 +188,63 @@ Task Testbench::copy_cells(Fault fault) {
         co_await scheduler_.delay(1 * us);
         alarm_unmasked_ = false;
     }
+}
+
+// The fabric discards the one cell whose credit the detector records first after an apply tick of the
+// channel, so that the cell proves missing while its sample is pending.
+Task Testbench::drop_recorded(Fault fault) {
+    int c = fault.channel;
+    std::string name = "channel " + std::to_string(c);
+    if (!plan_.timing.dpll_check) {
+        report().fail(name + ": the recorded cell is found by the DPLL check, which the case does not ask for (case line " +
+                      std::to_string(fault.line) + ")");
+        co_return;
+    }
+
+    // choose the apply tick
+    // A cell reaches the fabric about L before it falls due. The cell is chosen a little before that and no
+    // earlier, to leave card time few ticks to repeat or skip before the apply tick.
+    uint32_t lead = static_cast<uint32_t>(latency_ticks_) + 5000;
+    Time deadline = scheduler_.now + 4 * static_cast<Time>(sar::dpll_period) * tick;
+    DpllMonitor::Forecast forecast;
+    uint32_t chosen_at = 0;
+    while (true) {
+        forecast = dpll_.forecast(c);
+        chosen_at = dpll_.tick();
+        uint32_t ahead = forecast.apply - chosen_at;
+        if (forecast.ready && ahead > lead && ahead <= lead + 2000) {
+            if (forecast.firm) break;
+            report().note(name + ": apply tick " + std::to_string(forecast.apply) +
+                          " passed over, because a cell starts within two adds of it");
+            while (static_cast<int32_t>(dpll_.tick() - forecast.apply) <= 0) co_await scheduler_.delay(10 * us);
+            continue;
+        }
+        if (scheduler_.now > deadline) {
+            report().fail(name + ": no apply tick found with its recorded cell clear of it by " + format_time(deadline));
+            co_return;
+        }
+        co_await scheduler_.delay(10 * us);
+    }
+
+    // loss
+    Time latency = static_cast<Time>(latency_ticks_) * tick;
+    Time due = scheduler_.now + static_cast<Time>(forecast.apply - chosen_at) * tick;
+    Time stamp = due - latency;
+    fabric_.drop_cell(c, forecast.sequence);
+    dpll_.expect_loss(c, forecast.sequence);
+    disturb(c, stamp - 10 * us, stamp + 10 * us, stamp + 10 * us + latency);
+    report().note(name + ": at tick " + std::to_string(chosen_at) + " cell " + std::to_string(forecast.sequence) +
+                  " is chosen to be lost in the fabric, the first recorded at or after the apply tick " +
+                  std::to_string(forecast.apply));
+
+    // next update and apply tick
+    uint32_t end = forecast.apply + sar::dpll_period + sar::dpll_apply_delay;
+    deadline = due + 2 * static_cast<Time>(sar::dpll_period) * tick;
+    while (static_cast<int32_t>(dpll_.tick() - end) < 0 && scheduler_.now < deadline) co_await scheduler_.delay(10 * us);
+    if (static_cast<int32_t>(dpll_.tick() - end) < 0)
+        report().fail(name + ": the card tick did not reach " + std::to_string(end) + " by " + format_time(deadline));
+    if (fabric_.cell_dropped(c) < 0)
+        report().fail(name + ": cell " + std::to_string(forecast.sequence) + " never reached the fabric, so it was not lost");
 }
 
 Task Testbench::watch_channel(Fault fault) {

@@ -663,6 +663,13 @@ void Fabric::accept(FabricCell cell, int link, Time now) {
     }
     if (dropped_[channel]) return;
 
+    // Only the first time, because the sequence comes round again after 65,536 cells.
+    LostCell& lost = lost_[channel];
+    if (lost.on && lost.at < 0 && sar::unpack_header(cell.cell[0]).sequence == lost.sequence) {
+        lost.at = now;
+        return;
+    }
+
     // The card's own header was checked above, so a moved stamp is packed with a new check.
     const StampShift& moved = stamp_shift_[channel];
     if (moved.on) {

@@ -210,6 +210,8 @@ public:
     void set_reorder(int channel, int cells, Time extra);
     void inject(FabricCell cell);
     void set_drop(int channel, bool on) { dropped_[channel] = on; }
+    void drop_cell(int channel, uint16_t sequence) { lost_[channel] = {true, sequence, -1}; }
+    Time cell_dropped(int channel) const { return lost_[channel].at; }  // -1 until the cell is discarded
     void set_stamp_shift(int channel, uint32_t from_due, int shift, uint32_t latency);
     size_t unsent_copies() const;
 
@@ -272,6 +274,12 @@ private:
     };
     std::map<int, Reorder> reorder_;
     std::array<bool, channel_count> dropped_{};  // cells of the channel are discarded
+    struct LostCell {
+        bool on = false;
+        uint16_t sequence = 0;
+        Time at = -1;
+    };
+    std::array<LostCell, channel_count> lost_{};  // one cell of the channel to discard
     struct StampShift {
         bool on = false;
         uint32_t from_due = 0;  // first due tick, stamp plus L, whose stamp moves

@@ -181,6 +181,7 @@ private:
 
     Task cell_fault(Fault fault);
     Task copy_cells(Fault fault);
+    Task drop_recorded(Fault fault);
     Task watch_channel(Fault fault);
     Time recovery(int channel) const;
     bool follows(int channel, const std::string& kind) const;

@@ -112,6 +112,8 @@ void DpllMonitor::configure(uint32_t gains, uint16_t recentre_limit, uint32_t la
         model_[c] = sar::DpllChannel(c, 0);
         recorders_[c] = Recorder{};
         recorders_[c].nco = sar::ChannelNco(0, static_cast<unsigned>(channels[c].words), latency);
+        recorders_[c].words = static_cast<unsigned>(channels[c].words);
+        losses_[c] = Loss{};
         if (channels[c].used) watched_ |= 1u << c;
     }
 }
@@ -172,6 +174,30 @@ void DpllMonitor::step_recorder(int channel, const DpllCycle& seen) {
         recorder.armed = false;
         ++recorded;
     }
+    if (losses_[channel].on && step.cell_start) give_up_lost(channel, step, seen);
+}
+
+// The model finds the lost cell's slot empty at its own grant, which comes on the credit that starts the
+// cell when no other channel has credit. The card learns it only from the slot read after its grant.
+void DpllMonitor::give_up_lost(int channel, const sar::NcoStep& step, const DpllCycle& seen) {
+    Recorder& recorder = recorders_[channel];
+    Loss& loss = losses_[channel];
+    uint16_t sequence = static_cast<uint16_t>(recorder.nco.next_sequence() - 1);
+    if (sequence != loss.sequence || loss.started) return;
+    loss.started = true;
+    std::string name = "channel " + std::to_string(channel);
+    if (!step.recorded) {
+        fail(name + ": cell " + std::to_string(sequence) + ", lost in the fabric, starts at tick " +
+             std::to_string(seen.tick) + " while " + detector_state(channel) + ", so no pending sample is lost");
+        return;
+    }
+    recorder.nco.miss(sequence);
+    recorder.armed = true;
+    recorder.armed_since = seen.tick;
+    loss.recorded = true;
+    loss.record_tick = seen.tick;
+    report().note("DPLL " + name + ": the model records on cell " + std::to_string(sequence) + " at tick " +
+                  std::to_string(seen.tick) + " and gives it up as lost");
 }
 
 // A header read for play completes the model's sample, or gives it up when the slot is empty.
@@ -186,6 +212,19 @@ void DpllMonitor::read_header(const DpllCycle& seen) {
              std::to_string(header.sequence) + " is read for play where the model reads cell " +
              std::to_string(recorder.next_header));
     recorder.next_header = static_cast<uint16_t>(sequence + 1);
+
+    Loss& loss = losses_[c];
+    if (loss.on && !loss.read && sequence == loss.sequence) {
+        loss.read = true;
+        if (!seen.header_missing)
+            fail("channel " + std::to_string(c) + ": cell " + std::to_string(sequence) +
+                 ", lost in the fabric, is read for play at tick " + std::to_string(seen.tick));
+        else
+            report().note("DPLL channel " + std::to_string(c) + ": the card reads the slot of cell " +
+                          std::to_string(sequence) + " empty at tick " + std::to_string(seen.tick) + ", " +
+                          std::to_string(seen.tick - loss.record_tick) + " ticks after the model's record");
+    }
+
     if (!recorder.nco.waiting() || recorder.nco.sample().sequence != sequence) return;
 
     if (seen.header_missing) {
@@ -211,6 +250,7 @@ void DpllMonitor::take_card_sample(const DpllCycle& seen) {
     sample.residue = seen.sample_residue & sar::nco_mask;
     sample.error = seen.sample_error;
     sample.complete = true;
+    sample.sequence = static_cast<uint16_t>(recorders_[c].next_header - 1);
     recorders_[c].card_done.push_back({cycle_, seen.tick, sample, detector_state(c)});
 
     int32_t distance = static_cast<int32_t>((seen.tick - static_cast<uint32_t>(c) * sar::dpll_spacing) &
@@ -230,8 +270,8 @@ void DpllMonitor::pair_samples(int channel) {
     constexpr uint64_t wait = 16;
     Recorder& recorder = recorders_[channel];
     auto describe = [](const sar::PhaseSample& sample) {
-        return "sample recorded at tick " + std::to_string(sample.tick) + " (e " + std::to_string(sample.error) +
-               ", residue " + hex(sample.residue, 12) + ")";
+        return "sample of cell " + std::to_string(sample.sequence) + " recorded at tick " + std::to_string(sample.tick) +
+               " (e " + std::to_string(sample.error) + ", residue " + hex(sample.residue, 12) + ")";
     };
     auto feed = [&](const sar::PhaseSample& sample) {
         model_[channel].sample_completed(sample);
@@ -269,6 +309,7 @@ void DpllMonitor::pair_samples(int channel) {
 
 void DpllMonitor::cycle(const DpllCycle& seen) {
     ++cycle_;
+    tick_ = seen.tick;
 
     // The port fires an update or apply tick when the low twelve bits reach or pass it in a step of one or two.
     uint32_t stride = (seen.tick - seen.tick_before) & 0xFFF;
@@ -361,7 +402,45 @@ void DpllMonitor::finish() {
     for (int c = 0; c < channel_count; ++c)
         if (((watched_ >> c) & 1) && !recorders_[c].started)
             fail("channel " + std::to_string(c) + ": the card never started the channel, so its recorder was not run");
+    for (int c = 0; c < channel_count; ++c) {
+        const Loss& loss = losses_[c];
+        std::string name = "channel " + std::to_string(c) + ": cell " + std::to_string(loss.sequence);
+        if (loss.on && !loss.started) fail(name + ", lost in the fabric, never started in the model");
+        if (loss.on && !loss.read) fail(name + ", lost in the fabric, was never read for play");
+    }
     if (matched == 0) fail("no sample of the card was compared with the model's");
+}
+
+// Only the adds before the apply tick decide which cell starts next, so the forecast holds whatever
+// increment the apply tick loads. A tick that card time repeats or skips moves the apply tick by an add.
+DpllMonitor::Forecast DpllMonitor::forecast(int channel) const {
+    Forecast result;
+    const Recorder& recorder = recorders_[channel];
+    if (!armed_ || !recorder.started || !recorder.nco.running()) return result;
+    const sar::ChannelNco& nco = recorder.nco;
+    uint32_t phase = static_cast<uint32_t>(channel) * sar::dpll_spacing + sar::dpll_apply_delay;
+    result.apply = tick_ + 1 + ((phase - tick_ - 1) & (sar::dpll_period - 1));
+
+    uint64_t words = recorder.words;
+    auto cell_starts = [&](int64_t adds) {
+        using wide = unsigned __int128;
+        wide sum = static_cast<wide>(nco.accumulator()) +
+                   static_cast<wide>(nco.increment()) * static_cast<uint64_t>(std::max<int64_t>(adds, 0));
+        uint64_t before = nco.credits();
+        uint64_t after = before + static_cast<uint64_t>(sum >> 48);
+        return (after + words - 1) / words - (before + words - 1) / words;
+    };
+    int64_t adds = static_cast<int64_t>(result.apply - tick_) - 1;
+    result.sequence = static_cast<uint16_t>(nco.next_sequence() + cell_starts(adds));
+    result.firm = cell_starts(adds - 2) == cell_starts(adds + 2);
+    result.ready = true;
+    return result;
+}
+
+void DpllMonitor::expect_loss(int channel, uint16_t sequence) {
+    losses_[channel] = Loss{};
+    losses_[channel].on = true;
+    losses_[channel].sequence = sequence;
 }
 
 void DpllMonitor::request(const DpllRequest& seen) {

@@ -71,6 +71,19 @@ public:
     std::deque<StateRead> state_reads;
     uint64_t version(int channel) const { return version_[channel]; }
 
+    // The cell whose credit the model's detector records first at or after the channel's next apply tick
+    struct Forecast {
+        bool ready = false;      // the model runs the channel
+        uint32_t apply = 0;
+        uint16_t sequence = 0;
+        bool firm = false;       // the same cell with two adds more or fewer before the apply tick
+    };
+    Forecast forecast(int channel) const;
+    uint32_t tick() const { return tick_; }
+
+    // A cell that the fabric discards, which the model gives up on the credit that starts it
+    void expect_loss(int channel, uint16_t sequence);
+
     uint64_t samples = 0;        // samples completed by the card
     uint64_t recorded = 0;       // samples recorded by the model
     uint64_t matched = 0;        // samples of the card equal to the model's
@@ -110,11 +123,22 @@ private:
         uint32_t record_tick = 0;
         uint16_t next_header = 0;    // sequence of the next cell read for play
         uint32_t completed_at = 0;
+        unsigned words = 7;
         std::deque<Completion> model_done;
         std::deque<Completion> card_done;
     };
 
+    struct Loss {
+        bool on = false;
+        uint16_t sequence = 0;
+        bool started = false;    // the model's NCO made the credit that starts the cell
+        bool recorded = false;   // and the detector recorded on it
+        uint32_t record_tick = 0;
+        bool read = false;       // the card read the cell for play
+    };
+
     bool armed_ = false;
+    uint32_t tick_ = 0;          // card tick of the latest cycle
     uint32_t watched_ = 0;
     uint32_t latency_ = 0;
     uint64_t cycle_ = 0;
@@ -123,12 +147,14 @@ private:
     std::array<sar::PhaseSample, channel_count> held_{};
     std::array<uint64_t, channel_count> version_{};
     std::array<Recorder, channel_count> recorders_{};
+    std::array<Loss, channel_count> losses_{};
     std::deque<Update> pending_;
     int failures_ = 0;
 
     void fail(const std::string& reason);
     uint32_t state_word(int channel) const;
     void step_recorder(int channel, const DpllCycle& seen);
+    void give_up_lost(int channel, const sar::NcoStep& step, const DpllCycle& seen);
     void read_header(const DpllCycle& seen);
     void take_card_sample(const DpllCycle& seen);
     void pair_samples(int channel);

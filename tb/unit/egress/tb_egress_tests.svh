@@ -1,6 +1,7 @@
 // Test cases of the egress unit testbench, included by tb_egress.
 
 localparam logic [47:0] WORD_EVERY_4  = 48'h4000_0000_0000;
+localparam logic [47:0] WORD_EVERY_8  = 48'h2000_0000_0000;
 localparam logic [47:0] WORD_EVERY_16 = 48'h1000_0000_0000;
 localparam logic [47:0] WORD_EVERY_32 = 48'h0800_0000_0000;
 localparam logic [47:0] WORD_EVERY_64 = 48'h0400_0000_0000;
@@ -345,6 +346,60 @@ task automatic test_phase();
     if (longint'(played_tick[channel][i]) <= due + 20000 + (longint'(first_word) - due)) played_by++;
   earned = unwrapped(due + 20000, due, apply, INCREMENT, ANSWER) >>> 48;
   check(longint'(played_by) == earned || longint'(played_by) + 1 == earned, "words played follow the credits earned");
+endtask
+
+// MISSING CELL WITH A PENDING SAMPLE
+// The re-arm at the apply tick records the first cell start at or after it,
+// and that cell never arrives. Cells play every 32 ticks at W = 4 and the
+// source stamps them 33 ticks apart, so a sample's error is minus the
+// cell's distance from cell 500 and names the cell that was recorded.
+task automatic test_missing_sample();
+  localparam int SPACING = 33;
+  int skip [$];
+  int channel;
+  int lost;
+  int last;
+  logic [31:0] base;
+  longint due, update, apply, recorded, discarded;
+  restart();
+  base    = tick + 32'd20;
+  due     = longint'(base) + 2000;
+  channel = int'((((due + 600) >> 12) + 1) & 31);
+  update  = ((due >> 17) << 17) + 4096 * channel;
+  if (update < due + 600) update += 131072;
+  apply    = update + 2048;
+  lost     = int'((apply - due + 31) / 32);
+  recorded = due + 32 * longint'(lost);
+  last     = 500 + lost + 40;
+  skip     = '{500 + lost};
+  $display("  channel %0d: apply %0d, cell %0d recorded on %0d and missing", channel, apply, 500 + lost, recorded);
+  set_timing(2000, 100, 4, 16);
+  set_channel(channel, 1'b1, 4, 10, 40, WORD_EVERY_8);
+  stream_cells(6, channel, 500, last, 4, base, SPACING, skip);
+
+  while (longint'(tick) <= update) @(posedge core_clk);
+  check(samples.size() == 1 && samples[0].error == 16'd0 && samples[0].residue == 48'd0,
+        "first sample from the start cell");
+
+  taken_channel = 5'(channel);
+  taken_wanted  = 1'b1;
+  discarded     = -1;
+  while (longint'(tick) <= recorded + 400) begin
+    @(posedge core_clk);
+    if (dut.sample_done_valid && dut.sample_done_missing && int'(dut.sample_done_channel) == channel)
+      discarded = longint'(tick);
+  end
+  taken_wanted = 1'b0;
+  $display("  discard on tick %0d, %0d ticks after the record", discarded, discarded - recorded);
+  check(discarded > recorded && discarded < recorded + 128, "the missing cell discards the pending sample");
+
+  wait_planned();
+  wait_idle(channel, 2000);
+  if (samples.size() > 1)
+    $display("  next sample: error %0d, residue %0d", $signed(samples[1].error), samples[1].residue);
+  check(samples.size() == 2 && samples[1].channel == channel && samples[1].error == 16'(-(lost + 4))
+        && samples[1].residue == 48'd0, "the next record is the cell that starts on t + 128, four cells later");
+  check(played_matches(channel, 500, last, 4, skip), "the missing cell plays filler");
 endtask
 
 // DROPS BEFORE THE RING: WORD COUNT, DISABLED CHANNEL, A CELL ALREADY DUE
@@ -1443,6 +1498,7 @@ task automatic run_tests();
   if (only == "" || only == "pages") begin test_name = "pages"; test_pages(); ran++; end
   if (only == "" || only == "full_rate") begin test_name = "full_rate"; test_full_rate(); ran++; end
   if (only == "" || only == "phase") begin test_name = "phase"; test_phase(); ran++; end
+  if (only == "" || only == "missing_sample") begin test_name = "missing_sample"; test_missing_sample(); ran++; end
   if (only == "" || only == "admission") begin test_name = "admission"; test_admission(); ran++; end
   if (only == "" || only == "window_rearm") begin test_name = "window_rearm"; test_window_rearm(); ran++; end
   if (only == "" || only == "fast_events") begin test_name = "fast_events"; test_fast_events(); ran++; end

@@ -63,7 +63,7 @@ The unit tests are in `tests/` and take about 7 s in all. The 5 Gb/s cases use f
 | Test | Checks |
 |---|---|
 | `codec_*` | 8b/10b symbols from the standard tables, every symbol both ways, comma placement, code and disparity errors, CRC check values, header, SECDED columns and every single and double error, frame layouts, parser events and errors |
-| `nco_*` | credit ticks, residues and samples against hand computations, saturation of `e` |
+| `nco_*` | credit ticks, residues and samples against hand computations, the next record after a missing cell, saturation of `e` |
 | `pages_*` | the ring rule, and one 4.6 Gb/s channel with 31 of 10 Mb/s at L = 150 us |
 | `scoreboard_*` | exact order, filler and loss, and each kind of bad egress reported |
 | `link_go_back_n_with_crc_drops` | frame errors both ways, replays, no cell lost |

@@ -59,7 +59,7 @@ With `PARALLEL` at 6, `make test` on a fresh build folder took 464 s of wall tim
 
 Every case checks the following, besides what it asks for itself:
 
-- Each channel plays its words exactly and in order. Loss and filler are allowed only in windows that follow a fault which the specification lets lose cells (a reset of the core, of the ingress domain or of the whole card, a source pause, and a `drop` or `copy` line, which re-arm the channel). The scoreboard restarts on a cell boundary after each such fault.
+- Each channel plays its words exactly and in order. Loss and filler are allowed only in windows that follow a fault which the specification lets lose cells (a reset of the core, of the ingress domain or of the whole card, a source pause, a `drop` or `copy` line, which re-arm the channel, and a `drop ... recorded` line, which loses one cell). The scoreboard restarts on a cell boundary after each such fault.
 - The latency of every word stays within the tolerance (600 ns unless the case sets it) outside those windows, is at least `L`, and is equal across channels within the same tolerance.
 - The fabric sees no CRC error, acknowledgement outside the sent window, cell frame started long after its XOFF, run of more than eight cell frames without an idle set, or wrong link number. The card sends no time message other than a delay request. Every cell from the card has a good header check, the channel's word count, consecutive payload words and zero padding.
 - Every channel's `INGRESS_CONTROL` and `EGRESS_CONTROL` still hold what the host last wrote.
@@ -89,7 +89,7 @@ These checks look at signals inside `sar_top` through hierarchical references in
 
 For `expect dpll` the harness runs the reference model's phase detector beside the card, so that the model decides when a sample may be recorded. For each channel in use it keeps a `ChannelNco` and a `DpllChannel` and steps them on every core cycle in the model's order: the DPLL schedule of the tick (a load sets the NCO's increment, and a re-arm lets the detector record again), the NCO's add, the header read, and then the completed sample and the host write. The NCO starts on the due tick of the channel's first cell with the card's read point and the model's increment, and stops when the card's does. It steps under the card tick of each cycle, which is the tick that the card's NCO records for the same add three cycles later.
 
-The first word of a cell read for play completes the model's sample of that cell, or gives it up when the slot was empty. The card takes its sample two cycles later. The two completions are paired in order within 16 cycles of each other, either side first, and the card's must be exactly the model's, with the same record tick, residue and error. A sample that the card completes while the model's detector is idle, armed or waiting for another cell fails, and so does a model sample that the card does not complete. The check also fails if a channel in use never starts or no sample is compared.
+The first word of a cell read for play completes the model's sample of that cell, or gives it up when the slot was empty. A cell that a `drop ... recorded` line has the fabric discard is given up earlier, on the credit that starts it, because that is where the reference model grants a first word when no other channel has credit. The card takes its sample two cycles later. The two completions are paired in order within 16 cycles of each other, either side first, and the card's must be exactly the model's, with the same record tick, residue and error. A sample that the card completes while the model's detector is idle, armed or waiting for another cell fails, and so does a model sample that the card does not complete. The check also fails if a channel in use never starts or no sample is compared.
 
 The model's own samples feed its `DpllChannel` once they are paired, which is the cycle that `PHASE_SAMPLE` takes the card's, or 16 cycles after the header read if the card completes none. An update tick takes only a sample recorded at least 128 ticks before it (specification, DPLL engines), so the instant of completion does not change which update uses a sample. Each request that an engine takes must be the model's next update with the same channel, error, residue, increment and base, an update of the model that no engine took by its apply tick fails, and each load must match the model's in its cycle, channel and value. After every apply tick of a channel in use, `DPLL_STATE` is read and must match the model's integral and stage. A read that an update or host write of the channel overtakes is passed over and counted in the log. The check needs one bring-up, so a case with `expect dpll` and a reset of the core, the arith domain or the card fails.
 
@@ -136,6 +136,7 @@ A case is a plain text file in `tests/cases/top/`, one setting a line, with `#` 
 | `pause channel C for T`, `stall for T` | a source stops, or the whole framer bus stops |
 | `reorder channel C cells N delay T` | the fabric delays the first `N` cells of the channel by `T` |
 | `drop channel C for T` | the fabric discards every cell of the channel that it takes from the card |
+| `drop channel C recorded` | the fabric discards one cell, the one whose credit the phase detector records first at or after an apply tick of the channel, and traffic runs until 2,048 ticks past the apply tick of the next update. The DPLL check picks the cell from its model NCO a little more than L ahead, and passes over an apply tick with a cell start within two adds of it, since a repeated or skipped tick would move the start. The case must have `expect dpll`, and it fails unless the model records on that cell and the card reads its slot empty |
 | `copy channel C cells N behind K [on E] [expect stop]` | the fabric sends the card `N` consecutive cells of the channel again as they first came, starting `K` sequence numbers behind the newest cell that has started on the egress bus. They leave at `T`, or with `on first_word` at the next cell start of the channel there, or with `on rearm` once the channel re-armed alarm (bit 5, unmasked meanwhile) is raised. `CHANNEL_STATE`, read at once, must then still show the channel clearing. With `expect stop`, no word of the channel may leave from 1.5 us after the last copy reached the card until one reorder window later |
 | `ring channel C pages P` | the host writes the page-table entries of any new pages, which are set aside at the start, and then `RING_PAGES` |
 | `watch channel C` | the host reads `CHANNEL_STATE` until the channel is armed. The first cell that the channel plays after that must be the one at the read point that it kept (bits 31:16), within the recovery time of a pause |
