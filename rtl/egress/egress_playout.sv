@@ -1403,6 +1403,9 @@ module egress_playout (
   logic [31:0] clear_requests;
   logic        clear_active;
   logic        clear_sized;          // the ring size has been read
+  logic        clear_counted;        // and the counts below worked out from it
+  logic [8:0]  clear_look_left;      // pages still to look up
+  logic [8:0]  clear_sweep_left;     // pages still to sweep
   logic [4:0]  clear_channel;
   logic [8:0]  clear_ring;
   logic [8:0]  clear_pages;
@@ -1420,8 +1423,10 @@ module egress_playout (
                     : pick_ring(point_source[2*clear_channel +: 2], grant_pages[clear_channel],
                                 merge_ring_at(clear_channel));
 
+  // The counts run down from a copy of the ring size taken a cycle after
+  // it is read, so that no compare of the size sits on the engine's cycle.
   assign clear_table_valid = clear_active && !clear_reserved[2]
-                          && (clear_looked == 9'd0 || (clear_sized && clear_looked < clear_pages));
+                          && (clear_looked == 9'd0 || (clear_counted && clear_look_left != 9'd0));
   assign clear_table_index = {clear_channel, clear_looked[7:0]};
   assign clear_slot_valid  = clear_active && clear_write_point != clear_read_point;
   assign clear_slot        = {clear_queue[clear_read_point[1:0]], clear_slot_index};
@@ -1442,6 +1447,9 @@ module egress_playout (
     if (core_reset) begin
       clear_active       <= 1'b0;
       clear_sized        <= 1'b0;
+      clear_counted      <= 1'b0;
+      clear_look_left    <= '0;
+      clear_sweep_left   <= '0;
       clear_channel      <= '0;
       clear_pages        <= '0;
       clear_looked       <= '0;
@@ -1464,6 +1472,7 @@ module egress_playout (
         if (clear_requests != '0) begin
           clear_active     <= 1'b1;
           clear_sized      <= 1'b0;
+          clear_counted    <= 1'b0;
           clear_channel    <= one_hot_index(clear_requests & (~clear_requests + 32'd1));
           clear_looked     <= '0;
           clear_swept      <= '0;
@@ -1475,13 +1484,21 @@ module egress_playout (
           clear_pages <= clear_ring;
           clear_sized <= 1'b1;
         end
+        if (clear_sized && !clear_counted) begin
+          clear_look_left  <= clear_pages - clear_looked - 9'(clear_table_taken);
+          clear_sweep_left <= clear_pages - clear_swept - 9'(clear_page_done);
+          clear_counted    <= 1'b1;
+        end else begin
+          clear_look_left  <= clear_look_left - 9'(clear_table_taken);
+          clear_sweep_left <= clear_sweep_left - 9'(clear_page_done);
+        end
         if (clear_table_taken) clear_looked <= clear_looked + 9'd1;
         clear_reserved <= clear_reserved + 3'(clear_table_taken) - 3'(clear_page_done);
         if (clear_slot_taken) clear_slot_index <= clear_slot_index + 3'd1;
         if (clear_page_done) begin
           clear_read_point <= clear_read_point + 3'd1;
           clear_swept      <= clear_swept + 9'd1;
-          if (clear_swept + 9'd1 == clear_pages) begin
+          if (clear_sweep_left == 9'd1) begin
             clear_active       <= 1'b0;
             clear_done         <= 1'b1;
             clear_done_channel <= clear_channel;
@@ -1504,6 +1521,8 @@ module egress_playout (
         else $error("channel %0d: a slot read valid ahead was empty at its first word", result_channel);
       assert (clear_write_point - clear_read_point <= 3'd4)
         else $error("the clearing queue holds more than four pages");
+      assert (!clear_page_done || clear_counted)
+        else $error("a page was swept before the sweep's counts were set");
       clear_writes <= clear_active ? clear_writes + int'(clear_slot_taken) : 0;
       if (clear_done)
         assert (clear_writes == 8 * int'(clear_pages))

@@ -61,7 +61,7 @@ Near zero offset the specification's run shows about +0.004 ppm on every channel
 | 30 | +0.1 ppm | +0.00375 ppm | -0.00159 ppm | 250.0 ns | 250.0 ns |
 | 31 | +0.0 ppm | +0.00410 ppm | +0.00019 ppm | 250.8 ns | 250.8 ns |
 
-## Run again on commit a28abdb
+## Run again on commits a28abdb and 7424d46
 
 The phase detector's rules changed (an update takes only a sample recorded at least 128 ticks before it, and the detector records again only after an update that took a sample), and the model's cell path was brought to the merge and playout rules P1 to P11. We ran `make -C model release FILTER=stages_of_64` again on the model of commit a28abdb. It passed in 892.6 s on this machine, shared with other jobs, with every channel's figures the same as in the table above to the digits printed:
 
@@ -72,7 +72,7 @@ The phase detector's rules changed (an update takes only a sample recorded at le
     worst rate error 0.00159 ppm against 0.01 ppm, worst peak 427.3 ns against a margin of 11469 ns
 ```
 
-The load has no late, early or missing cell, so the cell-path rules do not come into play. We did not count how many samples of this load were recorded within 128 ticks of their update tick. The run of 50 x 4^s updates was not repeated.
+It was run once more on the model of commit 7424d46, in which the detector waits 128 ticks from a discarded record after a missing cell, and passed in 883.8 s with every channel's line the same again. The load has no late, early or missing cell, so neither the cell-path rules nor that wait come into play. We did not count how many samples of this load were recorded within 128 ticks of their update tick. The run of 50 x 4^s updates was not repeated.
 
 ## Lone channel in CI
 
