@@ -416,7 +416,7 @@ Phase detector
 
 The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide, and up to 10 more near the re-arm run, where a first word may be withheld. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start, the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one. The detector then records again on the first credit that starts a cell at or after tick ``t + 128``, where ``t`` is the record tick of the discarded sample. The discard itself is known only when the slot check after the grant returns, so recording again from it would depend on the grant, which the reference model does not reproduce. The bound of the DPLL engines section keeps every discard less than 128 ticks after ``t``. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
 
-A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above, and the apply tick of an earlier update then leaves a pending record, or a detector waiting after a missing cell, alone.
+A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile except after a restart, as below. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above. The apply tick of an earlier update then leaves a pending record, or a detector waiting after a missing cell, alone. A detector whose sample has already completed records again from that apply tick, and its new sample replaces the held one.
 
 DPLL engines
 ~~~~~~~~~~~~
