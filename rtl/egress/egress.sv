@@ -92,7 +92,6 @@ module egress (
   logic [8:0]       view_pages;
   logic [8:0]       view_staged;
   logic [3:0]       view_advances;
-  logic             view_resized;
   logic [8:0]       view_limit;
 
   logic        arm_valid;
@@ -145,7 +144,6 @@ module egress (
     .view_pages_read    (view_pages),
     .view_staged_read   (view_staged),
     .view_advances_read (view_advances),
-    .view_resized_read  (view_resized),
     .view_limit_read    (view_limit),
     .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position, .start_due,
     .arm_select, .start_select, .window_rearm_select,
@@ -261,7 +259,7 @@ module egress (
     .arm_select, .start_select, .window_rearm_select,
     .stored_valid, .dropped_valid, .run_channel,
     .channel_state, .in_play,
-    .view_channel, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances, .view_resized,
+    .view_channel, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances,
     .view_limit,
     .grant, .grant_channel, .chosen, .chosen_channel, .grant_marked, .room_left, .withhold, .stop,
     .table_index  (playout_table_index),

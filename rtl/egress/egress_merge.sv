@@ -25,7 +25,6 @@ module egress_merge (
   input  logic [8:0]    view_pages_read,
   input  logic [8:0]    view_staged_read,
   input  logic [3:0]    view_advances_read,
-  input  logic          view_resized_read,
   input  logic [8:0]    view_limit_read,      // P for positions past the next wrap
 
   // requests to playout and the NCOs
@@ -81,9 +80,11 @@ module egress_merge (
   // payload word has arrived. The decision reads the channel's state again at
   // stage 7, so that read point moves made while the cell was classified are
   // seen: a cell the read point has passed, or whose first word is in play,
-  // is late, and so is a cell of a window that ended behind it. The decision
-  // is registered, and at stage 9 the cell's valid bit is set and the whole
-  // cell, all eight rows at once, goes to the buffer.
+  // is late, and so is a cell of a window that ended behind it. A wrap that
+  // changes the ring's size leaves a cell where it was classified, because a
+  // position past the wrap was tested against the size that the wrap takes.
+  // The decision is registered, and at stage 9 the cell's valid bit is set
+  // and the whole cell, all eight rows at once, goes to the buffer.
 
   function automatic logic [7:0] crc8(input logic [55:0] bits);
     logic [7:0] crc;
@@ -122,7 +123,6 @@ module egress_merge (
   logic [8:0]  view_staged;
   logic [3:0]  view_advances;
   logic        view_in_play;
-  logic        view_resized;
   logic [2:0]  view_words;
   logic        view_enable;
   logic        view_kept;
@@ -185,7 +185,6 @@ module egress_merge (
   assign view_pages    = view_pages_read;
   assign view_staged   = view_staged_read;
   assign view_advances = view_advances_read;
-  assign view_resized  = view_resized_read;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -250,7 +249,6 @@ module egress_merge (
   logic [8:0]  first_pages;
   logic [8:0]  first_limit;
   logic [3:0]  first_advances;
-  logic        first_resized;
   logic        header_bad;
   logic        was_disabled;
   logic [10:0] offset;
@@ -267,7 +265,6 @@ module egress_merge (
       first_state    <= view_state;
       first_kept     <= view_kept;
       first_advances <= view_advances;
-      first_resized  <= view_resized;
       header_bad     <= !check_ok || cell_words != view_words || cell_words == 3'd0;
       was_disabled   <= !view_enable || view_state == DISABLED;
       due            <= cell_stamp + 32'(latency);
@@ -506,8 +503,7 @@ module egress_merge (
   assign cut_now       = close_request && (request_rearm || offset < request_offset);
   assign window_cut    = first_state == WINDOW && (cut_noted || cut_now);
   assign expected_state = (first_state == ARMED) ? WINDOW : first_state;
-  assign state_changed = (window_closed ? window_cut || (view_state != WINDOW && view_state != PLAYING) : view_state != expected_state)
-                      || (first_state != ARMED && view_resized != first_resized);
+  assign state_changed = window_closed ? window_cut || (view_state != WINDOW && view_state != PLAYING) : view_state != expected_state;
   assign cell_disabled = !header_bad && was_disabled;
   assign late_now      = is_late || passed || state_changed || (at_read_point && !slot_valid);
   assign duplicate     = !late_now && !is_early && slot_valid;

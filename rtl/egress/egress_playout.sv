@@ -36,7 +36,6 @@ module egress_playout (
   output logic [8:0]    view_pages,
   output logic [8:0]    view_staged,
   output logic [3:0]    view_advances,
-  output logic          view_resized,          // toggles when a wrap changes P
   output logic [8:0]    view_limit,            // P for ring positions past the next wrap
 
   // scheduler and NCOs
@@ -576,7 +575,7 @@ module egress_playout (
   (* ram_style = "distributed" *) logic [10:0] merge_position [32];
   (* ram_style = "distributed" *) logic [8:0]  merge_pages [32];
   (* ram_style = "distributed" *) logic [7:0]  merge_last_page [32];
-  (* ram_style = "distributed" *) logic [5:0]  grant_moves [32];    // {advances, resized, page bank}
+  (* ram_style = "distributed" *) logic [4:0]  grant_moves [32];    // {advances, page bank}
   (* ram_style = "distributed" *) logic [7:0]  page_in_bank0 [32];
   (* ram_style = "distributed" *) logic [7:0]  page_in_bank1 [32];
   (* ram_style = "distributed" *) logic [16:0] staged [32];         // {P, P less one}
@@ -694,7 +693,7 @@ module egress_playout (
   logic [15:0] early_sequence;
   logic [10:0] early_position;
   logic [16:0] early_pages;
-  logic [5:0]  early_moves;
+  logic [4:0]  early_moves;
   logic [7:0]  early_page_0;
   logic [7:0]  early_page_1;
   logic        early_wrapped;
@@ -703,7 +702,7 @@ module egress_playout (
   logic [15:0] written_sequence;
   logic [10:0] written_position;
   logic [16:0] written_pages;
-  logic [5:0]  written_moves;
+  logic [4:0]  written_moves;
   logic        written_ring_end;
   logic        pending;              // the written record is not yet in its bank
   logic [4:0]  pending_channel;
@@ -759,8 +758,8 @@ module egress_playout (
   // The moves and the staged size are read plainly and their bypass is
   // registered beside them, so that synthesis keeps the register on the
   // data rather than moving it to the address.
-  logic [5:0]  early_moves_read;
-  logic [5:0]  early_moves_written;
+  logic [4:0]  early_moves_read;
+  logic [4:0]  early_moves_written;
   logic        early_moves_pending;
   logic        early_wrapped_read;
   logic        early_wrapped_written;
@@ -802,7 +801,6 @@ module egress_playout (
   logic [8:0]  current_pages;
   logic [7:0]  current_last_page;
   logic [3:0]  current_advances;
-  logic        current_resized;
   logic        current_bank;
   logic        current_wrapped;
   logic [16:0] grant_staged;
@@ -814,7 +812,7 @@ module egress_playout (
   assign current_sequence  = early_stale ? written_sequence : early_sequence;
   assign current_position  = early_stale ? written_position : early_position;
   assign {current_pages, current_last_page} = early_stale ? written_pages : early_pages;
-  assign {current_advances, current_resized, current_bank} = early_stale ? written_moves : early_moves;
+  assign {current_advances, current_bank} = early_stale ? written_moves : early_moves;
   assign current_wrapped   = (early_stale ? written_wrapped : early_wrapped) && !early_staged_pending;
   assign grant_staged      = early_staged_pending ? early_staged_new : pick_staged(early_staged_written, early_staged_read);
 
@@ -852,7 +850,7 @@ module egress_playout (
     written_sequence <= current_sequence + 16'd1;
     written_position <= next_position;
     written_pages    <= resize ? grant_staged : {current_pages, current_last_page};
-    written_moves    <= {current_advances + 4'd1, current_resized ^ resize, current_bank ^ grant_crossing};
+    written_moves    <= {current_advances + 4'd1, current_bank ^ grant_crossing};
     written_wrapped  <= ((current_wrapped && !ring_end) || first_wrap) && !(pages_write && pages_channel == grant_channel);
     if (pending) begin
       grant_sequence[pending_channel]  <= written_sequence;
@@ -893,8 +891,8 @@ module egress_playout (
   logic        view_staged_written;
   logic [35:0] view_written;
   logic [35:0] view_merge;
-  logic [4:0]  view_moves_read;
-  logic [4:0]  view_moves_written;
+  logic [3:0]  view_moves_read;
+  logic [3:0]  view_moves_written;
   logic [3:0]  point_select;         // written, grant bank, set, merge bank
   logic [4:0]  ring_select;          // written, grant bank, arm, merge bank, none
   logic [5:0]  limit_select;         // staged, none staged, written, grant bank, arm, merge bank
@@ -915,8 +913,8 @@ module egress_playout (
     view_arm              <= arm_pending && set_channel == view_channel;
     view_staged_written   <= staged_written[view_channel];
     view_written          <= {written_sequence, written_position, written_pages[16:8]};
-    view_moves_read       <= grant_moves[view_channel][5:1];
-    view_moves_written    <= written_moves[5:1];
+    view_moves_read       <= grant_moves[view_channel][4:1];
+    view_moves_written    <= written_moves[4:1];
     view_merge            <= {set_sequence_held, set_position_held, set_pages_held[16:8]};
   end
 
@@ -945,7 +943,7 @@ module egress_playout (
                        | ({9{ring_select[2]}} & view_merge[8:0])
                        | ({9{ring_select[1]}} & merge_ring_view_read)
                        | {8'd0, ring_select[0]};
-  assign {view_advances, view_resized} = view_pending ? view_moves_written : view_moves_read;
+  assign view_advances = view_pending ? view_moves_written : view_moves_read;
   assign view_staged   = view_staged_written ? staged_view_read : 9'd1;
 
   // The limit is the staged size once the read point has wrapped since the

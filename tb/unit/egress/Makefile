@@ -71,7 +71,7 @@ mutants:
 	    no_read_point_check) file=egress_merge.sv; lines=1; \
 	      sed -i 's/assign late_now      = is_late || passed || state_changed || (at_read_point \&\& !slot_valid);/assign late_now      = is_late || state_changed;/' $$dir/rtl/$$file ;; \
 	    window_end_unchecked) file=egress_merge.sv; lines=1; \
-	      sed -i 's/assign state_changed = (window_closed ? window_cut || (view_state != WINDOW \&\& view_state != PLAYING) : view_state != expected_state)/assign state_changed = 1'"'"'b0/' \
+	      sed -i 's/assign state_changed = window_closed ? window_cut || (view_state != WINDOW \&\& view_state != PLAYING) : view_state != expected_state;/assign state_changed = 1'"'"'b0;/' \
 	        $$dir/rtl/$$file ;; \
 	    set_wins_over_clear) file=egress_merge.sv; lines=3; \
 	      sed -i -e 's/assign slot_write   = write_valid;/assign slot_write   = write_valid_late;/' \

@@ -252,6 +252,37 @@ module tb_egress;
         && int'(dut.merge_input.word_data[58:43]) == watch_number)
       watch_tick = int'(tick);
 
+  // RING WRAP PROBE
+  // For wrap_channel, the tick of every grant, the slot of every cell read
+  // for play, and the ticks at which each cell's header leaves its FIFO and
+  // its decision is made. The merge reports a decision a cycle later. A
+  // test that maps ring entry i to page i reads the ring position as the
+  // slot number, and wraps_seen counts the drops in it as they happen.
+  int wrap_channel = -1;
+  int grant_ticks [$];
+  int read_positions [$];
+  int merge_entered [$];
+  int merge_numbers [$];
+  int merge_decided [$];
+  int wraps_seen = 0;
+
+  always @(posedge core_clk)
+    if (wrap_channel >= 0) begin
+      if (dut.grant[wrap_channel]) grant_ticks.push_back(int'(tick));
+
+      if (dut.read_valid && dut.read_header && int'(dut.read_channel) == wrap_channel) begin
+        if (read_positions.size() > 0 && int'(dut.read_slot) < read_positions[$]) wraps_seen++;
+        read_positions.push_back(int'(dut.read_slot));
+      end
+
+      if (dut.merge_input.word_valid && dut.merge_input.word_index == 3'd0
+          && int'(dut.merge_input.word_data[63:59]) == wrap_channel) begin
+        merge_entered.push_back(int'(tick));
+        merge_numbers.push_back(int'(dut.merge_input.word_data[58:43]));
+      end
+      if (dut.cell_merged && int'(dut.run_channel) == wrap_channel) merge_decided.push_back(int'(tick) - 1);
+    end
+
   // MERGE OCCUPANCY PROBE
   int merge_words = 0;
   int merge_first = -1;
@@ -493,6 +524,13 @@ module tb_egress;
     watch_channel = -1;
     watch_number  = -1;
     watch_tick    = -1;
+    wrap_channel  = -1;
+    grant_ticks.delete();
+    read_positions.delete();
+    merge_entered.delete();
+    merge_numbers.delete();
+    merge_decided.delete();
+    wraps_seen = 0;
     taken_wanted = 1'b0;
     alarm_counts = '{0, 0, 0};
     core_reset <= 1'b0;

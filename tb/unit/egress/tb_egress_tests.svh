@@ -1485,6 +1485,152 @@ task automatic test_clearing_one_slot_a_cycle();
   check(armed, "cell 23 finds the sweep over, arms the channel and is the first cell played");
 endtask
 
+// RING SIZE CHANGED WITH A CELL IN THE MERGE
+// One channel of seven words at 4.5 Gb/s sends a cell every 448/45 ticks,
+// with L at 20 us. The merge holds a cell of the channel in nine of every
+// ten cycles, and about 170 cells wait ahead of the read point, which fits
+// every ring size used here, so no cell is late, early or missing. Ring
+// entry i is page i, so a slot number read for play is a ring position.
+//
+// The source and the NCO run at the same rate, so the grant that makes a
+// wrap keeps its place against the cells in the merge. With cells reaching
+// their FIFOs exactly 3 us after their stamps, that grant falls on the
+// decision of a cell and no cell is raced. Five ticks more, which stand for
+// the fill and link path that the bench leaves out, move it to the middle
+// of a cell.
+localparam int          RESIZE_CHANNEL = 6;
+localparam int          RESIZE_CELLS   = 1200;
+localparam int          RESIZE_LATENCY = 2000;
+localparam int          RESIZE_DELAY   = 305;
+localparam logic [47:0] WORDS_4G5      = 48'hB400_0000_0000;    // 0.703125 words a tick
+
+task automatic start_resize_stream(input int pages, output logic [31:0] base);
+  restart();
+  set_timing(RESIZE_LATENCY, 800, 4, 255);
+  set_channel(RESIZE_CHANNEL, 1'b1, 7, pages, 0, WORDS_4G5);
+  wrap_channel = RESIZE_CHANNEL;
+  base = tick + 32'd20;
+  for (int n = 0; n < RESIZE_CELLS; n++) begin
+    logic [31:0] stamp;
+    stamp = base + 32'(448 * n / 45);
+    send_at(n % 10, RESIZE_CHANNEL, n, 7, stamp, stamp + 32'(RESIZE_DELAY));
+  end
+endtask
+
+task automatic wait_wraps(input int count, input logic [31:0] limit);
+  while (wraps_seen < count && $signed(tick - limit) < 0) @(posedge core_clk);
+endtask
+
+// Cells of the merge whose header has left the FIFO by a tick and whose
+// decision comes after it, and the first of their numbers.
+function automatic int merging_at(input int at, output int first);
+  int count;
+  count = 0;
+  first = -1;
+  foreach (merge_entered[i])
+    if (merge_entered[i] <= at && (i >= merge_decided.size() || merge_decided[i] > at)) begin
+      if (count == 0) first = merge_numbers[i];
+      count++;
+    end
+  return count;
+endfunction
+
+// The wraps are found where the position read for play drops, and each one
+// is placed at the grant of the last word of the cell before it. The size
+// of a lap is its last position plus one, and a wrap changes the size when
+// the laps on either side of it differ. The snapshot is taken as the last
+// cell starts to play, because the filler after it counts as missing a few
+// cycles after its last word. The played words show whether the last cell
+// itself was missing.
+task automatic finish_resize_stream(input logic [31:0] base, input int new_sizes [$]);
+  int none [$] = '{};
+  logic [31:0] last_due;
+  int late_count, early_count, duplicate_count, missing_count, rearms, rearms_in_stream;
+  int lap_size [$];
+  int wrap_grant [$];
+  int changed_to [$];
+  bit raced;
+  string laps, changes;
+  // counters as the last cell starts
+  last_due = base + 32'(448 * (RESIZE_CELLS - 1) / 45 + RESIZE_LATENCY);
+  while (played_count[RESIZE_CHANNEL] <= 7 * (RESIZE_CELLS - 1) && $signed(tick - last_due) < 2000) @(posedge core_clk);
+  rearms_in_stream = rearm_counts[RESIZE_CHANNEL];
+  take_snapshot();
+  get_counter(RESIZE_CHANNEL, 10, late_count);
+  get_counter(RESIZE_CHANNEL, 11, early_count);
+  get_counter(RESIZE_CHANNEL, 12, duplicate_count);
+  get_counter(RESIZE_CHANNEL, 13, missing_count);
+  get_counter(RESIZE_CHANNEL, 14, rearms);
+
+  // wraps and laps
+  for (int k = 1; k < RESIZE_CELLS && k < read_positions.size() && 7 * k <= grant_ticks.size(); k++)
+    if (read_positions[k] < read_positions[k-1]) begin
+      lap_size.push_back(read_positions[k-1] + 1);
+      wrap_grant.push_back(grant_ticks[7 * k - 1]);
+    end
+
+  // size changes and the cells in the merge at each
+  laps    = "";
+  changes = "";
+  raced   = 1'b1;
+  foreach (lap_size[j]) begin
+    laps = {laps, j == 0 ? "" : ", ", $sformatf("%0d", lap_size[j])};
+    if (j > 0 && lap_size[j] != lap_size[j-1]) begin
+      int cells, first;
+      cells = merging_at(wrap_grant[j-1], first);
+      changed_to.push_back(lap_size[j]);
+      changes = {changes, changes == "" ? "" : ", ",
+                 $sformatf("to %0d at base+%0d with %0d in the merge from cell %0d", lap_size[j],
+                           wrap_grant[j-1] - int'(base), cells, first)};
+      if (cells == 0) raced = 1'b0;
+    end
+  end
+  $display("  laps of %s positions; size changed %s; %0d late, %0d early, %0d missing, %0d duplicate, %0d re-arms",
+           laps, changes == "" ? "never" : changes, late_count, early_count, missing_count, duplicate_count, rearms);
+  check(raced && changed_to == new_sizes, "the size changes as written, each time with a cell in the merge");
+  check(late_count == 0 && early_count == 0 && missing_count == 0 && duplicate_count == 0,
+        "no cell is late, early, missing or a duplicate");
+  check(rearms == 0 && rearms_in_stream == 0, "the channel does not re-arm");
+  check(played_matches(RESIZE_CHANNEL, 0, RESIZE_CELLS - 1, 7, none), "every cell plays its own words");
+endtask
+
+// The ring grows from 27 to 28 pages, and two wraps later to 29. A cell
+// decided after the wrap lands where it was classified, because its
+// position lies below the old size.
+task automatic test_ring_grow_in_play();
+  logic [31:0] base, value;
+  int wraps_before;
+  start_resize_stream(27, base);
+  wait_tick(base + 32'd2500);
+  reg_set(16'h8000 + 16'(256 * RESIZE_CHANNEL + 27), 32'd27);
+  reg_set(channel_register(RESIZE_CHANNEL, 2), 32'd28);
+
+  wraps_before = wraps_seen;
+  wait_wraps(wraps_before + 2, base + 32'd8000);
+  reg_get(channel_register(RESIZE_CHANNEL, 2), value);
+  check(wraps_seen == wraps_before + 2 && value == 32'd28, "two wraps pass after the first write and RING_PAGES reads 28");
+  reg_set(16'h8000 + 16'(256 * RESIZE_CHANNEL + 28), 32'd28);
+  reg_set(channel_register(RESIZE_CHANNEL, 2), 32'd29);
+
+  finish_resize_stream(base, '{224, 232});
+endtask
+
+// The ring shrinks from 28 to 27 pages. A shrink may drop a cell placed past
+// the next wrap at or beyond the new size, or one whose last words land in
+// the page that leaves, but with about 170 cells ahead of the read point
+// against 216 positions neither can happen, so every cell must be stored
+// and play.
+task automatic test_ring_shrink_in_play();
+  logic [31:0] base, value;
+  start_resize_stream(28, base);
+  wait_tick(base + 32'd2500);
+  reg_set(channel_register(RESIZE_CHANNEL, 2), 32'd27);
+  reg_get(channel_register(RESIZE_CHANNEL, 2), value);
+  check(value == 32'd27, "RING_PAGES reads 27");
+
+  finish_resize_stream(base, '{216});
+endtask
+
 task automatic run_tests();
   string only;
   int    ran;
@@ -1517,6 +1663,8 @@ task automatic run_tests();
   if (only == "" || only == "run_stops_fast") begin test_name = "run_stops_fast"; test_run_stops_fast(); ran++; end
   if (only == "" || only == "full_rate_run_one") begin test_name = "full_rate_run_one"; test_full_rate_run_one(); ran++; end
   if (only == "" || only == "clearing_one_slot_a_cycle") begin test_name = "clearing_one_slot_a_cycle"; test_clearing_one_slot_a_cycle(); ran++; end
+  if (only == "" || only == "ring_grow_in_play") begin test_name = "ring_grow_in_play"; test_ring_grow_in_play(); ran++; end
+  if (only == "" || only == "ring_shrink_in_play") begin test_name = "ring_shrink_in_play"; test_ring_shrink_in_play(); ran++; end
   test_name = "bench";
   check(ran > 0, "a test was run");
 endtask

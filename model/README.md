@@ -44,11 +44,10 @@ The model steps the 10 ns core tick. Link events fall on the same grid, because 
 | Merge | round robin over the RX FIFOs, eight ticks a cell, header check, classify, test and commit stages, page table, slot table with SECDED words, late, early and duplicate drops, staged ring sizes |
 | Playout | arming with the kept read point, reorder window and start, Clearing after a run of late, early or missing cells, NCO per channel, round-robin scheduler with first words withheld at the run, filler for missing cells |
 
-The merge and the playout follow the specification's Merge, Pages and slots, Channel start and re-arm, and Scheduler and NCO sections, with rules P1 to P11 of its pipeline model. A cell is classified one tick after its header leaves the RX FIFO, tested at three ticks and committed at ten, and the slot check of a first word reaches the run eight ticks after its grant, so a filler block plays on until then. Besides the rules, a cell whose channel is armed again between its classification and its commit is dropped as late. A window ends on the first tick at or after its timer by which a cell has been stored, and a channel whose lowest cell is due by then re-arms. A run length of 0 turns the re-arm off, as in the RTL. The RTL differs in three cases, so the model and the RTL can disagree near them:
+The merge and the playout follow the specification's Merge, Pages and slots, Channel start and re-arm, and Scheduler and NCO sections, with rules P1 to P11 of its pipeline model. A cell is classified one tick after its header leaves the RX FIFO, tested at three ticks and committed at ten, and the slot check of a first word reaches the run eight ticks after its grant, so a filler block plays on until then. Besides the rules, a cell whose channel is armed again between its classification and its commit is dropped as late. A window ends on the first tick at or after its timer by which a cell has been stored, and a channel whose lowest cell is due by then re-arms. A run length of 0 turns the re-arm off, as in the RTL. The RTL differs in two cases, so the model and the RTL can disagree near them:
 
 - it ends a window up to 39 ticks later,
-- it re-arms a channel whose lowest cell is due within 16 ticks of the window's check,
-- it drops as late a cell classified before a wrap that changes the ring size and decided after it, where the model stores a cell whose ring position is unchanged.
+- it re-arms a channel whose lowest cell is due within 16 ticks of the window's check.
 
 Every counter of the register map that these parts feed is kept, under its register name in lower case. The egress words go to the model's own `Scoreboard`, and can be recorded.
 

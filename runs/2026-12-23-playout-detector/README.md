@@ -22,7 +22,7 @@ Three faults were reported against the egress unit and the reference model, and 
 |---|---|---|---|
 | Detector records again only after an update that took a sample | top `ci_dpll_rearm` | card completes a sample recorded at tick 190505 while the model's detector is idle, on channels 14 to 18; DPLL_STATE 0xffffff00 against 0 | passes, every sample, update and load equal to the model's |
 | Update takes a sample 128 ticks old, not 127 | model `dpll_schedule_sample_age`, DPLL unit `sample_age` | (new rule) | pass; fail with the age set to 127 |
-| Detector after a missing cell | The detector now waits after a discard until its tick is 128 past the discarded record, in the RTL (an 8-bit age a channel, about 13 LUT4 equivalents) and in the model, and the simulation stops on a discard 128 ticks or more after its record._TEST | | |
+| Detector after a missing cell | top `ci_dpll_missing` | the card recorded cell 1570 and the model cell 1569 | passes |
 | Model cell path, P8 to P11 | ten model tests `cell_path_*` | six failed on the old model | 10 of 10 |
 | Every word on its credit at REARM_RUN 1 | egress unit `full_rate_run_one` | 3,079 of 3,094 words off credit at 4.9 Gb/s and 2,020 of 2,030 at 5 Gb/s, by up to 379 cycles, two re-arms | every word on its credit, no re-arm |
 | Clearing at one slot a cycle | egress unit `clearing_one_slot_a_cycle` | sweep over 452 cycles after entry, so the next cell was dropped and cell 24 became the start | 320 slots back to back from n + 6, cell 23 the start |
