@@ -55,8 +55,8 @@ Figures below name the commit or run record they come from.
 | Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commits 846a9c9 and e60c18f |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm, the same again on the model of commits a28abdb and 7424d46 after the detector and cell-path changes | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.661 ns (3.275 ns with the budget read as effects) through retrains, two losses of the measurement link and a loss 60 ms after the lock, with the PLL phase term at 0.9 ns, twice the specification's bound of 0.45 ns | `runs/model_time/README.md`, commit f91ab4f |
-| Unit testbenches | cdc_fifo, dpll (11), egress (115: with `ring_grow_in_play` and `ring_shrink_in_play`, which failed on the RTL before the size-changing wrap repair, and the earlier round's `full_rate_run_one`, `clearing_one_slot_a_cycle` and `missing_sample`, each failing on the RTL before its change), host (125), ingress, link_pcs, link_queue, time (76: the raw-time bench's 24 cases over release edges, divider phases, clock skews and arrivals, and the PLL phase bench's 2); no known failures | `make unit-test`, commits 7424d46, a50afbd and this commit; `runs/2026-12-23-playout-detector/README.md`, `runs/2026-12-24-ring-resize/README.md` |
-| Top-level testbench | 26 CI cases pass, none listed as known failures, on this commit; `ci_ring_grow` failed on the RTL before the size-changing wrap repair (`runs/2026-12-24-ring-resize/README.md`); 25 passed on commits 7424d46 and a50afbd; `ci_dpll_rearm` and `ci_dpll_missing`, whose DPLL monitor runs the model's own recorder, each failed before the change they cover (`runs/2026-12-23-playout-detector/README.md`); earlier (`make -C tb/top test` on commit fb6d0db at ten cases in parallel took 2 min 16 s with the 21 cases it had, and the two later cases took 84 and 68 s of CPU each); the six new cases of this round each failed on the RTL before its repair (`runs/2026-12-23-defects/README.md`); the 23 CI cases passed again on commit 3976696 in its CI; the five release cases passed on commit 679fbb7, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`), and `release_servo_switch_valid` passed on the servo repair before it was merged (about 1,480 s of CPU), not yet on the merged main; line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
+| Unit testbenches | cdc_fifo, dpll (11), egress (115: with `ring_grow_in_play` and `ring_shrink_in_play`, which failed on the RTL before the size-changing wrap repair, and the earlier round's `full_rate_run_one`, `clearing_one_slot_a_cycle` and `missing_sample`, each failing on the RTL before its change), host (125), ingress, link_pcs, link_queue, time (76: the raw-time bench's 24 cases over release edges, divider phases, clock skews and arrivals, and the PLL phase bench's 2); no known failures | `make unit-test`, commits 7424d46, a50afbd and a28443a; `runs/2026-12-23-playout-detector/README.md`, `runs/2026-12-24-ring-resize/README.md` |
+| Top-level testbench | 26 CI cases pass, none listed as known failures, on commit a28443a and in its CI from a clean clone; `ci_ring_grow` failed on the RTL before the size-changing wrap repair (`runs/2026-12-24-ring-resize/README.md`); 25 passed on commits 7424d46 and a50afbd; `ci_dpll_rearm` and `ci_dpll_missing`, whose DPLL monitor runs the model's own recorder, each failed before the change they cover (`runs/2026-12-23-playout-detector/README.md`); earlier (`make -C tb/top test` on commit fb6d0db at ten cases in parallel took 2 min 16 s with the 21 cases it had, and the two later cases took 84 and 68 s of CPU each); the six new cases of this round each failed on the RTL before its repair (`runs/2026-12-23-defects/README.md`); the 23 CI cases passed again on commit 3976696 in its CI; the five release cases passed on commit 679fbb7, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`), and `release_servo_switch_valid` passed on the servo repair before it was merged (about 1,480 s of CPU), not yet on the merged main; line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
 | Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, and, on commit e60c18f with the committed flow, one link's PCS 171.8 to 174.1 MHz on three seeds (879 logic cells, its registers 268 at 205 to 211 MHz) and its framer 165.6, 163.1 and 177.7 MHz on seeds 1 to 3 (1,009 logic cells), against the 167 MHz aim; the fourth round's sizes by unit in the whole design are in the fourth run record | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5 |
 | Whole design synthesized and packed | commit e60c18f (run K): 63,135 LUT4s before packing (75 %), 66,197 logic cells after (79 %), 56,020 flops, 173 DP16KD, 549 LUT RAM cells, with every synchronous clear in logic except the NCO channels'; by unit, egress 18,358, each link 2,997 to 3,223 (PCS, queue, framer and time stamper), ingress 3,808, time unit 3,768, DPLL 2,404 and its crossing 992, host 1,715, spray 820 LUT4s; commit 846a9c9 came to 70,631 LUT4s (88 % of the logic cells) | `runs/2026-12-22-pnr-fourth/README.md` |
 | I/O timing budgets | written for the ingress and egress framer buses, the host port and the link lanes; only the host port closes (least margin 22.3 ns on assumed CPU figures), the others cannot be judged without device figures that are not available here | `doc/io_budget.rst`, `make io-budget`, commit ebdee66 |
@@ -65,9 +65,9 @@ Figures below name the commit or run record they come from.
 
 ### Known issues
 
-- The design does not route. Commit e8ab5ef synthesizes to 51,527 LUT4 cells, 5,199 CCU2C, 56,672 flip-flops and 171 DP16KD (Yosys statistics), against 49,847 LUT4 cells on commit 3d42735 and 52,780 on fb6d0db, the playout repairs taking most of the growth; nextpnr packs it into 68,533 logic cells (81 %), commit 3976696 into 68,520, and commit a50afbd, with this round's playout read ahead, one-slot sweep, timing repairs and detector changes, into 70,606 (84 %, 67,228 LUT4s), against 69,772 for da498e2, 66,540 for d1b063c and 66,197 for e60c18f. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,800 logic cells a link out of context, the framer 1,009 of them, against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 8,400 in the whole design, 425 to 479 a link, against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
+- The design does not route. Commit e8ab5ef synthesizes to 51,527 LUT4 cells, 5,199 CCU2C, 56,672 flip-flops and 171 DP16KD (Yosys statistics), against 49,847 LUT4 cells on commit 3d42735 and 52,780 on fb6d0db, the playout repairs taking most of the growth; nextpnr packs it into 68,533 logic cells (81 %), commit 3976696 into 68,520, and commit a50afbd, with this round's playout read ahead, one-slot sweep, timing repairs and detector changes, into 70,606 (84 %, 67,228 LUT4s), commit a28443a into 70,524 (84 %, 67,146 LUT4s), against 69,772 for da498e2, 66,540 for d1b063c and 66,197 for e60c18f. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,800 logic cells a link out of context, the framer 1,009 of them, against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 8,400 in the whole design, 425 to 479 a link, against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about one LUT4 a flip-flop. The flow keeps only the NCO channels' clears in the flip-flops (64 groups, 4,608 flip-flops). Keeping every clear of 64 or more flip-flops stalled the legaliser for over an hour. How long it takes also depends on timing-driven placement, which made it run for over 28 min on two seeds of commit e60c18f, against under two minutes without, so `flow/pnr.sh` places without timing weights for now; keeping the link framers' and PCS counters' clears as well still stalled it for over 20 min without timing weights (fourth run record). Timing closure will need timing-driven placement back.
-- Out of context the egress unit reaches 97.05, 96.04, 96.25 and 96.98 MHz on core_clk on seeds 1 to 4 (22,135 LUT4s, this commit's RTL, `runs/2026-12-24-ring-resize/README.md`), all below the 100 MHz clock and far from the 133 MHz aim. The RTL before the size-changing wrap repair, which only removes logic, gave 101.82, 99.42, 103.24 and 97.25 MHz (commit a50afbd), and 86.51 and 96.14 MHz on seeds 1 and 2 before the previous round's repairs. Routing is 75 to 80 % of every worst path, any change in the unit moves a seed by up to 7 MHz, and the worst endpoints are the merge's first stage behind the playout's view block RAMs (4.85 ns clock to output), the playout's withhold behind the scheduler's grant, the page-table look-up and the Clearing engine. Working the withhold out for both outcomes of the grant took it off the worst lists of two seeds for 1,133 LUT4s and was not taken; the view needs the block RAMs' output registers and the channel chosen a cycle earlier. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
+- Out of context the egress unit reaches 97.05, 96.04, 96.25 and 96.98 MHz on core_clk on seeds 1 to 4 (22,135 LUT4s, commit a28443a, `runs/2026-12-24-ring-resize/README.md`), all below the 100 MHz clock and far from the 133 MHz aim. The RTL before the size-changing wrap repair, which only removes logic, gave 101.82, 99.42, 103.24 and 97.25 MHz (commit a50afbd), and 86.51 and 96.14 MHz on seeds 1 and 2 before the previous round's repairs. Routing is 75 to 80 % of every worst path, any change in the unit moves a seed by up to 7 MHz, and the worst endpoints are the merge's first stage behind the playout's view block RAMs (4.85 ns clock to output), the playout's withhold behind the scheduler's grant, the page-table look-up and the Clearing engine. Working the withhold out for both outcomes of the grant took it off the worst lists of two seeds for 1,133 LUT4s and was not taken; the view needs the block RAMs' output registers and the channel chosen a cycle earlier. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
 - The RTL ends a reorder window up to 39 cycles after P8 would. The window sweep reads each channel's record in turn, one a cycle, and gives up its read in the cycle of a header at stage 0 of the merge, which reads the record itself. Headers are at least eight cycles apart, so the sweep reads every channel at least once in any 37 consecutive cycles, and the start or re-arm is issued three cycles after the read. The 39 cycles are counted from the later of two cycles: the first in which the card tick reaches the window's end (the tick two cycles after the arming cell's header enters the merge, plus `REORDER_WINDOW`), and the one in which the window's first stored cell is committed. The channel's state changes on the edge after the issue. A start also needs its lowest cell due at least 16 ticks after the sweep's check, or the channel re-arms instead.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
@@ -79,7 +79,7 @@ Figures below name the commit or run record they come from.
 - The PCS decoder rework (commit 1ab202d) decodes only valid code words exactly, so the data of a pair flagged with an error differs from before, and the unit testbench's error burst now counts 9 code errors where it counted 15. The specification does not fix which invalid words count, and the bench checks only that at least 8 are counted.
 - In a trial, yosys-slang evaluated a `case` statement inside an `initial` block wrongly (it took the last item or the default), so a table filled that way would synthesize with wrong contents. No committed RTL fills a table that way.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
-- CI of commit a50afbd took 429 s from a clean clone with the 25 CI cases and the stand-in route of seed 1 (3976696: 340 s; e8ab5ef: 329 s; da498e2: 305 s; e60c18f: 686 s; earlier runs on a loaded machine took up to 1,388 s), so the margin to the aim of twenty minutes depends on the machine's load.
+- CI of commit a28443a took 505 s from a clean clone with the 26 CI cases and the stand-in route of seed 1 (a50afbd: 429 s; 3976696: 340 s; e8ab5ef: 329 s; da498e2: 305 s; e60c18f: 686 s; earlier runs on a loaded machine took up to 1,388 s), so the margin to the aim of twenty minutes depends on the machine's load.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
 - The left raw time base relies on a timed crossing from `link_clk_left` into `core_clk`. With `core_clk` set 0.75 ns late at PLL LL, its derived window is 0.70 to 1.60 ns of arrival, with 0.30 to 0.90 ns of clock-tree skew (0.40 ns from nextpnr's clock paths, the rest assumed), +/-0.15 ns of jitter and 0.10 ns of setup and hold (assumed), and the fine phase step taken as exact (assumed). On the stand-in design of `make crossings` the arrivals are 0.974 to 1.166 ns on seeds 1 to 4 (`runs/2026-12-23-time-base-crossings/README.md`). The whole design has not been routed, nextpnr places the toggle and its sampler freely, and an arrival outside the window would put left raw time 2 ns off until the next core reset with nothing on the chip to show it; `scripts/cdc_report.py` fails such a routed design.
 - On seed 4 of the stand-in, the right base's phase sampler arrives at 1.553 ns, above its bound of 1.50 ns, which sets the right raw time's error before a left link calibrates it (-2.25 to +1.75 ns), so `make crossings` fails on seed 4. Its toggle and sampler were placed three rows and two columns apart. CI routes seed 1 only (1.166 ns). Placing the pairs, or a wider bound with a larger error before calibration, would clear it; neither was done.
