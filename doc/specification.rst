@@ -279,7 +279,7 @@ Ingress SAR
 
 The capture takes the bus with IDDRX1F cells clocked by ``ingress_clk``, so a word, its ``valid`` and its channel enter the CDC FIFO together. Words with ``valid`` low are not written. While the ingress domain is in reset the capture takes nothing, and those words are lost and not counted. While the core is in reset the FIFO is flushing, and the words that find it so are lost and counted in the core as ingress drops once it is up, together with the words that the flush discards from the FIFO and from open cells.
 
-Segmentation reads one word a cycle, except that a word that opens a cell takes two, because the cell's header is written to the pool in the cycle before it. The first payload word of a cell takes a free pool slot and records the card tick as the cell's stamp. Each word goes to the next payload position of its channel's open cell. When the channel has ``W`` words, the cell is closed and queued for the spray with its header, and the channel's sequence number advances. A word that finds no free slot is dropped and counted, and its channel's open cell is unaffected. A channel that is disabled drops its words and counts them. A channel disabled in the middle of a cell keeps its open cell, and the words after it is enabled again complete it.
+Segmentation reads one word a cycle, except that a word that opens a cell takes two, because the cell's header is written to the pool in the cycle before it. The first payload word of a cell takes a free pool slot and records the card tick as the cell's stamp. Each word goes to the next payload position of its channel's open cell. When the channel has ``W`` words, the cell is closed and queued for the spray with its header, and the channel's sequence number advances. A word that finds no free slot is dropped and counted, and its channel's open cell is unaffected. A channel that is disabled drops its words and counts them. A channel disabled in the middle of a cell discards its open cell when the write is issued and counts its words. The first word after it is enabled again opens a new cell, with the sequence number that the discarded cell had and a stamp of its own.
 
 After a flush of the ingress CDC FIFO, every channel that has opened a cell since the core reset moves its sequence number on by 16,384 at its next cell. The jump lies beyond the largest ring (2,048 positions) and short of the late half of the sequence space, so the egress takes the new cells as early. With the cells lost in the reset, which are missing at play, they make a run that re-arms the channel (see Channel start and re-arm), and the channel plays again from the new stamps plus ``L``. Without the jump the sequence would run on across the words lost in the reset, and the channel would play early by the length of the reset. The cells sent from the reset until the re-arm are lost, which takes about ``L`` plus the run of the channel's cells. A copy of an older cell then lies 16,384 behind the read point and is late.
 
