@@ -9,6 +9,7 @@
 #include "sar/dpll.hpp"
 #include "sar/nco.hpp"
 #include "sar/scoreboard.hpp"
+#include "sar/start.hpp"
 
 namespace sar {
 
@@ -131,6 +132,7 @@ public:
 
     // Sources and host
     void pause_source(int channel, int64_t duration);
+    void stall_framer(int64_t duration);   // the framer holds its words and then sends them at bus rate
     void stop_sources();
     void stage_pages(int channel, unsigned pages);
     bool inject_buffer_error(int channel, uint16_t sequence, int word, uint64_t flip);
@@ -140,6 +142,7 @@ public:
     const ChannelCounters& channel(int channel) const;
     ChannelState channel_state(int channel) const;
     uint16_t read_point(int channel) const;
+    const ChannelStart& start(int channel) const;
     unsigned ring_pages(int channel) const;
     const ChannelNco& nco(int channel) const;
     const DpllChannel& dpll(int channel) const;
