@@ -195,7 +195,7 @@ Channel ``c`` (0 to 31) has its registers at ``0x0200 + 16c``, in the core domai
      - ``INCREMENT_HIGH``
      - RW
      - 0
-     - NCO increment bits 47:32; a write here loads the whole increment and the word period that the start tick uses (specification, Start tick), so the host writes it before it enables the channel
+     - NCO increment bits 47:32; a write here loads the whole increment
    * - 5
      - ``CHANNEL_STATE``
      - RO

@@ -386,9 +386,9 @@ Channel start and re-arm
    * - Armed
      - the first cell sets ``h`` as rule P11 gives (its sequence less the reorder depth ``R``, or the kept ``h`` for a cell 0 to ``R - 1`` ahead of it) and ``q`` to 0, and starts the reorder window
    * - Window
-     - cells are stored, and the lowest sequence stored is tracked with its position and stamp, and the least estimate with its due (see Start tick)
+     - cells are stored, and the lowest sequence stored is tracked with its position and stamp
    * - Playing
-     - the read point is the lowest sequence stored at the end of the window, and its first word is due on the start tick ``T``
+     - the read point is the lowest sequence stored at the end of the window, due at its stamp plus ``L``
    * - Clearing
      - the ring's valid bits are cleared one slot a cycle, then the channel is armed again, or disabled if its egress enable was cleared. One channel is swept at a time. A channel that enters Clearing in cycle ``n`` with no other sweep in progress has its first slot cleared in cycle ``n + 6`` and is armed from cycle ``n + 6 + 8P``, one cycle later for each cycle in which the sweep gives way. The sweep gives way to the playout's slot checks and clears and to its reads ahead, each of which delays it by a cycle, and its page look-ups take the cycles that the playout's look-ups leave
 
@@ -402,37 +402,19 @@ A first word whose slot was read valid before its grant cannot prove missing, be
 
 At a start the first cell to arrive sets ``h`` at most ``R`` cells behind it, so cells more than ``R`` behind it are late. Because the fabric may skew links by up to 18 us (2 to 20 us of delay), a channel whose cells in 18 us outnumber ``R`` may lose its first cells at every start, and ``R`` (at most 15) bounds the skew that a start tolerates to ``R`` of the channel's cells.
 
-A channel never starts from a cell that is already due. In Armed and Window such a cell is dropped as late, because a cell left open across a source pause carries a stale stamp. If the start tick is due by the end of the window, the channel re-arms instead of starting late. The reorder window must therefore be shorter than ``L - F - D_max`` for every channel, and the least ``L`` leaves 29.5 us for it against the default of 20 us.
-
-Start tick
-^^^^^^^^^^
-
-A cell's stamp is the tick at which its first payload word leaves the ingress FIFO. Words that the framer holds during a stall or while its clock is stopped reach the card late, up to the 800 words of the Ingress section, and their cells are stamped late by the time they were held. A start at the stamp plus ``L`` of such a cell would make the channel's whole schedule late by the hold, and its live cells would then arrive further ahead of their turn than the ring holds. The start therefore takes its tick from the cell whose stamp is earliest for its place in the sequence, measured with the channel's cell period.
-
-A host write of ``INCREMENT_HIGH`` loads ``B`` and sets the channel's word period ``u = floor(2^56 / B)``, in units of 2^-8 tick, saturated to 2^24 - 1, so a ``B`` of 0 gives 2^24 - 1. The cell period is ``p = W x u`` (27 bits). One serial divider serves all channels and keeps a pending flag and a copy of ``B`` for each, so a write that finds it busy waits and a later write of the same channel replaces it. The table holds ``u`` 31 cycles after the write when the divider is idle, and a write that finds it busy waits 29 cycles for each divide served before it. The host port makes one access per SPI frame (7.2 us), so its writes always find the divider idle. The model takes ``u`` from the write on, and the difference is never seen because the host writes ``B`` before it enables the channel.
-
-A cell that is stored gives, at its commit, the estimate ``E = (due x 2^8 - d x p) mod 2^40``, where ``due`` is its stamp plus ``L`` and ``d`` its offset from the read point against which it was stored (``d x p`` fits in 38 bits). ``E`` is the tick, in units of 2^-8 tick, at which the cell at the read point would be due by this cell's stamp. Estimates are compared as differences modulo 2^40, and ``X`` is below ``Y`` when bit 39 of ``(X - Y) mod 2^40`` is set. The tick of a commit is that of the cycle in which the cell's valid bit is set.
-
-- In the window the channel keeps the least estimate ``Emin`` of the cells stored, with the due of the cell that gave it. These are the cells whose commit the lowest-sequence tracking sees (rule P8). The first cell stored sets both, and a later one replaces them when its estimate is below ``Emin``. A cell classified in Window whose commit comes after the window's end gives no estimate.
-- At the end of the window the lowest cell stored has offset ``o`` and due ``D``, and its estimate is ``E0 = (D x 2^8 - o x p) mod 2^40``. If ``Emin`` is below ``E0 - 2^13``, more than 32 ticks below, the start tick is ``T = ((D x 2^8 - (E0 - Emin)) mod 2^40) >> 8`` and the anchor ``A`` is the due of the cell that gave ``Emin``. Otherwise ``T = A = D``. Without held cells every estimate lies within a few ticks of ``E0``, and the channel starts at exactly the stamp plus ``L`` of its lowest cell. Because ``u`` is rounded down, an estimate from offset ``d`` comes out late by less than ``d x W / 256`` ticks (56 ticks at ``d`` of 2,047 and ``W`` of 7), never early, so the rounding cannot move a start.
-- The re-arm rule of this section applies to ``T``, with the margin of 16 ticks after the window sweep's check.
-- From the start until tick ``T``, a cell classified while the channel is Playing and stored gives an estimate ``E`` against the start's read point. If ``E`` is below ``T x 2^8 - 2^13`` and ``E >> 8`` is at least 16 ticks after the tick of the cell's commit, ``T`` becomes ``E >> 8`` and ``A`` the cell's due. From tick ``T`` on no estimate is kept.
-
-A move of ``T`` leaves on the start port, with the start's read point, six or seven cycles after the commit, in a cycle that the window sweep keeps free of issues and arms. The NCO compares the new tick from two cycles later, against the tick of the cycle before, which is at most nine ticks after that of the commit (one of them a skip). The new ``T`` is then still seven or more ticks ahead, and the old one is at least 33 ticks after the new, so a move never reaches a channel that has loaded. The playout takes no part in a move.
-
-Estimates stop at the first word. A catch-up whose first live cell is stored less than 16 ticks before the start tick that it would give is not corrected, and the channel then plays late by the hold of the cell that set ``T``. By the Latency bounds section this needs a catch-up plus hold longer than about ``L - F - D_max``, 29.5 us at the least ``L``.
+A channel never starts from a cell that is already due. In Armed and Window such a cell is dropped as late, because a cell left open across a source pause carries a stale stamp. If the lowest cell stored is due by the end of the window, the channel re-arms instead of starting late. The reorder window must therefore be shorter than ``L - F - D_max`` for every channel, and the least ``L`` leaves 29.5 us for it against the default of 20 us.
 
 Scheduler and NCO
 ~~~~~~~~~~~~~~~~~
 
 Each channel has a 48-bit NCO that adds its increment ``I`` every core cycle once the channel is playing. Every carry out of bit 47 earns one word credit, so the word rate is ``I x 1e8 / 2^48`` per second. The scheduler grants one word a cycle, round robin among channels with credit, and the egress bus carries the granted word. A cell at the read point plays its ``W`` payload words and is then cleared from the slot table. If the slot is empty when its first word is granted, ``W`` filler words of zero are played with ``valid`` high, and the cell is counted as missing.
 
-On the start tick ``T`` (see Start tick), the accumulator is loaded with ``2^48 - I``, so the add of that tick carries. The first word is earned on ``T`` with a residue of 0, so every channel starts exactly on ``T`` whatever its rate, and the cells up to the anchor cell play on the anchor cell's schedule, before their own due. Starting from 0 instead would put every word of a channel one word period late, 31 us for a 2.048 Mb/s channel, which no loop could remove without breaking the rate target.
+On the tick at which the channel's first cell is due, the accumulator is loaded with ``2^48 - I``, so the add of that tick carries. The first word is earned on the due tick with a residue of 0, and every channel starts at exactly its stamp plus ``L`` whatever its rate. Starting from 0 instead would put every word of a channel one word period late, 31 us for a 2.048 Mb/s channel, which no loop could remove without breaking the rate target.
 
 Phase detector
 ~~~~~~~~~~~~~~
 
-The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide, and up to 10 more near the re-arm run, where a first word may be withheld. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the anchor tick ``A`` of the channel's start (see Start tick), the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. The cells before the anchor cell play before their own due, so a record on one of them would give the loop the whole hold of a held cell as phase error. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one. The detector then records again on the first credit that starts a cell at or after tick ``t + 128``, where ``t`` is the record tick of the discarded sample. The discard itself is known only when the slot check after the grant returns, so recording again from it would depend on the grant, which the reference model does not reproduce. The bound of the DPLL engines section keeps every discard less than 128 ticks after ``t``. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
+The phase detector works from the NCO's credits, never from the grant, because the grant can wait up to 31 cycles when credits of several channels coincide, and up to 10 more near the re-arm run, where a first word may be withheld. The credit that starts a cell is the one after every ``W`` credits. On the first such credit at or after the channel's start, the detector records the tick ``t``, the accumulator after the carry ``a`` (the residue, 48 bits) and the sequence number of the cell that the credit starts. When that cell's header is read for play, the sample is completed with ``e = t - (stamp + L)``, saturated to 16 bits signed. The exact credit instant is ``t - a / I`` cycles, so ``e x I - a`` is the phase error in units of ``2^-48`` words, which the DPLL engine computes. A missing cell completes no sample and discards the pending one. The detector then records again on the first credit that starts a cell at or after tick ``t + 128``, where ``t`` is the record tick of the discarded sample. The discard itself is known only when the slot check after the grant returns, so recording again from it would depend on the grant, which the reference model does not reproduce. The bound of the DPLL engines section keeps every discard less than 128 ticks after ``t``. ``e`` is taken modulo 2^32 as a signed number before it is saturated.
 
 A completed sample is held until an update tick takes it or discards it as stale (see DPLL engines), and the detector records nothing meanwhile except after a restart, as below. It records again on the first credit that starts a cell at or after the apply tick of that update, whether or not a new increment is loaded there. A channel that restarts records from its start as above. The apply tick of an earlier update then leaves a pending record, or a detector waiting after a missing cell, alone. A detector whose sample has already completed records again from that apply tick, and its new sample replaces the held one.
 
@@ -573,7 +555,7 @@ The merge and playout pipeline was model checked cycle by cycle (see *Protocol m
 - P5. The playout never reads a slot in the cycle the merge writes it, with no bypass, because the merge writes only a slot that is invalid at its test and stays so until its commit, and the playout reads only a slot that was valid at its first word.
 - P6. A change of ``P`` takes effect when ``q`` wraps to 0 for the second time after it is staged, or at once when the channel is armed. After the first of those wraps, a cell whose position lies past the next wrap is early if that position is at or beyond ``8P`` of the staged size. The host stages one change at a time.
 - P7. A page that leaves a ring at a wrap can still receive the last words of a cell whose test passed before the wrap (at most seven words, 70 ns), and that cell is then dropped at commit. The host gives such a page to another ring only after two laps of the old ring have been played since the write.
-- P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence and the least estimate are tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
+- P8. The reorder window ends when its timer expires and at least one cell has been stored. The lowest sequence is tracked at commit. Cells still in the pipeline when the window ends are placed by P2 against the new read point.
 - P9. The run that re-arms a channel counts late and early cells at classification and cells dropped by P2. It counts a missing cell when the slot check of its first word returns, eight cycles after the grant, while the filler block in play plays on. It counts only while the channel is playing. A cell stored or a cell played from its slot resets it. Duplicates neither count nor reset it. A cell counted missing that arrives later counts again, as late.
 - P10. When the run is reached the channel enters Clearing at once. The playout stops, and a cell in play is cut short. Cells of the channel are dropped uncounted while it clears, and cells still in the pipeline fail P2.
 - P11. The read point ``h`` is kept through Clearing and Armed. The first cell after a re-arm is dropped as late if it lies 1 to 2,048 sequence numbers behind the kept ``h``, and the channel stays armed. Otherwise it arms the channel with ``h`` set to its sequence less ``R``, except that the kept ``h`` stays when the cell lies 0 to ``R - 1`` ahead of it. The band covers the 553 cells by which a copy can trail its original (L11). A source that restarts its sequence within the band behind ``h`` waits until it passes ``h``, at most 2,048 cells. A core reset and a disable clear the kept ``h``, so the next arming cell sets ``h`` to its sequence less ``R``.

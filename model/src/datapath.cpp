@@ -233,7 +233,6 @@ struct Channel {
     uint16_t lowest_sequence = 0;
     unsigned lowest_position = 0;
     uint32_t lowest_stamp = 0;
-    ChannelStart start;
     uint64_t start_tick = 0;
     unsigned run = 0;
     std::deque<SlotCheck> checks;
@@ -262,7 +261,6 @@ struct Flow {
     uint32_t stamp = 0;
     unsigned position = 0;
     uint64_t arms = 0;
-    bool windowed = false;       // classified in Window
 };
 
 enum class Place { fits, late, early };
@@ -293,7 +291,6 @@ struct Model::Impl {
     std::priority_queue<std::pair<double, int>, std::vector<std::pair<double, int>>, std::greater<>> due;
     double ingress_period = 0;
     uint64_t ingress_cycle = 0;
-    double stall_until = 0;      // ns
     std::deque<IngressWord> ingress_fifo;
 
     // Segmentation and spray
@@ -372,7 +369,6 @@ struct Model::Impl {
             const uint64_t increment =
                 source.increment ? source.increment : nco_increment_for_bits(source.rate, source.ppm);
             channel.nco = ChannelNco(increment, source.words, config.latency);
-            channel.start.set_cell_period(cell_period(word_period(increment), source.words));
             channel.dpll = DpllChannel(source.channel, increment);
             scoreboard.set_words(source.channel, source.words);
 
@@ -610,7 +606,7 @@ struct Model::Impl {
             if (cycle > t)
                 break;
             ++ingress_cycle;
-            if (cycle < stall_until || due.empty() || due.top().first > cycle)
+            if (due.empty() || due.top().first > cycle)
                 continue;
             const int index = due.top().second;
             due.pop();
@@ -834,7 +830,6 @@ struct Model::Impl {
         channel.wrapped = false;
         channel.window_end = tick + config.reorder_window;
         channel.lowest_valid = false;
-        channel.start.clear();
         channel.state = ChannelState::window;
         ++channel.arms;
     }
@@ -895,7 +890,6 @@ struct Model::Impl {
         flow.stamp = header.stamp;
         flow.position = position;
         flow.arms = channel.arms;
-        flow.windowed = channel.state == ChannelState::window;
     }
 
     // Test and commit place the cell again against the read point, ring and
@@ -957,25 +951,12 @@ struct Model::Impl {
         if (channel.state == ChannelState::playing)
             channel.run = 0;
         const uint16_t offset = static_cast<uint16_t>(commit.sequence - channel.head);
-        const uint32_t due_tick = commit.stamp + config.latency;
-        if (channel.state == ChannelState::window) {
-            channel.start.window_cell(due_tick, offset);
-            if (!channel.lowest_valid || offset < channel.lowest_offset) {
-                channel.lowest_valid = true;
-                channel.lowest_offset = offset;
-                channel.lowest_sequence = commit.sequence;
-                channel.lowest_position = commit.position;
-                channel.lowest_stamp = commit.stamp;
-            }
-        }
-
-        // Moves of the start until the first word. A cell classified in Window and committed after its end
-        // gives no estimate.
-        const bool before_start = channel.state == ChannelState::playing && !channel.nco.running();
-        if (before_start && !commit.windowed &&
-            channel.start.playing_cell(due_tick, offset, static_cast<uint32_t>(tick))) {
-            const int32_t ahead = static_cast<int32_t>(channel.start.tick() - static_cast<uint32_t>(tick));
-            channel.start_tick = tick + static_cast<uint64_t>(ahead);
+        if (channel.state == ChannelState::window && (!channel.lowest_valid || offset < channel.lowest_offset)) {
+            channel.lowest_valid = true;
+            channel.lowest_offset = offset;
+            channel.lowest_sequence = commit.sequence;
+            channel.lowest_position = commit.position;
+            channel.lowest_stamp = commit.stamp;
         }
     }
 
@@ -1018,8 +999,8 @@ struct Model::Impl {
         for (int c = 0; c < channel_count; ++c) {
             Channel& channel = channels[static_cast<size_t>(c)];
             if (channel.state == ChannelState::window && channel.lowest_valid && tick >= channel.window_end) {
-                channel.start.start(channel.lowest_stamp + config.latency, channel.lowest_offset);
-                const int32_t ahead = static_cast<int32_t>(channel.start.tick() - static_cast<uint32_t>(tick));
+                const uint32_t due_tick = channel.lowest_stamp + config.latency;
+                const int32_t ahead = static_cast<int32_t>(due_tick - static_cast<uint32_t>(tick));
                 if (ahead <= 0) {
                     start_clearing(c);
                     continue;
@@ -1168,7 +1149,7 @@ struct Model::Impl {
             if (!channel.nco.running()) {
                 if (tick != channel.start_tick)
                     continue;
-                channel.nco.start(static_cast<uint32_t>(tick), channel.head, channel.start.anchor());
+                channel.nco.start(static_cast<uint32_t>(tick), channel.head);
             }
             if (channel.nco.step().credit)
                 ++channel.credits;
@@ -1292,8 +1273,6 @@ void Model::pause_source(int channel, int64_t duration) {
         }
 }
 
-void Model::stall_framer(int64_t duration) { impl_->stall_until = static_cast<double>(now() + duration); }
-
 void Model::stop_sources() {
     for (Source& source : impl_->sources)
         source.stopped = true;
@@ -1345,7 +1324,6 @@ const CoreCounters& Model::core() const { return impl_->core; }
 const ChannelCounters& Model::channel(int c) const { return impl_->channels.at(static_cast<size_t>(c)).counters; }
 ChannelState Model::channel_state(int c) const { return impl_->channels.at(static_cast<size_t>(c)).state; }
 uint16_t Model::read_point(int c) const { return impl_->channels.at(static_cast<size_t>(c)).head; }
-const ChannelStart& Model::start(int c) const { return impl_->channels.at(static_cast<size_t>(c)).start; }
 unsigned Model::ring_pages(int c) const { return impl_->channels.at(static_cast<size_t>(c)).pages; }
 const ChannelNco& Model::nco(int c) const { return impl_->channels.at(static_cast<size_t>(c)).nco; }
 const DpllChannel& Model::dpll(int c) const { return impl_->channels.at(static_cast<size_t>(c)).dpll; }

@@ -29,10 +29,10 @@ int16_t phase_error(uint32_t tick, uint32_t stamp, uint32_t latency) {
 ChannelNco::ChannelNco(uint64_t increment, unsigned words, uint32_t latency)
     : increment_(increment & nco_mask), words_(words), latency_(latency) {}
 
-void ChannelNco::start(uint32_t tick, uint16_t sequence, uint32_t anchor) {
+void ChannelNco::start(uint32_t tick, uint16_t sequence) {
     running_ = true;
-    // The add of the start tick itself carries, so the first word is earned
-    // on that tick with nothing left over.
+    // The add of the due tick itself carries, so the first word is earned on
+    // the tick the cell is due with nothing left over.
     accumulator_ = (nco_modulus - increment_) & nco_mask;
     tick_ = tick - 1;
     credits_ = 0;
@@ -41,8 +41,6 @@ void ChannelNco::start(uint32_t tick, uint16_t sequence, uint32_t anchor) {
     armed_ = true;
     waiting_ = false;
     aging_ = false;
-    anchored_ = true;
-    anchor_ = anchor;
     sample_ = PhaseSample{};
 }
 
@@ -71,12 +69,10 @@ NcoStep ChannelNco::step() {
 
     const uint16_t sequence = next_sequence_++;
     const bool aged = !aging_ || static_cast<int32_t>(tick_ - sample_.tick) >= static_cast<int32_t>(dpll_sample_age);
-    const bool reached = !anchored_ || static_cast<int32_t>(tick_ - anchor_) >= 0;
-    if (armed_ && aged && reached) {
+    if (armed_ && aged) {
         sample_ = PhaseSample{tick_, accumulator_, sequence, 0, false};
         armed_ = false;
         aging_ = false;
-        anchored_ = false;
         waiting_ = true;
         result.recorded = true;
     }

@@ -101,11 +101,6 @@ module egress (
   logic [15:0] set_sequence;
   logic [10:0] set_position;
   logic [16:0] start_due;
-  logic [16:0] start_anchor;
-  logic        start_move;
-  logic [31:0] waiting;
-  logic [4:0]  period_channel;
-  logic [23:0] period;
   logic [31:0] arm_select;
   logic [31:0] start_select;
   logic [31:0] window_rearm_select;
@@ -150,9 +145,7 @@ module egress (
     .view_staged_read   (view_staged),
     .view_advances_read (view_advances),
     .view_limit_read    (view_limit),
-    .waiting, .period_channel, .period,
-    .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position,
-    .start_due, .start_anchor, .start_move,
+    .arm_valid, .arm_channel, .start_valid, .start_channel, .set_sequence, .set_position, .start_due,
     .arm_select, .start_select, .window_rearm_select,
     .stored_valid, .dropped_valid, .run_channel,
     .table_valid  (merge_table_valid),
@@ -164,16 +157,6 @@ module egress (
     .write_capture, .write_valid, .write_slot, .write_cell,
     .status_request, .status_channel, .status_valid, .status_state, .status_sequence,
     .cell_merged, .header_error, .disabled_drop, .drop_valid, .drop_kind, .drop_channel
-  );
-
-  // WORD PERIODS
-  egress_word_period word_period (
-    .core_clk, .core_reset,
-    .load_valid   (base_valid),
-    .load_channel (base_channel),
-    .load_value   (base_value),
-    .read_channel (period_channel),
-    .period
   );
 
   // TABLES
@@ -240,8 +223,8 @@ module egress (
     .core_clk, .core_reset, .tick,
     .words                  (channel_words),
     .start_valid, .start_channel,
-    .start_due, .start_anchor, .start_move,
-    .stop, .waiting,
+    .start_due,
+    .stop,
     .host_increment_valid   (base_valid),
     .host_increment_channel (base_channel),
     .host_increment_value   (base_value),

@@ -26,11 +26,6 @@ module egress_merge (
   input  logic [8:0]    view_staged_read,
   input  logic [3:0]    view_advances_read,
   input  logic [8:0]    view_limit_read,      // P for positions past the next wrap
-  input  logic [31:0]   waiting,              // NCOs started and not yet loaded
-
-  // word periods
-  output logic [4:0]    period_channel,
-  input  logic [23:0]   period,
 
   // requests to playout and the NCOs
   output logic          arm_valid,
@@ -39,9 +34,7 @@ module egress_merge (
   output logic [4:0]    start_channel,
   output logic [15:0]   set_sequence,         // read point of the arm or the start
   output logic [10:0]   set_position,
-  output logic [16:0]   start_due,            // low bits of the start tick
-  output logic [16:0]   start_anchor,         // and of the anchor tick
-  output logic          start_move,           // the start moves the tick of a playing channel
+  output logic [16:0]   start_due,            // low bits of the due tick of the first cell
   output logic [31:0]   arm_select,           // one-hot copy of the arm
   output logic [31:0]   start_select,         // and of the start
   output logic [31:0]   window_rearm_select,  // a window that ends in a re-arm
@@ -243,7 +236,7 @@ module egress_merge (
     for (int k = 3; k <= 8; k++) channel_at[k] <= channel_at[k-1];
   end
 
-  // A start needs its start tick at least this many ticks after the
+  // A start needs its first cell due at least this many ticks after the
   // sweep's check.
   localparam logic [31:0] START_MARGIN = 32'd16;
 
@@ -261,6 +254,7 @@ module egress_merge (
   logic [10:0] offset;
   logic [31:0] due;
   logic        already_due;           // tick of this stage at or past due
+  logic [31:0] due_margin;            // due less the start margin, from stage 3
   logic [31:0] tick_now;
   logic [31:0] tick_margin;           // tick_now plus the start margin
 
@@ -330,6 +324,7 @@ module egress_merge (
                              : !offset_now[15] && (16'(ring_size) <= offset_now || 16'(wrap_end) <= offset_now);
       is_clearing  <= first_state == CLEARING;
       offset_small <= offset_now[15:4] == 12'd0;
+      due_margin   <= due - START_MARGIN;
       position_raw <= arming ? 12'(arm_offset) : {1'b0, first_position} + {1'b0, offset_now[10:0]};
     end
 
@@ -378,8 +373,8 @@ module egress_merge (
 
   // WINDOW RECORD
   // The lowest cell stored in the window, kept as the start it would make
-  // (its sequence and its offset as the ring position), with the window's
-  // end. Written by an arming and by a stored cell, never both in
+  // (its sequence, its offset as the ring position, its due tick), with the
+  // window's end. Written by an arming and by a stored cell, never both in
   // one cycle, and read for each header at stage 0 and by the window sweep.
   // The record is in block RAM, so its address is chosen a cycle ahead and
   // registered. The read passes a write on the same edge through, as the
@@ -387,19 +382,19 @@ module egress_merge (
   // addresses are compared after the edge, because the address arrives late
   // from the FIFO mux.
   (* ram_style = "block", no_rw_check *)
-  logic [59:0] window_record [32];   // {end, found, offset, sequence}
+  logic [91:0] window_record [32];   // {end, found, offset, due, sequence}
   logic [4:0]  sweep_channel;
   logic        sweep_skip;
   logic [4:0]  record_address;
   logic [4:0]  record_address_held;
-  logic [59:0] record_stored;
-  logic [59:0] record_read;
+  logic [91:0] record_stored;
+  logic [91:0] record_read;
   logic        record_write;
   logic [4:0]  record_channel;
-  logic [59:0] record_data;
+  logic [91:0] record_data;
   logic        record_write_held;
   logic [4:0]  record_channel_held;
-  logic [59:0] record_data_held;
+  logic [91:0] record_data_held;
 
   assign record_address = header_next ? channel_next : (sweep_skip || core_reset) ? sweep_channel : sweep_channel + 5'd1;
 
@@ -419,7 +414,7 @@ module egress_merge (
   // the cycle of a start whose arm could meet it.
   logic [4:0]  note_channel;         // of the header at stage 0, or of the cell in stages 1 to 7
   logic        note_write;
-  logic [59:16] note_record;
+  logic [91:48] note_record;
   logic        window_found;
   logic [10:0] window_offset;
   logic [31:0] window_end;
@@ -429,13 +424,13 @@ module egress_merge (
   always_ff @(posedge core_clk) note_channel <= header_next ? channel_next : at[0] ? word_data[63:59] : cell_channel;
 
   assign note_write   = record_write && record_channel == note_channel;
-  assign note_record  = note_write ? record_data[59:16] : record_read[59:16];
+  assign note_record  = note_write ? record_data[91:48] : record_read[91:48];
 
   always_ff @(posedge core_clk)
     if (at[0] || note_write) begin
-      window_end    <= note_record[59:28];
-      window_found  <= note_record[27];
-      window_offset <= note_record[26:16];
+      window_end    <= note_record[91:60];
+      window_found  <= note_record[59];
+      window_offset <= note_record[58:48];
     end
 
   // WINDOW CLOSE
@@ -529,7 +524,9 @@ module egress_merge (
 
   logic        lowest_write;
   logic [4:0]  lowest_channel;
-  logic [59:0] lowest_data;
+  logic [91:0] lowest_data;
+  logic        lowest_soon_check;     // due within the margin of the check in the write's cycle
+  logic        lowest_soon_request;   // and of the check a cycle before
 
   assign write_capture = at[8];
 
@@ -544,7 +541,9 @@ module egress_merge (
 
   always_ff @(posedge core_clk) begin
     lowest_channel <= channel_at[8];
-    lowest_data    <= {window_end, 1'b1, offset[10:0], cell_sequence};
+    lowest_data    <= {window_end, 1'b1, offset[10:0], due, cell_sequence};
+    lowest_soon_check   <= $signed(due_margin - tick) < 0;
+    lowest_soon_request <= $signed(due_margin - tick_now) < 0;
   end
 
   assign slot_write   = write_valid;
@@ -558,7 +557,7 @@ module egress_merge (
     if (arm_valid) begin
       record_write   = 1'b1;
       record_channel = arm_channel;
-      record_data    = {arm_end, 28'd0};
+      record_data    = {arm_end, 60'd0};
     end
   end
 
@@ -594,31 +593,26 @@ module egress_merge (
   // decided before the request. An arm in those cycles needs no such care,
   // because the channel is then still armed in the cycle whose state the
   // check takes. A window closes once its end has passed and a cell is
-  // stored. The start needs its start tick at least START_MARGIN ticks
-  // after the check, or the channel re-arms. The margin also keeps the first
-  // grant after every decision made against the window, so the read point
-  // has not moved at those decisions.
+  // stored. The start needs that cell due at least START_MARGIN ticks after
+  // the check, or the channel re-arms. The margin also keeps the first grant
+  // after every decision made against the window, so the read point has not
+  // moved at those decisions.
   //
   // The sweep reads in every cycle but that of a header at stage 0, whose
-  // read takes the port, and those that a move of a start tick reserves. An
-  // arm falls in the cycle of an issue only if its header was at stage 0 in
-  // the cycle of the read, so the two never meet on the read point bus.
+  // read takes the port. An arm falls in the cycle of an issue only if its
+  // header was at stage 0 in the cycle of the read, so the two never meet on
+  // the read point bus.
   logic        sweep_read;
   logic [4:0]  sweep_read_channel;
-  logic [59:0] sweep_record;
+  logic [91:0] sweep_record;
   logic [2:0]  sweep_state;
   logic        forward_read;
   logic        forward_check;
   logic        forward_request;
   logic        check_ended;
   logic        check_soon;
-  logic        move_skip;
-  logic        move_ready;
-  logic        move_issue;
-  logic [4:0]  move_channel;
-  logic [15:0] move_sequence;
 
-  assign sweep_skip = at[0] || move_skip;
+  assign sweep_skip = at[0];
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -648,24 +642,26 @@ module egress_merge (
   end
 
   // check
-  // A new lowest cell keeps the window's end, so only found and the start
-  // come from the write. The start tick and its margin test come from the
-  // estimates, which forward their own writes.
+  // A new lowest cell keeps the window's end, so only found, the start and
+  // the margin test come from the write.
   assign forward_check = lowest_write && lowest_channel == sweep_read_channel;
-  assign check_ended   = $signed(tick_now - sweep_record[59:28]) >= 0;
+  assign check_ended   = $signed(tick_now - sweep_record[91:60]) >= 0;
+  assign check_soon    = $signed(sweep_record[47:16] - tick_margin) < 0;
 
   logic [15:0] request_sequence;
+  logic [16:0] request_due;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) request_valid <= 1'b0;
-    else            request_valid <= sweep_read && sweep_state == WINDOW && (sweep_record[27] || forward_check)
+    else            request_valid <= sweep_read && sweep_state == WINDOW && (sweep_record[59] || forward_check)
                                   && check_ended;
 
   always_ff @(posedge core_clk) begin
     request_channel  <= sweep_read_channel;
-    request_rearm    <= check_soon;
-    request_offset   <= forward_check ? lowest_data[26:16] : sweep_record[26:16];
+    request_rearm    <= forward_check ? lowest_soon_check : check_soon;
+    request_offset   <= forward_check ? lowest_data[58:48] : sweep_record[58:48];
     request_sequence <= forward_check ? lowest_data[15:0] : sweep_record[15:0];
+    request_due      <= forward_check ? lowest_data[32:16] : sweep_record[32:16];
   end
 
   // request
@@ -673,6 +669,7 @@ module egress_merge (
   logic [31:0] request_bit;
 
   assign forward_request = lowest_write && lowest_channel == request_channel;
+  assign final_rearm     = forward_request ? lowest_soon_request : request_rearm;
   assign request_bit     = 32'd1 << request_channel;
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -682,39 +679,21 @@ module egress_merge (
       start_select        <= '0;
       window_rearm_select <= '0;
     end else begin
-      start_valid         <= (request_valid && !final_rearm) || move_issue;
+      start_valid         <= request_valid && !final_rearm;
       issue_valid         <= request_valid;
       start_select        <= (request_valid && !final_rearm) ? request_bit : 32'd0;
       window_rearm_select <= (request_valid && final_rearm) ? request_bit : 32'd0;
     end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge core_clk)
-    if (!core_reset && move_ready && (request_valid || arm_next))
-      $error("a move of channel %0d's start tick met an issue or an arm", move_channel);
-`endif
-
-  // A move keeps the channel's read point and is never an issue.
   always_ff @(posedge core_clk) begin
-    start_channel  <= move_ready ? move_channel : request_channel;
+    start_channel  <= request_channel;
     issue_rearm    <= final_rearm;
-    start_sequence <= move_ready ? move_sequence : forward_request ? lowest_data[15:0] : request_sequence;
-    start_position <= forward_request ? lowest_data[26:16] : request_offset;
+    start_sequence <= forward_request ? lowest_data[15:0] : request_sequence;
+    start_position <= forward_request ? lowest_data[58:48] : request_offset;
+    start_due      <= forward_request ? lowest_data[32:16] : request_due;
   end
 
   assign set_sequence = arm_valid ? arm_sequence : start_sequence;
   assign set_position = arm_valid ? 11'd0 : start_position;
-
-  // START TICKS
-  egress_start_estimate start_estimate (
-    .core_clk, .core_reset, .tick, .tick_margin, .channel_enable, .waiting,
-    .header_now (at[0]), .header_channel (note_channel), .at (at[8:1]), .cell_channel, .cell_words, .due, .offset, .first_state, .first_sequence,
-    .window_found, .window_offset, .store, .view_state, .closed, .stored (write_valid),
-    .period_channel, .period,
-    .sweep_skip, .sweep_channel, .sweep_read_channel, .request_channel,
-    .check_soon, .request_rearm, .final_rearm,
-    .move_skip, .move_ready, .move_issue, .move_channel, .move_sequence,
-    .start_due, .start_anchor, .start_move
-  );
 
 endmodule

@@ -7,11 +7,8 @@ module egress_nco (
 
   input  logic          start_valid,
   input  logic [4:0]    start_channel,
-  input  logic [16:0]   start_due,           // low bits of a start tick less than 2^16 ticks ahead
-  input  logic [16:0]   start_anchor,        // and of its anchor tick, at or after it
-  input  logic          start_move,          // a move of the start tick of a waiting channel
+  input  logic [16:0]   start_due,           // low bits of a due tick less than 2^16 ticks ahead
   input  logic [31:0]   stop,
-  output logic [31:0]   waiting,             // started and not yet loaded
 
   input  logic          host_increment_valid,
   input  logic [4:0]    host_increment_channel,
@@ -142,7 +139,6 @@ module egress_nco (
   logic [4:0]  start_number;
   logic [31:0] start_select;
   logic [16:0] start_due_low;
-  logic [16:0] start_anchor_low;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -154,43 +150,27 @@ module egress_nco (
     end
 
   always_ff @(posedge core_clk) begin
-    start_number     <= start_channel;
-    start_due_low    <= start_due;
-    start_anchor_low <= start_anchor;
+    start_number  <= start_channel;
+    start_due_low <= start_due;
   end
-
-`ifndef SYNTHESIS
-  // A move that reached a channel after its load would restart it, one
-  // after a stop would start a channel that is not playing.
-  logic move_taken;
-
-  always_ff @(posedge core_clk) begin
-    move_taken <= start_valid && start_move;
-    if (!core_reset && move_taken && !waiting[start_number])
-      $error("NCO channel %0d: a move of its start tick arrived after its load or a stop", start_number);
-  end
-`endif
 
   // DUE SCAN
-  // The channels compare only the low seven bits of their due and anchor
-  // ticks. The full ticks are kept here, and each channel's distance to
-  // them is worked out again every 32 cycles, two cycles before it is
-  // written. The tick moves at most 70 in that time, so a channel that is
-  // near, within -126 to 1 ticks when last checked, stays where the low bits
-  // alone decide. A check whose read met a start of its channel is dropped.
+  // The channels compare only the low seven bits of their due tick. The full
+  // due ticks are kept here, and each channel's distance to its due tick is
+  // worked out again every 32 cycles, two cycles before it is written. The
+  // tick moves at most 70 in that time, so a channel that is near, within
+  // -126 to 1 ticks when last checked, stays where the low bits alone decide.
+  // A check whose read of the due tick met a start of its channel is dropped.
   (* ram_style = "distributed" *)
-  logic [33:0] due_memory [32];       // {anchor, due}
+  logic [16:0] due_memory [32];
   logic [4:0]  scan_channel;
   logic [31:0] scan_select;           // scan_channel, one-hot
   logic [4:0]  scan_read;             // the channel read a cycle ago
   logic [16:0] scan_due;
-  logic [16:0] scan_anchor;
   logic        scan_stale;
   logic        scan_cancel;
   logic        scan_near;
-  logic        scan_anchor_near;
   logic        start_near;
-  logic        start_anchor_near;
   logic [31:0] scan_write;
 
   // distance bits 16:1, true for -126 to 1
@@ -202,19 +182,15 @@ module egress_nco (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0] scan_distance;
   logic [16:0] start_distance;
-  logic [16:0] scan_anchor_distance;
-  logic [16:0] start_anchor_distance;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // The start's reach is worked out from the inputs a cycle early, so that
   // it is ready from a register with the start itself.
-  assign scan_distance         = tick_early[16:0] - scan_due;
-  assign start_distance        = tick[16:0] - start_due;
-  assign scan_anchor_distance  = tick_early[16:0] - scan_anchor;
-  assign start_anchor_distance = tick[16:0] - start_anchor;
+  assign scan_distance  = tick_early[16:0] - scan_due;
+  assign start_distance = tick[16:0] - start_due;
 
   always_ff @(posedge core_clk)
-    if (start_taken) due_memory[start_number] <= {start_anchor_low, start_due_low};
+    if (start_taken) due_memory[start_number] <= start_due_low;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -230,12 +206,10 @@ module egress_nco (
     end
 
   always_ff @(posedge core_clk) begin
-    scan_read               <= scan_channel;
-    {scan_anchor, scan_due} <= due_memory[scan_channel];
-    scan_near               <= within_reach(scan_distance[16:1]);
-    start_near              <= within_reach(start_distance[16:1]);
-    scan_anchor_near        <= within_reach(scan_anchor_distance[16:1]);
-    start_anchor_near       <= within_reach(start_anchor_distance[16:1]);
+    scan_read  <= scan_channel;
+    scan_due   <= due_memory[scan_channel];
+    scan_near  <= within_reach(scan_distance[16:1]);
+    start_near <= within_reach(start_distance[16:1]);
   end
 
   assign scan_write = scan_cancel ? '0 : {scan_select[1:0], scan_select[31:2]};   // the channel read two cycles ago
@@ -280,12 +254,8 @@ module egress_nco (
       .start          (start_select[c]),
       .start_due      (start_due_low[6:0]),
       .start_near,
-      .start_anchor   (start_anchor_low[6:0]),
-      .start_anchor_near,
       .scan           (scan_write[c]),
       .scan_near,
-      .scan_anchor_near,
-      .waiting        (waiting[c]),
       .stop           (stop[c]),
       .load           (load_select[c]),
       .load_value,

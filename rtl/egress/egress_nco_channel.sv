@@ -11,12 +11,8 @@ module egress_nco_channel (
   input  logic        start,
   input  logic [6:0]  start_due,
   input  logic        start_near,
-  input  logic [6:0]  start_anchor,
-  input  logic        start_anchor_near,
   input  logic        scan,
   input  logic        scan_near,
-  input  logic        scan_anchor_near,
-  output logic        waiting,            // started and not yet loaded
   input  logic        stop,
   input  logic        load,
   input  logic [47:0] load_value,
@@ -39,6 +35,7 @@ module egress_nco_channel (
   // reset of their own because of this. The domain reset stops the channel,
   // and the reset synchronizer holds it for two edges, which clears them.
   logic        clear;
+  logic        waiting;
   logic        running;
   logic        carry;
 
@@ -68,33 +65,6 @@ module egress_nco_channel (
     due_match <= !start && near && due_distance[6:1] == 6'd0 && (!due_distance[0] || skip_early);
 
   assign due_reached = waiting && due_match;
-
-  // ANCHOR
-  // The first sample after a start waits for the anchor tick, which is
-  // found as the due tick is and lies at or after it. The flag is set in
-  // time for the add of the anchor tick, so its own credit can be recorded.
-  logic [6:0]  anchor;
-  logic [6:0]  anchor_distance;
-  logic        anchor_near;
-  logic        anchor_match;
-  logic        anchor_passed;
-
-  always_ff @(posedge core_clk)
-    if (start) anchor <= start_anchor;
-
-  always_ff @(posedge core_clk)
-    if (start)     anchor_near <= start_anchor_near;
-    else if (scan) anchor_near <= scan_anchor_near;
-
-  assign anchor_distance = tick_early - anchor;
-
-  always_ff @(posedge core_clk)
-    anchor_match <= !start && anchor_near && anchor_distance[6:1] == 6'd0 && (!anchor_distance[0] || skip_early);
-
-  always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset)         anchor_passed <= 1'b0;
-    else if (stop || start) anchor_passed <= 1'b0;
-    else if (anchor_match)  anchor_passed <= 1'b1;
 
   // ACCUMULATOR
   logic [47:0] increment;
@@ -163,7 +133,7 @@ module egress_nco_channel (
   logic       offset;
   logic       capture;
 
-  assign capture = armed && anchor_passed && cell_start;
+  assign capture = armed && cell_start;
   assign marked  = pending && !marked_used && distance[5:1] == 5'd0 && distance[0] == offset;
 
   always_ff @(posedge core_clk)

@@ -23,10 +23,9 @@ module tb_top #(
   import "DPI-C" function void tb_training(input int eye_symbols, input int align_symbols,
                                            input int settle_symbols, input int set_count);
   import "DPI-C" function void tb_dpll_cycle(input int tick, input int tick_before, input bit start,
-                                             input int start_channel, input int start_due, input int start_anchor,
-                                             input int start_sequence, input int stop, input bit header,
-                                             input int header_channel, input bit header_missing,
-                                             input longint header_word, input bit sample,
+                                             input int start_channel, input int start_due, input int start_sequence,
+                                             input int stop, input bit header, input int header_channel,
+                                             input bit header_missing, input longint header_word, input bit sample,
                                              input int sample_channel, input shortint sample_error,
                                              input int sample_tick, input longint sample_residue, input bit base,
                                              input int base_channel, input longint base_value, input bit load,
@@ -102,14 +101,11 @@ module tb_top #(
   logic [31:0] tap_record_tick = '0;  // record tick of the sample that sample_valid shows
   logic [47:0] tap_residue = '0;      // and its residue
   logic [9:0]  tap_count = '0;
-  logic [16:0] tap_anchor;
-
-  assign tap_anchor = dut.egress_unit.start_anchor;
 
   always @(posedge dut.core_clk) begin
     if (!dut.core_reset)
       tb_dpll_cycle(dut.tick, tap_tick_before, dut.egress_unit.start_valid, int'(dut.egress_unit.start_channel),
-                    int'(dut.egress_unit.start_due), int'(tap_anchor), int'(dut.egress_unit.set_sequence),
+                    int'(dut.egress_unit.start_due), int'(dut.egress_unit.set_sequence),
                     int'(dut.egress_unit.stop),
                     dut.egress_unit.output_stage.data_valid && dut.egress_unit.output_stage.out_first,
                     int'(dut.egress_unit.output_stage.out_channel), dut.egress_unit.output_stage.out_missing,

@@ -9,7 +9,6 @@
 #include "sar/dpll.hpp"
 #include "sar/nco.hpp"
 #include "sar/scoreboard.hpp"
-#include "sar/start.hpp"
 
 namespace sar {
 
@@ -132,7 +131,6 @@ public:
 
     // Sources and host
     void pause_source(int channel, int64_t duration);
-    void stall_framer(int64_t duration);   // the framer holds its words and then sends them at bus rate
     void stop_sources();
     void stage_pages(int channel, unsigned pages);
     bool inject_buffer_error(int channel, uint16_t sequence, int word, uint64_t flip);
@@ -142,7 +140,6 @@ public:
     const ChannelCounters& channel(int channel) const;
     ChannelState channel_state(int channel) const;
     uint16_t read_point(int channel) const;
-    const ChannelStart& start(int channel) const;
     unsigned ring_pages(int channel) const;
     const ChannelNco& nco(int channel) const;
     const DpllChannel& dpll(int channel) const;

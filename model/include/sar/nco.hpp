@@ -28,11 +28,10 @@ struct NcoStep {
     bool recorded = false;     // the phase detector took a sample on it
 };
 
-// One tributary NCO with its phase detector. start() is called on the start
-// tick and loads the accumulator with 2^48 - I; step() is then called once for
-// that tick and every later one, so the first credit falls on the start tick
-// with a residue of 0. The first record waits for a cell start at or after the
-// anchor tick.
+// One tributary NCO with its phase detector. start() is called on the tick at
+// which the first cell is due and loads the accumulator with 2^48 - I; step()
+// is then called once for that tick and every later one, so the first credit
+// falls on the due tick with a residue of 0.
 class ChannelNco {
 public:
     ChannelNco() = default;
@@ -42,8 +41,7 @@ public:
     void set_words(unsigned words) { words_ = words; }
     void set_latency(uint32_t latency) { latency_ = latency; }
 
-    void start(uint32_t tick, uint16_t sequence, uint32_t anchor);
-    void start(uint32_t tick, uint16_t sequence) { start(tick, sequence, tick); }
+    void start(uint32_t tick, uint16_t sequence);
     void stop();
     NcoStep step();
 
@@ -61,7 +59,6 @@ public:
     uint32_t tick() const { return tick_; }
     uint64_t credits() const { return credits_; }
     uint16_t next_sequence() const { return next_sequence_; }
-    uint32_t anchor() const { return anchor_; }
     const PhaseSample& sample() const { return sample_; }
     bool waiting() const { return waiting_; }
 
@@ -80,8 +77,6 @@ private:
     bool armed_ = true;          // record on the next cell start
     bool waiting_ = false;       // recorded, waiting for the header
     bool aging_ = false;         // armed, but only from D ticks after the missing cell's record
-    bool anchored_ = false;      // armed, but only from the anchor tick
-    uint32_t anchor_ = 0;
     PhaseSample sample_;
 };
 

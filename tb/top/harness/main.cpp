@@ -71,18 +71,16 @@ extern "C" long long tb_link_rx(long long now, svBitVecVal* bits) {
 extern "C" long long tb_reference_skew() { return bench->reference_skew(); }
 
 extern "C" void tb_dpll_cycle(int tick, int tick_before, svBit start, int start_channel, int start_due,
-                              int start_anchor, int start_sequence, int stop, svBit header, int header_channel,
-                              svBit header_missing, long long header_word, svBit sample, int sample_channel,
-                              short sample_error, int sample_tick, long long sample_residue, svBit base,
-                              int base_channel, long long base_value, svBit load, int load_channel,
-                              long long load_value) {
+                              int start_sequence, int stop, svBit header, int header_channel, svBit header_missing,
+                              long long header_word, svBit sample, int sample_channel, short sample_error,
+                              int sample_tick, long long sample_residue, svBit base, int base_channel,
+                              long long base_value, svBit load, int load_channel, long long load_value) {
     tb::DpllCycle seen;
     seen.tick = static_cast<uint32_t>(tick);
     seen.tick_before = static_cast<uint32_t>(tick_before);
     seen.start = start;
     seen.start_channel = start_channel;
     seen.start_due = static_cast<uint32_t>(start_due) & 0x1FFFF;
-    seen.start_anchor = static_cast<uint32_t>(start_anchor) & 0x1FFFF;
     seen.start_sequence = static_cast<uint16_t>(start_sequence);
     seen.stop = static_cast<uint32_t>(stop);
     seen.header = header;

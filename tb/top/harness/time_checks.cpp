@@ -133,9 +133,6 @@ std::string DpllMonitor::detector_state(int channel) const {
     if (recorder.nco.waiting())
         return "the model's detector waits for cell " + std::to_string(recorder.nco.sample().sequence) +
                ", recorded at tick " + std::to_string(recorder.record_tick);
-    if (recorder.armed && static_cast<int32_t>(recorder.nco.anchor() - recorder.armed_since) > 0)
-        return "the model's detector is armed since tick " + std::to_string(recorder.armed_since) +
-               " for a cell start from the anchor tick " + std::to_string(recorder.nco.anchor());
     if (recorder.armed)
         return "the model's detector is armed since tick " + std::to_string(recorder.armed_since) +
                " and has recorded nothing since";
@@ -153,33 +150,11 @@ void DpllMonitor::step_recorder(int channel, const DpllCycle& seen) {
         recorder.armed = false;
     }
     if (seen.start && seen.start_channel == channel) {
-        auto full_tick = [&](uint32_t low) {
-            int32_t ahead = static_cast<int32_t>((low - seen.tick) & 0x1FFFF);
-            if (ahead >= 0x10000) ahead -= 0x20000;
-            return seen.tick + static_cast<uint32_t>(ahead);
-        };
-        uint32_t due = full_tick(seen.start_due);
-        uint32_t anchor = full_tick(seen.start_anchor);
-
-        // A start again before the load moves the start tick, with the same read point and at least 33 ticks earlier
-        if (recorder.start_pending) {
-            ++start_moves;
-            std::string name = "channel " + std::to_string(channel);
-            report().note("DPLL " + name + ": at tick " + std::to_string(seen.tick) + " the start moves from tick " +
-                          std::to_string(recorder.start_due) + " to " + std::to_string(due) + ", anchor " +
-                          std::to_string(anchor));
-            if (seen.start_sequence != recorder.start_sequence)
-                fail(name + ": at tick " + std::to_string(seen.tick) + " the start moves with read point " +
-                     std::to_string(seen.start_sequence) + " where it had " + std::to_string(recorder.start_sequence));
-            if (static_cast<int32_t>(recorder.start_due - due) < 33)
-                fail(name + ": at tick " + std::to_string(seen.tick) + " the start moves from tick " +
-                     std::to_string(recorder.start_due) + " to " + std::to_string(due) +
-                     ", not more than 32 ticks earlier");
-        }
+        int32_t ahead = static_cast<int32_t>((seen.start_due - seen.tick) & 0x1FFFF);
+        if (ahead >= 0x10000) ahead -= 0x20000;
         recorder.nco.stop();
         recorder.start_pending = true;
-        recorder.start_due = due;
-        recorder.start_anchor = anchor;
+        recorder.start_due = seen.tick + static_cast<uint32_t>(ahead);
         recorder.start_sequence = seen.start_sequence;
         recorder.armed = false;
     }
@@ -187,7 +162,7 @@ void DpllMonitor::step_recorder(int channel, const DpllCycle& seen) {
         recorder.start_pending = false;
         recorder.started = true;
         recorder.nco.set_increment(model_[channel].increment());
-        recorder.nco.start(recorder.start_due, recorder.start_sequence, recorder.start_anchor);
+        recorder.nco.start(recorder.start_due, recorder.start_sequence);
         recorder.armed = true;
         recorder.armed_since = seen.tick;
         recorder.next_header = recorder.start_sequence;
@@ -491,7 +466,6 @@ void Testbench::dpll_cycle(const DpllCycle& seen) {
     tick_ = seen.tick;
     tick_seen_ = true;
     if (!start_plans_.empty()) follow_starts(seen);
-    if (!plan_.strict_restart.empty()) follow_strict(seen);
     if (plan_.timing.dpll_check && dpll_.armed()) dpll_.cycle(seen);
 }
 
@@ -561,8 +535,7 @@ Task Testbench::read_dpll_states() {
                   std::to_string(dpll_.samples) + " completed by the card, " + std::to_string(dpll_.matched) +
                   " of them equal to the model's, " + std::to_string(dpll_.updates) +
                   " updates and " + std::to_string(dpll_.loads) + " loads compared, " +
-                  std::to_string(dpll_.holdovers) + " update ticks without a sample, " +
-                  std::to_string(dpll_.start_moves) + " start moves, " + std::to_string(compared) +
+                  std::to_string(dpll_.holdovers) + " update ticks without a sample, " + std::to_string(compared) +
                   " DPLL_STATE reads compared and " + std::to_string(skipped) + " passed over");
     if (compared == 0) report().fail("expect dpll: no DPLL_STATE read was compared");
     --timing_tasks_;

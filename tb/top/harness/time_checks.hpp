@@ -18,8 +18,7 @@ struct DpllCycle {
     uint32_t tick_before = 0;    // card tick of the cycle before
     bool start = false;          // the merge starts a channel
     int start_channel = 0;
-    uint32_t start_due = 0;      // low 17 bits of the start tick
-    uint32_t start_anchor = 0;   // low 17 bits of the anchor tick
+    uint32_t start_due = 0;      // low 17 bits of the first cell's due tick
     uint16_t start_sequence = 0;
     uint32_t stop = 0;           // channels whose NCO stops
     bool header = false;         // a cell's first word leaves the decoders with its header
@@ -92,7 +91,6 @@ public:
     uint64_t loads = 0;
     uint64_t holdovers = 0;      // update ticks of a channel in use that took no sample
     uint64_t near_update = 0;    // samples that completed within 16 ticks of their update tick
-    uint64_t start_moves = 0;    // starts moved before their first word
 
 private:
     struct Update {
@@ -119,7 +117,6 @@ private:
         bool started = false;
         bool start_pending = false;
         uint32_t start_due = 0;
-        uint32_t start_anchor = 0;
         uint16_t start_sequence = 0;
         bool armed = false;          // records on the next credit that starts a cell
         uint32_t armed_since = 0;

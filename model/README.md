@@ -20,12 +20,11 @@ The test runner prints one line a test and closes with `N passed, N failed`. It 
 | `sar/scoreboard.hpp` | `Scoreboard`, which checks the egress bus against the ingress bus channel by channel and keeps latency figures |
 | `sar/dpll.hpp` | `DpllChannel`, the loop filter of one channel with its stages, recentring and holdover, and its schedule of update and apply ticks in core ticks |
 | `sar/pages.hpp` | the ring rule of the specification: fill time, slots and pages a channel, and a plan for a set of channels |
-| `sar/start.hpp` | `ChannelStart`, the start tick and anchor of a channel from the estimates of its cells' stamps, with the word and cell periods that they use |
 | `sar/datapath.hpp` | `Model`, the cell-level data path with sources, links and a fabric |
 
 An 8b/10b code is held with bit `a` in bit 9, so it is sent from the top bit down and K28.5 from RD- reads 0x0FA. A pair is packed for the PCS boundary with lane `l` in data bits `8l+7:8l` and in bit `l` of `k`.
 
-`ChannelNco` is what the RTL testbench steps beside the NCO. The testbench calls `start(tick, sequence, anchor)` on the channel's start tick and `step()` on that tick and every later one, `complete(sequence, stamp)` when the header of a cell is read for play or `miss(sequence)` when its slot is empty, and `read_sample()` where the DPLL engine reads. `step()` reports each credit, whether it starts a cell and whether the detector recorded on it.
+`ChannelNco` is what the RTL testbench steps beside the NCO. The testbench calls `start(tick, sequence)` on the tick at which the first cell is due and `step()` on that tick and every later one, `complete(sequence, stamp)` when the header of a cell is read for play or `miss(sequence)` when its slot is empty, and `read_sample()` where the DPLL engine reads. `step()` reports each credit, whether it starts a cell and whether the detector recorded on it.
 
 The scoreboard takes every ingress word with its channel and time, and every egress word likewise, in any time unit. It expects each channel to play whole cells of W ingress words in order, each either exact or as W zero words of filler. A cell that the card cuts short is reported with `cut(channel)`, and a data cell so cut counts as lost. Cells skipped before the first one played and after it are counted apart, and the latency of every played word is egress time less ingress time. A testbench must not drive a zero word as the first word of a cell, because it would read as filler.
 
@@ -36,7 +35,7 @@ The model steps the 10 ns core tick. Link events fall on the same grid, because 
 | Part | What the model does |
 |---|---|
 | Sources | one a channel, rate and ppm offset, W words a cell, pauses, word data from a hash of channel and index |
-| Ingress bus | at most one word an ingress cycle, the earliest due word first, ingress clock offset in ppm, 20 ns to the core, stalls of the framer |
+| Ingress bus | at most one word an ingress cycle, the earliest due word first, ingress clock offset in ppm, 20 ns to the core |
 | Segmentation | one word a tick from the CDC FIFO, stamp at the first payload word, 128-cell pool with drops, disabled channels drop words |
 | Spray | one cell in eight ticks, round robin over links that are up and enabled with a ring below 64 and fewer than 8 unsent, re-spray first |
 | Links | TX ring, 7-bit go-back-N, replay after 4 us without progress, XOFF at 48 and 40 cells, RX FIFO of 64 cells, acknowledgement after the merge has read the cell, an idle set at least every eight frames |
@@ -44,12 +43,11 @@ The model steps the 10 ns core tick. Link events fall on the same grid, because 
 | Link events | frame errors by count or rate, cut with loss detected after 2.56 us, retrain, reset with RX FIFO flush, error bursts, training time as a setting |
 | Merge | round robin over the RX FIFOs, eight ticks a cell, header check, classify, test and commit stages, page table, slot table with SECDED words, late, early and duplicate drops, staged ring sizes |
 | Playout | arming with the kept read point, reorder window and start, Clearing after a run of late, early or missing cells, NCO per channel, round-robin scheduler with first words withheld at the run, filler for missing cells |
-| Start tick | the least estimate of the cells stored in Window, the start tick and anchor from it, the re-arm on the start tick, moves of the start tick until the first word, and the first phase record at or after the anchor |
 
-The merge and the playout follow the specification's Merge, Pages and slots, Channel start and re-arm, and Scheduler and NCO sections, with rules P1 to P11 of its pipeline model. A cell is classified one tick after its header leaves the RX FIFO, tested at three ticks and committed at ten, and the slot check of a first word reaches the run eight ticks after its grant, so a filler block plays on until then. Besides the rules, a cell whose channel is armed again between its classification and its commit is dropped as late. A window ends on the first tick at or after its timer by which a cell has been stored, and a channel whose start tick is due by then re-arms. The word period of the start tick rule comes from the channel's configured increment, which stands for the host's write of `INCREMENT_HIGH` before the channel is enabled. A run length of 0 turns the re-arm off, as in the RTL. The RTL differs in two cases, so the model and the RTL can disagree near them:
+The merge and the playout follow the specification's Merge, Pages and slots, Channel start and re-arm, and Scheduler and NCO sections, with rules P1 to P11 of its pipeline model. A cell is classified one tick after its header leaves the RX FIFO, tested at three ticks and committed at ten, and the slot check of a first word reaches the run eight ticks after its grant, so a filler block plays on until then. Besides the rules, a cell whose channel is armed again between its classification and its commit is dropped as late. A window ends on the first tick at or after its timer by which a cell has been stored, and a channel whose lowest cell is due by then re-arms. A run length of 0 turns the re-arm off, as in the RTL. The RTL differs in two cases, so the model and the RTL can disagree near them:
 
 - it ends a window up to 39 ticks later,
-- it re-arms a channel whose start tick is due within 16 ticks of the window's check.
+- it re-arms a channel whose lowest cell is due within 16 ticks of the window's check.
 
 Every counter of the register map that these parts feed is kept, under its register name in lower case. The egress words go to the model's own `Scoreboard`, and can be recorded.
 
@@ -78,7 +76,6 @@ The unit tests are in `tests/` and take about 7 s in all. The 5 Gb/s cases use f
 | `playout_source_pause_rearms` | a pause longer than the ring re-arms the channel at the same latency |
 | `playout_out_of_order_start*` | the first cell arrives after the second, with and without reorder depth |
 | `playout_*` others | SECDED in the buffer, ring resize, 32 colliding channels, early drops from a small ring |
-| `start_*` | word and cell periods, estimates, start ticks with and without a hold beyond 32 ticks and across the wrap of the tick, moves of the start tick and one refused within 16 ticks, the first record at the anchor, all against hand computations, and channels whose framer stalls as they start, with and without moves and with a start tick due at the window's end |
 | `cell_path_*` | one channel through the merge and playout rules: cells of a clearing channel dropped uncounted, the block in play cut by the run, a missing cell counted eight ticks after its first word and a late cell at classification, resets of the run, duplicates not counted, the read point kept through a re-arm, an empty window held open and no start on a cell already due |
 
 ## Known issues
