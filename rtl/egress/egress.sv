@@ -87,6 +87,7 @@ module egress (
   logic [3*32-1:0]  channel_state;
   logic [31:0]      in_play;
   logic [4:0]       view_channel;
+  logic [4:0]       view_channel_next;
   logic [15:0]      view_sequence;
   logic [10:0]      view_position;
   logic [8:0]       view_pages;
@@ -139,6 +140,7 @@ module egress (
     .header_next, .channel_next,
     .channel_state, .in_play,
     .view_address       (view_channel),
+    .view_address_next  (view_channel_next),
     .view_sequence_read (view_sequence),
     .view_position_read (view_position),
     .view_pages_read    (view_pages),
@@ -259,7 +261,7 @@ module egress (
     .arm_select, .start_select, .window_rearm_select,
     .stored_valid, .dropped_valid, .run_channel,
     .channel_state, .in_play,
-    .view_channel, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances,
+    .view_channel, .view_channel_next, .view_sequence, .view_position, .view_pages, .view_staged, .view_advances,
     .view_limit,
     .grant, .grant_channel, .chosen, .chosen_channel, .grant_marked, .room_left, .withhold, .stop,
     .table_index  (playout_table_index),

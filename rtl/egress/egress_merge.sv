@@ -20,6 +20,7 @@ module egress_merge (
   input  logic [3*32-1:0]  channel_state,
   input  logic [31:0]      in_play,
   output logic [4:0]    view_address,
+  output logic [4:0]    view_address_next,    // view_address of the next cycle
   input  logic [15:0]   view_sequence_read,   // read at view_address, a cycle later
   input  logic [10:0]   view_position_read,
   input  logic [8:0]    view_pages_read,
@@ -129,6 +130,7 @@ module egress_merge (
   logic        view_for_status;
 
   assign view_channel = header_next ? channel_next : at[6] ? channel_at[6] : status_channel;
+  assign view_address_next = view_channel;
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin

@@ -122,11 +122,13 @@ module egress_merge_input (
       taken_index <= '0;
       word_valid  <= 1'b0;
       word_index  <= '0;
+      header_next <= 1'b0;
     end else begin
       taken       <= rx_ready & rx_valid;
       taken_index <= index;
       word_valid  <= taken != '0;
       word_index  <= taken_index;
+      header_next <= (rx_ready & rx_valid) != '0 && index == 3'd0;
     end
 
   logic [63:0] merged;
@@ -138,7 +140,6 @@ module egress_merge_input (
 
   always_ff @(posedge core_clk) word_data <= merged;
 
-  assign header_next  = taken != '0 && taken_index == 3'd0;
   assign channel_next = merged[63:59];
 
 endmodule

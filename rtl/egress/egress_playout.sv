@@ -31,6 +31,7 @@ module egress_playout (
   output logic [3*32-1:0]  channel_state,
   output logic [31:0]      in_play,
   input  logic [4:0]    view_channel,          // read point of one channel, registered on the next edge
+  input  logic [4:0]    view_channel_next,     // view_channel of the next cycle
   output logic [15:0]   view_sequence,
   output logic [10:0]   view_position,
   output logic [8:0]    view_pages,
@@ -141,6 +142,20 @@ module egress_playout (
     return index;
   endfunction
 
+  // The lowest set bit's number, by groups of four, without a carry chain.
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [7:0] any;
+    logic [1:0] low [8];
+    logic [4:0] index;
+    for (int k = 0; k < 8; k++) begin
+      any[k] = bits[4*k +: 4] != 4'd0;
+      low[k] = bits[4*k] ? 2'd0 : bits[4*k+1] ? 2'd1 : bits[4*k+2] ? 2'd2 : 2'd3;
+    end
+    index = '0;
+    for (int k = 7; k >= 0; k--) if (any[k]) index = {3'(k), low[k]};
+    return index;
+  endfunction
+
   // PAGE LOOKUP ENGINE
   logic [31:0] lookup_needed;
   logic [31:0] lookup_pick;
@@ -174,6 +189,7 @@ module egress_playout (
   logic [31:0] last_now_bits;
   logic [31:0] counted_bits;         // a first word now would count in the run if missing
   logic [31:0] next_ready_bits;
+  logic [31:0] leave_bits;
 
   logic [31:0] rearm_seen;
 
@@ -260,6 +276,7 @@ module egress_playout (
     assign start_take[c] = state == WINDOW && !window_end && start_hits[c];
     assign point_source[2*c +: 2] = source;
     assign next_ready_bits[c] = next_ready;
+    assign leave_bits[c]      = leave;
 
     // local copy of REARM_RUN
     // Every channel keeps its own copy, because one register driving all 32
@@ -338,6 +355,7 @@ module egress_playout (
     logic       block_granted;         // withhold if granted in this cycle
     logic       block_idle;            // and if not
     logic [3:0] pending_next;
+    logic [3:0] pending_idle;          // the count if this cycle's grant does not count
     logic [2:0] word_next;
     logic       first_next, last_next;
     logic       known_kept;            // known in the next cycle, leaving out new reads
@@ -346,33 +364,58 @@ module egress_playout (
     logic [3:0] gap_low;
     logic       near;
 
-    assign pending_next = pending + 4'(granted && first && !known) + 4'(hit_dropped)
-                        - 4'(checked_last) - 4'(dropped_last);
+    assign pending_next = pending_idle + 4'(granted && first && !known);
     assign known_kept   = known && !(granted && first);
     assign word_next    = leave ? 3'd1 : granted ? (last ? 3'd1 : word + 3'd1) : word;
     assign first_next   = word_next == 3'd1;
     assign last_next    = word_next >= words_here;
-    assign run_gap      = 10'(run_length) - 10'(run);
     assign gap_small    = run_gap[9] || run_gap[8:4] == '0;
     assign gap_low      = run_gap[9] ? 4'd0 : run_gap[3:0];
     assign near         = state == PLAYING && !leave && run_length != 8'd0 && gap_small;
 
-    // The gap less one and less two are worked out from registers beside
-    // the pending count, so that each compare follows the count's adder
-    // alone and the late grant only selects. The count stays below 13
-    // (checked in simulation), so no sum wraps.
-    logic [3:0] gap_less_one, gap_less_two;
-    logic       reach_none, reach_one, reach_two;
+    // This cycle's grant arrives late, so both of its outcomes are worked
+    // out from registers and the grant only selects. reach[k] says that k
+    // more counts reach the run. The count stays below 13 (checked in
+    // simulation), so no sum wraps. The keep holds the four outcomes apart,
+    // so that synthesis does not move the grant back into the compares.
+    logic [4:0] margin;                // gap_low less pending_idle, signed
+    logic [3:0] reach;
     logic       first_counts;          // this grant's next first word is not known valid
     logic       dropped_now_hit;
+    logic       counts_now;            // a first word granted now is not known valid
+    logic [2:0] word_granted;
+    logic       first_granted, last_granted;
+    logic       reach_dropped;         // reach with a grant's own count, if any, and the drop
+    logic       reach_granted;         // and with the next first word's as well
 
-    assign gap_less_one    = (gap_low == 4'd0) ? 4'd0 : gap_low - 4'd1;
-    assign gap_less_two    = (gap_low <= 4'd1) ? 4'd0 : gap_low - 4'd2;
-    assign reach_none      = pending_next >= gap_low;
-    assign reach_one       = pending_next >= gap_less_one;
-    assign reach_two       = pending_next >= gap_less_two;
+    (* keep *) logic block_granted_on_grant, block_granted_on_idle;
+    (* keep *) logic block_idle_on_grant, block_idle_on_idle;
+
+    // The gap is registered beside the run, from the same next values.
+    always_ff @(posedge core_clk or posedge core_reset)
+      if (core_reset) run_gap <= 10'd16;
+      else            run_gap <= 10'(rearm_run) - 10'((state == PLAYING) ? run_next : 9'd0);
+
+    assign pending_idle    = pending + 4'(hit_dropped) - 4'(checked_last) - 4'(dropped_last);
+    assign margin          = {1'b0, gap_low} - {1'b0, pending_idle};
+    assign reach[0]        = margin[4] || margin == 5'd0;
+    assign reach[1]        = margin[4] || margin[3:1] == 3'd0;
+    assign reach[2]        = margin[4] || margin[3:2] == 2'd0 && margin[1:0] != 2'd3;
+    assign reach[3]        = margin[4] || margin[3:2] == 2'd0;
     assign first_counts    = first_next && !known_kept;
     assign dropped_now_hit = dropped_hits[c];
+
+    assign counts_now    = first && !known;
+    assign word_granted  = last ? 3'd1 : word + 3'd1;
+    assign first_granted = word_granted == 3'd1;
+    assign last_granted  = word_granted >= words_here;
+    assign reach_dropped = reach[2'(counts_now) + 2'(dropped_now_hit)];
+    assign reach_granted = reach[2'(counts_now) + 2'(first_granted && !(known && !first)) + 2'(dropped_now_hit)];
+
+    assign block_granted_on_grant = near && last_granted && reach_granted;
+    assign block_granted_on_idle  = near && last && reach_dropped;
+    assign block_idle_on_grant    = near && first_granted && reach_dropped;
+    assign block_idle_on_idle     = near && first && reach[2'(dropped_now_hit)];
 
     always_ff @(posedge core_clk or posedge core_reset)
       if (core_reset) begin
@@ -385,19 +428,21 @@ module egress_playout (
         pending       <= pending_next;
         checked_last  <= hit_counted;
         dropped_last  <= hit_dropped;
-        block_granted <= near && last_next && (first_counts && dropped_now_hit ? reach_two
-                                            : first_counts || dropped_now_hit ? reach_one : reach_none);
-        block_idle    <= near && first_next && (dropped_now_hit ? reach_one : reach_none);
+        block_granted <= grant[c] ? block_granted_on_grant : block_granted_on_idle;
+        block_idle    <= grant[c] ? block_idle_on_grant : block_idle_on_idle;
       end
 
 `ifndef SYNTHESIS
     always_ff @(posedge core_clk)
       if (!core_reset) begin
         assert (pending_next <= 4'd12) else $error("channel %0d: %0d checks pending", c, pending_next);
-        assert ((near && last_next && (first_counts && dropped_now_hit ? reach_two
-                                       : first_counts || dropped_now_hit ? reach_one : reach_none))
+        assert (run_gap == 10'(run_length) - 10'(run)) else $error("channel %0d: registered gap differs", c);
+        assert ((grant[c] ? block_granted_on_grant : block_granted_on_idle)
                 == (near && last_next && gap_low <= pending_next + 4'(first_counts) + 4'(dropped_now_hit)))
-          else $error("channel %0d: withhold compare differs from the sum", c);
+          else $error("channel %0d: withhold when granted differs from the sum", c);
+        assert ((grant[c] ? block_idle_on_grant : block_idle_on_idle)
+                == (near && first_next && gap_low <= pending_next + 4'(dropped_now_hit)))
+          else $error("channel %0d: withhold when idle differs from the sum", c);
       end
 `endif
 
@@ -863,7 +908,7 @@ module egress_playout (
   end
 
   // MERGE VIEW
-  // The read point and sizes are read into block RAM registers on the edge
+  // The read point and sizes are read into registers on the edge
   // after their address, with the bypass values and the bank's select
   // registered beside them, and the bank is chosen after the read. A bank
   // write on the edge of a read is always replaced by a bypass, so a
@@ -871,15 +916,36 @@ module egress_playout (
   // keeps the value from before a write on the same edge. The moves feed the
   // merge's decision, which has no time for the block's clock-to-output, so
   // they are still read from distributed RAM into a register.
+  //
+  // The block RAMs are read a cycle early, from the merge's next address,
+  // and registered again in logic, because the block's clock-to-output and
+  // the route to the merge do not fit in one cycle. A write on the edge of
+  // the early read is taken from its bypass register, so the second
+  // register holds what a read on the later edge would return.
   (* ram_style = "block", no_rw_check *)
   logic [35:0] grant_view [32];      // {sequence, position, pages}
   (* ram_style = "block", no_rw_check *)
   logic [26:0] merge_point_view [32];
   (* ram_style = "block", no_rw_check *)
   logic [8:0]  merge_ring_view [32];
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   logic [8:0]  staged_view [32];
 
+  logic [35:0] grant_view_early;
+  logic [26:0] merge_point_view_early;
+  logic [8:0]  merge_ring_view_early;
+  logic [8:0]  staged_view_early;
+  logic        view_pending_early;
+  logic        view_set_early;
+  logic        view_arm_early;
+  logic        view_staged_early;    // a RING_PAGES write on the edge of the early read
+  logic        pending_before;       // the bank writes of the edge before
+  logic        set_before;
+  logic        arm_before;
+  logic        pages_before;
+  logic [4:0]  pending_channel_before;
+  logic [4:0]  set_channel_before;
+  logic [4:0]  pages_channel_before;
   logic [35:0] grant_view_read;
   logic [26:0] merge_point_view_read;
   logic [8:0]  merge_ring_view_read;
@@ -903,10 +969,18 @@ module egress_playout (
     if (arm_pending) merge_ring_view[set_channel]  <= set_pages_held[16:8];
     if (pages_write) staged_view[pages_channel]    <= pages_value;
 
-    grant_view_read       <= grant_view[view_channel];
-    merge_point_view_read <= merge_point_view[view_channel];
-    merge_ring_view_read  <= merge_ring_view[view_channel];
-    staged_view_read      <= staged_view[view_channel];
+    grant_view_early       <= grant_view[view_channel_next];
+    merge_point_view_early <= merge_point_view[view_channel_next];
+    merge_ring_view_early  <= merge_ring_view[view_channel_next];
+    staged_view_early      <= staged_view[view_channel_next];
+    pending_channel_before <= pending_channel;
+    set_channel_before     <= set_channel;
+    pages_channel_before   <= pages_channel;
+
+    grant_view_read       <= view_pending_early ? view_written : grant_view_early;
+    merge_point_view_read <= view_set_early ? view_merge[35:9] : merge_point_view_early;
+    merge_ring_view_read  <= view_arm_early ? view_merge[8:0] : merge_ring_view_early;
+    staged_view_read      <= view_staged_early ? early_staged_new[16:8] : staged_view_early;
     view_source           <= point_source[2*view_channel +: 2];
     view_pending          <= pending && pending_channel == view_channel;
     view_set              <= set_pending && set_channel == view_channel;
@@ -917,6 +991,26 @@ module egress_playout (
     view_moves_written    <= written_moves[4:1];
     view_merge            <= {set_sequence_held, set_position_held, set_pages_held[16:8]};
   end
+
+  // The early read's bypass is chosen from the writes of the edge before,
+  // because the next address arrives late from the FIFO mux.
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      pending_before <= 1'b0;
+      set_before     <= 1'b0;
+      arm_before     <= 1'b0;
+      pages_before   <= 1'b0;
+    end else begin
+      pending_before <= pending;
+      set_before     <= set_pending;
+      arm_before     <= arm_pending;
+      pages_before   <= pages_write;
+    end
+
+  assign view_pending_early = pending_before && pending_channel_before == view_channel;
+  assign view_set_early     = set_before && set_channel_before == view_channel;
+  assign view_arm_early     = arm_before && set_channel_before == view_channel;
+  assign view_staged_early  = pages_before && pages_channel_before == view_channel;
 
   // The selects come from registers, so the block RAM outputs pass a single
   // AND-OR.
@@ -1112,13 +1206,51 @@ module egress_playout (
   logic [4:0]  ahead_wait_channel;
   logic [31:0] ahead_wait_hits;
 
-  // The first word was granted, or the channel left Playing, a cycle before.
+  // A request dies when its channel's first word was granted, or the channel
+  // left Playing, a cycle before. Both are registered for every channel from
+  // the grant and the channel's leave, so that the queue's multiplexers
+  // start from registers beside them rather than in the channels.
+  logic [31:0] stale;
+  logic        word_stop;            // the granted word's channel left Playing
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      stale     <= '0;
+      word_stop <= 1'b0;
+    end else begin
+      stale     <= leave_bits | (taken & first_now_bits);
+      word_stop <= (leave_bits & taken) != '0;
+    end
+
   function automatic logic ahead_stale(input logic [4:0] channel_number);
-    return stop[channel_number] || (word_valid && word_first && word_channel == channel_number);
+    return stale[channel_number];
   endfunction
 
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_reset) begin
+      for (int c = 0; c < 32; c++)
+        assert (stale[c] == (stop[c] || (word_valid && word_first && word_channel == 5'(c))))
+          else $error("channel %0d: registered stale check differs", c);
+      assert (!word_valid || word_stop == stop[word_channel])
+        else $error("registered stop of the granted word differs");
+    end
+`endif
+
   assign ahead_crossing = written_moves[0] != word_bank;
-  assign ahead_new      = word_valid && word_first && (!ahead_crossing || word_next_ready);
+
+  // A new request is registered from the values that the granted word is
+  // registered from, so that the slot port's choice starts from flip-flops.
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) ahead_new <= 1'b0;
+    else            ahead_new <= (taken & first_now_bits) != '0 && (!grant_crossing || chosen_next_ready);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_reset)
+      assert (ahead_new == (word_valid && word_first && (!ahead_crossing || word_next_ready)))
+        else $error("registered read ahead differs from the granted word");
+`endif
   assign ahead_new_slot = {ahead_crossing ? word_other_page : word_slot[10:3], written_position[2:0]};
   assign ahead_free     = !held_first && !held_last;
 
@@ -1139,7 +1271,7 @@ module egress_playout (
   always_comb begin
     ahead_keep[0] = ahead_queued[0] && !ahead_stale(ahead_queued_channel[0]) && !ahead_issue;
     ahead_keep[1] = ahead_queued[1] && !ahead_stale(ahead_queued_channel[1]) && !(ahead_issue && !ahead_queued[0]);
-    ahead_keep[2] = ahead_new && !stop[word_channel] && !(ahead_issue && !ahead_issue_queued);
+    ahead_keep[2] = ahead_new && !word_stop && !(ahead_issue && !ahead_issue_queued);
   end
 
   always_ff @(posedge core_clk or posedge core_reset)
@@ -1169,7 +1301,7 @@ module egress_playout (
       ahead_wait      <= 1'b0;
       ahead_wait_hits <= '0;
     end else begin
-      ahead_port      <= ahead_issue && (ahead_issue_queued ? !ahead_stale(ahead_issue_channel) : !stop[word_channel]);
+      ahead_port      <= ahead_issue && (ahead_issue_queued ? !ahead_stale(ahead_issue_channel) : !word_stop);
       ahead_wait      <= ahead_port && !ahead_stale(ahead_port_channel);
       ahead_wait_hits <= decode(ahead_wait && !ahead_stale(ahead_wait_channel), ahead_wait_channel);
     end
@@ -1280,7 +1412,7 @@ module egress_playout (
     end else begin
       picked_valid   <= lookup_issue;
       picked_bits    <= lookup_pick;
-      picked_channel <= one_hot_index(lookup_pick);
+      picked_channel <= lowest_index(lookup_wanted);
     end
 
   // The record and the page state are read in the same cycle, so both
@@ -1398,7 +1530,12 @@ module egress_playout (
   // in cycle n + 6. The merge's last set for it comes at the end of cycle
   // n + 1, from a decision made in cycle n against Playing or Window.
   logic [31:0] clear_wanted;
+  logic [31:0] clear_wanted_next;
   logic [31:0] clear_requests;
+  logic        clear_any;            // a channel wants the engine in the next cycle
+  logic        clear_any_other;      // one other than the engine's own
+  logic        clear_start;
+  logic [4:0]  clear_start_channel;
   logic        clear_active;
   logic        clear_sized;          // the ring size has been read
   logic        clear_counted;        // and the counts below worked out from it
@@ -1416,6 +1553,8 @@ module egress_playout (
   logic [2:0]  clear_read_point;
   logic [2:0]  clear_slot_index;
   logic        clear_page_done;
+  logic        clear_page_swept;     // clear_page_done a cycle before, not yet in the counts
+  logic        clear_full;           // four pages reserved, less a page swept a cycle before
 
   assign clear_ring = (pending && pending_channel == clear_channel) ? written_pages[16:8]
                     : pick_ring(point_source[2*clear_channel +: 2], grant_pages[clear_channel],
@@ -1423,23 +1562,58 @@ module egress_playout (
 
   // The counts run down from a copy of the ring size taken a cycle after
   // it is read, so that no compare of the size sits on the engine's cycle.
-  assign clear_table_valid = clear_active && !clear_reserved[2]
+  // A page swept is counted a cycle late, because its slot competes with the
+  // reads ahead in the same cycle. The reserved pages are corrected for it
+  // where they are read, and the sweep's own count is read only at a page
+  // end, at least eight cycles after the one before.
+  assign clear_full        = clear_reserved - 3'(clear_page_swept) >= 3'd4;
+  assign clear_table_valid = clear_active && !clear_full
                           && (clear_looked == 9'd0 || (clear_counted && clear_look_left != 9'd0));
   assign clear_table_index = {clear_channel, clear_looked[7:0]};
   assign clear_slot_valid  = clear_active && clear_write_point != clear_read_point;
   assign clear_slot        = {clear_queue[clear_read_point[1:0]], clear_slot_index};
   assign clear_page_done   = clear_slot_taken && clear_slot_index == 3'd7;
 
+  always_comb
+    for (int c = 0; c < 32; c++)
+      clear_wanted_next[c] = clear_needed[c] && channel_state[3*c +: 3] == CLEARING && !clear_hits[c];
+
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) clear_wanted <= '0;
-    else
-      for (int c = 0; c < 32; c++)
-        clear_wanted[c] <= clear_needed[c] && channel_state[3*c +: 3] == CLEARING && !clear_hits[c];
+    else            clear_wanted <= clear_wanted_next;
 
   // The wanted mask is a cycle old, so the channel whose sweep has just
   // ended is taken off it, to avoid a second sweep that would erase cells
   // stored after the channel is armed again.
   assign clear_requests = clear_wanted & ~clear_hits;
+
+  // Whether a channel waits is worked out a cycle ahead, from the mask as it
+  // will be with and without the engine's own channel, which is the one that
+  // a sweep ending in that cycle takes off. The lowest channel is picked the
+  // same way from the registered mask.
+  logic [31:0] clear_own;
+
+  assign clear_own = 32'd1 << clear_channel;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      clear_any       <= 1'b0;
+      clear_any_other <= 1'b0;
+    end else begin
+      clear_any       <= clear_wanted_next != '0;
+      clear_any_other <= (clear_wanted_next & ~clear_own) != '0;
+    end
+
+  assign clear_start         = clear_done ? clear_any_other : clear_any;
+  assign clear_start_channel = clear_done ? lowest_index(clear_wanted & ~clear_own) : lowest_index(clear_wanted);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_reset && !clear_active)
+      assert (clear_start == (clear_requests != '0)
+              && (!clear_start || clear_start_channel == one_hot_index(clear_requests & (~clear_requests + 32'd1))))
+        else $error("the sweep's next channel differs from its requests");
+`endif
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
@@ -1458,20 +1632,22 @@ module egress_playout (
       clear_write_point  <= '0;
       clear_read_point   <= '0;
       clear_slot_index   <= '0;
+      clear_page_swept   <= 1'b0;
       clear_done         <= 1'b0;
       clear_done_channel <= '0;
     end else begin
       clear_done        <= 1'b0;
+      clear_page_swept  <= clear_page_done;
       clear_arriving[0] <= clear_table_taken;
       clear_arriving[1] <= clear_arriving[0];
       if (clear_arriving[1]) clear_write_point <= clear_write_point + 3'd1;
 
       if (!clear_active) begin
-        if (clear_requests != '0) begin
+        if (clear_start) begin
           clear_active     <= 1'b1;
           clear_sized      <= 1'b0;
           clear_counted    <= 1'b0;
-          clear_channel    <= one_hot_index(clear_requests & (~clear_requests + 32'd1));
+          clear_channel    <= clear_start_channel;
           clear_looked     <= '0;
           clear_swept      <= '0;
           clear_reserved   <= '0;
@@ -1484,18 +1660,18 @@ module egress_playout (
         end
         if (clear_sized && !clear_counted) begin
           clear_look_left  <= clear_pages - clear_looked - 9'(clear_table_taken);
-          clear_sweep_left <= clear_pages - clear_swept - 9'(clear_page_done);
+          clear_sweep_left <= clear_pages - clear_swept - 9'(clear_page_swept);
           clear_counted    <= 1'b1;
         end else begin
           clear_look_left  <= clear_look_left - 9'(clear_table_taken);
-          clear_sweep_left <= clear_sweep_left - 9'(clear_page_done);
+          clear_sweep_left <= clear_sweep_left - 9'(clear_page_swept);
         end
         if (clear_table_taken) clear_looked <= clear_looked + 9'd1;
-        clear_reserved <= clear_reserved + 3'(clear_table_taken) - 3'(clear_page_done);
+        clear_reserved <= clear_reserved + 3'(clear_table_taken) - 3'(clear_page_swept);
         if (clear_slot_taken) clear_slot_index <= clear_slot_index + 3'd1;
+        if (clear_page_swept) clear_swept <= clear_swept + 9'd1;
         if (clear_page_done) begin
           clear_read_point <= clear_read_point + 3'd1;
-          clear_swept      <= clear_swept + 9'd1;
           if (clear_sweep_left == 9'd1) begin
             clear_active       <= 1'b0;
             clear_done         <= 1'b1;
@@ -1521,6 +1697,8 @@ module egress_playout (
         else $error("the clearing queue holds more than four pages");
       assert (!clear_page_done || clear_counted)
         else $error("a page was swept before the sweep's counts were set");
+      assert (!(clear_page_done && clear_page_swept))
+        else $error("two pages swept in consecutive cycles");
       clear_writes <= clear_active ? clear_writes + int'(clear_slot_taken) : 0;
       if (clear_done)
         assert (clear_writes == 8 * int'(clear_pages))
