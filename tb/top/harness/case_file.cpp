@@ -185,6 +185,7 @@ CaseFile read_case(const std::string& path) {
 
     std::string text;
     int number = 0;
+    bool strict_every = false;
     while (std::getline(file, text)) {
         ++number;
         size_t hash = text.find('#');
@@ -235,6 +236,12 @@ CaseFile read_case(const std::string& path) {
                 if (start.after < 1 || start.after > 2047) bad(number, "after 1 to 2047 ticks, before the apply tick");
                 if (start.shift < -32768 || start.shift > 32767) bad(number, "shift within 16 bits");
                 result.starts[read_channel(words, number)] = start;
+            } else if (key == "strict_restart") {
+                if (words.has("channel")) {
+                    result.strict_restart.insert(read_channel(words, number));
+                } else {
+                    strict_every = true;
+                }
             } else if (key == "ingress_ppm") {
                 result.ingress_ppm = std::stod(words.at(1));
                 result.ingress_amplitude = std::stod(words.value_or("amplitude", "0"));
@@ -325,6 +332,8 @@ CaseFile read_case(const std::string& path) {
                     fault.target = words.at(3);
                     static const std::set<std::string> domains = {"core", "ingress", "left", "right", "arith", "link", "chip"};
                     if (!domains.count(fault.target)) bad(number, "reset core, ingress, left, right, arith, link or chip");
+                    fault.stall = words.at(words.size() - 1) == "stall";
+                    if (fault.stall && fault.target != "ingress") bad(number, "the framer stalls only with a reset of the ingress domain");
                 } else if (fault.kind == "retrain") {
                     fault.target = words.value_or("by", "card");
                 } else if (fault.kind == "errors") {
@@ -358,6 +367,11 @@ CaseFile read_case(const std::string& path) {
         if (!result.channels[channel].used) bad(start.line, "channel " + std::to_string(channel) + " carries no traffic");
     for (const auto& [channel, pages] : result.ring_pages)
         if (!result.channels[channel].used) throw std::runtime_error("ring of a channel that carries no traffic");
+    for (int channel : result.strict_restart)
+        if (!result.channels[channel].used)
+            throw std::runtime_error("strict restart of channel " + std::to_string(channel) + ", which carries no traffic");
+    for (int c = 0; c < channel_count && strict_every; ++c)
+        if (result.channels[c].used) result.strict_restart.insert(c);
     return result;
 }
 

@@ -22,6 +22,7 @@ struct Fault {
     double rate = 0;
     int cells = 0;
     Time extra = 0;
+    bool stall = false;     // an ingress reset during which the framer holds its words
 };
 
 // Options of the drop, copy, ring and watch lines, which are kept as faults
@@ -83,6 +84,7 @@ struct CaseFile {
     int load_channel = 31;
     std::map<int, int> ring_pages;  // channel to RING_PAGES in place of the size derived from L
     std::map<int, StartLine> starts;
+    std::set<int> strict_restart;   // channels whose ingress reset or stall excuses only what the specification allows
 
     double ingress_ppm = 0;
     double ingress_amplitude = 0;

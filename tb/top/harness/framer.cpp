@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <iterator>
 #include <limits>
 
 namespace tb {
@@ -42,6 +43,13 @@ void FramerSource::configure(const ChannelPlans& plans) {
     }
 }
 
+// A word is held when it was due as the stall began, fell due during it, or fell due while older held
+// words of its channel were still waiting.
+void FramerSource::set_stall(bool stalled) {
+    if (stalled && !stalled_) held_ = due_;
+    stalled_ = stalled;
+}
+
 bool FramerSource::next(Time edge, int& channel, uint64_t& word) {
     if (running_) {
         for (int c = 0; c < channel_count; ++c) {
@@ -50,6 +58,7 @@ bool FramerSource::next(Time edge, int& channel, uint64_t& word) {
             if (accumulator_[c] >= 1.0) {
                 accumulator_[c] -= 1.0;
                 ++due_[c];
+                if (stalled_ || held_[c] > 0) ++held_[c];
             }
         }
     }
@@ -58,10 +67,12 @@ bool FramerSource::next(Time edge, int& channel, uint64_t& word) {
         int c = (round_robin_ + i) % channel_count;
         if (due_[c] == 0) continue;
         --due_[c];
+        bool held = held_[c] > 0;
+        if (held) --held_[c];
         round_robin_ = (c + 1) % channel_count;
         channel = c;
         word = payload_word(c, sent[c]);
-        if (on_word) on_word(c, sent[c], edge);
+        if (on_word) on_word(c, sent[c], edge, held);
         ++sent[c];
         return true;
     }
@@ -140,10 +151,11 @@ void EgressChecker::feed_model(int channel, uint64_t word, Time when) {
     epoch.board->egress(channel, word, when);
 }
 
-void EgressChecker::ingress(int channel, uint64_t index, Time when) {
+void EgressChecker::ingress(int channel, uint64_t index, Time when, bool held) {
     Channel& state = channels_[channel];
     if (index != state.history.size()) report().fail("checker: ingress index out of step");
     state.history.push_back(when);
+    state.held.push_back(held);
     state.sent = index + 1;
     uint64_t word = payload_word(channel, index);
     for (Epoch& epoch : state.epochs)
@@ -173,9 +185,11 @@ void EgressChecker::egress(Time when, int channel, uint64_t word) {
     feed_model(channel, word, when);
     if (word == 0) {
         state.fillers.push_back(when);
+        state.filler_index.push_back(state.expected + state.filler_run++);
         ++summary_[channel].fillers;
         return;
     }
+    state.filler_run = 0;
     int word_channel;
     uint64_t index;
     if (!decode_payload(word, word_channel, index) || word_channel != channel) {
@@ -200,18 +214,43 @@ void EgressChecker::egress(Time when, int channel, uint64_t word) {
     if (index > state.expected) record_gap(channel, state.expected, index - state.expected, when);
 
     Time sent_at = ingress_time(state, index);
-    state.samples.push_back({when, when - sent_at});
+    state.samples.push_back({when, when - sent_at, index});
     ++summary_[channel].words;
     state.expected = index + 1;
 }
 
+// A word is excused with every word of its cell, because a cell that the framer held in part leaves the
+// card as late as its last word.
+bool EgressChecker::excused(int channel, uint64_t index) const {
+    const Channel& state = channels_[channel];
+    if (index >= state.history.size()) return false;
+    uint64_t first = index;
+    uint64_t last = index;
+    auto boundary = state.boundaries.upper_bound(index);
+    if (boundary != state.boundaries.begin() && *std::prev(boundary) + plans_[channel].words > index) {
+        first = *std::prev(boundary);
+        last = std::min<uint64_t>(first + plans_[channel].words, state.history.size()) - 1;
+    }
+    for (uint64_t i = first; i <= last; ++i) {
+        if (state.held[i]) return true;
+        for (const Window& window : excused_windows_)
+            if (window.covers(channel, state.history[i])) return true;
+    }
+    return false;
+}
+
 bool EgressChecker::loss_allowed(const Gap& gap, uint64_t& outside) const {
-    // A gap is allowed when every missing word was sent inside one allowed window.
+    // A gap is allowed when every missing word was sent inside one allowed window, or on a strict channel
+    // when every missing word is excused.
     for (const Window& window : loss_windows_) {
         if (window.covers(gap.channel, gap.ingress_first) && window.covers(gap.channel, gap.ingress_last)) return true;
     }
     outside = gap.count;
-    return false;
+    if (!channels_[gap.channel].strict) return false;
+    outside = 0;
+    for (uint64_t i = gap.first; i < gap.first + gap.count; ++i)
+        if (!excused(gap.channel, i)) ++outside;
+    return outside == 0;
 }
 
 void EgressChecker::finish(Time traffic_end, Time drain_end) {
@@ -247,6 +286,7 @@ void EgressChecker::finish(Time traffic_end, Time drain_end) {
                 report().fail("channel " + std::to_string(c) + " lost " + std::to_string(gap.count) +
                               " words from index " + std::to_string(gap.first) + " (sent " +
                               format_time(gap.ingress_first) + " to " + format_time(gap.ingress_last) +
+                              (outside < gap.count ? ", " + std::to_string(outside) + " of them not excused" : "") +
                               "), noticed at " + format_time(gap.seen));
         }
         if (reported > 3)
@@ -255,8 +295,10 @@ void EgressChecker::finish(Time traffic_end, Time drain_end) {
 
         int filler_outside = 0;
         Time first_outside = 0;
-        for (Time when : state.fillers) {
-            bool allowed = false;
+        // On a strict channel a filler word may stand in for a word that the framer held.
+        for (size_t i = 0; i < state.fillers.size(); ++i) {
+            Time when = state.fillers[i];
+            bool allowed = state.strict && excused(c, state.filler_index[i]);
             for (const Window& window : filler_windows_) allowed = allowed || window.covers(c, when);
             if (!allowed && filler_outside++ == 0) first_outside = when;
         }
@@ -269,7 +311,7 @@ void EgressChecker::finish(Time traffic_end, Time drain_end) {
         double low = std::numeric_limits<double>::max(), high = -low, total = 0;
         uint64_t count = 0;
         for (const Sample& sample : state.samples) {
-            bool excluded = false;
+            bool excluded = state.strict && excused(c, sample.index);
             for (const Window& window : latency_windows_) excluded = excluded || window.covers(c, sample.when);
             if (excluded) continue;
             double value = static_cast<double>(sample.latency);

@@ -34,9 +34,10 @@ public:
 
     void set_running(bool running) { running_ = running; }
     void set_pause(int channel, bool paused) { paused_[channel] = paused; }
-    void set_stall(bool stalled) { stalled_ = stalled; }
+    void set_stall(bool stalled);
 
-    std::function<void(int, uint64_t, Time)> on_word;
+    // channel, index, bus time, and whether the word waited behind a stall
+    std::function<void(int, uint64_t, Time, bool)> on_word;
     std::array<uint64_t, channel_count> sent{};
 
 private:
@@ -44,6 +45,7 @@ private:
     std::array<double, channel_count> increment_{};
     std::array<double, channel_count> accumulator_{};
     std::array<uint64_t, channel_count> due_{};
+    std::array<uint64_t, channel_count> held_{};  // words due that a stall holds back, the oldest first
     std::array<bool, channel_count> paused_{};
     bool running_ = false;
     bool stalled_ = false;
@@ -71,12 +73,17 @@ struct ChannelSummary {
 class EgressChecker {
 public:
     void configure(const ChannelPlans& plans, Time latency, Time tolerance);
-    void ingress(int channel, uint64_t index, Time when);
+    void ingress(int channel, uint64_t index, Time when, bool held = false);
     void egress(Time when, int channel, uint64_t word);
 
     void allow_loss(int channel, Time from, Time to) { loss_windows_.push_back({channel, from, to}); }
     void allow_filler(int channel, Time from, Time to) { filler_windows_.push_back({channel, from, to}); }
     void exclude_latency(int channel, Time from, Time to) { latency_windows_.push_back({channel, from, to}); }
+
+    // A strict channel excuses loss and latency word by word: words that the framer held, and words sent
+    // inside an excused window of ingress time.
+    void set_strict(int channel) { channels_[channel].strict = true; }
+    void excuse(int channel, Time from, Time to) { excused_windows_.push_back({channel, from, to}); }
     void cell_boundary(int channel, uint64_t first_index) { channels_[channel].boundaries.insert(first_index); }
     void resync(int channel, Time pause_from, Time ingress_after, Time egress_from);
     void hold(int channel, Time pause_from);  // a resync whose end is given later by resync()
@@ -91,6 +98,7 @@ private:
     struct Sample {
         Time when;
         Time latency;
+        uint64_t index;
     };
     struct Gap {
         int channel;
@@ -116,6 +124,8 @@ private:
 
     struct Channel {
         std::vector<Time> history;  // ingress time of every word
+        std::vector<bool> held;     // and whether the framer held it
+        bool strict = false;
         std::set<uint64_t> boundaries;
         std::vector<Epoch> epochs;
         std::deque<Resync> resyncs;
@@ -123,6 +133,8 @@ private:
         uint64_t expected = 0;
         std::vector<Sample> samples;
         std::vector<Time> fillers;
+        std::vector<uint64_t> filler_index;  // the word that each filler word stands in for
+        uint64_t filler_run = 0;              // filler words since the last payload word
         std::vector<Gap> gaps;
     };
 
@@ -134,6 +146,7 @@ private:
     std::vector<Window> loss_windows_;
     std::vector<Window> filler_windows_;
     std::vector<Window> latency_windows_;
+    std::vector<Window> excused_windows_;
     uint64_t checked_ = 0;
     std::array<uint64_t, channel_count> model_lost_{};
     std::array<uint64_t, channel_count> model_filler_{};
@@ -143,6 +156,7 @@ private:
     Time ingress_time(Channel& channel, uint64_t index) const;
     void record_gap(int channel, uint64_t first, uint64_t count, Time seen);
     bool loss_allowed(const Gap& gap, uint64_t& outside) const;
+    bool excused(int channel, uint64_t index) const;
     void feed_model(int channel, uint64_t word, Time when);
     void start_epoch(int channel, uint64_t first, Time egress_from);
 };

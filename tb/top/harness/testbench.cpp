@@ -62,7 +62,10 @@ Testbench::Testbench(const CaseFile& plan) : plan_(plan) {
         start_plans_[c] = StartPlan{};
     }
     checker_.configure(plans, static_cast<Time>(latency_ticks_) * tick, plan_.tolerance);
-    source_.on_word = [this](int channel, uint64_t index, Time when) { checker_.ingress(channel, index, when); };
+    source_.on_word = [this](int channel, uint64_t index, Time when, bool held) {
+        checker_.ingress(channel, index, when, held);
+    };
+    for (int c : plan_.strict_restart) checker_.set_strict(c);
     spi_.configure(plan_.spi_clock, plan_.spi_gap);
 
     FabricSettings settings;
@@ -192,6 +195,7 @@ Time Testbench::host_clock_step(Time now, int& clock) {
 }
 
 void Testbench::egress_edge(Time now, int rising, int valid, int channel, uint32_t data) {
+    edge_now_ = now;
     // Flops that are reset asynchronously hold their initial value until reset_n first takes effect.
     if (pins_.reset_n) {
         released_ = true;
@@ -293,6 +297,7 @@ Task Testbench::flow() {
     source_.set_running(true);
     for (const Fault& fault : plan_.faults)
         if (fault.kind != "host_reset_sweep") scheduler_.spawn(run_fault(fault));
+    if (!plan_.strict_restart.empty()) scheduler_.spawn(count_rearms());
     scheduler_.spawn(watch_timing());
 
     // Traffic runs for its time and at least 2L past the end of the last fault, so that words sent after
@@ -520,9 +525,10 @@ Task Testbench::run_fault(Fault fault) {
         co_await scheduler_.delay(fault.duration);
         source_.set_pause(fault.channel, false);
     } else if (fault.kind == "stall") {
-        // Words held back by the framer wait on the bus, so their own latency looks shorter.
+        // Words held back by the framer wait on the bus, so their own latency looks shorter. A strict
+        // channel excuses only the cells that hold such words.
         for (int c = 0; c < channel_count; ++c)
-            if (plan_.channels[c].used)
+            if (plan_.channels[c].used && !strict(c))
                 checker_.exclude_latency(c, start + latency - 5 * us, start + fault.duration + latency + 20 * us);
         source_.set_stall(true);
         co_await scheduler_.delay(fault.duration);
@@ -575,6 +581,8 @@ Task Testbench::reset_domain(Fault fault) {
     if (domain == "chip" || domain == "core" || domain == "ingress")
         for (int c = 0; c < channel_count; ++c)
             if (plan_.channels[c].used) checker_.hold(c, start - (domain == "ingress" ? 2 * us : latency + 100 * us));
+    if (domain == "ingress")
+        for (int c : plan_.strict_restart) strict_[c] = StrictRestart{start, start - cell_time(c) - 1 * us};
 
     if (domain == "chip") {
         for (int l = 0; l < link_count; ++l) ++expected_downs_[l];
@@ -621,6 +629,7 @@ Task Testbench::reset_domain(Fault fault) {
     if (domain == "core") configured_ = false;
     reset_control_ |= bit;
     expect_done(co_await write(reg::reset_control, reset_control_), "RESET_CONTROL set " + domain);
+    if (fault.stall) source_.set_stall(true);
     if (probe) {
         uint32_t other = domain == "core" ? latency_ticks_ + 7 : domain == "arith" ? 0x00031510 : 1;
         SpiResult during = co_await write(probe, other);
@@ -631,6 +640,7 @@ Task Testbench::reset_domain(Fault fault) {
     co_await scheduler_.until(start + fault.duration);
     reset_control_ &= ~bit;
     expect_done(co_await write(reg::reset_control, reset_control_), "RESET_CONTROL clear " + domain);
+    if (fault.stall) source_.set_stall(false);
     if (probe) {
         // queued behind the release, so it is the first frame after the reset ends
         SpiResult after = co_await read(probe);
@@ -648,8 +658,19 @@ Task Testbench::reset_domain(Fault fault) {
         disturb_all(start - latency - 100 * us, end + 10 * us, end + latency + window + rearm + 200 * us);
     } else if (domain == "ingress") {
         // Every channel re-arms after the jump of its sequence, so words sent until the re-arm may be lost.
+        // A strict channel excuses the words sent during the reset now, and those sent until its re-arm once
+        // the re-arm is seen.
         Time settle = latency + 2 * window + rearm + 100 * us;
-        disturb_all(start - 2 * us, end + settle, end + settle + latency);
+        for (int c = 0; c < channel_count; ++c) {
+            if (!plan_.channels[c].used) continue;
+            if (!strict(c)) {
+                disturb(c, start - 2 * us, end + settle, end + settle + latency);
+                continue;
+            }
+            checker_.excuse(c, strict_[c].excused_from, end + 1 * us);
+            checker_.resync(c, start - 2 * us, end + settle, end + settle + latency);
+            disturbed_[c] = true;
+        }
     }
 }
 
@@ -728,6 +749,7 @@ Task Testbench::final_checks() {
         }
     }
     for (int c : plan_.expect_rearm) expectations.push_back({0, "REARMS." + std::to_string(c), ">=", 1});
+    expect_strict(expectations);
 
     for (const auto& expectation : expectations) {
         for (const auto& [label, address] : counter_addresses(expectation.name)) {
@@ -944,6 +966,84 @@ bool Testbench::starts_covered() {
     for (const auto& [c, start] : start_plans_)
         if (!start.planned || static_cast<int32_t>(tick_ - start.end) < 0) return false;
     return true;
+}
+
+// STRICT RESTARTS
+
+Time Testbench::cell_time(int channel) const {
+    return static_cast<Time>(plan_.channels[channel].word_period() * plan_.channels[channel].words);
+}
+
+// After an ingress reset, a strict channel's re-arm is the stop of its NCO, and the start after it ends
+// the filler that the lost cells leave. Cells whose first word was sent before the re-arm are excused.
+void Testbench::follow_strict(const DpllCycle& seen) {
+    for (int c : plan_.strict_restart) {
+        StrictRestart& restart = strict_[c];
+        if (restart.reset_at < 0) continue;
+        if (restart.rearmed < 0 && ((seen.stop >> c) & 1)) {
+            restart.rearmed = edge_now_;
+            checker_.excuse(c, restart.excused_from, restart.rearmed + cell_time(c));
+            report().note("channel " + std::to_string(c) + " re-armed at " + format_time(restart.rearmed));
+        } else if (restart.rearmed >= 0 && restart.started < 0 && seen.start && seen.start_channel == c) {
+            restart.started = edge_now_;
+            restart.read_point = seen.start_sequence;
+            checker_.allow_filler(c, restart.reset_at, restart.started);
+            report().note("channel " + std::to_string(c) + " started again at " + format_time(restart.started) +
+                          " from cell " + std::to_string(restart.read_point));
+        }
+    }
+}
+
+// EARLY and MISSING of the channels that have re-armed are read from one snapshot, taken as soon as the
+// host port is free.
+Task Testbench::count_rearms() {
+    while (true) {
+        std::vector<int> rearmed;
+        for (int c : plan_.strict_restart)
+            if (strict_[c].rearmed >= 0 && !strict_[c].counted) rearmed.push_back(c);
+        if (rearmed.empty()) {
+            if (traffic_end_ >= 0) co_return;
+            co_await scheduler_.delay(1 * us);
+            continue;
+        }
+        expect_done(co_await write(reg::snapshot, 1), "SNAPSHOT after a re-arm");
+        for (int c : rearmed) {
+            StrictRestart& restart = strict_[c];
+            restart.counted = true;
+            for (const char* counter : {"EARLY", "MISSING"}) {
+                for (const auto& [label, address] : counter_addresses(std::string(counter) + "." + std::to_string(c))) {
+                    SpiResult result = co_await read(address);
+                    expect_done(result, "read " + label + " after the re-arm");
+                    (std::string(counter) == "EARLY" ? restart.early : restart.missing) = result.data;
+                }
+            }
+            report().note("channel " + std::to_string(c) + " after its re-arm: EARLY " + std::to_string(restart.early) +
+                          ", MISSING " + std::to_string(restart.missing));
+        }
+    }
+}
+
+void Testbench::expect_strict(std::vector<CounterExpectation>& expectations) {
+    for (int c : plan_.strict_restart) {
+        const StrictRestart& restart = strict_[c];
+        if (restart.reset_at < 0) continue;
+        std::string name = "channel " + std::to_string(c);
+        if (!tick_seen_) {
+            report().fail("strict_restart needs the stop and start of each channel, which the top does not show");
+            return;
+        }
+        if (restart.rearmed < 0) {
+            report().fail(name + " never re-armed after the ingress reset at " + format_time(restart.reset_at));
+            continue;
+        }
+        if (restart.started < 0) report().fail(name + " never started after its re-arm at " + format_time(restart.rearmed));
+        if (!restart.counted) {
+            report().fail(name + ": EARLY and MISSING were not read after its re-arm");
+            continue;
+        }
+        // A held cell may be missing at its turn on the live schedule, so only EARLY is held to its count.
+        expectations.push_back({0, "EARLY." + std::to_string(c), "==", restart.early});
+    }
 }
 
 void Testbench::time_limit_reached(Time now) {

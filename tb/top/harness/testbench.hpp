@@ -158,6 +158,25 @@ private:
     void follow_starts(const DpllCycle& seen);
     bool starts_covered();
 
+    // STRICT RESTARTS
+    struct StrictRestart {
+        Time reset_at = -1;     // an ingress reset began
+        Time excused_from = 0;  // ingress time from which the reset may lose words, its open cell included
+        Time rearmed = -1;      // the channel's NCO stopped after the reset
+        Time started = -1;      // and the channel started again
+        uint16_t read_point = 0;
+        bool counted = false;   // EARLY and MISSING read from a snapshot after the re-arm
+        uint64_t early = 0;
+        uint64_t missing = 0;
+    };
+    std::array<StrictRestart, channel_count> strict_{};
+    Time edge_now_ = 0;  // latest edge of the egress clock
+    bool strict(int channel) const { return plan_.strict_restart.count(channel) > 0; }
+    Time cell_time(int channel) const;
+    void follow_strict(const DpllCycle& seen);
+    Task count_rearms();
+    void expect_strict(std::vector<CounterExpectation>& expectations);
+
     // CELL FAULTS
     struct Silence {
         int channel;

@@ -466,6 +466,7 @@ void Testbench::dpll_cycle(const DpllCycle& seen) {
     tick_ = seen.tick;
     tick_seen_ = true;
     if (!start_plans_.empty()) follow_starts(seen);
+    if (!plan_.strict_restart.empty()) follow_strict(seen);
     if (plan_.timing.dpll_check && dpll_.armed()) dpll_.cycle(seen);
 }
 

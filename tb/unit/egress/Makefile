@@ -23,7 +23,7 @@ $(OUT)/Vtb_egress: $(RTL) $(TB) tb_egress_tests.svh
 # issues. The test target passes when every failure is one of them and each
 # of them still fails, and a fault or mutant counts as caught only by
 # another failure.
-KNOWN_FAILURES :=
+KNOWN_FAILURES := catch_up_start
 
 # $(1) log: the failures other than the known ones.
 empty :=

@@ -186,12 +186,13 @@ module tb_egress;
     logic [15:0] error;
     logic [47:0] residue;
     int          at;
+    logic [31:0] recorded;   // record tick
   } sample_t;
 
   sample_t samples [$];
 
   always @(posedge core_clk)
-    if (phase_valid) samples.push_back('{int'(phase_channel), phase_error, phase_residue, int'(tick)});
+    if (phase_valid) samples.push_back('{int'(phase_channel), phase_error, phase_residue, int'(tick), phase_tick});
 
   // CHANNEL STATE PROBE
   // Ticks at which each channel last entered its window and started to

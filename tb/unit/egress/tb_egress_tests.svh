@@ -1631,6 +1631,122 @@ task automatic test_ring_shrink_in_play();
   finish_resize_stream(base, '{216});
 endtask
 
+// CATCH-UP AFTER A FRAMER STALL
+// The framer held cells 100 to 100 + held - 1 and sends them eight ticks
+// apart from hold ticks after cell 100's own time, so they are stamped late.
+// The live cells after them are stamped on their own schedule, cell n at
+// base + (n - 100) x period_num / period_den. Each cell reaches its RX FIFO
+// the given delay after its stamp.
+task automatic send_catch_up(input int fifo_index, input int channel, input logic [31:0] base, input int hold,
+                             input int held, input int last, input int period_num, input int period_den,
+                             input int held_delay, input int live_delay);
+  for (int n = 100; n <= last; n++) begin
+    logic [31:0] stamp;
+    bit          was_held;
+    was_held = n < 100 + held;
+    stamp    = was_held ? base + 32'(hold + 8 * (n - 100)) : base + 32'((n - 100) * period_num / period_den);
+    send_at(fifo_index, channel, n, 7, stamp, stamp + 32'(was_held ? held_delay : live_delay));
+  end
+endtask
+
+// Tick at which the first word of a cell left the egress bus, or -1.
+function automatic int first_word_tick(input int channel, input int number);
+  for (int i = 0; i < played_count[channel]; i++)
+    if (played[channel][i] == payload_word(channel, number, 1)) return played_tick[channel][i];
+  return -1;
+endfunction
+
+// Cells first to last whose first word lags a schedule of a cell every 112
+// ticks from start by other than the first cell's lag, which is returned.
+// A lag under 40 ticks is the output pipeline alone.
+function automatic int off_schedule(input int channel, input int first, input int last, input logic [31:0] start,
+                                    output int lag);
+  int off;
+  off = 0;
+  lag = first_word_tick(channel, first) - int'(start);
+  for (int n = first; n <= last; n++) begin
+    int played_at;
+    played_at = first_word_tick(channel, n);
+    if (played_at < 0 || played_at - int'(start) - 112 * (n - first) != lag) off++;
+  end
+  return off;
+endfunction
+
+task automatic wait_first_word(input int channel, input int number, input logic [31:0] limit);
+  while (first_word_tick(channel, number) < 0 && $signed(tick - limit) < 0) cycles(10);
+endtask
+
+task automatic get_drops(input int channel, output int late_count, output int early_count, output int missing_count);
+  get_counter(channel, 10, late_count);
+  get_counter(channel, 11, early_count);
+  get_counter(channel, 13, missing_count);
+endtask
+
+// Six held cells with a hold of 600 ticks, then live cells, at a word every
+// 16 ticks (a cell every 112). On the live cells' schedule cell 100 is due
+// at base + 3000, so every live cell plays on its own due only if the
+// channel starts there, 600 ticks before cell 100's own due.
+task automatic test_catch_up_start();
+  localparam int CHANNEL = 8;
+  localparam int LAST    = 160;
+  int none [$] = '{};
+  logic [31:0] base, start;
+  int lag, off, late_count, early_count, missing_count;
+  restart();
+  set_timing(3000, 500, 4, 16);
+  set_channel(CHANNEL, 1'b1, 7, 4, 0, WORD_EVERY_16);
+  base  = tick + 32'd20;
+  start = base + 32'd3000;
+  send_catch_up(0, CHANNEL, base, 600, 6, LAST, 112, 1, 300, 300);
+
+  // counters before the cell after the last falls missing
+  wait_first_word(CHANNEL, LAST, start + 32'(112 * (LAST - 100) + 1000));
+  take_snapshot();
+  get_drops(CHANNEL, late_count, early_count, missing_count);
+  off = off_schedule(CHANNEL, 106, LAST, start + 32'(112 * 6), lag);
+  $display("  cell 100 first word at base+%0d, live cells %0d ticks after their due, %0d off it; %0d late, %0d early, %0d missing",
+           first_word_tick(CHANNEL, 100) - int'(base), lag, off, late_count, early_count, missing_count);
+  check(lag >= 0 && lag < 40 && off == 0, "the start tick follows the live cells and each of them plays on its due");
+  check(late_count == 0 && early_count == 0 && missing_count == 0, "no cell is late, early or missing after the start");
+  check(played_matches(CHANNEL, 100, LAST, 7, none), "the held cells play ahead of the live ones in order");
+endtask
+
+// Stamps late by 0 to 32 ticks, cell 100 by 32 and every fourth cell by
+// none. The channel starts on cell 100's own due tick, base + 3032, where
+// its sample is recorded with no error and no residue.
+task automatic test_catch_up_jitter();
+  localparam int CHANNEL = 12;
+  localparam int LAST    = 140;
+  int jitter [12] = '{32, 0, 17, 32, 9, 0, 25, 4, 32, 0, 11, 28};
+  int none [$] = '{};
+  logic [31:0] base, due, stamp;
+  int first, late_count, early_count, missing_count;
+  bit recorded;
+  restart();
+  set_timing(3000, 500, 4, 16);
+  set_channel(CHANNEL, 1'b1, 7, 4, 8, WORD_EVERY_16);
+  base = tick + 32'd20;
+  due  = base + 32'd3032;
+  for (int n = 100; n <= LAST; n++) begin
+    stamp = base + 32'(112 * (n - 100) + jitter[(n - 100) % 12]);
+    send_at(3, CHANNEL, n, 7, stamp, stamp + 32'd300);
+  end
+
+  wait_first_word(CHANNEL, LAST, due + 32'(112 * (LAST - 100) + 1000));
+  take_snapshot();
+  get_drops(CHANNEL, late_count, early_count, missing_count);
+  first = first_word_tick(CHANNEL, 100) - int'(due);
+  recorded = samples.size() > 0 && samples[0].channel == CHANNEL;
+  if (recorded)
+    $display("  first word %0d ticks after base+3032; first sample recorded at base+%0d, e %0d, residue %0d", first,
+             int'(samples[0].recorded - base), $signed(samples[0].error), samples[0].residue);
+  check(recorded && samples[0].recorded == due && samples[0].error == 16'd0 && samples[0].residue == 48'd0,
+        "jitter of up to 32 ticks leaves the start on the lowest cell's due tick");
+  check(first >= 0 && first < 40 && late_count == 0 && early_count == 0 && missing_count == 0,
+        "the channel plays from its due tick with no cell late, early or missing");
+  check(played_matches(CHANNEL, 100, LAST, 7, none), "every cell plays");
+endtask
+
 task automatic run_tests();
   string only;
   int    ran;
@@ -1665,6 +1781,8 @@ task automatic run_tests();
   if (only == "" || only == "clearing_one_slot_a_cycle") begin test_name = "clearing_one_slot_a_cycle"; test_clearing_one_slot_a_cycle(); ran++; end
   if (only == "" || only == "ring_grow_in_play") begin test_name = "ring_grow_in_play"; test_ring_grow_in_play(); ran++; end
   if (only == "" || only == "ring_shrink_in_play") begin test_name = "ring_shrink_in_play"; test_ring_shrink_in_play(); ran++; end
+  if (only == "" || only == "catch_up_start") begin test_name = "catch_up_start"; test_catch_up_start(); ran++; end
+  if (only == "" || only == "catch_up_jitter") begin test_name = "catch_up_jitter"; test_catch_up_jitter(); ran++; end
   test_name = "bench";
   check(ran > 0, "a test was run");
 endtask

@@ -62,6 +62,7 @@ Every case checks the following, besides what it asks for itself:
 - Each channel plays its words exactly and in order. Loss and filler are allowed only in windows that follow a fault which the specification lets lose cells (a reset of the core, of the ingress domain or of the whole card, a source pause, a `drop` or `copy` line, which re-arm the channel, and a `drop ... recorded` line, which loses one cell). The scoreboard restarts on a cell boundary after each such fault.
 - The latency of every word stays within the tolerance (600 ns unless the case sets it) outside those windows, is at least `L`, and is equal across channels within the same tolerance.
 - The fabric sees no CRC error, acknowledgement outside the sent window, cell frame started long after its XOFF, run of more than eight cell frames without an idle set, or wrong link number. The card sends no time message other than a delay request. Every cell from the card has a good header check, the channel's word count, consecutive payload words and zero padding.
+- On a channel named by `strict_restart`, a reset of the ingress domain or a stall excuses far less than the windows above. Loss and latency are excused only for words that the framer held, for words sent from one cell period and 1 us before the reset until 1 us after its release, and for cells whose first word was sent before the channel re-arms. A held word is one that was due as the stall began, fell due during it, or fell due while held words of its channel were still waiting, and an excused word excuses the rest of its cell. Filler is allowed from the reset until the channel starts again, and every other word must play within the tolerance. `EARLY` and `MISSING` of the channel are read from a snapshot taken as soon as it re-arms, and must read the same at the end.
 - Every channel's `INGRESS_CONTROL` and `EGRESS_CONTROL` still hold what the host last wrote.
 - A link goes down only where a fault explains it, and every enabled link is up at the end. The fabric holds no cell that it took from the card before traffic ended. The link-down alarm is set exactly when a link went down in traffic, and once unmasked it drives `alarm_n` and bit 7 of the status byte.
 - The card's counters `HEADER_ERRORS`, `ECC_CORRECTED`, `ECC_UNCORRECTED` and `RESPRAY_DROPS` are zero, and so are `EARLY` and `MISSING` of every channel that no fault disturbs. `POOL_DROPS` and `FULL_DROPS` are zero unless the core or the whole card is reset, since the pool fills while the links train again and the RX FIFOs refuse frames while they are flushed. `LATE` is zero unless a link goes down, since a copy that the fabric sends again reaches the channel after the cell was played and counts as late. `alarm_n` stays high while every alarm is masked.
@@ -72,13 +73,13 @@ Every case checks the following, besides what it asks for itself:
 
 ## DPLL and servo checks
 
-These checks look at signals inside `sar_top` through hierarchical references in `tb_top.sv`, because the registers cannot show what they need. `PHASE_SAMPLE` holds only the error of the last sample, not its residue or the cycle in which it completed, and a host read can neither tell which sample an update used nor catch the increment that the NCO loads on the apply tick. `CARD_TIME` holds card time at a snapshot, whose instant the harness knows only to within the cycles that a register access takes to cross, far coarser than a step of a nanosecond. A stand-in top is built without the taps, so `expect dpll`, `expect card_time` and a `start` line fail on it.
+These checks look at signals inside `sar_top` through hierarchical references in `tb_top.sv`, because the registers cannot show what they need. `PHASE_SAMPLE` holds only the error of the last sample, not its residue or the cycle in which it completed, and a host read can neither tell which sample an update used nor catch the increment that the NCO loads on the apply tick. `CARD_TIME` holds card time at a snapshot, whose instant the harness knows only to within the cycles that a register access takes to cross, far coarser than a step of a nanosecond. A stand-in top is built without the taps, so `expect dpll`, `expect card_time`, a `start` line and a `strict_restart` line with an ingress reset fail on it.
 
 | Signal of `sar_top` | Clock | Used for |
 |---|---|---|
 | `tick` | core | update and apply ticks, a tick that repeats or skips included, and the tick of each add of the model's NCOs |
 | `egress_unit.start_valid`, `start_channel`, `start_due`, `set_sequence` | core | a channel's start, with the due tick of its first cell and its read point |
-| `egress_unit.stop` | core | an NCO that stops because its channel leaves Playing |
+| `egress_unit.stop` | core | an NCO that stops because its channel leaves Playing, which is the re-arm of a `strict_restart` channel |
 | `egress_unit.output_stage.data_valid`, `out_first`, `out_channel`, `out_missing`, `header_data` | core | the first word of a cell leaving the decoders, with its header, or from an empty slot |
 | `egress_unit.sample_valid`, `sample_channel`, `sample_error` | core | a phase sample completing, in the cycle that `PHASE_SAMPLE` takes it |
 | `egress_unit.output_stage.sample_tick_held`, `sample_residue_held` | core | the record tick and residue of that sample, one cycle earlier |
@@ -118,6 +119,7 @@ A case is a plain text file in `tests/cases/top/`, one setting a line, with `#` 
 | `at T FAULT ...` | a fault `T` after traffic starts, listed below |
 | `expect xoff`, `expect time`, `expect rearm channel C`, `expect counter NAME OP VALUE` | extra checks: XOFF seen from the card, a delay request for every sync and readable time registers, a re-arm, or a counter of the interface (`.all` or `.N` for those of channels and links) |
 | `allow loss [channel C] from T to T` | a further window, after traffic starts, in which loss and filler are allowed |
+| `strict_restart [channel C]` | an ingress reset or a stall excuses on the channel, or on every channel without `channel`, only what the specification allows (see Checks) |
 | `dpll_gains [kp K] [ki K] [stage S] [recentre N]` | `DPLL_GAINS` and `RECENTRE_LIMIT` written at configuration, the reset values for fields not given |
 | `expect dpll` | every DPLL update matches the model bit for bit (see below) |
 | `expect servo link L from T to T` | every read of `SERVO_STATE` in the window shows locked on link `L` |
@@ -128,7 +130,7 @@ A case is a plain text file in `tests/cases/top/`, one setting a line, with `#` 
 |---|---|
 | `loss link L for T` | the fabric drops both directions of the link, and trains it again afterwards |
 | `retrain link L by card` or `by fabric [for T]` | the host sets the retrain bit, or the fabric restarts training and stays in training for `T` |
-| `reset D for T` | `D` is `core`, `ingress`, `left`, `right`, `arith` or `link L` through `RESET_CONTROL`, or `chip` through `reset_n` |
+| `reset D for T [stall]` | `D` is `core`, `ingress`, `left`, `right`, `arith` or `link L` through `RESET_CONTROL`, or `chip` through `reset_n`. With `stall`, which goes with `ingress` only, the framer holds its words from the write that sets the reset until the write that clears it, as when its clock stops, and then sends them one a cycle |
 | `errors link L towards card` or `towards fabric rate P for T` | bit errors with probability `P` |
 | `byte_errors link L rate P for T` | data bytes towards the card replaced before coding, which only the CRC can see |
 | `xoff link L for T`, `ack_stall link L for T` | XOFF towards the card, or acknowledgements held back |
