@@ -14,7 +14,11 @@ rm -f "$out/nextpnr.status" "$out/report.json" "$out/sar_top.config" \
 # Timing-driven placement is off, because with it the strict legaliser often
 # does not finish on the whole design (over 28 minutes on two seeds), where
 # without it it takes about two minutes.
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# A run that does not route is ended after PNR_LIMIT, when it is set (for
+# example 85m), so that four seeds side by side end in a known time.
+limit=()
+if [ -n "${PNR_LIMIT:-}" ]; then limit=(timeout --signal=TERM "$PNR_LIMIT"); fi
+"${limit[@]}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$lpf" \
   --placer static --no-tmdriv --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
