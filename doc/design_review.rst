@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run. A third set (T1 to T4) are faults of the plan that the top-level testbench found, each shown by a case that failed before the fix. A fourth set (E1 to E5) came from a review of the raw-time epoch hand-over, which changed the clock plan by timing two crossings between ``core_clk`` and ``link_clk_left``; the reviewer had no part in that change and worked its cases in scratch simulations and small routed designs. A fifth set (E6 to E11) came from a review of the core clock's phase, set 0.75 ns late to centre the window of E1, by a reviewer who had no part in that change and worked its cases the same way. A sixth set (D1 to D7) came from a review of the phase detector's age rule and re-arming and of the playout's read-ahead, withhold and one-slot sweep, by a reviewer who had no part in those changes and worked its cases on the requirements and the specification alone, with no simulation.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. Each finding below is a case that fails, worked through the plan step by step, with the fix that the specification now carries. A second set of cases (S1 to S4) came from a later reading of the plan against the requirements, in which nothing was run. A third set (T1 to T4) are faults of the plan that the top-level testbench found, each shown by a case that failed before the fix. A fourth set (E1 to E5) came from a review of the raw-time epoch hand-over, which changed the clock plan by timing two crossings between ``core_clk`` and ``link_clk_left``; the reviewer had no part in that change and worked its cases in scratch simulations and small routed designs. A fifth set (E6 to E11) came from a review of the core clock's phase, set 0.75 ns late to centre the window of E1, by a reviewer who had no part in that change and worked its cases the same way. A sixth set (D1 to D7) came from a review of the phase detector's age rule and re-arming and of the playout's read-ahead, withhold and one-slot sweep, by a reviewer who had no part in those changes and worked its cases on the requirements and the specification alone, with no simulation. A seventh set (D8 to D11) came from a review of a start tick rule for channels that start on cells the framer held, by a reviewer who had no part in it and worked its cases in a small model of the rule and against the RTL's arithmetic; the rule was withdrawn.
 
 The last column names the test or run that shows the fix. Where that test does not exist yet, it says so.
 
@@ -204,3 +204,23 @@ The last column names the test or run that shows the fix. Where that test does n
      - minor
      - The specification states the bound with one waiting credit (96 ticks), the withhold in the grant's wait, and the nominal update tick as the reference.
      - DPLL unit test ``sample_age``; the simulation stop on a sample 128 ticks or older
+   * - D8
+     - A channel that starts or re-arms on cells whose words the framer held takes its start from the lowest of them, at its stamp plus L, and plays every later cell late by their hold. A 24.4 us stop of the framer's clock at 1.5 Gb/s, L 3,000 ticks: channel 9 at 375 Mb/s played late, dropped live cells as early and re-armed a second time.
+     - serious
+     - None yet. A start tick taken from the stored cells' stamps measured with the cell period (commit c30f190) was withdrawn after D9 to D11. The mend has to move the schedule after the first word too.
+     - Top-level ``ci_ingress_catch_up`` and egress unit ``catch_up_start``, both known failures
+   * - D9
+     - The start tick rule's estimates stop at the first word. At full load the framer's catch-up after a 10.24 us stall lasts about 9.3 times the stall, so catch-up plus hold is about 96 us, and at L 5,200 ticks a 1.25 Gb/s channel still started 5 to 7 us late, or came out early against its ring and re-armed. The limit stated with the rule counted only the fabric delay of the live cell's path.
+     - serious
+     - Rule withdrawn (commit e8924ad).
+     - review arithmetic only
+   * - D10
+     - Under the start tick rule, a hold on the first cell makes the window's start tick due before the window ends (155.52 Mb/s, L 5,200 ticks, every link at 20 us, a 10.24 us stall), so the channel re-arms and loses the live cells it has stored, where the old rule would have started.
+     - serious
+     - Rule withdrawn (commit e8924ad).
+     - review arithmetic only
+   * - D11
+     - Under the start tick rule, the word period rounded down puts a refined start at 5 Gb/s 43 ticks late, so the first record falls on a held cell.
+     - minor
+     - Rule withdrawn (commit e8924ad).
+     - review arithmetic only

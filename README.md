@@ -29,7 +29,7 @@ Outside CI:
 | Target | Does |
 |---|---|
 | `make pnr SEED=n` | full place and route of one seed (`flow/pnr.sh`), report and placement picture in `build/pnr/seedn/` |
-| `make release` | four seeds side by side, each whatever the others give, then `scripts/timing_report.py` over them (committed seed first); a run is met only with every clock and hold met, its bitstream packed and its crossing check passed |
+| `make release` | four seeds side by side, each whatever the others give, then `scripts/timing_report.py` over them (committed seed first); a run is met only with every clock and hold met, its bitstream packed and its crossing check passed; `PNR_LIMIT=80m make release` ends each seed's nextpnr after 80 minutes |
 | `make model` | both Murphi models (needs the Debian package rumur) |
 | `make -C formal/cdc_fifo prove` | the SymbiYosys proof of the FIFO flush |
 | `make -C model release` | the full-length rate-target runs of the reference model |
@@ -55,9 +55,9 @@ Figures below name the commit or run record they come from.
 | Planted faults | the four live rows of `faults/table.csv` caught (one LPF, three RTL); F4's line was deleted by the PCS rework, and F5, drawn in its place, was missed until the PCS unit test checked the skew measurement's length | `make faults`, CI of commits 846a9c9 and e60c18f |
 | Rate target (0.01 ppm over 1 s after settling) | met in the model for 32 channels at 5 Gb/s, sources -50 to +50 ppm, worst 0.0016 ppm, the same again on the model of commits a28abdb and 7424d46 after the detector and cell-path changes | `runs/model_rate/README.md` |
 | Time target (+/-4 ns) | met in the bit-exact model, worst 2.661 ns (3.275 ns with the budget read as effects) through retrains, two losses of the measurement link and a loss 60 ms after the lock, with the PLL phase term at 0.9 ns, twice the specification's bound of 0.45 ns | `runs/model_time/README.md`, commit f91ab4f |
-| Unit testbenches | cdc_fifo, dpll (11), egress (115: with `ring_grow_in_play` and `ring_shrink_in_play`, which failed on the RTL before the size-changing wrap repair, and the earlier round's `full_rate_run_one`, `clearing_one_slot_a_cycle` and `missing_sample`, each failing on the RTL before its change), host (125), ingress, link_pcs, link_queue, time (76: the raw-time bench's 24 cases over release edges, divider phases, clock skews and arrivals, and the PLL phase bench's 2); no known failures | `make unit-test`, commits 7424d46, a50afbd and a28443a; `runs/2026-12-23-playout-detector/README.md`, `runs/2026-12-24-ring-resize/README.md` |
-| Top-level testbench | 26 CI cases pass, none listed as known failures, on commit a28443a and in its CI from a clean clone; `ci_ring_grow` failed on the RTL before the size-changing wrap repair (`runs/2026-12-24-ring-resize/README.md`); 25 passed on commits 7424d46 and a50afbd; `ci_dpll_rearm` and `ci_dpll_missing`, whose DPLL monitor runs the model's own recorder, each failed before the change they cover (`runs/2026-12-23-playout-detector/README.md`); earlier (`make -C tb/top test` on commit fb6d0db at ten cases in parallel took 2 min 16 s with the 21 cases it had, and the two later cases took 84 and 68 s of CPU each); the six new cases of this round each failed on the RTL before its repair (`runs/2026-12-23-defects/README.md`); the 23 CI cases passed again on commit 3976696 in its CI; the five release cases passed on commit 679fbb7, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`), and `release_servo_switch_valid` passed on the servo repair before it was merged (about 1,480 s of CPU), not yet on the merged main; line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
-| Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, and, on commit e60c18f with the committed flow, one link's PCS 171.8 to 174.1 MHz on three seeds (879 logic cells, its registers 268 at 205 to 211 MHz) and its framer 165.6, 163.1 and 177.7 MHz on seeds 1 to 3 (1,009 logic cells), against the 167 MHz aim; the fourth round's sizes by unit in the whole design are in the fourth run record | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5 |
+| Unit testbenches | cdc_fifo, dpll (11), egress (121, of which `catch_up_start` is a known failure: with `ring_grow_in_play` and `ring_shrink_in_play`, which failed on the RTL before the size-changing wrap repair, and the earlier round's `full_rate_run_one`, `clearing_one_slot_a_cycle` and `missing_sample`, each failing on the RTL before its change), host (125), ingress, link_pcs, link_queue, time (76: the raw-time bench's 24 cases over release edges, divider phases, clock skews and arrivals, and the PLL phase bench's 2) | `make unit-test`, commits 7424d46, a50afbd, a28443a and 9de310f; `runs/2026-12-23-playout-detector/README.md`, `runs/2026-12-24-ring-resize/README.md`, `runs/2026-12-25-held-cell-start/README.md` |
+| Top-level testbench | 26 CI cases pass and `ci_ingress_catch_up` fails as a listed known failure on commit 9de310f (`runs/2026-12-25-held-cell-start/README.md`); 26 passed on commit a28443a and in its CI from a clean clone; `ci_ring_grow` failed on the RTL before the size-changing wrap repair (`runs/2026-12-24-ring-resize/README.md`); 25 passed on commits 7424d46 and a50afbd; `ci_dpll_rearm` and `ci_dpll_missing`, whose DPLL monitor runs the model's own recorder, each failed before the change they cover (`runs/2026-12-23-playout-detector/README.md`); earlier (`make -C tb/top test` on commit fb6d0db at ten cases in parallel took 2 min 16 s with the 21 cases it had, and the two later cases took 84 and 68 s of CPU each); the six new cases of this round each failed on the RTL before its repair (`runs/2026-12-23-defects/README.md`); the 23 CI cases passed again on commit 3976696 in its CI; the five release cases passed on commit 679fbb7, 5 Gb/s on ten and on nine links with no loss and a latency spread of 222 and 220 ns (`runs/2026-12-21-release-tb/README.md`), and `release_servo_switch_valid` passed on the servo repair before it was merged (about 1,480 s of CPU), not yet on the merged main; line coverage of the RTL over the CI cases 93.9 % (4,308 of 4,589 lines) on commit b25f648, whose RTL is that of 679fbb7 | `make tb-test`, `make coverage` |
+| Unit sizes and out-of-context timing | third round: DPLL 2,959, PCS 1,071 a link, time unit 7,937, ingress 4,033, queue and framer 1,506 a link, egress 17,368 LUT4; fourth round, out of context: egress core_clk 98.3 and 98.8 MHz (seeds 1 and 2, from 82.8 and 88.0), NCOs 142.7 MHz, time unit 142.3 MHz, and, on commit e60c18f with the committed flow, one link's PCS 171.8 to 174.1 MHz on three seeds (879 logic cells, its registers 268 at 205 to 211 MHz) and its framer 165.6, 163.1 and 177.7 MHz on seeds 1 to 3 (1,009 logic cells), against the 167 MHz aim; the fourth round's sizes by unit in the whole design are in the fourth run record; egress out of context on commit 999a016: 102.56, 99.91, 100.78 and 96.18 MHz on seeds 1 to 4 (22,376 LUT4s) | `runs/2026-12-21-unit-cuts/README.md`, commits aee1267 to 31bc157; commits c5ce087 to b1783f5; `runs/2026-12-25-held-cell-start/README.md` |
 | Whole design synthesized and packed | commit e60c18f (run K): 63,135 LUT4s before packing (75 %), 66,197 logic cells after (79 %), 56,020 flops, 173 DP16KD, 549 LUT RAM cells, with every synchronous clear in logic except the NCO channels'; by unit, egress 18,358, each link 2,997 to 3,223 (PCS, queue, framer and time stamper), ingress 3,808, time unit 3,768, DPLL 2,404 and its crossing 992, host 1,715, spray 820 LUT4s; commit 846a9c9 came to 70,631 LUT4s (88 % of the logic cells) | `runs/2026-12-22-pnr-fourth/README.md` |
 | I/O timing budgets | written for the ingress and egress framer buses, the host port and the link lanes; only the host port closes (least margin 22.3 ns on assumed CPU figures), the others cannot be judged without device figures that are not available here | `doc/io_budget.rst`, `make io-budget`, commit ebdee66 |
 | Timed crossings of the raw time bases | on the stand-in of `make crossings`, left phase sampler 0.974 to 1.166 ns against 0.70 to 1.60 ns on seeds 1 to 4; right phase sampler over its 1.50 ns bound on seed 4 (1.553 ns); all clocks met on all four seeds | `runs/2026-12-23-time-base-crossings/README.md`, commit 3976696 (seed 1 again in its CI) |
@@ -65,9 +65,10 @@ Figures below name the commit or run record they come from.
 
 ### Known issues
 
+- A channel that starts or re-arms on cells whose words the framer held (a stall or a stop of its clock, within the burst bound of the specification's Ingress section) starts from the lowest of them at its stamp plus L, so every later cell plays late by their hold, and live cells that reach the card more than the ring ahead of their turn are dropped as early. After a 24.4 us stop at 1.5 Gb/s with L of 3,000 ticks, channel 9 lost 287 live words in a second re-arm and channels 0 to 4 played up to 7.6 us late (`ci_ingress_catch_up` and the egress unit's `catch_up_start`, both listed known failures). A start tick taken from the stored cells' stamps measured with the cell period (commit c30f190) passed both, but an independent review showed that it leaves a full-load catch-up uncorrected unless L is about 100 us or more, and that a held first cell made the window re-arm and lose live cells; it also cost 1,532 LUT4s and 8 block RAMs and took the egress unit 7 to 11 MHz lower out of context, so it was withdrawn (commit e8924ad, design review D8 to D11). A mend has to move the schedule after the first word as well, dropping the held cells at the read point and stepping the NCO's phase, which changes the playout's pipeline rules.
 - The design does not route. Commit e8ab5ef synthesizes to 51,527 LUT4 cells, 5,199 CCU2C, 56,672 flip-flops and 171 DP16KD (Yosys statistics), against 49,847 LUT4 cells on commit 3d42735 and 52,780 on fb6d0db, the playout repairs taking most of the growth; nextpnr packs it into 68,533 logic cells (81 %), commit 3976696 into 68,520, and commit a50afbd, with this round's playout read ahead, one-slot sweep, timing repairs and detector changes, into 70,606 (84 %, 67,228 LUT4s), commit a28443a into 70,524 (84 %, 67,146 LUT4s), against 69,772 for da498e2, 66,540 for d1b063c and 66,197 for e60c18f. Commit e60c18f comes to 63,135 LUT4s before packing and 66,197 logic cells after (79 %), against the requirement's estimate of about 49,000 LUTs. It places in about 13 min without timing weights, but router2 stalls at 23,000 to 30,000 overused wires, about where it stalled at 88 % (fourth run), so no clock is met at full size and there is no routed timing, hold, crossing report or bitstream. In run B (79 %) the overuse was spread over some 7,000 tiles in two bands across the die, and most of it is on the egress unit's nets (NCOs, playout, merge, buffer), the link stampers and the link queues and framers. The units furthest over their estimates are the link queue and framer (about 1,800 logic cells a link out of context, the framer 1,009 of them, against 600), the egress unit with its NCOs (18,358 LUT4s in the whole design against 12,160) and the time unit with its stampers (about 8,400 in the whole design, 425 to 479 a link, against 5,000). Reaching the estimates needs time-shared per-channel and per-link engines in those units. Router1 and the heap placer did no better (fourth run).
 - Building the synchronous clears in logic, which nextpnr's legaliser needs, costs about one LUT4 a flip-flop. The flow keeps only the NCO channels' clears in the flip-flops (64 groups, 4,608 flip-flops). Keeping every clear of 64 or more flip-flops stalled the legaliser for over an hour. How long it takes also depends on timing-driven placement, which made it run for over 28 min on two seeds of commit e60c18f, against under two minutes without, so `flow/pnr.sh` places without timing weights for now; keeping the link framers' and PCS counters' clears as well still stalled it for over 20 min without timing weights (fourth run record). Timing closure will need timing-driven placement back.
-- Out of context the egress unit reaches 97.05, 96.04, 96.25 and 96.98 MHz on core_clk on seeds 1 to 4 (22,135 LUT4s, commit a28443a, `runs/2026-12-24-ring-resize/README.md`), all below the 100 MHz clock and far from the 133 MHz aim. The RTL before the size-changing wrap repair, which only removes logic, gave 101.82, 99.42, 103.24 and 97.25 MHz (commit a50afbd), and 86.51 and 96.14 MHz on seeds 1 and 2 before the previous round's repairs. Routing is 75 to 80 % of every worst path, any change in the unit moves a seed by up to 7 MHz, and the worst endpoints are the merge's first stage behind the playout's view block RAMs (4.85 ns clock to output), the playout's withhold behind the scheduler's grant, the page-table look-up and the Clearing engine. Working the withhold out for both outcomes of the grant took it off the worst lists of two seeds for 1,133 LUT4s and was not taken; the view needs the block RAMs' output registers and the channel chosen a cycle earlier. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
+- Out of context the egress unit reaches 102.56, 99.91, 100.78 and 96.18 MHz on core_clk on seeds 1 to 4 (22,376 LUT4s, commit 999a016, `runs/2026-12-25-held-cell-start/README.md`), so seeds 2 and 4 miss the 100 MHz clock and every seed is far from the 133 MHz aim. Seeds 1 and 2 are above the 101.82 and 99.42 MHz of commit a50afbd, but seeds 3 and 4 are below its 103.24 and 97.25 MHz, and seed 4 below the 96.98 MHz of commit a28443a. Reading the view block RAMs a cycle early took the merge's first stage off every worst list, and working the withhold out for both outcomes of the grant took most of it off. The worst paths are now spread over about ten families between 9.7 and 10.4 ns (the withhold's run gap, the page look-up's pick, the granted-word registers), routing is most of each, and placement moves a seed by 3 to 7 MHz for any change in the unit. nextpnr's estimates after a full placement are far lower for every clock (run E of the fourth run: core_clk 51.6 MHz, link clocks 49 and 59 MHz, arith_clk 52.6 MHz).
 - The RTL ends a reorder window up to 39 cycles after P8 would. The window sweep reads each channel's record in turn, one a cycle, and gives up its read in the cycle of a header at stage 0 of the merge, which reads the record itself. Headers are at least eight cycles apart, so the sweep reads every channel at least once in any 37 consecutive cycles, and the start or re-arm is issued three cycles after the read. The 39 cycles are counted from the later of two cycles: the first in which the card tick reaches the window's end (the tick two cycles after the arming cell's header enters the merge, plus `REORDER_WINDOW`), and the one in which the window's first stored cell is committed. The channel's state changes on the edge after the issue. A start also needs its lowest cell due at least 16 ticks after the sweep's check, or the channel re-arms instead.
 - The time unit's right-side phase measurement is not built; `side_phase` is tied to zero.
 - Card time steps once at the servo's first lock after every core reset. The host must enable channels only after that lock (interface, time registers); a channel enabled earlier plays off by the step until it re-arms.
