@@ -80,7 +80,7 @@ Figures below name the commit or run record they come from.
 - The PCS decoder rework (commit 1ab202d) decodes only valid code words exactly, so the data of a pair flagged with an error differs from before, and the unit testbench's error burst now counts 9 code errors where it counted 15. The specification does not fix which invalid words count, and the bench checks only that at least 8 are counted.
 - In a trial, yosys-slang evaluated a `case` statement inside an `initial` block wrongly (it took the last item or the default), so a table filled that way would synthesize with wrong contents. No committed RTL fills a table that way.
 - The protocol models leave out timing, overlapping losses one end at a time, and the TX CDC FIFO with two links; the documents say so.
-- CI of commit a28443a took 505 s from a clean clone with the 26 CI cases and the stand-in route of seed 1 (a50afbd: 429 s; 3976696: 340 s; e8ab5ef: 329 s; da498e2: 305 s; e60c18f: 686 s; earlier runs on a loaded machine took up to 1,388 s), so the margin to the aim of twenty minutes depends on the machine's load.
+- CI of commit c39a037 took 432 s from a clean clone with the 27 CI cases, one of them a listed known failure, and the stand-in route of seed 1, and 706 s for commit 6fe3a40 beside four place and route runs (a28443a: 505 s; a50afbd: 429 s; 3976696: 340 s; e8ab5ef: 329 s; da498e2: 305 s; e60c18f: 686 s; earlier runs on a loaded machine took up to 1,388 s), so the margin to the aim of twenty minutes depends on the machine's load.
 - `scripts/timing_report.py` reads nextpnr's hold check, which on this device has no clock skew, because nextpnr gives the global clock nets no delay.
 - The left raw time base relies on a timed crossing from `link_clk_left` into `core_clk`. With `core_clk` set 0.75 ns late at PLL LL, its derived window is 0.70 to 1.60 ns of arrival, with 0.30 to 0.90 ns of clock-tree skew (0.40 ns from nextpnr's clock paths, the rest assumed), +/-0.15 ns of jitter and 0.10 ns of setup and hold (assumed), and the fine phase step taken as exact (assumed). On the stand-in design of `make crossings` the arrivals are 0.974 to 1.166 ns on seeds 1 to 4 (`runs/2026-12-23-time-base-crossings/README.md`). The whole design has not been routed, nextpnr places the toggle and its sampler freely, and an arrival outside the window would put left raw time 2 ns off until the next core reset with nothing on the chip to show it; `scripts/cdc_report.py` fails such a routed design.
 - On seed 4 of the stand-in, the right base's phase sampler arrives at 1.553 ns, above its bound of 1.50 ns, which sets the right raw time's error before a left link calibrates it (-2.25 to +1.75 ns), so `make crossings` fails on seed 4. Its toggle and sampler were placed three rows and two columns apart. CI routes seed 1 only (1.166 ns). Placing the pairs, or a wider bound with a larger error before calibration, would clear it; neither was done.
